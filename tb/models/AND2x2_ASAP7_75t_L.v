@@ -1,0 +1,10 @@
+// Behavioural model of the kit's two-input AND.
+module AND2x2_ASAP7_75t_L (
+  output Y,
+  input  A,
+  input  B
+);
+
+  assign Y = A & B;
+
+endmodule
