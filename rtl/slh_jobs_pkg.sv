@@ -1,0 +1,139 @@
+// Hash job descriptors, ring and masked tags, and node buffer requests shared by the controllers.
+package slh_jobs_pkg;
+
+  import slh_pkg::*;
+
+  // JOB KINDS
+  typedef enum logic [2:0] {
+    JOB_F       = 3'd0,
+    JOB_H       = 3'd1,
+    JOB_T       = 3'd2,
+    JOB_PRF     = 3'd3,
+    JOB_HMSG    = 3'd4,
+    JOB_PRF_MSG = 3'd5
+  } job_kind_t;
+
+  // ADRS TYPES
+  localparam logic [2:0] ADRS_WOTS_HASH = 3'd0;
+  localparam logic [2:0] ADRS_WOTS_PK = 3'd1;
+  localparam logic [2:0] ADRS_TREE = 3'd2;
+  localparam logic [2:0] ADRS_FORS_TREE = 3'd3;
+  localparam logic [2:0] ADRS_FORS_ROOTS = 3'd4;
+  localparam logic [2:0] ADRS_WOTS_PRF = 3'd5;
+  localparam logic [2:0] ADRS_FORS_PRF = 3'd6;
+
+  // The three low ADRS words are narrowed to the widest value any set uses.
+  // They go out big-endian, zero-extended to 32 bits.
+  typedef struct packed {
+    logic [7:0]  layer;
+    logic [63:0] tree;
+    logic [2:0]  kind;
+    logic [15:0] keypair;   // word 5
+    logic [7:0]  chain;     // word 6, chain address or tree height
+    logic [23:0] hash;      // word 7, hash address or tree index
+  } adrs_t;
+
+  // RING AND MASKED TAGS
+  localparam logic [1:0] OWNER_KEYGEN = 2'd0;
+  localparam logic [1:0] OWNER_SIGN = 2'd1;
+  localparam logic [1:0] OWNER_VERIFY = 2'd2;
+  localparam logic [1:0] OWNER_COMMAND = 2'd3;
+
+  // With write set, the arbiter writes the result to buffer/address in the
+  // cycle of done_valid (ring) or out_valid (masked core). Without it the
+  // result stays in the ring's digest or md register, or in the masked
+  // core's out_data, until the next result, and the owner takes it there.
+  typedef struct packed {
+    logic [1:0] owner;
+    logic       write;
+    logic       buffer;
+    logic [3:0] user;     // free for the owner
+    logic [7:0] addr;
+  } job_tag_t;
+
+  // JOB DESCRIPTOR
+  // Message placement by kind:
+  //   F        message node in buffer left_buffer at that buffer's address
+  //   H        left child in left_buffer, right child in the other buffer
+  //   T        node i in buffer left_buffer ^ i[0], at that buffer's
+  //            address plus i >> 1, for i below count
+  //   PRF      no node; SK.seed shares from the seed store
+  //   HMSG     R from the node in left_buffer, then PK.seed, PK.root and M
+  //            from the stream up to tlast
+  //   PRF_MSG  SK.prf shares, opt_rand from the node in left_buffer, then M
+  //            from the stream up to tlast
+  typedef struct packed {
+    job_kind_t  kind;
+    adrs_t      adrs;
+    logic       left_buffer;
+    logic [7:0] addr0;      // address in node buffer 0
+    logic [7:0] addr1;      // address in node buffer 1
+    logic [6:0] count;      // T node count, 2 to 67
+    job_tag_t   tag;
+  } job_t;
+
+  function automatic logic job_is_masked(input job_kind_t kind);
+    return (kind == JOB_PRF) || (kind == JOB_PRF_MSG);
+  endfunction
+
+  function automatic logic job_is_multi_block(input job_kind_t kind);
+    return (kind == JOB_T) || (kind == JOB_HMSG) || (kind == JOB_PRF_MSG);
+  endfunction
+
+  // NODE BUFFER REQUESTS
+  // A controller's node load takes the next n/8 words of the input stream
+  // into one node buffer word. With last set, the load closes its segment:
+  // later beats up to tlast are dropped, and a tlast before the node is
+  // full ends the load with short.
+  typedef struct packed {
+    logic       valid;
+    logic       buffer;
+    logic [7:0] addr;
+    logic       last;
+  } node_load_t;
+
+  typedef struct packed {
+    logic done;         // one cycle, the node is written
+    logic short_segment;
+  } node_load_result_t;
+
+  // A push reads one node and sends its n/8 words as one output item.
+  typedef struct packed {
+    logic       valid;
+    logic       buffer;
+    logic [7:0] addr;
+    logic       last;   // tlast after this item
+  } node_push_t;
+
+  // NODE BUFFER MAP
+  // Word addresses, the same in both buffers. Chain c of a WOTS+ key sits
+  // in buffer c[0] at bank base plus c >> 1. FORS commands may use every
+  // address.
+  localparam int unsigned CHAIN_BANK_WORDS = 34;
+  localparam logic [7:0] CHAIN_BANK0_BASE = 8'd0;
+  localparam logic [7:0] CHAIN_BANK1_BASE = 8'd34;
+  localparam logic [7:0] CHAIN_SIGN_BASE = 8'd68;   // chains of the signing leaf
+  localparam logic [7:0] WOTS_SIG_BASE = 8'd102;    // SIG_WOTS staging
+  localparam logic [7:0] TREE_STACK_BASE = 8'd136;  // node of height z at base + z
+  localparam logic [7:0] AUTH_BASE = 8'd152;        // auth node of height z at base + z
+  localparam logic [7:0] FREE_BASE = 8'd168;
+
+  // Tree node (height, index) of a Merkle or FORS tree, in buffer index[0].
+  // The sibling of the signing path at each height goes to the auth area
+  // instead of the stack, where its parent reads it and the output push
+  // finds it afterwards.
+  function automatic logic [7:0] tree_node_addr(
+    input logic [3:0]  height,
+    input logic [19:0] index,
+    input logic        auth_enable,
+    input logic [19:0] auth_leaf
+  );
+    logic [19:0] path_sibling;
+    path_sibling = (auth_leaf >> height) ^ 20'd1;
+    if (auth_enable && (index == path_sibling)) begin
+      return AUTH_BASE + {4'd0, height};
+    end
+    return TREE_STACK_BASE + {4'd0, height};
+  endfunction
+
+endpackage
