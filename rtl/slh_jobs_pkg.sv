@@ -80,6 +80,28 @@ package slh_jobs_pkg;
     return (kind == JOB_T) || (kind == JOB_HMSG) || (kind == JOB_PRF_MSG);
   endfunction
 
+  // RESULT TAG USER CODES
+  // Codes of the shared engines, under the owner of the controller that
+  // runs them. A chain step carries 4'b0 and its pool entry. User codes
+  // 4'b1011 to 4'b1111 stay free for the controllers.
+  localparam logic [3:0] USER_WOTS_PRF = 4'b1000;
+  localparam logic [3:0] USER_WOTS_T = 4'b1001;
+  localparam logic [3:0] USER_TREE_H = 4'b1010;
+
+  // WOTS+ ENGINE MODES
+  localparam logic [1:0] WOTS_KEYGEN = 2'd0;
+  localparam logic [1:0] WOTS_SIGN = 2'd1;
+  localparam logic [1:0] WOTS_VERIFY = 2'd2;
+
+  // RING REQUEST LEVELS
+  // A controller offers up to three ring jobs a cycle, one per level, and
+  // the arbiter takes the first level that can issue. Valid and job must
+  // not depend on the grant of the same cycle.
+  localparam int RING_LEVELS = 3;
+  localparam int LEVEL_COMPRESS = 0;  // T, H_msg
+  localparam int LEVEL_NODE = 1;      // H
+  localparam int LEVEL_CHAIN = 2;     // F
+
   // NODE BUFFER REQUESTS
   // A controller's node load takes the next n/8 words of the input stream
   // into one node buffer word. With last set, the load closes its segment:
