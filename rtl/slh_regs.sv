@@ -6,7 +6,9 @@ module slh_regs
   input  logic        rst_n,
 
   // AXI4-LITE SLAVE
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0] s_axil_awaddr,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
   input  logic [31:0] s_axil_wdata,
@@ -16,7 +18,9 @@ module slh_regs
   output logic [1:0]  s_axil_bresp,
   output logic        s_axil_bvalid,
   input  logic        s_axil_bready,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0] s_axil_araddr,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        s_axil_arvalid,
   output logic        s_axil_arready,
   output logic [31:0] s_axil_rdata,
@@ -47,5 +51,284 @@ module slh_regs
   input  logic [8:0]  core_leaf,
   input  logic [31:0] core_cycles
 );
+
+  // REGISTER ADDRESSES
+  localparam logic [9:0] WORD_ID = 10'h000;
+  localparam logic [9:0] WORD_CONFIG = 10'h001;
+  localparam logic [9:0] WORD_COMMAND = 10'h004;
+  localparam logic [9:0] WORD_STATUS = 10'h005;
+  localparam logic [9:0] WORD_IRQ_ENABLE = 10'h006;
+  localparam logic [9:0] WORD_IRQ_STATUS = 10'h007;
+  localparam logic [9:0] WORD_LAYER = 10'h008;
+  localparam logic [9:0] WORD_TREE_LO = 10'h009;
+  localparam logic [9:0] WORD_TREE_HI = 10'h00A;
+  localparam logic [9:0] WORD_LEAF = 10'h00B;
+  localparam logic [9:0] WORD_CYCLES = 10'h00C;
+
+  localparam logic [31:0] ID_VALUE = 32'h51534C48;
+  localparam logic [7:0] VERSION = 8'd1;
+  localparam logic [1:0] ROUND_FIELD = 2'(ROUND_UNITS);
+
+  // CHANNEL STATE
+  logic        awready_q;
+  logic        wready_q;
+  logic        bvalid_q;
+  logic        arready_q;
+  logic        rvalid_q;
+  logic        aw_held_q;
+  logic        w_held_q;
+  logic        ar_held_q;
+  logic [9:0]  awaddr_q;       // word address
+  logic [31:0] wdata_q;
+  logic [3:0]  wstrb_q;
+  logic [9:0]  araddr_q;       // word address
+  logic [31:0] rdata_q;
+
+  logic aw_take;
+  logic w_take;
+  logic ar_take;
+  logic b_done;
+  logic r_done;
+  logic read_do;
+  logic write_do;
+  logic aw_held_next;
+  logic w_held_next;
+  logic ar_held_next;
+  logic bvalid_next;
+  logic rvalid_next;
+  logic write_hold;
+
+  // Ready and valid outputs drop in the reset's first core cycle, before any
+  // control clock edge can complete a transfer.
+  assign s_axil_awready = awready_q & rst_n & ~core_in_reset;
+  assign s_axil_wready = wready_q & rst_n & ~core_in_reset;
+  assign s_axil_bvalid = bvalid_q & rst_n;
+  assign s_axil_arready = arready_q & rst_n;
+  assign s_axil_rvalid = rvalid_q & rst_n;
+  assign s_axil_bresp = 2'b00;
+  assign s_axil_rresp = 2'b00;
+  assign s_axil_rdata = rdata_q;
+
+  assign aw_take = s_axil_awvalid & s_axil_awready;
+  assign w_take = s_axil_wvalid & s_axil_wready;
+  assign ar_take = s_axil_arvalid & s_axil_arready;
+  assign b_done = s_axil_bvalid & s_axil_bready;
+  assign r_done = s_axil_rvalid & s_axil_rready;
+
+  // One access at a time, read first
+  assign read_do = ar_held_q;
+  assign write_do = aw_held_q & w_held_q & ~ar_held_q & ~core_in_reset;
+
+  assign aw_held_next = aw_take | (aw_held_q & ~write_do);
+  assign w_held_next = w_take | (w_held_q & ~write_do);
+  assign ar_held_next = ar_take | (ar_held_q & ~read_do);
+  assign bvalid_next = bvalid_q ? ~b_done : write_do;
+  assign rvalid_next = rvalid_q ? ~r_done : read_do;
+  assign write_hold = bvalid_next | core_in_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      arready_q <= 1'b0;
+      rvalid_q <= 1'b0;
+      aw_held_q <= 1'b0;
+      w_held_q <= 1'b0;
+      ar_held_q <= 1'b0;
+    end else begin
+      awready_q <= ~aw_held_next & ~write_hold;
+      wready_q <= ~w_held_next & ~write_hold;
+      bvalid_q <= bvalid_next;
+      arready_q <= ~ar_held_next & ~rvalid_next;
+      rvalid_q <= rvalid_next;
+      aw_held_q <= aw_held_next;
+      w_held_q <= w_held_next;
+      ar_held_q <= ar_held_next;
+    end
+  end
+
+  // Input registers
+  always_ff @(posedge clk) begin
+    if (awready_q) begin
+      awaddr_q <= s_axil_awaddr[11:2];
+    end
+    if (wready_q) begin
+      wdata_q <= s_axil_wdata;
+      wstrb_q <= s_axil_wstrb;
+    end
+    if (arready_q) begin
+      araddr_q <= s_axil_araddr[11:2];
+    end
+  end
+
+  // WRITE DECODE
+  logic [9:0] write_word;
+  logic       write_full;
+  logic       command_write;
+  logic [3:0] new_opcode;
+  logic [2:0] new_set;
+  logic       needs_key;
+  logic       engine_busy;
+  logic [3:0] refuse_code;
+
+  assign write_word = awaddr_q;
+  assign write_full = write_do & (&wstrb_q);
+  assign command_write = write_full & (write_word == WORD_COMMAND);
+  assign new_opcode = wdata_q[3:0];
+  assign new_set = wdata_q[6:4];
+  assign needs_key = (new_opcode == OP_KEYGEN_LAYER) | (new_opcode == OP_SIGN_FORS) | (new_opcode == OP_SIGN_LAYER);
+
+  always_comb begin
+    if (engine_busy) begin
+      refuse_code = ERR_BUSY;
+    end else if ((new_opcode == 4'd0) | (new_opcode > OP_VERIFY_LAYER)) begin
+      refuse_code = ERR_BAD_OPCODE;
+    end else if (new_set > 3'd5) begin
+      refuse_code = ERR_BAD_SET;
+    end else if (needs_key & ~core_key_loaded) begin
+      refuse_code = ERR_NO_KEY;
+    end else begin
+      refuse_code = ERR_NONE;
+    end
+  end
+
+  // COMMAND AND STATUS
+  logic       busy_q;
+  logic [3:0] error_q;
+  logic       cmd_valid_q;
+  logic [3:0] cmd_opcode_q;
+  logic [2:0] cmd_set_q;
+  logic       command_start;
+  logic       command_refused;
+  logic       end_by_reset;
+  logic       end_by_done;
+  logic       end_by_error;
+
+  // A core that was still running when the register file was reset keeps
+  // BUSY high through core_busy, and its end raises no interrupt.
+  assign engine_busy = busy_q | core_busy;
+  assign command_start = command_write & (refuse_code == ERR_NONE);
+  assign command_refused = command_write & (refuse_code != ERR_NONE);
+  assign end_by_reset = busy_q & core_in_reset;
+  assign end_by_done = busy_q & ~core_in_reset & core_done;
+  assign end_by_error = busy_q & ~core_in_reset & ~core_done & core_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+      error_q <= ERR_NONE;
+      cmd_valid_q <= 1'b0;
+    end else begin
+      cmd_valid_q <= command_start;
+      if (command_start) begin
+        busy_q <= 1'b1;
+      end else if (end_by_reset | end_by_done | end_by_error) begin
+        busy_q <= 1'b0;
+      end
+
+      if (command_refused) begin
+        error_q <= refuse_code;
+      end else if (command_start | end_by_done) begin
+        error_q <= ERR_NONE;
+      end else if (end_by_reset) begin
+        error_q <= ERR_CORE_RESET;
+      end else if (end_by_error) begin
+        error_q <= core_error_code;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_start) begin
+      cmd_opcode_q <= new_opcode;
+      cmd_set_q <= new_set;
+    end
+  end
+
+  assign cmd_valid = cmd_valid_q;
+  assign cmd_opcode = cmd_opcode_q;
+  assign cmd_set = cmd_set_q;
+
+  // INTERRUPTS
+  logic [1:0] irq_enable_q;
+  logic [1:0] irq_status_q;
+  logic [1:0] irq_status_next;
+  logic [1:0] irq_enable_next;
+  logic [1:0] irq_clear;
+  logic [1:0] irq_set;
+  logic       irq_q;
+
+  assign irq_clear = (write_full & (write_word == WORD_IRQ_STATUS)) ? wdata_q[1:0] : 2'b00;
+  assign irq_set = {command_refused | end_by_reset | end_by_error, end_by_done};
+  assign irq_status_next = (irq_status_q & ~irq_clear) | irq_set;
+  assign irq_enable_next = (write_full & (write_word == WORD_IRQ_ENABLE)) ? wdata_q[1:0] : irq_enable_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      irq_enable_q <= 2'b00;
+      irq_status_q <= 2'b00;
+      irq_q <= 1'b0;
+    end else begin
+      irq_enable_q <= irq_enable_next;
+      irq_status_q <= irq_status_next;
+      irq_q <= |(irq_status_next & irq_enable_next);
+    end
+  end
+
+  assign irq = irq_q & rst_n;
+
+  // INDEX SHADOWS
+  logic [7:0]  layer_q;
+  logic [63:0] tree_q;
+  logic [8:0]  leaf_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      layer_q <= '0;
+      tree_q <= '0;
+      leaf_q <= '0;
+    end else if (write_full) begin
+      case (write_word)
+        WORD_LAYER: layer_q <= wdata_q[7:0];
+        WORD_TREE_LO: tree_q[31:0] <= wdata_q;
+        WORD_TREE_HI: tree_q[63:32] <= wdata_q;
+        WORD_LEAF: leaf_q <= wdata_q[8:0];
+        default: ;
+      endcase
+    end
+  end
+
+  assign cmd_layer = layer_q;
+  assign cmd_tree = tree_q;
+  assign cmd_leaf = leaf_q;
+
+  // READ DATA
+  logic [31:0] read_value;
+  logic [31:0] status_value;
+
+  assign status_value = {20'd0, error_q, 3'd0, core_in_reset, core_key_loaded, core_verify_ok, core_seeded, engine_busy};
+
+  always_comb begin
+    case (araddr_q)
+      WORD_ID: read_value = ID_VALUE;
+      WORD_CONFIG: read_value = {16'd0, VERSION, 6'd0, ROUND_FIELD};
+      WORD_STATUS: read_value = status_value;
+      WORD_IRQ_ENABLE: read_value = {30'd0, irq_enable_q};
+      WORD_IRQ_STATUS: read_value = {30'd0, irq_status_q};
+      WORD_LAYER: read_value = {24'd0, core_layer};
+      WORD_TREE_LO: read_value = core_tree[31:0];
+      WORD_TREE_HI: read_value = core_tree[63:32];
+      WORD_LEAF: read_value = {23'd0, core_leaf};
+      WORD_CYCLES: read_value = core_cycles;
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_do) begin
+      rdata_q <= read_value;
+    end
+  end
 
 endmodule
