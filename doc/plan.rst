@@ -170,3 +170,118 @@ Register file to core
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``clk_ctrl`` is the gated ``clk_core``, so the crossings between the two domains are timed as synchronous paths. A command leaves the register file as ``cmd_valid`` held for one ``clk_ctrl`` period (two core cycles) with ``cmd_opcode``, ``cmd_set``, and the LAYER, TREE and LEAF values; the core takes it on the rising edge of ``cmd_valid``. The core reports back with ``core_busy``, ``core_done`` and ``core_error`` (with ``core_error_code``), each event held for exactly two core cycles so that exactly one control clock edge sees it, and with the levels ``core_seeded``, ``core_verify_ok``, ``core_key_loaded``, ``core_in_reset`` and the engine's LAYER, TREE, LEAF and CYCLES values.
+
+Keccak ring
+-----------
+
+Each round unit is a 1600-bit state register followed by one Keccak-f[1600] round. Unit k feeds unit k+1, and the last unit feeds the input mux of unit 0, so a hash makes 24/R passes and R hashes are in flight. We chose R at the first synthesis (see Size).
+
+Slot schedule:
+
+- A slot is free at unit 0 when it is a bubble or its final permutation has just ended in the last unit. The ring raises ``issue_next`` one cycle ahead, the arbiter grants a job and issues its node buffer reads in that cycle, and the block enters unit 0 in the next.
+- A job enters only when its result has a reserved place, so a result never waits: the digest write to a node buffer has the first claim on that buffer's port.
+- The ring holds in one case, a multi-block absorb (T, H_msg) whose next block is not complete when its slot returns to unit 0. The hold is a register, decided one cycle ahead, and it closes the clock gates of every unit, of the slot tags and of the digest capture. It never reaches the state bits' data inputs.
+- The input mux of unit 0 chooses between the loopback state, a fresh padded block (capacity zero) and the loopback state XOR the next block. Its select depends only on ring state, so it is registered a cycle ahead and cloned to at most 64 loads a copy.
+- Each unit takes its round constant from its own slot's round index, so the constants reach only the seven lane-0 bits that iota changes.
+- The digest register (256 bits) and the message-digest register (392 bits, md, idx_tree and idx_leaf of H_msg) sit beside the last unit and load only when a job ends.
+
+The loop from the last unit into unit 0 cannot take another register stage. It is the path that sets the clock, and the absorb mux is the only logic that unit 0 has beyond the others, which the 100 ps stage balance must absorb.
+
+Masked Keccak core
+------------------
+
+The core holds the state as two 1600-bit shares and is used only for PRF and PRF_msg, the two functions that take the secret seeds. Public bytes (PK.seed, ADRS, opt_rand, M) enter as share 0 with share 1 zero, the seed shares come from the seed store, and only the n-byte result is recombined, after the last permutation. A round takes five cycles: the linear layer (theta, rho, pi) on both shares, then chi on a quarter of the rows per cycle through 400 DOM-independent AND gadgets with registered cross-domain terms, then iota, so a permutation takes 120 cycles. Each gadget takes a fresh mask bit per cycle from a local PRNG with a 400-bit output, which the entropy port reseeds: 7 beats after reset, and 7 more after every 64 permutations. The core refuses to start before the first reseed after reset. An assertion in the RTL holds every permutation to 120 cycles.
+
+For sign, PRF_msg needs all of M before H_msg can start, and M can be longer than the input buffers, so SIGN_FORS takes the message twice on the input stream: once for PRF_msg and once for H_msg on the ring. Verify takes it once.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - instances
+     - word
+     - use
+   * - node buffers
+     - fakeram7_256x256
+     - ``u_nb0``, ``u_nb1``
+     - one n-byte node in bits ``[8n-1:0]``, the rest zero
+     - WOTS+ chain values and ends, FORS leaves and roots, treehash stack, auth paths, staged output
+   * - input stream buffers
+     - fakeram_256x64
+     - ``u_in0``, ``u_in1``
+     - one stream beat (data; tkeep and tlast beside it in flops)
+     - ping-pong queue of 512 beats
+   * - output stream buffers
+     - fakeram_256x64
+     - ``u_out0``, ``u_out1``
+     - one output beat
+     - ping-pong queue of 512 beats
+
+Each macro has one port and a registered read, and its read data is undefined after a cycle without a read. The two node buffers can be read in the same cycle, so H gets both children at once: the two children of an H are kept in different node buffers. A node read is registered only at unit 0's input, and the SRAM output reaches the absorb mux in one cycle. Chain values stay in a node buffer between WOTS+ steps, so one step is a read, 24 rounds and a write.
+
+Cycle budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - plan
+   * - WOTS+ public key, SHAKE-128f (35 chains of 15 steps, then T with 5 absorb blocks)
+     - 660 x 24 / R cycles (7,920 at R = 2)
+     - 525 F and 5 T blocks over R slots at 24 cycles a pass: about 6,400 cycles at R = 2, plus about 130 cycles before the first PRF result
+   * - node read to written digest, no contention
+     - 30 cycles
+     - read 1, absorb 1, 24 rounds, digest capture 1: the write is in cycle 27 after the read
+   * - masked permutation
+     - 120 cycles
+     - 24 rounds of 5 cycles
+   * - PRF supply for WOTS+
+     - 35 PRF per key
+     - 35 x 120 = 4,200 cycles, overlapped with the chains
+
+The testbench's workload run measures the WOTS+ figure at the ports: a KEYGEN_LAYER for SLH-DSA-SHAKE-128f computes eight WOTS+ public keys and their tree, and the run prints ``FIGURE wots_pk_cycles N`` (command cycles over eight) and ``FIGURE round_units R``, and fails itself when N exceeds 660 x 24 / R, so the bound also holds on the netlists.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``clk_core``
+     - port ``clk_core``
+     - 941 ps
+     - everything but the register file
+   * - ``clk_ctrl``
+     - clock gate ``u_clocks/u_ctrl_clock``, divide by 2 of clk_core
+     - 1,882 ps
+     - register file and AXI4-Lite slave
+   * - ``clk_scan``
+     - port ``clk_core`` in shift mode
+     - 10 ns
+     - every scan flop
+
+The control clock gate opens when the registered ``clk_ctrl_phase`` is high and the gate was closed in the cycle before. Neither register has a reset, so the control clock runs through every reset and never faster than half rate. The generated clock is declared on the gate's output with clk_core as master, both domains hang on one balanced tree, and the crossings between them are synchronous timed paths without synchronizers. Events from the core to the register file last two core cycles, so exactly one control clock edge takes each.
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode, with 5% OCV early and late on cells and nets. Port delays count from the mean clock arrival at the port registers. Each input is driven by a BUFx2_ASAP7_75t_R and each output carries 5 fF. ``clk_ctrl_phase`` has a budget of 470 ps on clk_core, half the period, since the chip's clock controller drives it from a register beside its divider.
+
+Resets
+------
+
+Each reset port passes a two-stage synchronizer on clk_core, for assertion as well as release, so every internal reset starts and ends at a core clock edge and the logic behind it sees a synchronous reset. Every other flop with a reset resets synchronously, so every flop outside the synchronizers and the scan-security registers has a scan twin. Ready and valid outputs are ANDed with the registered reset of their domain. The register file holds AXI4-Lite writes off while the core domain is in reset, and a core reset during a command ends it with error CORE_RESET. What each reset clears and keeps, and the minimum length of 8 core cycles, are given in interface.rst. That length covers the two synchronizer stages, one cycle of synchronous reset in the logic and one full control clock period (two core cycles), with two cycles of margin.
+
+Scan
+----
+
+Scan must not read out or plant secrets. When scan_mode rises, a wipe counter (non-scan) forces the scan enable of every scan flop high and the chain inputs low for 4,096 core cycles, longer than any chain, while scan_out is held low. Every scan flop, and so every secret and every piece of control state, is then zero, and a non-scan flag records the wipe. Only then does scan_en control shifting and scan_out show the chains, and the scan enable of every flop stays scan_mode AND scan_en AND the flag, so scan_en does nothing in functional mode. The SRAM wrappers block access and force their outputs to zero while scan_mode is high, so a capture cycle cannot read a stored seed share. Leaving scan mode asserts both internal resets, which also clears the PRNG's seeded flag, so a planted PRNG state is never used without fresh entropy. In scan mode the reset synchronizers are bypassed from their ports and every clock gate opens through its test enable.
+
+The chains are stitched in the layout, 16 of them by location, and avoid the synchronizers' first stages and the scan-security registers.

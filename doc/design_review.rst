@@ -1,0 +1,90 @@
+Design review
+=============
+
+The plan was reviewed twice before and during the RTL work. Each row below is a fault that a worked case showed in the plan, with its severity, the fix now in the plan and the test or run that covers it. Bench runs are named as in design.json (``+test=NAME``); the scan flush and the placed-timing report are own scripts of the flow.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - SHAKE-256f sign: H_msg gives m = 49 bytes but only the first n = 32 were captured, so the last FORS indices, idx_tree and idx_leaf were lost in every set but 128s.
+     - high
+     - A 392-bit message-digest register beside the last round unit takes the H_msg result.
+     - ``verify`` run: VERIFY_FORS and VERIFY_LAYER for all six sets against the model, which checks md, idx_tree and idx_leaf through the FORS key and the updated TREE and LEAF.
+   * - DR-2
+     - FORS sign at 128f: the 33 secret values are PRF outputs, and a WOTS+ signature shows the chain start for each zero digit, but the output stream took only the digest register.
+     - high
+     - The output formatter also takes the masked core's result and node buffer reads; signature parts are staged in the node buffers and leave in signature order.
+     - ``sign`` run: SIGN_FORS and SIGN_LAYER at 128f, byte for byte against the model, with a zero digit in the layer's WOTS+ message.
+   * - DR-3
+     - Verify with a 1 KB message whose DMA pauses after byte 300: the slot returns to unit 0 with no block, and the ring permutes again or absorbs a stale block.
+     - high
+     - The ring holds through its clock gates while the multi-block slot waits for its block; SIGN_FORS takes the message twice.
+     - ``stream`` run: tvalid pauses at every beat of a block, a message longer than both input buffers; ``sign`` run streams M twice.
+   * - DR-4
+     - Power-on with rst_ctrl_n low: the divider toggle was in the control reset, whose release needs control clock edges, so the gate either never opened or ran at the core rate.
+     - high
+     - The gate enable follows the registered ``clk_ctrl_phase`` ANDed with the inverse of the last enable, with no reset.
+     - ``resets`` and ``clocks`` runs: each reset alone and together at 8 core cycles, an access in the first cycle after each, the phase pin held high and low.
+   * - DR-5
+     - After half of all resets the block's own divide-by-2 rose one core period from the AXI4-Lite master's, leaving 63 ps for an 88 ps output path that the SDC showed as 1,004 ps.
+     - high
+     - The input ``clk_ctrl_phase`` carries the chip divider's phase; the SDC declares clk_ctrl on the gate's output.
+     - ``clocks`` run: AXI4-Lite transfers after resets released in either core phase; the func SDC.
+   * - DR-6
+     - rst_core_n asserted mid-burst: the port registers reset at the next edge, so tready stayed high and the master completed a beat that the logic dropped.
+     - medium
+     - Ready and valid outputs are ANDed with the registered reset of their domain (now synchronous in both directions, see SR-3).
+     - ``resets`` run: resets asserted in each cycle of a transfer, no beat accepted or presented while the domain is in reset.
+   * - DR-7
+     - Seed shares loaded, scan_mode and scan_en raised: both shares leave on scan_out in about 7 us, and a shifted-in PRNG state makes the masks known.
+     - high
+     - Scan entry wipes every chain before any shift (SR-1); scan exit resets both domains and clears the PRNG's seeded flag; scan_out is gated.
+     - Scan flush script (loads a key, enters scan, shifts every chain); ``scan`` run (after exit the masked core waits for fresh entropy).
+   * - DR-8
+     - The digest register drawn east of NB1 added at least 43 um of wire after the last round unit.
+     - low
+     - Digest and message-digest registers sit beside the last round unit.
+     - Placed timing report: the worst digest-capture path is listed beside the loop path.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - During a sign command unit 0 holds an F input with an unmasked PRF result. Scan entry cleared only the secret group, so the ring state left on scan_out and, Keccak-f being invertible, gave the WOTS+ secret. Seed shares also stayed in the input buffers, readable by a capture cycle.
+     - high
+     - On scan entry the chains shift zeros for 4,096 cycles with scan_out held low before the wiped flag sets, which clears every scan flop (ring, block assembly, results, stream registers). The SRAM wrappers block access and force their outputs to zero while scan_mode is high.
+     - Scan flush script (a key and a running sign before entry, no secret bit on scan_out); ``scan`` run (scan_out low through the wipe).
+   * - SR-2
+     - With scan_mode low an attacker holds scan_en high for one chain length and plants controller state that starts a PRF on the real SK.seed with the output as destination.
+     - high
+     - The scan enable of every scan flop is scan_mode AND scan_en AND the wiped flag (and high during the wipe itself).
+     - Scan flush script (scan_en toggled with scan_mode low changes no flop); ``scan`` run (a command's result is unchanged by scan_en in functional mode).
+   * - SR-3
+     - rst_core_n falls 200 ps before an edge: the AND gate dropped tready inside the DMA engine's setup window, and core flops changed inside their setup window, feeding the live control domain.
+     - high
+     - Reset assertion is synchronized as well as release; ready and valid are gated by the registered reset. The minimum reset length is 8 core cycles.
+     - ``resets`` run: reset edges at arbitrary sub-cycle times, with checks that tready, ent_ready and tvalid change only after core clock edges.
+   * - SR-4
+     - rst_core_n low alone: a command write was accepted and answered, the controllers in reset ignored it, and firmware waited for an interrupt that never came.
+     - medium
+     - AWREADY and WREADY stay low while the core is in reset; a core reset while BUSY ends the command with error CORE_RESET.
+     - ``resets`` run: a write held off during a core reset, and a command accepted before a core reset ending with CORE_RESET.

@@ -1,0 +1,50 @@
+include = "signoff/qujing_slh.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/qujing_slh.v"
+def = "build/final/qujing_slh.def"
+gds = "build/final/qujing_slh.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["func"]
+reason = "chip resets may change at any time; each passes its own two-stage synchronizer on clk_core, assertion included"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["shift"]
+reason = "in scan mode the synchronizers are bypassed so the tester drives the internal resets from the ports"
+
+# POWER
+[power]
+workload = "test=workload"
