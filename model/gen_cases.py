@@ -1,0 +1,332 @@
+import argparse
+import copy
+import filecmp
+import os
+import random
+import sys
+import tempfile
+from concurrent.futures import ProcessPoolExecutor
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import engine as eng
+from slh_dsa import SETS, SlhDsa, by_short_name, pure_message
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+WORKERS = 4
+
+# BENCH COSTS
+REGISTER_CYCLES = 8
+COMMAND_OVERHEAD = 40
+
+FLAG_WRITE = 1
+FLAG_CHECK_VERIFY = 2
+FLAG_VERIFY_OK = 4
+FLAG_CHECK_WORD = 8
+
+
+def xor(first, second):
+    return bytes(x ^ y for x, y in zip(first, second))
+
+
+def index_fields(layer, tree, leaf):
+    return layer << 112 | leaf << 96 | tree
+
+
+class Key:
+    def __init__(self, p, seed, zero_root=False):
+        rng = random.Random(seed)
+        n = p.n
+        self.p = p
+        self.sk_seed, self.sk_prf, self.pk_seed = (rng.randbytes(n) for _ in range(3))
+        self.masks = [rng.randbytes(n), rng.randbytes(n)]
+        self.sk, self.pk = SlhDsa(p).keygen_internal(self.sk_seed, self.sk_prf, self.pk_seed)
+        self.pk_root = bytes(n) if zero_root else self.pk[n:]
+
+    def load_segment(self):
+        return (self.masks[0] + xor(self.sk_seed, self.masks[0]) + self.masks[1]
+                + xor(self.sk_prf, self.masks[1]) + self.pk_seed + self.pk_root)
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.engine = eng.Engine()
+        self.stream = eng.InputStream()
+        self.words = []
+        self.output = []
+        self.cycles = 0
+
+    def segment(self, data, fill=0):
+        self.stream.segment(data, fill)
+
+    def command(self, opcode, set_code, write=None, check_verify=False, check_indices=False):
+        flags = 0
+        fields = 0
+        if write is not None:
+            flags |= FLAG_WRITE
+            fields = index_fields(*write)
+            self.engine.write_indices(*write)
+            self.cycles += 4 * REGISTER_CYCLES
+        result = self.engine.command(opcode, set_code, self.stream)
+        if check_verify:
+            flags |= FLAG_CHECK_VERIFY | (FLAG_VERIFY_OK if self.engine.verify_ok else 0)
+        if check_indices:
+            flags |= FLAG_CHECK_WORD
+        beats = len(result.output)
+        self.words.append(opcode << 124 | set_code << 120 | result.error << 92 | flags << 88 | beats << 64 | fields)
+        if check_indices:
+            self.words.append(index_fields(*self.engine.indices()))
+        self.output += result.output
+        self.cycles += result.cycles + COMMAND_OVERHEAD
+        return result
+
+    def write(self, folder):
+        if self.stream.remaining():
+            raise RuntimeError(f"{self.name}: {self.stream.remaining()} input beats left over")
+        beats = self.stream.beats
+        files = {
+            "cmd": [f"{word:032x}" for word in self.words],
+            "in": [f"{beat.last:01x}{beat.keep:02x}{beat.data:016x}" for beat in beats],
+            "out": [f"{last:01x}{data:016x}" for data, last in self.output],
+        }
+        for kind, lines in files.items():
+            with open(os.path.join(folder, f"{self.name}.{kind}.hex"), "w") as handle:
+                handle.write(f"{len(lines):x}\n")
+                handle.writelines(line + "\n" for line in lines)
+        return len(self.words), len(beats), len(self.output)
+
+
+# MODEL SIGNATURE PARTS
+class Signature:
+    def __init__(self, key, message, layers=None):
+        p = key.p
+        scheme = SlhDsa(p)
+        n = p.n
+        self.message = message
+        if layers is None:
+            layers = p.d
+        sk_seed, sk_prf, pk_seed, pk_root = scheme.split_key(key.sk)
+        self.r = scheme.prf_msg(sk_prf, pk_seed, message)
+        md, tree, leaf = scheme.split_digest(scheme.h_msg(self.r, pk_seed, pk_root, message))
+        self.fors = scheme.fors_sign(md, sk_seed, pk_seed, scheme.fors_adrs(tree, leaf))
+        node = scheme.fors_pk_from_sig(self.fors, md, pk_seed, scheme.fors_adrs(tree, leaf))
+        self.roots = [node]
+        self.layers = []
+        for layer in range(layers):
+            if layer > 0:
+                leaf, tree = scheme.next_indices(tree)
+            adrs = scheme.layer_adrs(layer, tree)
+            part = scheme.xmss_sign(node, sk_seed, leaf, pk_seed, adrs)
+            node = scheme.xmss_pk_from_sig(leaf, part, node, pk_seed, scheme.layer_adrs(layer, tree))
+            self.layers.append(part)
+            self.roots.append(node)
+
+    def layer_digits(self, scheme, layer):
+        return scheme.wots_digits(self.roots[layer])
+
+
+def verify_fors(case, key, sig, fill=0, sig_fors=None, check_indices=True):
+    case.segment(sig.r)
+    case.segment(sig.message, fill)
+    case.segment(sig.fors if sig_fors is None else sig_fors)
+    return case.command(eng.VERIFY_FORS, key.p.code, check_indices=check_indices)
+
+
+def verify_stage(case, key, sig, fill=0):
+    """VERIFY_FORS and layer 0, then layer 1's signature at LAYER d-1 against a PK.root the model expects."""
+    p = key.p
+    case.segment(key.pk)
+    case.command(eng.LOAD_PUBLIC, p.code)
+    verify_fors(case, key, sig, fill)
+    case.segment(sig.layers[0])
+    case.command(eng.VERIFY_LAYER, p.code, check_indices=True)
+
+    layer, tree, leaf = case.engine.indices()
+    trial = copy.deepcopy(case.engine)
+    trial.write_indices(p.d - 1, tree, leaf)
+    scratch = eng.InputStream()
+    scratch.segment(sig.layers[1])
+    trial.command(eng.VERIFY_LAYER, p.code, scratch)
+
+    case.segment(key.pk_seed + trial.node)
+    case.command(eng.LOAD_PUBLIC, p.code)
+    case.segment(sig.layers[1])
+    result = case.command(eng.VERIFY_LAYER, p.code, write=(p.d - 1, tree, leaf), check_verify=True,
+                          check_indices=True)
+    assert result.output == [(eng.STATUS_VALID, True)]
+
+
+# CASES
+def keygen_128f():
+    p = by_short_name("128f")
+    case = Case("keygen_128f")
+    key = Key(p, 1001, zero_root=True)
+    case.segment(key.load_segment())
+    case.command(eng.LOAD_KEY, p.code)
+    result = case.command(eng.KEYGEN_LAYER, p.code, write=(p.d - 1, 0, 0), check_indices=True)
+    assert result.output_bytes() == key.pk[p.n:]
+
+    sig = Signature(key, pure_message(b"keygen"), layers=0)
+    verify_fors(case, key, sig)
+    return case
+
+
+def sign_128f():
+    p = by_short_name("128f")
+    scheme = SlhDsa(p)
+    case = Case("sign_128f")
+    key = Key(p, 1002)
+    for count in range(1000):
+        sig = Signature(key, pure_message(b"sign %d" % count), layers=2)
+        if 0 in sig.layer_digits(scheme, 0) and 0 in sig.layer_digits(scheme, 1):
+            break
+    assert 0 in sig.layer_digits(scheme, 0)
+
+    case.segment(key.load_segment())
+    case.command(eng.LOAD_KEY, p.code)
+    case.segment(key.pk_seed)
+    case.segment(sig.message)
+    case.segment(sig.message)
+    case.command(eng.SIGN_FORS, p.code, check_indices=True)
+    for _ in range(2):
+        case.command(eng.SIGN_LAYER, p.code, check_indices=True)
+
+    expected = sig.r + sig.fors + b"".join(sig.layers)
+    produced = b"".join(data.to_bytes(8, "little") for data, _ in case.output)
+    assert produced == expected
+    assert produced == scheme.sign_internal(sig.message, key.sk)[:len(expected)]
+    return case
+
+
+def verify_stages():
+    case = Case("verify_stages")
+    for p in SETS:
+        key = Key(p, 2000 + p.code)
+        sig = Signature(key, pure_message(b"stage %s" % p.name.encode()), layers=2)
+        verify_stage(case, key, sig)
+    return case
+
+
+def verify_full_128s():
+    p = by_short_name("128s")
+    scheme = SlhDsa(p)
+    case = Case("verify_full_128s")
+    key = Key(p, 3000)
+    sig = Signature(key, pure_message(b"full verify"))
+    flipped = bytearray(sig.fors)
+    flipped[len(flipped) // 2] ^= 0x10
+
+    case.segment(key.pk)
+    case.command(eng.LOAD_PUBLIC, p.code)
+    for sig_fors, valid in [(sig.fors, True), (bytes(flipped), False)]:
+        verify_fors(case, key, sig, sig_fors=sig_fors)
+        for layer in range(p.d):
+            case.segment(sig.layers[layer])
+            final = layer == p.d - 1
+            result = case.command(eng.VERIFY_LAYER, p.code, check_verify=final, check_indices=True)
+        assert case.engine.verify_ok == valid
+        assert result.output == [(eng.STATUS_VALID if valid else eng.STATUS_INVALID, True)]
+        assert scheme.verify_internal(sig.message, sig.r + sig_fors + b"".join(sig.layers), key.pk) == valid
+    return case
+
+
+LONG_MESSAGE_BYTES = 5005
+
+
+def verify_long_128f():
+    p = by_short_name("128f")
+    case = Case("verify_long_128f")
+    key = Key(p, 4000)
+    body = random.Random(4001).randbytes(LONG_MESSAGE_BYTES - 2)
+    sig = Signature(key, pure_message(body), layers=2)
+    verify_stage(case, key, sig, fill=0xA5)
+    return case
+
+
+def verify_empty_128f():
+    p = by_short_name("128f")
+    case = Case("verify_empty_128f")
+    key = Key(p, 5000)
+    sig = Signature(key, b"", layers=2)
+    verify_stage(case, key, sig)
+    return case
+
+
+def errors():
+    p = by_short_name("128f")
+    case = Case("errors")
+    key = Key(p, 6000)
+    sig = Signature(key, pure_message(b"errors"), layers=2)
+
+    for opcode, set_code in [(0, 1), (8, 1), (15, 0)]:
+        result = case.command(opcode, set_code, check_indices=True)
+        assert result.error == eng.ERR_BAD_OPCODE
+    for opcode, set_code in [(eng.LOAD_PUBLIC, 6), (eng.VERIFY_FORS, 7)]:
+        result = case.command(opcode, set_code)
+        assert result.error == eng.ERR_BAD_SET
+
+    case.segment(key.load_segment())
+    case.command(eng.LOAD_KEY, p.code)
+    case.segment(key.pk)
+    case.command(eng.LOAD_PUBLIC, p.code)
+    for opcode in [eng.KEYGEN_LAYER, eng.SIGN_FORS, eng.SIGN_LAYER]:
+        result = case.command(opcode, p.code)
+        assert result.error == eng.ERR_NO_KEY
+
+    case.segment(key.pk[:-8])
+    result = case.command(eng.LOAD_PUBLIC, p.code)
+    assert result.error == eng.ERR_FORMAT
+    case.segment(key.pk + random.Random(6001).randbytes(16))
+    case.command(eng.LOAD_PUBLIC, p.code)
+    result = verify_fors(case, key, sig, sig_fors=sig.fors[:-8], check_indices=False)
+    assert result.error == eng.ERR_FORMAT
+
+    # The long segment is checked through the indices of this VERIFY_FORS, because the stage reloads the key.
+    verify_fors(case, key, sig)
+    verify_stage(case, key, sig)
+    return case
+
+
+CASES = [keygen_128f, sign_128f, verify_stages, verify_full_128s, verify_long_128f, verify_empty_128f, errors]
+
+
+def build_case(job):
+    build, folder = job
+    case = build()
+    return (case.name, *case.write(folder), case.cycles)
+
+
+def generate(folder):
+    os.makedirs(folder, exist_ok=True)
+    with ProcessPoolExecutor(max_workers=WORKERS) as pool:
+        written = list(pool.map(build_case, [(build, folder) for build in CASES]))
+    print(f"{'case':20} {'words':>6} {'in':>6} {'out':>6} {'cycles':>9}")
+    for name, words, beats_in, beats_out, cycles in written:
+        print(f"{name:20} {words:6} {beats_in:6} {beats_out:6} {cycles:9}")
+    print(f"{'total':20} {'':6} {'':6} {'':6} {sum(row[-1] for row in written):9}")
+    with open(os.path.join(folder, "index.txt"), "w") as handle:
+        handle.writelines(f"{row[0]} {row[-1]}\n" for row in written)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=CASE_DIR)
+    parser.add_argument("--check", action="store_true", help="regenerate into a scratch folder and compare")
+    args = parser.parse_args()
+    if not args.check:
+        generate(args.out)
+        return 0
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(scratch)
+        names = sorted(name for name in os.listdir(scratch))
+        _, mismatch, missing = filecmp.cmpfiles(CASE_DIR, scratch, names, shallow=False)
+    for name in mismatch + missing:
+        print(f"differs from the generator: tests/cases/{name}")
+    return 1 if mismatch or missing else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
