@@ -149,6 +149,80 @@ def check_errors():
     return checks.results
 
 
+# CASE FILE REPLAY
+CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+def read_hex(path, digits):
+    with open(path) as handle:
+        lines = handle.read().split()
+    count = int(lines[0], 16)
+    body = lines[1:]
+    if count != len(body) or any(len(line) != digits for line in body):
+        raise ValueError(f"{path}: count or width wrong")
+    return [int(line, 16) for line in body]
+
+
+def replay_case(name):
+    base = os.path.join(CASE_DIR, name)
+    words = read_hex(base + ".cmd.hex", 32)
+    stream = eng.InputStream()
+    for value in read_hex(base + ".in.hex", 19):
+        if value >> 73:
+            raise ValueError(f"{name}: input beat has pad bits set")
+        stream.beats.append(eng.Beat(value & (1 << 64) - 1, value >> 64 & 0xFF, bool(value >> 72 & 1)))
+    expected = read_hex(base + ".out.hex", 17)
+    if any(value >> 65 for value in expected):
+        raise ValueError(f"{name}: output beat has pad bits set")
+    expected = [(value & (1 << 64) - 1, bool(value >> 64)) for value in expected]
+
+    engine = eng.Engine()
+    produced = []
+    position = 0
+    while position < len(words):
+        word = words[position]
+        opcode, set_code = word >> 124, word >> 120 & 0xF
+        layer, leaf, tree = word >> 112 & 0xFF, word >> 96 & 0xFFFF, word & (1 << 64) - 1
+        error, flags, beats = word >> 92 & 0xF, word >> 88 & 0xF, word >> 64 & 0xFFFFFF
+        label = f"{name} word {position}"
+        if flags & 1:
+            engine.write_indices(layer, tree, leaf)
+        elif layer or leaf or tree:
+            raise ValueError(f"{label}: indices given without the write flag")
+        result = engine.command(opcode, set_code, stream)
+        if result.error != error or len(result.output) != beats:
+            raise ValueError(f"{label}: error {result.error} and {len(result.output)} beats")
+        if flags & 2 and engine.verify_ok != bool(flags & 4):
+            raise ValueError(f"{label}: VERIFY_OK differs")
+        produced += result.output
+        if flags & 8:
+            position += 1
+            check = words[position]
+            if check != check & ((0xFF << 112) | (0xFFFF << 96) | (1 << 64) - 1):
+                raise ValueError(f"{label}: check word has other bits set")
+            if engine.indices() != (check >> 112 & 0xFF, check & (1 << 64) - 1, check >> 96 & 0xFFFF):
+                raise ValueError(f"{label}: indices differ")
+        position += 1
+    if stream.remaining():
+        raise ValueError(f"{name}: {stream.remaining()} input beats not taken")
+    if produced != expected:
+        raise ValueError(f"{name}: output beats differ")
+
+
+def check_case_files():
+    checks = Checks("case")
+    with open(os.path.join(CASE_DIR, "index.txt")) as handle:
+        names = [line.split()[0] for line in handle if line.strip()]
+    checks.expect("index", names, "no cases listed")
+    for name in names:
+        try:
+            replay_case(name)
+            checks.expect(name, True)
+        except (OSError, ValueError, RuntimeError) as problem:
+            checks.expect(name, False, str(problem))
+    return checks.results
+
+
 # OPENSSL CROSS-CHECK
 def der_length(length):
     if length < 0x80:
@@ -211,7 +285,7 @@ def check_openssl(code, sk, reference, work):
 
 
 def main():
-    results = check_errors()
+    results = check_errors() + check_case_files()
     with ProcessPoolExecutor(max_workers=WORKERS) as pool:
         outcomes = list(pool.map(check_set, range(len(SETS))))
 
