@@ -72,6 +72,44 @@ package slh_jobs_pkg;
     job_tag_t   tag;
   } job_t;
 
+  // n/8, the words of a node
+  function automatic logic [2:0] set_node_words(input logic [2:0] set);
+    case (set)
+      3'd0, 3'd1: return 3'd2;
+      3'd2, 3'd3: return 3'd3;
+      default: return 3'd4;
+    endcase
+  endfunction
+
+  // len, the chains of a WOTS+ key
+  function automatic logic [6:0] set_chains(input logic [2:0] set);
+    case (set)
+      3'd0, 3'd1: return 7'd35;
+      3'd2, 3'd3: return 7'd51;
+      default: return 7'd67;
+    endcase
+  endfunction
+
+  // h', the height of an XMSS tree
+  function automatic logic [3:0] set_tree_height(input logic [2:0] set);
+    case (set)
+      3'd0, 3'd2: return 4'd9;
+      3'd1, 3'd3: return 4'd3;
+      3'd4: return 4'd8;
+      default: return 4'd4;
+    endcase
+  endfunction
+
+  // d, the layers of the hypertree
+  function automatic logic [4:0] set_layers(input logic [2:0] set);
+    case (set)
+      3'd0, 3'd2: return 5'd7;
+      3'd1, 3'd3: return 5'd22;
+      3'd4: return 5'd8;
+      default: return 5'd17;
+    endcase
+  endfunction
+
   function automatic logic job_is_masked(input job_kind_t kind);
     return (kind == JOB_PRF) || (kind == JOB_PRF_MSG);
   endfunction
