@@ -353,6 +353,8 @@ A command names its parameter set. Segments of the input stream end with ``tlast
      - at LAYER = d-1 only: one status beat
      - as SIGN_LAYER; at LAYER = d-1 VERIFY_OK is set when the root equals PK.root
 
+SK.seed and SK.prf are loaded as two shares whose XOR is the value. VERIFY_OK changes only at the end of the VERIFY_LAYER at LAYER = d-1, and LOAD_PUBLIC keeps the node to check.
+
 M is the message as FIPS 205 hashes it (M' of the pure or pre-hash form, which firmware builds). It may be empty; an empty M is one beat with ``tkeep`` zero and ``tlast``. Both copies of M in SIGN_FORS must be the same; the engine does not compare them.
 
 The status beat of the last VERIFY_LAYER is ``tdata = 0x56455249_4659_0001`` when the signature is valid and ``0x56455249_4659_0000`` when it is not, with ``tlast``.
@@ -395,6 +397,8 @@ Command outcomes
      - the engine stalls when both output buffers are full; no data is lost
    * - input stream pauses
      - the engine waits; a pause inside an H_msg block holds the ring
+
+When a command has several faults, the error is BAD_OPCODE, then BAD_SET, then NO_KEY. A refused command takes no input beat and gives no output. A command that ends with FORMAT changes no LAYER, TREE, LEAF or node state.
 
 A command is taken when the write response is sent. BUSY reads high from the first read that follows the write response.
 
