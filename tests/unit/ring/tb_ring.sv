@@ -162,9 +162,9 @@ module tb_ring;
           job_done[tag] = 1'b1;
           done_order.push_back(tag);
           if (cycle != expected) fail($sformatf("tag %0d done at %0d, expected %0d", tag, cycle, expected));
-          if (digest != expect_md[vector][slh_pkg::NODE_BITS-1:0]) fail($sformatf("tag %0d digest %h", tag, digest));
-          if (md_valid != job_md[tag]) fail($sformatf("tag %0d md_valid %b", tag, md_valid));
-          if (md_valid && md != expect_md[vector]) fail($sformatf("tag %0d md %h", tag, md));
+          if (digest !== expect_md[vector][slh_pkg::NODE_BITS-1:0]) fail($sformatf("tag %0d digest %h", tag, digest));
+          if (md_valid !== job_md[tag]) fail($sformatf("tag %0d md_valid %b", tag, md_valid));
+          if (md_valid && md !== expect_md[vector]) fail($sformatf("tag %0d md %h", tag, md));
         end
       end else if (md_valid) begin
         fail("md_valid without done_valid");
