@@ -189,6 +189,7 @@ module slh_fors_treehash
   logic [13:0] node;         // its index within the tree
   logic [13:0] path;         // signing leaf index shifted to that height
   logic [23:0] node_base;    // first global index at that height
+  logic [23:0] tree_base;    // first global leaf index of the tree
   logic [13:0] ring_sel;
   logic        leaf_keep;
 
@@ -214,7 +215,7 @@ module slh_fors_treehash
       roots_done <= '0;
       ring_tree  <= '0;
       leaf       <= '0;
-      node_base  <= '0;
+      tree_base  <= '0;
     end else begin
       case (ring_state)
         RING_LEAF: begin
@@ -226,6 +227,7 @@ module slh_fors_treehash
             level      <= '0;
             node       <= leaf;
             path       <= ring_sel;
+            node_base  <= tree_base;
           end
         end
         RING_NODE: begin
@@ -246,7 +248,7 @@ module slh_fors_treehash
               roots_done <= roots_done + 6'd1;
               ring_tree  <= ring_tree + 6'd1;
               leaf       <= '0;
-              node_base  <= ({18'd0, ring_tree} + 24'd1) << height;
+              tree_base  <= tree_base + leaves;
               ring_state <= (ring_tree == last_tree) ? RING_IDLE : RING_LEAF;
             end else if (node[0]) begin
               ring_state <= RING_NODE;
@@ -295,7 +297,7 @@ module slh_fors_treehash
       end
     end else begin
       ring_job.kind        = JOB_F;
-      ring_job.adrs.hash   = node_base | {10'd0, leaf};
+      ring_job.adrs.hash   = tree_base | {10'd0, leaf};
       ring_job.left_buffer = secret_buffer;
       ring_job.addr0       = secret_addr;
       ring_job.addr1       = secret_addr;

@@ -234,7 +234,6 @@ module slh_sign
     .tree            (command_tree),
     .adrs_kind       (ADRS_TREE),
     .keypair         (16'd0),
-    .index_base      (20'd0),
     .auth_enable     (1'b1),
     .auth_leaf       ({11'd0, command_leaf}),
     .busy            (tree_busy),

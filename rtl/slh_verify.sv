@@ -571,8 +571,9 @@ module slh_verify
   end
 
   // NODE LOADS
-  // SIG_WOTS chain c goes where the engine starts chain c, AUTH of height z
-  // goes opposite the climbing node.
+  // SIG_WOTS chain c goes where the engine starts chain c of the leaf, in
+  // the bank of the leaf's parity. AUTH of height z goes opposite the
+  // climbing node.
   logic [3:0] auth_height;
   logic       auth_odd;
 
@@ -599,7 +600,7 @@ module slh_verify
       end
       S_LOAD_SIG: begin
         load.buffer = load_count[0];
-        load.addr   = CHAIN_BANK0_BASE + {2'd0, load_count[6:1]};
+        load.addr   = (command_leaf[0] ? CHAIN_BANK1_BASE : CHAIN_BANK0_BASE) + {2'd0, load_count[6:1]};
       end
       S_LAYER_AUTH: begin
         load.buffer = ~auth_odd;
