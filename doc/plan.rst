@@ -185,12 +185,20 @@ Slot schedule:
 - Each unit takes its round constant from its own slot's round index, so the constants reach only the seven lane-0 bits that iota changes.
 - The digest register (256 bits) and the message-digest register (392 bits, md, idx_tree and idx_leaf of H_msg) sit beside the last unit and load only when a job ends.
 
+Details of the ring's control, as built:
+
+- ``issue_next`` comes from ring flops (the valid, round and more bits of units R-2 and R-1, and the hold register). At R = 1 it also depends on ``start_valid``, because the single slot can be refilled in the cycle it ends.
+- ``done_valid`` pulses for every job and the digest loads for every job; ``md_valid`` pulses in the same cycle for H_msg jobs only. Intermediate permutations of a multi-block job give no result. After an absorb the slot's ``more`` bit becomes the inverse of ``absorb_last``.
+- The hold reaches the gates through one registered enable per unit (incoming valid and not hold, decided a cycle ahead), each driving 26 gates. The entry selects are cloned one per lane, 64 loads each.
+
 The loop from the last unit into unit 0 cannot take another register stage. It is the path that sets the clock, and the absorb mux is the only logic that unit 0 has beyond the others, which the 100 ps stage balance must absorb.
 
 Masked Keccak core
 ------------------
 
 The core holds the state as two 1600-bit shares and is used only for PRF and PRF_msg, the two functions that take the secret seeds. Public bytes (PK.seed, ADRS, opt_rand, M) enter as share 0 with share 1 zero, the seed shares come from the seed store, and only the n-byte result is recombined, after the last permutation. A round takes five cycles: the linear layer (theta, rho, pi) on both shares, then chi on a quarter of the rows per cycle through 400 DOM-independent AND gadgets with registered cross-domain terms, then iota, so a permutation takes 120 cycles. Each gadget takes a fresh mask bit per cycle from a local PRNG with a 400-bit output, which the entropy port reseeds: 7 beats after reset, and 7 more after every 64 permutations. The core refuses to start before the first reseed after reset. An assertion in the RTL holds every permutation to 120 cycles.
+
+The handshake cycle of a block is round 0's linear cycle, ``perm_done`` is high exactly 120 cycles later, and ``out_valid`` one cycle after that. The chi quarters shift down one slot per cycle, so the 400 gadgets always read the same slot and no wide read mux is needed. The PRNG is a 521-bit LFSR on the trinomial x^521 + x^32 + 1 (primitive, since 2^521 - 1 is prime) advanced 400 steps per cycle, so every mask bit comes straight from a flop; a reseed beat rotates the state by 64 and is XORed in. It is linear, which first-order DOM allows, and it has had no review for leakage. The output XOR sees share 1 only through an AND with an enable that is high in the final cycle of a last block, so intermediate states are never recombined.
 
 For sign, PRF_msg needs all of M before H_msg can start, and M can be longer than the input buffers, so SIGN_FORS takes the message twice on the input stream: once for PRF_msg and once for H_msg on the ring. Verify takes it once.
 
