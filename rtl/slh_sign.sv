@@ -251,7 +251,10 @@ module slh_sign
 
   // LAYER PUSHES
   // SIG_WOTS chain by chain from the engine's staging words, then the auth
-  // node of every height from the auth area.
+  // node of every height from the auth area. The engine looks up SIG_WOTS
+  // through the digits of the node to sign, so the root replaces that node
+  // only after the last push. The root is the last ring result of the
+  // layer, so the digest register still holds it then.
   logic       root_seen;
   logic       wots_seen;
   logic [6:0] push_chain;
@@ -396,6 +399,7 @@ module slh_sign
                 push_chain <= push_chain + 7'd1;
               end
             end else if (push_height == params.hp - 4'd1) begin
+              node_to_sign <= digest & node_mask;
               end_code     <= ERR_NONE;
               end_position <= 1'b1;
               state        <= S_END;
@@ -414,12 +418,6 @@ module slh_sign
           request <= 1'b0;
         end
       endcase
-
-      // The root is the last ring result of a layer, so the digest register
-      // still holds it when the tree engine reports it.
-      if (state == S_LAYER_RUN && root_valid) begin
-        node_to_sign <= digest & node_mask;
-      end
     end
   end
 

@@ -43,9 +43,10 @@ class Case:
         self.beats = []
         self.commands = []
 
-    def command(self, opcode, layer, tree, leaf, error, position, verify_ok, output, node=None):
+    def command(self, opcode, layer, tree, leaf, error, position, verify_ok, output, node=None, pk_root=None):
         self.commands.append(dict(opcode=opcode, layer=layer, tree=tree, leaf=leaf, error=error,
-                                  position=position, verify_ok=verify_ok, output=output, node=node))
+                                  position=position, verify_ok=verify_ok, output=output, node=node,
+                                  pk_root=pk_root))
 
     def write(self, path):
         e = self.engine
@@ -63,6 +64,9 @@ class Case:
                       1 if c["position"] else 0, layer, tree, leaf, c["verify_ok"],
                       1 if c["node"] is not None else 0]
             lines += [(node >> (64 * i)) & ((1 << 64) - 1) for i in range(4)]
+            root = node_word(c["pk_root"]) if c["pk_root"] is not None else 0
+            lines.append(1 if c["pk_root"] is not None else 0)
+            lines += [(root >> (64 * i)) & ((1 << 64) - 1) for i in range(4)]
             lines.append(len(c["output"]))
             for last, value in c["output"]:
                 lines += [last, value]
@@ -125,6 +129,61 @@ def verify_fors_case(code, rng, flaw=None):
     return case
 
 
+def next_position(e, layer, tree):
+    hp = e.p["hp"]
+    return layer + 1, tree >> hp, tree & ((1 << hp) - 1)
+
+
+def sign_layers_case(code, rng, layers):
+    case = sign_fors_case(code, rng)
+    e = case.engine
+    node = case.commands[0]["node"]
+    layer, tree, leaf = case.commands[0]["position"]
+    for _ in range(layers):
+        sig, auth, root = e.sign_layer(node, layer, tree, leaf)
+        position = next_position(e, layer, tree)
+        case.command(OP_SIGN_LAYER, layer, tree, leaf, 0, position, DONT_CARE,
+                     output_beats(b"".join(sig) + b"".join(auth)), root)
+        node = root
+        layer, tree, leaf = position
+    return case
+
+
+def verify_layers_case(code, rng, valid, flaw=None):
+    case = verify_fors_case(code, rng)
+    e = case.engine
+    p = e.p
+    n = p["n"]
+    node = case.commands[0]["node"]
+    layer, tree, leaf = case.commands[0]["position"]
+    final = p["d"] - 1
+    for step in range(2):
+        if step == 1:
+            layer, tree, leaf = final, rng.randrange(1 << p["hp"]), rng.randrange(1 << p["hp"])
+        sig = [rng.randbytes(n) for _ in range(p["len"])]
+        auth = [rng.randbytes(n) for _ in range(p["hp"])]
+        root = e.verify_layer(sig, auth, node, layer, tree, leaf)
+        data = b"".join(sig) + b"".join(auth)
+        position = next_position(e, layer, tree)
+        pk_root = None
+        output = []
+        verify_ok = DONT_CARE
+        error = 0
+        if step == 1:
+            pk_root = root if valid else rng.randbytes(n)
+            output = [(1, 0x5645524946590001 if valid else 0x5645524946590000)]
+            verify_ok = 1 if valid else 0
+        if step == 1 and flaw == "short":
+            data = data[:-n - 8]
+            position, root, output, verify_ok, error = None, None, [], DONT_CARE, ERR_FORMAT
+        if step == 1 and flaw == "long":
+            data += rng.randbytes(40)
+        case.beats += segment(data)
+        case.command(OP_VERIFY_LAYER, layer, tree, leaf, error, position, verify_ok, output, root, pk_root)
+        node = root
+    return case
+
+
 def main():
     folder = Path(sys.argv[1])
     folder.mkdir(parents=True, exist_ok=True)
@@ -137,6 +196,13 @@ def main():
     cases["verify_fors_short_r"] = verify_fors_case(1, rng, "short_r")
     cases["verify_fors_short_sig"] = verify_fors_case(5, rng, "short_sig")
     cases["verify_fors_long_sig"] = verify_fors_case(0, rng, "long_sig")
+    cases["sign_layers_128f"] = sign_layers_case(1, rng, 2)
+    cases["sign_layers_256f"] = sign_layers_case(5, rng, 1) if "--long" in sys.argv else None
+    for code in range(6):
+        cases[f"verify_layers_{code}"] = verify_layers_case(code, rng, code % 2 == 0)
+    cases["verify_layers_short"] = verify_layers_case(3, rng, True, "short")
+    cases["verify_layers_long"] = verify_layers_case(4, rng, True, "long")
+    cases = {name: case for name, case in cases.items() if case is not None}
     for name, case in cases.items():
         case.write(folder / f"{name}.hex")
     (folder / "cases.txt").write_text("".join(f"{name}\n" for name in cases))

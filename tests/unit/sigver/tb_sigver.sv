@@ -560,6 +560,11 @@ module tb_sigver;
       verify_expect = next_value();
       check_node = next_value() != 0;
       node = next_node();
+      if (next_value() != 0) begin
+        pk_root = next_node();
+      end else begin
+        void'(next_node());
+      end
       outputs = int'(next_value());
       out_data.delete();
       out_last.delete();
