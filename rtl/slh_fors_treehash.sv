@@ -26,14 +26,18 @@ module slh_fors_treehash
   output job_t        ring_job,
   input  logic        ring_grant,
   input  logic        ring_done_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  job_tag_t    ring_done_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // MASKED JOBS
   output logic        prf_valid,
   output job_t        prf_job,
   input  logic        prf_grant,
   input  logic        masked_out_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  job_tag_t    masked_out_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // SIG_FORS PUSHES
   output node_push_t  push,
@@ -54,7 +58,9 @@ module slh_fors_treehash
   localparam logic [3:0] USER_SECRET = 4'b1011;
 
   // SET SIZES
+  /* verilator lint_off UNUSEDSIGNAL */
   set_params_t params;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  height;
   logic [5:0]  last_tree;
   logic [13:0] last_leaf;

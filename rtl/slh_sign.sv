@@ -59,7 +59,9 @@ module slh_sign
   localparam logic [3:0] USER_FORS_PK = 4'b1101;
 
   // SET SIZES
+  /* verilator lint_off UNUSEDSIGNAL */
   set_params_t  params;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [255:0] node_mask;
 
   assign params    = set_params(set);
@@ -180,8 +182,10 @@ module slh_sign
   logic        node_valid;
   job_t        node_job;
   logic        root_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        root_buffer;
   logic [7:0]  root_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0]  layer_leaves;
 
   assign layer_start  = (state == S_LAYER_START);

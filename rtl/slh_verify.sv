@@ -65,7 +65,9 @@ module slh_verify
   localparam logic [63:0] STATUS_INVALID = 64'h5645_5249_4659_0000;
 
   // SET SIZES
-  set_params_t params;
+  /* verilator lint_off UNUSEDSIGNAL */
+  set_params_t  params;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [255:0] node_mask;
 
   assign params    = set_params(set);
