@@ -1,0 +1,109 @@
+include flow/settings.mk
+include tools/tools.mk
+
+BUILD := build
+TOP := qujing_slh
+
+# SOURCES
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/slh_pkg.sv rtl/slh_jobs_pkg.sv $(filter-out rtl/slh_pkg.sv rtl/slh_jobs_pkg.sv,$(wildcard rtl/*.sv))
+endif
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
+FLOW_COMMON := flow/setup.tcl flow/parasitics.tcl flow/settings.mk $(CONSTRAINTS)
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hashes of its inputs change, so a stage
+# runs again when the content before it changed, whatever the file dates say.
+stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place picture \
+  checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci clean FORCE
+FORCE:
+
+.DELETE_ON_ERROR:
+
+all: place picture check_floorplan
+
+# SYNTHESIS
+$(BUILD)/synth/inputs.sha256: FORCE
+	@$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) flow/settings.mk)
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	SYNTH_DIR=$(@D) SYNTH_FILES="$(RTL_FILES)" $(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	tail -5 $(@D)/cells_by_unit.txt
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# LAYOUT STAGES
+# $(call layout_stage,STAGE,UPSTREAM FILE,UPSTREAM DATABASE)
+define layout_stage
+$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	@$$(call stamp,$(2) flow/$(1).tcl $(FLOW_COMMON))
+
+$(BUILD)/$(1)/$(1).def: $(BUILD)/$(1)/inputs.sha256
+	STAGE_DIR=$(BUILD)/$(1) NETLIST=$(2) INPUT_DB=$(3) $$(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
+
+$(1): $(BUILD)/$(1)/$(1).def
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v,))
+$(eval $(call layout_stage,pdn,$(BUILD)/floorplan/floorplan.def,$(BUILD)/floorplan/floorplan.odb))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/pdn/pdn.def,$(BUILD)/pdn/pdn.odb))
+$(eval $(call layout_stage,global_place,$(BUILD)/scan_swap/scan_swap.def,$(BUILD)/scan_swap/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/global_place.def,$(BUILD)/global_place/global_place.odb))
+$(eval $(call layout_stage,place,$(BUILD)/scan_stitch/scan_stitch.def,$(BUILD)/scan_stitch/scan_stitch.odb))
+
+# PICTURE
+$(BUILD)/place/placed.png: $(BUILD)/place/place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/place/picture.log; exit 1; }
+
+picture: $(BUILD)/place/placed.png
+
+# CHECKS
+# The flow through global placement and stitching must leave no endpoint
+# unconstrained, no constraint that matches nothing, no illegal macro and no
+# open supply, in either mode.
+$(BUILD)/check/%.txt: $(BUILD)/scan_stitch/scan_stitch.def flow/check.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	MODE=$* INPUT_DB=$(BUILD)/scan_stitch/scan_stitch.odb $(LAYOUT) flow/check.tcl > $@ 2>&1 \
+	  || { tail -30 $@; exit 1; }
+	@grep "^check:" $@
+
+checks: $(BUILD)/check/func.txt $(BUILD)/check/shift.txt
+
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.mk \
+  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+check_floorplan: $(BUILD)/place/place.def $(BUILD)/scan_stitch/scan_stitch.def
+	$(FLOORPLAN_CHECK) --chains $(BUILD)/scan_stitch/chains.txt $(BUILD)/place/place.def
+
+# A copy of the placed design with NB1 mirrored must fail the check.
+check_floorplan_bad: $(BUILD)/place/place.def
+	mkdir -p $(BUILD)/check
+	sed -E '/^ *- u_nb1\.u_macro /s/ N ;/ FN ;/' $< > $(BUILD)/check/mirrored.def
+	! $(FLOORPLAN_CHECK) --chains $(BUILD)/scan_stitch/chains.txt $(BUILD)/check/mirrored.def
+
+# EQUIVALENCE
+$(BUILD)/equiv/synth/report.json: $(BUILD)/synth/$(TOP).v
+	$(call equivalence,$(BUILD)/equiv/synth,$<,$(BUILD)/synth/stages)
+
+$(BUILD)/equiv/stitch/report.json: $(BUILD)/scan_stitch/scan_stitch.def
+	$(call equivalence,$(BUILD)/equiv/stitch,$(BUILD)/scan_stitch/$(TOP).v,$(BUILD)/synth/stages)
+
+equiv_synth: $(BUILD)/equiv/synth/report.json
+equiv_stitch: $(BUILD)/equiv/stitch/report.json
+equiv: equiv_synth equiv_stitch
+
+# CI
+ci: checks equiv
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_swap $(BUILD)/global_place \
+	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/check $(BUILD)/equiv

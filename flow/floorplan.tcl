@@ -1,0 +1,170 @@
+source flow/setup.tcl
+set out $::env(STAGE_DIR)
+
+read_verilog $::env(NETLIST)
+link_design qujing_slh
+read_sdc constraints/func.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+# AREA OF THE SCAN NETLIST
+# Every flop but the synchronizer first stages becomes a scan flop after the
+# floorplan, so each adds the area that its scan twin needs on top.
+set plain [$db findMaster DFFHQNx1_ASAP7_75t_L]
+set twin [$db findMaster SDFHx1_ASAP7_75t_L]
+set scan_extra [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]] - [microns [$plain getWidth]] * [microns [$plain getHeight]]}]
+
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set macros {}
+set unit_area {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set unit [lindex [split [$inst getName] .] 0]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    dict set macros $unit $inst
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $unit_area $unit]} {
+    set area [expr {$area + [dict get $unit_area $unit]}]
+  }
+  dict set unit_area $unit $area
+  if {[string match DFFHQN* [$master getName]] && ![string match *stage1_q* [$inst getName]]} {
+    incr flops
+  }
+}
+set scan_area [expr {$cell_area + $flops * $scan_extra}]
+
+# OUTLINE
+# The core holds the scan netlist and the macros at the starting utilization,
+# twice as wide as it is tall. Height snaps up to whole rows.
+set row_height 0.27
+set site_width 0.054
+set core_area [expr {($scan_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_height [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {round($core_height / $::env(CORE_ASPECT) / $site_width) * $site_width}]
+set margin $::env(CORE_MARGIN)
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+source flow/parasitics.tcl
+
+set core [$block getCoreArea]
+set x0 [microns [$core xMin]]
+set y0 [microns [$core yMin]]
+set x1 [microns [$core xMax]]
+set y1 [microns [$core yMax]]
+puts [format "floorplan: cells %.1f um2, %d flops, scan %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+  $cell_area $flops $scan_area $macro_area $core_width $core_height]
+
+# REGIONS FROM THE DATA FLOW
+# From west to east: input buffers, the control and masked core region, NB0,
+# the ring, NB1, the output formatter and the output buffers. The free width
+# is shared by the cell area of the units that sit in each region.
+set ring_units {u_ring u_arbiter u_addr}
+set east_units {u_stream_out}
+set ring_area 0.0
+set east_area 0.0
+set west_area 0.0
+dict for {unit area} $unit_area {
+  if {$unit in $ring_units} {
+    set ring_area [expr {$ring_area + $area}]
+  } elseif {$unit in $east_units} {
+    set east_area [expr {$east_area + $area}]
+  } else {
+    set west_area [expr {$west_area + $area}]
+  }
+}
+
+set in_width [microns [[[dict get $macros u_in0] getMaster] getWidth]]
+set nb_width [microns [[[dict get $macros u_nb0] getMaster] getWidth]]
+set out_width [microns [[[dict get $macros u_out0] getMaster] getWidth]]
+set free_width [expr {$core_width - 2 * $in_width - 2 * $nb_width}]
+set total_area [expr {$ring_area + $east_area + $west_area}]
+set channel $::env(MACRO_CHANNEL)
+set east_width [expr {max(2 * $channel, $free_width * $east_area / $total_area)}]
+set west_width [expr {max(2 * $channel, ($free_width - $east_width) * $west_area / ($ring_area + $west_area))}]
+set ring_width [expr {$free_width - $east_width - $west_width}]
+
+# MACROS
+# Corners snap down onto the site and row grid of the core.
+proc place_on_grid {inst x y orientation} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x0 [microns [$core xMin]]
+  set y0 [microns [$core yMin]]
+  set x [expr {$x0 + floor(($x - $x0) / 0.054 + 1e-6) * 0.054}]
+  set y [expr {$y0 + floor(($y - $y0) / 0.27 + 1e-6) * 0.27}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+set in_height [microns [[[dict get $macros u_in0] getMaster] getHeight]]
+set nb_height [microns [[[dict get $macros u_nb0] getMaster] getHeight]]
+set nb0_x [expr {$x0 + $in_width + $west_width}]
+set nb1_x [expr {$nb0_x + $nb_width + $ring_width}]
+
+# Every SRAM has its pins on its left edge. MY turns them east and R0 keeps
+# them west, so each macro faces the logic that it serves.
+place_on_grid [dict get $macros u_in0] $x0 [expr {$y1 - $in_height}] MY
+place_on_grid [dict get $macros u_in1] $x0 $y0 MY
+place_on_grid [dict get $macros u_nb0] $nb0_x [expr {$y1 - $nb_height}] MY
+place_on_grid [dict get $macros u_nb1] $nb1_x [expr {$y1 - $nb_height}] R0
+place_on_grid [dict get $macros u_out0] [expr {$x1 - $out_width}] [expr {$y1 - $in_height}] R0
+place_on_grid [dict get $macros u_out1] [expr {$x1 - $out_width}] $y0 R0
+
+# ROWS, HALOS AND TAPS
+# Rows end a halo short of every macro, which keeps cells off the SRAM edges.
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# CHANNELS
+# The gaps between the two input and the two output buffers carry the stream
+# pins into the core. Soft blockages keep global placement out of them, and
+# repair can still put buffers there.
+proc soft_blockage {x_low y_low x_high y_high} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]]
+  $blockage setSoft
+}
+soft_blockage $x0 [expr {$y0 + $in_height}] [expr {$x0 + $in_width + $::env(MACRO_HALO)}] [expr {$y1 - $in_height}]
+soft_blockage [expr {$x1 - $out_width - $::env(MACRO_HALO)}] [expr {$y0 + $in_height}] $x1 [expr {$y1 - $in_height}]
+
+# PINS
+# West and east pins lie in the channels between the stream buffers, north
+# pins over the control region and south pins at the centre, where the clock
+# enters.
+set west_middle [expr {($y0 + $y1) / 2}]
+set channel_low [expr {$y0 + $in_height + $::env(MACRO_HALO)}]
+set channel_high [expr {$y1 - $in_height - $::env(MACRO_HALO)}]
+set_io_pin_constraint -region left:${west_middle}-${channel_high} -pin_names {s_axis_*}
+set_io_pin_constraint -region left:${channel_low}-${west_middle} -pin_names {ent_*}
+set_io_pin_constraint -region right:${channel_low}-${channel_high} -pin_names {m_axis_* irq}
+
+set control_middle [expr {$x0 + $in_width + $west_width / 2}]
+set control_low [expr {$control_middle - max(15, $west_width / 2 - $channel)}]
+set control_high [expr {$control_middle + max(15, $west_width / 2 - $channel)}]
+set_io_pin_constraint -region top:${control_low}-${control_high} -pin_names {s_axil_*}
+
+set south_middle [expr {($x0 + $x1) / 2}]
+set south_low [expr {$south_middle - 20}]
+set south_high [expr {$south_middle + 20}]
+set_io_pin_constraint -region bottom:${south_low}-${south_high} \
+  -pin_names {clk_core clk_ctrl_phase rst_core_n rst_ctrl_n scan_mode scan_en scan_in* scan_out*}
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+# CHECKPOINT
+puts [format "floorplan: regions west %.1f, ring %.1f, east %.1f um" $west_width $ring_width $east_width]
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

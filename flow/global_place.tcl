@@ -1,0 +1,12 @@
+source flow/setup.tcl
+set out $::env(STAGE_DIR)
+read_db $::env(INPUT_DB)
+read_sdc constraints/func.sdc
+source flow/parasitics.tcl
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# CHECKPOINT
+write_db $out/global_place.odb
+write_def $out/global_place.def

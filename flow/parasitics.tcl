@@ -1,0 +1,11 @@
+source $platform/setRC.tcl
+
+# The kit gives the top supply layers no resistance, which stops drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Clock wires are estimated on M5, where the tree is routed.
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* ICG*}

@@ -1,0 +1,47 @@
+source flow/setup.tcl
+set out $::env(STAGE_DIR)
+read_db $::env(INPUT_DB)
+read_sdc constraints/func.sdc
+source flow/parasitics.tcl
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+# Timing is repaired at the slow corner with ideal clocks, the scan flops and
+# clock gates in place, and the derates and uncertainty of the constraints.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max > $out/wns.txt
+report_tns >> $out/wns.txt
+report_design_area >> $out/wns.txt
+report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.txt
+report_checks -path_delay max -fields {slew cap fanout} > $out/worst.txt
+
+# The ring's size follows ROUND_UNITS, so the last unit is found by name.
+set last_unit 0
+while {[llength [get_cells -quiet "u_ring.gen_unit\[[expr {$last_unit + 1}]\].u_unit.gen_lane*"]]} {
+  incr last_unit
+}
+set unit0 [get_cells "u_ring.gen_unit\[0\].u_unit.gen_lane*"]
+set last [get_cells "u_ring.gen_unit\[$last_unit\].u_unit.gen_lane*"]
+report_checks -path_delay max -from $last -to $unit0 -fields {slew cap fanout} > $out/ring_loop.txt
+report_checks -path_delay max -from [get_cells {u_nb0.u_macro u_nb1.u_macro}] -to $unit0 \
+  -fields {slew cap fanout} > $out/node_read.txt
+report_checks -path_delay max -to [get_cells {u_ring.digest_q* u_ring.message_digest_q*}] \
+  -fields {slew cap fanout} > $out/digest_capture.txt
+report_checks -path_delay max -from [all_inputs] -group_path_count 5 -format end > $out/ports.txt
+report_checks -path_delay max -to [all_outputs] -group_path_count 5 -format end >> $out/ports.txt
+report_checks -path_delay max -from [all_inputs] -fields {slew cap fanout} >> $out/ports.txt
+report_checks -path_delay max -to [all_outputs] -fields {slew cap fanout} >> $out/ports.txt
+
+# CHECKPOINT
+write_db $out/place.odb
+write_def $out/place.def

@@ -1,0 +1,259 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import sys
+
+# EXPECTED FLOORPLAN
+PIN_SIDES = [
+    ("s_axis_*", "west", {"M4", "M6"}),
+    ("ent_*", "west", {"M4", "M6"}),
+    ("m_axis_*", "east", {"M4", "M6"}),
+    ("irq", "east", {"M4", "M6"}),
+    ("s_axil_*", "north", {"M5", "M7"}),
+    ("clk_core", "south", {"M5", "M7"}),
+    ("clk_ctrl_phase", "south", {"M5", "M7"}),
+    ("rst_*", "south", {"M5", "M7"}),
+    ("scan_*", "south", {"M5", "M7"}),
+    ("VDD", "supply", {"M9"}),
+    ("VSS", "supply", {"M9"}),
+]
+MACRO_ORIENTATIONS = {
+    "u_in0": "FN",
+    "u_in1": "FN",
+    "u_nb0": "FN",
+    "u_nb1": "N",
+    "u_out0": "N",
+    "u_out1": "N",
+}
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+FLUSH = 0.3
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        found = re.match(r"\s*export\s+(\w+)\s*\?=\s*(\S+)", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "routed_layers": set()}
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()
+    design["die"] = [float(value) / units for value in die]
+    for section in ("COMPONENTS", "PINS", "NETS"):
+        block = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+        for statement in block.group(1).split(";") if block else []:
+            words = statement.split()
+            if words[:1] == ["-"]:
+                read_statement(design, section, words, statement, units)
+    return design
+
+
+def read_statement(design, section, words, statement, units):
+    name = words[1]
+    if section == "COMPONENTS":
+        placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", statement)
+        if placed:
+            x, y, orientation = placed.groups()
+            design["components"][name] = (words[2], float(x) / units, float(y) / units, orientation)
+    elif section == "PINS":
+        pin = design["pins"].setdefault(name, {"layers": set(), "places": []})
+        pin["layers"].update(re.findall(r"\+ LAYER (\S+)", statement))
+        pin["places"].extend((float(x) / units, float(y) / units)
+                             for x, y in re.findall(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", statement))
+    else:
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+        if "ROUTED" in statement:
+            design["routed_layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
+
+
+def read_chains(path):
+    chains = []
+    for line in open(path):
+        words = line.split()
+        if words and words[0].isdigit():
+            chains.append({"length": int(words[1]), "tail": words[3], "members": []})
+        elif words and chains:
+            chains[-1]["members"].append(words[0])
+    return chains
+
+
+def check_outline(design, settings, sizes, failures):
+    x0, y0, x1, y1 = design["die"]
+    margin = float(settings["CORE_MARGIN"])
+    core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    if abs(width - 2 * height) > 0.6:
+        failures.append(f"core is {width:.2f} x {height:.2f} um, not twice as wide as tall")
+    if float(settings["CORE_UTILIZATION"]) != 46 or float(settings["CORE_ASPECT"]) != 0.5:
+        failures.append("settings leave the 46% start or the 2:1 outline")
+
+    area = 0.0
+    for master, x, y, orientation in design["components"].values():
+        area += sizes[master][0] * sizes[master][1]
+    utilization = 100 * area / (width * height)
+    print(f"check_floorplan: utilization {utilization:.1f}% of a {width:.2f} x {height:.2f} um core")
+    if not 45 <= utilization <= 70:
+        failures.append(f"utilization {utilization:.1f}% lies outside 45 to 70%")
+    return core
+
+
+def check_macros(design, settings, sizes, core, failures):
+    macros = {}
+    for name, (master, x, y, orientation) in design["components"].items():
+        if master.startswith("fakeram"):
+            width, height = sizes[master]
+            macros[name.split(".")[0]] = (x, y, x + width, y + height, orientation)
+    if set(macros) != set(MACRO_ORIENTATIONS):
+        failures.append(f"macros found: {sorted(macros)}")
+    for unit, orientation in MACRO_ORIENTATIONS.items():
+        if unit in macros and macros[unit][4] != orientation:
+            failures.append(f"{unit} is {macros[unit][4]}, not {orientation}")
+
+    # A macro is flush with an edge or leaves a channel of at least 10 um.
+    channel = float(settings["MACRO_CHANNEL"]) - 1e-3
+    for unit, (left, bottom, right, top, _) in macros.items():
+        for gap in (left - core[0], bottom - core[1], core[2] - right, core[3] - top):
+            if FLUSH < gap < channel:
+                failures.append(f"{unit} leaves a channel of {gap:.2f} um to the core edge")
+        for other, (other_left, other_bottom, other_right, other_top, _) in macros.items():
+            if other <= unit:
+                continue
+            apart = max(other_left - right, left - other_right, other_bottom - top, bottom - other_top)
+            if apart < channel:
+                failures.append(f"{unit} and {other} are {apart:.2f} um apart")
+    for unit, edge, side in (("u_in0", 0, core[0]), ("u_in1", 0, core[0]), ("u_out0", 2, core[2]), ("u_out1", 2, core[2])):
+        if unit in macros and abs(macros[unit][edge] - side) > FLUSH:
+            failures.append(f"{unit} is not at its edge of the core")
+    if "u_nb0" in macros and "u_nb1" in macros and macros["u_nb0"][2] >= macros["u_nb1"][0]:
+        failures.append("u_nb0 is not west of u_nb1")
+
+    # KEEP-OUTS
+    halo = float(settings["MACRO_HALO"]) - 1e-3
+    intruders = []
+    for name, (master, x, y, orientation) in design["components"].items():
+        if master.startswith("fakeram"):
+            continue
+        width, height = sizes[master]
+        for unit, (left, bottom, right, top, _) in macros.items():
+            if x < right + halo and x + width > left - halo and y < top + halo and y + height > bottom - halo:
+                intruders.append(f"{name} lies in the halo of {unit}")
+    failures.extend(intruders[:5])
+    if len(intruders) > 5:
+        failures.append(f"{len(intruders)} cells in all lie in macro halos")
+
+
+def check_pins(design, failures):
+    x0, y0, x1, y1 = design["die"]
+    for name, pin in design["pins"].items():
+        base = re.sub(r"\[\d+\]$", "", name)
+        rule = next((rule for rule in PIN_SIDES if fnmatch.fnmatch(base, rule[0])), None)
+        if rule is None:
+            failures.append(f"pin {name} has no side")
+            continue
+        _, side, layers = rule
+        if not pin["layers"] <= layers:
+            failures.append(f"pin {name} is on {sorted(pin['layers'])}, not {sorted(layers)}")
+        if side == "supply":
+            continue
+        for x, y in pin["places"]:
+            edges = {"west": abs(x - x0) < 0.5, "east": abs(x - x1) < 0.5,
+                     "south": abs(y - y0) < 0.5, "north": abs(y - y1) < 0.5}
+            if not edges[side]:
+                failures.append(f"pin {name} at ({x:.2f}, {y:.2f}) is not on the {side} edge")
+
+
+def check_layers(design, settings, failures):
+    for key in ("SIGNAL_LAYERS", "CLOCK_LAYERS"):
+        low, high = settings[key].split("-")
+        if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS:
+            failures.append(f"{key} {settings[key]} leaves M1 to M7")
+    above = design["routed_layers"] - set(SIGNAL_LAYERS) - {f"V{level}" for level in range(1, 7)}
+    if above:
+        failures.append(f"signal wires on {sorted(above)}")
+
+
+def check_chains(design, settings, chains, failures):
+    lengths = [chain["length"] for chain in chains]
+    print(f"check_floorplan: {len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    if len(chains) != 16 or int(settings["SCAN_CHAINS"]) != 16:
+        failures.append(f"{len(chains)} chains, not 16")
+    if lengths and max(lengths) - min(lengths) > 1:
+        failures.append("chain lengths differ by more than one flop")
+
+    # Each tail must drive its output gate in the layout, through buffers or
+    # inverter pairs at most.
+    net_of = {pin: name for name, pins in design["nets"].items() for pin in pins}
+    tails = {}
+    for instance, pin in net_of:
+        found = re.match(r"u_clocks\.g_chain\\\[(\d+)\\\]\.u_scan_out_gate$", instance)
+        if not found or pin != "A":
+            continue
+        pins = design["nets"][net_of[(instance, pin)]]
+        inversions = 0
+        for _ in range(20):
+            drivers = [driver for driver, out in pins if out == "Y"]
+            master = design["components"][drivers[0]][0] if drivers else ""
+            if not master.startswith(("BUF", "HB", "INV")) or (drivers[0], "A") not in net_of:
+                break
+            inversions += master.startswith("INV")
+            pins = design["nets"][net_of[(drivers[0], "A")]]
+        tails[int(found.group(1))] = pins if inversions % 2 == 0 else []
+    for index, chain in enumerate(chains):
+        if len(chain["members"]) != chain["length"]:
+            failures.append(f"chain {index} lists {len(chain['members'])} flops for {chain['length']}")
+        for member in chain["members"]:
+            if "stage1_q" in member or "noscan" in member:
+                failures.append(f"chain {index} holds {member}")
+            elif member not in design["components"]:
+                failures.append(f"chain {index} names {member}, which the layout lacks")
+        if (chain["tail"], "QN") not in tails.get(index, []):
+            failures.append(f"chain {index} does not end in its output gate")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--chains", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(args.lef)
+    design = read_def(args.def_file)
+    failures = []
+
+    core = check_outline(design, settings, sizes, failures)
+    check_macros(design, settings, sizes, core, failures)
+    check_pins(design, failures)
+    check_layers(design, settings, failures)
+    check_chains(design, settings, read_chains(args.chains), failures)
+
+    for failure in failures:
+        print(f"check_floorplan: FAIL {failure}")
+    print(f"check_floorplan: {'FAIL' if failures else 'PASS'}, {len(failures)} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
