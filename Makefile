@@ -5,7 +5,9 @@ BUILD := build
 TOP := qujing_slh
 
 # SOURCES
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+# The design's own file list serves once it holds the top.
+RTL_FILES ?= $(shell python3 -c "import json; files = json.load(open('design.json'))['files']; \
+  print(' '.join(files) if 'rtl/$(TOP).sv' in files else '')" 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/slh_pkg.sv rtl/slh_jobs_pkg.sv $(filter-out rtl/slh_pkg.sv rtl/slh_jobs_pkg.sv,$(wildcard rtl/*.sv))
 endif

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    dict set macros $unit $inst
+    dict set macros [lindex [split [$inst getName] .] end-1] $inst
     continue
   }
   set cell_area [expr {$cell_area + $area}]

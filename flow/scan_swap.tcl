@@ -10,15 +10,14 @@ set enable_buffer [$block findInst u_clocks.u_scan_enable_buf]
 set enable_net [[$enable_buffer findITerm Y] getNet]
 
 # SWAP
-# Each flop is rebuilt as its scan twin under the same name and place. The
-# synchronizer first stages and the flags named noscan stay plain.
-set twins {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
-  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+# Each flop is rebuilt as its scan twin of the same size and threshold, under
+# the same name and place. The synchronizer first stages and the flags named
+# noscan stay plain.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![dict exists $twins $master_name]} continue
+  if {![regsub {^DFFHQN(x[123]_ASAP7_75t_S?L)$} $master_name {SDFH\1} twin_name]} continue
   set name [$inst getName]
   if {[string match *noscan* $name] || [string match *stage1_q* $name]} {
     incr kept
@@ -33,7 +32,7 @@ foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
   odb::dbInst_destroy $inst
 
-  set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master_name]] $name]
+  set twin [odb::dbInst_create $block [$db findMaster $twin_name] $name]
   dict for {pin net} $nets {
     [$twin findITerm $pin] connect $net
   }

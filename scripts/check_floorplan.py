@@ -122,7 +122,7 @@ def check_macros(design, settings, sizes, core, failures):
     for name, (master, x, y, orientation) in design["components"].items():
         if master.startswith("fakeram"):
             width, height = sizes[master]
-            macros[name.split(".")[0]] = (x, y, x + width, y + height, orientation)
+            macros[name.split(".")[-2]] = (x, y, x + width, y + height, orientation)
     if set(macros) != set(MACRO_ORIENTATIONS):
         failures.append(f"macros found: {sorted(macros)}")
     for unit, orientation in MACRO_ORIENTATIONS.items():
