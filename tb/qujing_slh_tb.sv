@@ -1,0 +1,1945 @@
+// Self-checking top-level testbench of the SLH-DSA engine.
+module qujing_slh_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG = 12'h004;
+  localparam logic [11:0] ADDR_COMMAND = 12'h010;
+  localparam logic [11:0] ADDR_STATUS = 12'h014;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h018;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h01C;
+  localparam logic [11:0] ADDR_LAYER = 12'h020;
+  localparam logic [11:0] ADDR_TREE_LO = 12'h024;
+  localparam logic [11:0] ADDR_TREE_HI = 12'h028;
+  localparam logic [11:0] ADDR_LEAF = 12'h02C;
+  localparam logic [11:0] ADDR_CYCLES = 12'h030;
+
+  localparam logic [31:0] ID_VALUE = 32'h51534C48;
+
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_SEEDED = 1;
+  localparam int STATUS_VERIFY_OK = 2;
+  localparam int STATUS_KEY_LOADED = 3;
+  localparam int STATUS_CORE_RESET = 4;
+
+  localparam logic [1:0] IRQ_DONE = 2'b01;
+  localparam logic [1:0] IRQ_ERROR = 2'b10;
+
+  // COMMANDS AND ERRORS
+  localparam logic [3:0] OP_LOAD_KEY = 4'd1;
+  localparam logic [3:0] OP_LOAD_PUBLIC = 4'd2;
+  localparam logic [3:0] OP_KEYGEN_LAYER = 4'd3;
+  localparam logic [3:0] OP_SIGN_FORS = 4'd4;
+  localparam logic [3:0] OP_SIGN_LAYER = 4'd5;
+  localparam logic [3:0] OP_VERIFY_FORS = 4'd6;
+  localparam logic [3:0] OP_VERIFY_LAYER = 4'd7;
+
+  localparam logic [3:0] ERROR_NONE = 4'd0;
+  localparam logic [3:0] ERROR_BUSY = 4'd1;
+  localparam logic [3:0] ERROR_BAD_OPCODE = 4'd2;
+  localparam logic [3:0] ERROR_NO_KEY = 4'd4;
+  localparam logic [3:0] ERROR_CORE_RESET = 4'd5;
+
+  localparam int MINIMUM_RESET = 8;     // core cycles
+  localparam int SCAN_WIPE = 4096;      // core cycles
+  localparam int WOTS_SLOTS = 660;      // a WOTS+ key within 660 * 24 / R cycles
+
+  typedef enum int {INPUT_STEADY, INPUT_RANDOM, INPUT_SWEEP, INPUT_SLOW} input_mode_t;
+  typedef enum int {OUTPUT_READY, OUTPUT_RANDOM, OUTPUT_HELD} output_mode_t;
+  typedef enum int {ENTROPY_ALWAYS, ENTROPY_SLOW, ENTROPY_ABSENT} entropy_mode_t;
+
+  // DUT PORTS
+  logic        clk_core = 1'b0;
+  logic        clk_ctrl_phase;
+  logic        rst_core_n = 1'b1;
+  logic        rst_ctrl_n = 1'b1;
+  logic [63:0] s_axis_tdata = '0;
+  logic [7:0]  s_axis_tkeep = '0;
+  logic        s_axis_tlast = 1'b0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic [63:0] ent_data = '0;
+  logic        ent_valid = 1'b0;
+  logic        ent_ready;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tlast;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+  logic        irq;
+  logic [11:0] s_axil_awaddr = '0;
+  logic        s_axil_awvalid = 1'b0;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0]  s_axil_wstrb = '0;
+  logic        s_axil_wvalid = 1'b0;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic        s_axil_arvalid = 1'b0;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  qujing_slh dut (
+    .clk_core       (clk_core),
+    .clk_ctrl_phase (clk_ctrl_phase),
+    .rst_core_n     (rst_core_n),
+    .rst_ctrl_n     (rst_ctrl_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .ent_data       (ent_data),
+    .ent_valid      (ent_valid),
+    .ent_ready      (ent_ready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .irq            (irq),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN SETTINGS
+  real         period_ns = 0.941;
+  longint      period_ps = 941;
+  longint      first_edge_ps = 471;
+  real         skew_ns = 0.235;
+  int unsigned seed = 1;
+  string       test_name = "workload";
+  int          error_count = 0;
+  longint      run_budget = 100000;
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    error_count++;
+    if (error_count >= 10) begin
+      finish_run();
+    end
+  endfunction
+
+  // CORE CLOCK
+  task automatic clock_loop();
+    longint high_ps;
+    longint low_ps;
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    forever begin
+      #(low_ps / 1000.0);
+      clk_core = 1'b1;
+      #(high_ps / 1000.0);
+      clk_core = 1'b0;
+    end
+  endtask
+
+  // The time goes through a real variable because the simulator truncates
+  // $realtime to whole nanoseconds inside an expression.
+  function automatic bit on_core_edge();
+    real now_ns;
+    longint now_ps;
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+    return ((now_ps - first_edge_ps) % period_ps) == 0;
+  endfunction
+
+  // Inputs that tasks drive change a quarter period after the edge. The
+  // simulator would otherwise let a task's write at an edge reach the design
+  // at that same edge.
+  task automatic skew();
+    #(skew_ns);
+  endtask
+
+  // EDGE COUNT AND MASTER CLOCK
+  longint edge_count = 0;
+  logic   master_clock = 1'b0;
+  logic   phase_override = 1'b0;
+  logic   phase_value = 1'b0;
+  longint phase_normal_edges = 0;
+
+  // The master's divider rises at every even core edge. The phase pin is the
+  // divider's level, so the gate opens in the cycle before each master edge.
+  assign clk_ctrl_phase = phase_override ? phase_value : master_clock;
+
+  always @(posedge clk_core) begin
+    edge_count <= edge_count + 1;
+    master_clock <= ~master_clock;
+    phase_normal_edges <= phase_override ? 0 : phase_normal_edges + 1;
+  end
+
+  function automatic bit master_edge_now();
+    return edge_count[0] == 1'b0;
+  endfunction
+
+  task automatic wait_edges(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic master_edge();
+    do begin
+      @(posedge clk_core);
+    end while (!master_edge_now());
+  endtask
+
+  task automatic master_edge_from(longint start_edge);
+    do begin
+      @(posedge clk_core);
+    end while (!master_edge_now() || edge_count < start_edge);
+  endtask
+
+  // RESET MODEL
+  logic        core_sync_first = 1'b0;
+  logic        core_sync = 1'b0;
+  logic        core_sync_last = 1'b0;
+  logic        ctrl_sync_first = 1'b0;
+  logic        ctrl_sync = 1'b0;
+  logic        ctrl_sync_last = 1'b0;
+  longint      core_reset_first_edge = 0;    // first edge at which the core logic sees its reset
+  longint      core_reset_last_edge = 0;
+  int unsigned ctrl_reset_count = 0;
+  bit          flush_on_core_reset = 1'b1;
+  bit          discard_until_core_release = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_sync_first <= rst_core_n;
+    core_sync <= core_sync_first;
+    core_sync_last <= core_sync;
+    ctrl_sync_first <= rst_ctrl_n;
+    ctrl_sync <= ctrl_sync_first;
+    ctrl_sync_last <= ctrl_sync;
+    if (!core_sync && core_sync_last) begin
+      core_reset_first_edge <= edge_count;
+    end
+    if (!core_sync) begin
+      core_reset_last_edge <= edge_count;
+    end
+  end
+
+  // CHECK WINDOWS
+  bit checks_on = 1'b0;
+  bit control_checks_on = 1'b0;      // off from a random start to the next control reset
+  bit scan_window = 1'b0;
+  bit control_silent = 1'b0;
+  bit random_inputs = 1'b0;
+
+  function automatic bit monitoring();
+    return checks_on && !scan_window && !random_inputs;
+  endfunction
+
+  // INPUT STREAM
+  logic [75:0] input_queue [$];
+  logic [75:0] input_beat = '0;
+  bit          input_present = 1'b0;
+  int          input_wait = 0;
+  int          input_position = 0;
+  longint      input_taken = 0;
+  bit          input_flush = 1'b0;
+  bit          input_noise = 1'b0;
+  input_mode_t input_mode = INPUT_STEADY;
+
+  function automatic int input_gap(int position);
+    case (input_mode)
+      INPUT_RANDOM: begin
+        if ($urandom_range(63, 0) == 0) begin
+          return $urandom_range(60, 20);
+        end
+        if ($urandom_range(3, 0) == 0) begin
+          return $urandom_range(8, 1);
+        end
+        return 0;
+      end
+      INPUT_SWEEP: begin
+        return (position % 18 == 17) ? 40 : 2;
+      end
+      INPUT_SLOW: begin
+        return $urandom_range(24, 4);
+      end
+      default: begin
+        return 0;
+      end
+    endcase
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!random_inputs && s_axis_tvalid && s_axis_tready) begin
+      input_present = 1'b0;
+      input_taken = input_taken + 1;
+      input_position = input_beat[72] ? 0 : input_position + 1;
+      input_wait = input_gap(input_position);
+    end
+
+    if (input_flush) begin
+      input_queue.delete();
+      input_present = 1'b0;
+      input_position = 0;
+      input_wait = 0;
+      input_flush = 1'b0;
+    end
+
+    if (!input_present && input_queue.size() != 0) begin
+      if (input_wait > 0) begin
+        input_wait--;
+      end else begin
+        input_beat = input_queue.pop_front();
+        input_present = 1'b1;
+      end
+    end
+
+    if (random_inputs) begin
+      s_axis_tvalid <= 1'($urandom_range(1, 0));
+      s_axis_tdata <= {$urandom, $urandom};
+      s_axis_tkeep <= 8'($urandom);
+      s_axis_tlast <= 1'($urandom_range(1, 0));
+    end else if (input_present) begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= input_beat[63:0];
+      s_axis_tkeep <= input_beat[71:64];
+      s_axis_tlast <= input_beat[72];
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata <= input_noise ? {$urandom, $urandom} : 64'd0;
+      s_axis_tkeep <= input_noise ? 8'($urandom) : 8'd0;
+      s_axis_tlast <= input_noise ? 1'($urandom_range(1, 0)) : 1'b0;
+    end
+  end
+
+  // OUTPUT STREAM
+  logic [64:0]  output_queue [$];
+  longint       output_taken = 0;
+  longint       output_checked = 0;
+  bit           output_discard = 1'b1;
+  output_mode_t output_mode = OUTPUT_READY;
+  string        output_case = "";
+
+  always @(posedge clk_core) begin
+    logic [64:0] expected;
+    if (!random_inputs && m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      output_taken = output_taken + 1;
+      if (!output_discard) begin
+        if (output_queue.size() == 0) begin
+          fail($sformatf("unexpected output beat %h (last %b)", m_axis_tdata, m_axis_tlast));
+        end else begin
+          expected = output_queue.pop_front();
+          if ({m_axis_tlast, m_axis_tdata} !== expected) begin
+            fail($sformatf("%s output beat %0d is %h (last %b), expected %h (last %b)", output_case,
+                           output_checked, m_axis_tdata, m_axis_tlast, expected[63:0], expected[64]));
+          end
+          output_checked = output_checked + 1;
+        end
+      end
+    end
+
+    if (discard_until_core_release && core_sync && !core_sync_last) begin
+      output_discard = 1'b0;
+      discard_until_core_release = 1'b0;
+    end
+
+    if (random_inputs) begin
+      m_axis_tready <= 1'($urandom_range(1, 0));
+    end else begin
+      case (output_mode)
+        OUTPUT_RANDOM: m_axis_tready <= 1'($urandom_range(1, 0));
+        OUTPUT_HELD: m_axis_tready <= 1'b0;
+        default: m_axis_tready <= 1'b1;
+      endcase
+    end
+  end
+
+  // ENTROPY PORT
+  entropy_mode_t entropy_mode = ENTROPY_ALWAYS;
+  logic [63:0]   entropy_word = '0;
+  bit            entropy_present = 1'b0;
+  longint        entropy_taken = 0;
+
+  always @(posedge clk_core) begin
+    if (ent_valid && ent_ready) begin
+      entropy_present = 1'b0;
+      entropy_taken = entropy_taken + 1;
+    end
+
+    case (entropy_mode)
+      ENTROPY_ALWAYS: begin
+        if (!entropy_present) begin
+          entropy_word = {$urandom, $urandom};
+          entropy_present = 1'b1;
+        end
+      end
+      ENTROPY_SLOW: begin
+        if (!entropy_present && $urandom_range(47, 0) == 0) begin
+          entropy_word = {$urandom, $urandom};
+          entropy_present = 1'b1;
+        end
+      end
+      default: begin
+        entropy_present = 1'b0;
+      end
+    endcase
+
+    if (random_inputs) begin
+      ent_valid <= 1'($urandom_range(1, 0));
+      ent_data <= {$urandom, $urandom};
+    end else begin
+      ent_valid <= entropy_present;
+      ent_data <= entropy_word;
+    end
+  end
+
+  // SCAN INPUTS
+  bit scan_noise = 1'b0;
+  bit scan_enable_high = 1'b0;
+  bit scan_level = 1'b0;
+  int scan_run = 0;
+
+  always @(posedge clk_core) begin
+    if (scan_run == 0) begin
+      scan_level = 1'($urandom_range(1, 0));
+      scan_run = ($urandom_range(7, 0) == 0) ? $urandom_range(300, 50) : $urandom_range(4, 1);
+    end
+    scan_run--;
+    if (scan_enable_high) begin
+      scan_en <= 1'b1;
+      scan_in <= 16'($urandom);
+    end else if (scan_noise || random_inputs) begin
+      scan_en <= scan_level;
+      scan_in <= 16'($urandom);
+    end else begin
+      scan_en <= 1'b0;
+      scan_in <= 16'd0;
+    end
+  end
+
+  // AXI4-LITE MASTER
+  // One clocked process runs every transfer, so that the many call sites of
+  // the register tasks stay small. A job holds a write, a read or both, and
+  // both of a pair are issued at the same master edge.
+  typedef enum int {CHANNEL_IDLE, CHANNEL_REQUEST, CHANNEL_RESPONSE, CHANNEL_DONE} channel_state_t;
+
+  bit             job_pending = 1'b0;
+  bit             job_active = 1'b0;
+  bit             job_write = 1'b0;
+  bit             job_read = 1'b0;
+  logic [11:0]    job_write_address = '0;
+  logic [31:0]    job_write_data = '0;
+  logic [3:0]     job_strobe = '0;
+  logic [11:0]    job_read_address = '0;
+  longint         job_start = 0;
+  logic [1:0]     job_response = '0;
+  logic [31:0]    job_read_data = '0;
+  bit             job_aborted = 1'b0;
+  int unsigned    job_resets = 0;
+  int             job_wait = 0;
+  bit             address_done = 1'b0;
+  bit             data_done = 1'b0;
+  channel_state_t write_state = CHANNEL_IDLE;
+  channel_state_t read_state = CHANNEL_IDLE;
+
+  longint axi_request_edge = 0;
+  longint axi_aw_edge = 0;
+  longint axi_w_edge = 0;
+  longint axi_b_edge = 0;
+  longint axi_ar_edge = 0;
+  longint axi_r_edge = 0;
+  longint axi_accept_from = 0;
+  int     axi_timeout = 400;         // master cycles
+  bit     axi_random_ready = 1'b0;
+  bit     write_pending = 1'b0;
+  bit     read_pending = 1'b0;
+
+  function automatic logic response_ready();
+    return axi_random_ready ? 1'($urandom_range(1, 0)) : 1'b1;
+  endfunction
+
+  function automatic void end_job(bit aborted);
+    job_aborted = aborted;
+    job_active = 1'b0;
+    job_pending = 1'b0;
+    write_state = CHANNEL_IDLE;
+    read_state = CHANNEL_IDLE;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (random_inputs) begin
+      s_axil_awaddr <= 12'($urandom);
+      s_axil_awvalid <= 1'($urandom_range(1, 0));
+      s_axil_wdata <= $urandom;
+      s_axil_wstrb <= 4'($urandom);
+      s_axil_wvalid <= 1'($urandom_range(1, 0));
+      s_axil_bready <= 1'($urandom_range(1, 0));
+      s_axil_araddr <= 12'($urandom);
+      s_axil_arvalid <= 1'($urandom_range(1, 0));
+      s_axil_rready <= 1'($urandom_range(1, 0));
+    end else if (master_edge_now()) begin
+      if (!job_active) begin
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+        s_axil_bready <= 1'b0;
+        s_axil_arvalid <= 1'b0;
+        s_axil_rready <= 1'b0;
+      end
+
+      if (job_active && ctrl_reset_count != job_resets) begin
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+        s_axil_bready <= 1'b0;
+        s_axil_arvalid <= 1'b0;
+        s_axil_rready <= 1'b0;
+        write_pending <= 1'b0;
+        read_pending <= 1'b0;
+        end_job(1'b1);
+      end else if (job_pending && !job_active && edge_count >= job_start) begin
+        job_active = 1'b1;
+        job_resets = ctrl_reset_count;
+        job_wait = 0;
+        axi_request_edge = edge_count;
+        if (job_write) begin
+          s_axil_awaddr <= job_write_address;
+          s_axil_awvalid <= 1'b1;
+          s_axil_wdata <= job_write_data;
+          s_axil_wstrb <= job_strobe;
+          s_axil_wvalid <= 1'b1;
+          address_done = 1'b0;
+          data_done = 1'b0;
+          write_state = CHANNEL_REQUEST;
+        end else begin
+          write_state = CHANNEL_DONE;
+        end
+        if (job_read) begin
+          s_axil_araddr <= job_read_address;
+          s_axil_arvalid <= 1'b1;
+          read_state = CHANNEL_REQUEST;
+        end else begin
+          read_state = CHANNEL_DONE;
+        end
+      end else if (job_active) begin
+        case (write_state)
+          CHANNEL_REQUEST: begin
+            if (edge_count >= axi_accept_from) begin
+              if (!address_done && s_axil_awready) begin
+                address_done = 1'b1;
+                axi_aw_edge = edge_count;
+                s_axil_awvalid <= 1'b0;
+              end
+              if (!data_done && s_axil_wready) begin
+                data_done = 1'b1;
+                axi_w_edge = edge_count;
+                s_axil_wvalid <= 1'b0;
+              end
+            end
+            if (address_done && data_done) begin
+              write_state = CHANNEL_RESPONSE;
+              write_pending <= 1'b1;
+              s_axil_bready <= response_ready();
+            end
+          end
+          CHANNEL_RESPONSE: begin
+            if (s_axil_bready && s_axil_bvalid) begin
+              job_response = s_axil_bresp;
+              axi_b_edge = edge_count;
+              s_axil_bready <= 1'b0;
+              write_pending <= 1'b0;
+              write_state = CHANNEL_DONE;
+            end else begin
+              s_axil_bready <= response_ready();
+            end
+          end
+          default: ;
+        endcase
+
+        case (read_state)
+          CHANNEL_REQUEST: begin
+            if (edge_count >= axi_accept_from && s_axil_arready) begin
+              axi_ar_edge = edge_count;
+              s_axil_arvalid <= 1'b0;
+              read_pending <= 1'b1;
+              s_axil_rready <= response_ready();
+              read_state = CHANNEL_RESPONSE;
+            end
+          end
+          CHANNEL_RESPONSE: begin
+            if (s_axil_rready && s_axil_rvalid) begin
+              job_read_data = s_axil_rdata;
+              axi_r_edge = edge_count;
+              if (s_axil_rresp != 2'b00) begin
+                fail($sformatf("read of %h answered %b", job_read_address, s_axil_rresp));
+              end
+              s_axil_rready <= 1'b0;
+              read_pending <= 1'b0;
+              read_state = CHANNEL_DONE;
+            end else begin
+              s_axil_rready <= response_ready();
+            end
+          end
+          default: ;
+        endcase
+
+        job_wait++;
+        if (write_state == CHANNEL_DONE && read_state == CHANNEL_DONE) begin
+          end_job(1'b0);
+        end else if (job_wait > axi_timeout) begin
+          fail($sformatf("AXI4-Lite transfer to %h / %h did not complete", job_write_address, job_read_address));
+          s_axil_awvalid <= 1'b0;
+          s_axil_wvalid <= 1'b0;
+          s_axil_bready <= 1'b0;
+          s_axil_arvalid <= 1'b0;
+          s_axil_rready <= 1'b0;
+          write_pending <= 1'b0;
+          read_pending <= 1'b0;
+          end_job(1'b1);
+        end
+      end
+    end
+  end
+
+  task automatic axi_job(input bit write, input bit read, input logic [11:0] write_address,
+                         input logic [31:0] data, input logic [3:0] strobe, input logic [11:0] read_address,
+                         input longint start_edge);
+    job_write = write;
+    job_read = read;
+    job_write_address = write_address;
+    job_write_data = data;
+    job_strobe = strobe;
+    job_read_address = read_address;
+    job_start = start_edge;
+    job_response = 2'b00;
+    job_aborted = 1'b0;
+    job_pending = 1'b1;
+    wait (!job_pending);
+  endtask
+
+  task automatic axi_write_at(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input longint start_edge, output logic [1:0] response, output bit aborted);
+    axi_job(1'b1, 1'b0, address, data, strobe, 12'd0, start_edge);
+    response = job_response;
+    aborted = job_aborted;
+  endtask
+
+  task automatic axi_read_at(input logic [11:0] address, input longint start_edge,
+                             output logic [31:0] data, output bit aborted);
+    axi_job(1'b0, 1'b1, 12'd0, 32'd0, 4'd0, address, start_edge);
+    data = job_read_data;
+    aborted = job_aborted;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bit aborted;
+    axi_write_at(address, data, 4'hF, 0, response, aborted);
+    if (!aborted && response != 2'b00) begin
+      fail($sformatf("write to %h answered %b", address, response));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit aborted;
+    axi_read_at(address, 0, data, aborted);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(ADDR_STATUS, status);
+  endtask
+
+  // RESET PULSES
+  task automatic begin_core_reset();
+    if (flush_on_core_reset) begin
+      input_flush = 1'b1;
+      output_discard = 1'b1;
+      output_queue.delete();
+      discard_until_core_release = 1'b1;
+    end
+  endtask
+
+  // The port falls at a random time inside a cycle and is sampled low by
+  // exactly `edges` core edges. A release phase of 0 or 1 places the rise in
+  // a core cycle where the master clock is low or high.
+  task automatic perform_reset_pulse(input bit core, input bit ctrl, input int edges, input int release_phase);
+    int unsigned fall_ps;
+    int unsigned rise_ps;
+    fall_ps = $urandom_range(int'(period_ps) - 1, 1);
+    @(posedge clk_core);
+    #(fall_ps / 1000.0);
+    if (core) begin
+      rst_core_n = 1'b0;
+      begin_core_reset();
+    end
+    if (ctrl) begin
+      rst_ctrl_n = 1'b0;
+      ctrl_reset_count++;
+    end
+    repeat (edges) @(posedge clk_core);
+    if (release_phase >= 0 && int'(!master_clock) != release_phase) begin
+      @(posedge clk_core);
+    end
+    rise_ps = $urandom_range(int'(period_ps) - 1, fall_ps);
+    #(rise_ps / 1000.0);
+    if (core) begin
+      rst_core_n = 1'b1;
+    end
+    if (ctrl) begin
+      rst_ctrl_n = 1'b1;
+    end
+  endtask
+
+  // Returns at the edge where the synchronized reset of the domain rises.
+  task automatic wait_release(input bit core);
+    do begin
+      @(posedge clk_core);
+    end while (!(core ? (core_sync_first && !core_sync) : (ctrl_sync_first && !ctrl_sync)));
+  endtask
+
+  // An access issued at the first master edge after the logic leaves reset
+  // must be accepted at the next one.
+  task automatic first_read_after_reset(input string what);
+    logic [31:0] data;
+    bit aborted;
+    longint release_edge;
+    wait_release(1'b0);
+    release_edge = edge_count;
+    control_checks_on = 1'b1;
+    axi_read_at(ADDR_ID, release_edge + 1, data, aborted);
+    if (aborted) begin
+      fail($sformatf("%s: first read after the reset was aborted", what));
+    end else begin
+      if (axi_ar_edge != axi_request_edge + 2) begin
+        fail($sformatf("%s: first read after the reset accepted %0d core cycles after it was issued", what,
+                       axi_ar_edge - axi_request_edge));
+      end
+      if (data !== ID_VALUE) begin
+        fail($sformatf("%s: ID reads %h after the reset", what, data));
+      end
+    end
+  endtask
+
+  task automatic first_write_after_core_reset(input string what);
+    logic [1:0] response;
+    bit aborted;
+    longint release_edge;
+    wait_release(1'b1);
+    release_edge = edge_count;
+    axi_write_at(ADDR_IRQ_ENABLE, 32'd3, 4'hF, release_edge + 1, response, aborted);
+    if (axi_aw_edge != axi_request_edge + 2 || axi_w_edge != axi_request_edge + 2) begin
+      fail($sformatf("%s: first write after the core reset accepted %0d and %0d core cycles after it was issued",
+                     what, axi_aw_edge - axi_request_edge, axi_w_edge - axi_request_edge));
+    end
+    reg_expect(ADDR_IRQ_ENABLE, 32'h3, 32'h3, what);
+  endtask
+
+  // PORT MONITOR
+  logic [40:0] control_seen = '0;
+  bit          control_changed_before = 1'b0;
+  logic [64:0] output_held = '0;
+  bit          output_waiting = 1'b0;
+  int          scan_low_edges = 0;
+
+  always @(posedge clk_core) begin
+    logic [40:0] control_now;
+    bit changed;
+    bit reset_moved;
+    control_now = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid,
+                   s_axil_rresp, s_axil_rdata};
+    changed = (control_now !== control_seen);
+    reset_moved = (core_sync != core_sync_last) || (ctrl_sync != ctrl_sync_last);
+
+    if (monitoring()) begin
+      // DR-6 no transfer while in reset
+      if (!core_sync) begin
+        if (s_axis_tready !== 1'b0) fail("s_axis_tready is high while the core domain is in reset");
+        if (ent_ready !== 1'b0) fail("ent_ready is high while the core domain is in reset");
+        if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is high while the core domain is in reset");
+        if (s_axil_awready !== 1'b0) fail("s_axil_awready is high while the core domain is in reset");
+        if (s_axil_wready !== 1'b0) fail("s_axil_wready is high while the core domain is in reset");
+      end
+      if (!ctrl_sync) begin
+        if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0) begin
+          fail("an AXI4-Lite ready is high while the control domain is in reset");
+        end
+        if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
+          fail("an AXI4-Lite valid is high while the control domain is in reset");
+        end
+        if (irq !== 1'b0) fail("irq is high while the control domain is in reset");
+      end
+
+      // DR-4 and DR-5 control port timing
+      if (changed && !reset_moved) begin
+        if (control_changed_before) begin
+          fail("AXI4-Lite outputs changed on two adjacent core edges");
+        end
+        if (!phase_override && phase_normal_edges > 6 && edge_count[0] == 1'b0) begin
+          fail("AXI4-Lite outputs changed at a core edge that is not a master clock edge");
+        end
+      end
+      if (changed && control_silent) begin
+        fail("the AXI4-Lite port answered while clk_ctrl_phase was held low");
+      end
+      if (control_checks_on && master_edge_now() && !phase_override && phase_normal_edges > 6) begin
+        if (s_axil_bvalid === 1'b1 && !write_pending) fail("write response without a write");
+        if (s_axil_rvalid === 1'b1 && !read_pending) fail("read data without a read");
+      end
+
+      // Output stream holds a beat until it is taken
+      if (output_waiting && core_sync && !reset_moved) begin
+        if (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== output_held) begin
+          fail("m_axis beat changed or was withdrawn before it was taken");
+        end
+      end
+
+      // Scan outputs stay low in functional mode
+      if (scan_low_edges > 1 && scan_out !== 16'd0) begin
+        fail($sformatf("scan_out is %h with scan_mode low", scan_out));
+      end
+    end
+
+    control_seen <= control_now;
+    control_changed_before <= changed && !reset_moved;
+    output_waiting <= (m_axis_tvalid === 1'b1) && !m_axis_tready;
+    output_held <= {m_axis_tlast, m_axis_tdata};
+    scan_low_edges <= scan_mode ? 0 : scan_low_edges + 1;
+  end
+
+  // Ready and valid outputs may move only in the time step of a core edge
+  always @(s_axis_tready or ent_ready or m_axis_tvalid) begin
+    if (monitoring() && !on_core_edge()) begin
+      fail("a stream ready or valid changed between core clock edges");
+    end
+  end
+
+  always @(s_axil_awready or s_axil_wready or s_axil_bvalid or s_axil_arready or s_axil_rvalid) begin
+    if (monitoring() && !on_core_edge()) begin
+      fail("an AXI4-Lite ready or valid changed between core clock edges");
+    end
+  end
+
+  // CASE FILES
+  logic [127:0] case_words [0:4095];
+  logic [127:0] case_inputs [0:65535];
+  logic [127:0] case_outputs [0:65535];
+  string        case_name = "";
+  int           case_word_count = 0;
+  int           case_input_count = 0;
+  int           case_output_count = 0;
+  int           command_positions [$];
+
+  task automatic check_file(input string path, output bit found);
+    int file;
+    file = $fopen(path, "r");
+    found = (file != 0);
+    if (found) begin
+      $fclose(file);
+    end else begin
+      fail($sformatf("missing case file %s", path));
+    end
+  endtask
+
+  task automatic perform_load_case(input string name);
+    bit found;
+    string base;
+    base = {"tests/cases/", name};
+    case_name = name;
+    case_word_count = 0;
+    case_input_count = 0;
+    case_output_count = 0;
+    command_positions.delete();
+
+    check_file({base, ".cmd.hex"}, found);
+    if (!found) return;
+    $readmemh({base, ".cmd.hex"}, case_words);
+    check_file({base, ".in.hex"}, found);
+    if (!found) return;
+    $readmemh({base, ".in.hex"}, case_inputs);
+    check_file({base, ".out.hex"}, found);
+    if (!found) return;
+    $readmemh({base, ".out.hex"}, case_outputs);
+    case_word_count = int'(case_words[0]);
+    case_input_count = int'(case_inputs[0]);
+    case_output_count = int'(case_outputs[0]);
+
+    for (int i = 1; i <= case_word_count; i++) begin
+      command_positions.push_back(i);
+      if (case_words[i][91]) begin
+        i++;
+      end
+    end
+  endtask
+
+  // Queues input beats first to last (1-based, inclusive)
+  task automatic queue_inputs(input int first, input int last);
+    for (int i = first; i <= last; i++) begin
+      input_queue.push_back(case_inputs[i][75:0]);
+    end
+  endtask
+
+  task automatic queue_outputs(input int first, input int last);
+    output_case = case_name;
+    output_checked = 0;
+    for (int i = first; i <= last; i++) begin
+      output_queue.push_back(case_outputs[i][64:0]);
+    end
+  endtask
+
+  // Index of the last beat of the first input segment
+  function automatic int first_segment_end();
+    for (int i = 1; i <= case_input_count; i++) begin
+      if (case_inputs[i][72]) begin
+        return i;
+      end
+    end
+    return case_input_count;
+  endfunction
+
+  function automatic string opcode_name(input logic [3:0] opcode);
+    case (opcode)
+      OP_LOAD_KEY: return "LOAD_KEY";
+      OP_LOAD_PUBLIC: return "LOAD_PUBLIC";
+      OP_KEYGEN_LAYER: return "KEYGEN_LAYER";
+      OP_SIGN_FORS: return "SIGN_FORS";
+      OP_SIGN_LAYER: return "SIGN_LAYER";
+      OP_VERIFY_FORS: return "VERIFY_FORS";
+      OP_VERIFY_LAYER: return "VERIFY_LAYER";
+      default: return $sformatf("opcode %0d", opcode);
+    endcase
+  endfunction
+
+  function automatic string word_name(input int position);
+    return $sformatf("%s command %0d %s set %0d", case_name, position, opcode_name(case_words[position][127:124]),
+                     case_words[position][122:120]);
+  endfunction
+
+  // COMMANDS
+  longint command_accept_edge = 0;
+  longint command_cycles = 0;
+  bit     hold_output_in_fors = 1'b0;
+  bit     case_waits_outputs = 1'b1;
+  longint last_keygen_cycles = 0;
+  longint command_timeout = 600000;
+
+  task automatic write_command(input logic [3:0] opcode, input logic [2:0] set);
+    reg_write(ADDR_COMMAND, {25'd0, set, opcode});
+    command_accept_edge = axi_b_edge;
+  endtask
+
+  task automatic perform_issue_word(input int position);
+    logic [127:0] word;
+    word = case_words[position];
+    if (word[88]) begin
+      reg_write(ADDR_LAYER, {24'd0, word[119:112]});
+      reg_write(ADDR_TREE_LO, word[31:0]);
+      reg_write(ADDR_TREE_HI, word[63:32]);
+      reg_write(ADDR_LEAF, {16'd0, word[111:96]});
+    end
+    if (hold_output_in_fors) begin
+      output_mode = (word[127:124] == OP_SIGN_FORS) ? OUTPUT_HELD : OUTPUT_RANDOM;
+    end
+    write_command(word[127:124], word[122:120]);
+  endtask
+
+  task automatic wait_irq(input string what, output bit timed_out);
+    longint start;
+    start = edge_count;
+    timed_out = 1'b0;
+    forever begin
+      @(posedge clk_core);
+      if (irq === 1'b1) begin
+        command_cycles = edge_count - 1 - command_accept_edge;
+        return;
+      end
+      if (edge_count - start > command_timeout) begin
+        fail($sformatf("%s: no interrupt after %0d core cycles", what, command_timeout));
+        timed_out = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // Waits for the interrupt, clears it and checks STATUS
+  task automatic perform_complete_command(input string what, input logic [3:0] expected_error,
+                                          input bit check_verify, input bit expected_verify, input bit busy_after);
+    logic [31:0] irq_bits;
+    logic [31:0] status;
+    bit timed_out;
+    wait_irq(what, timed_out);
+    if (timed_out) return;
+    reg_read(ADDR_IRQ_STATUS, irq_bits);
+    if (irq_bits[1:0] !== ((expected_error == ERROR_NONE) ? IRQ_DONE : IRQ_ERROR)) begin
+      fail($sformatf("%s: IRQ_STATUS is %b", what, irq_bits[1:0]));
+    end
+    reg_write(ADDR_IRQ_STATUS, irq_bits);
+    read_status(status);
+    if (irq !== 1'b0) begin
+      fail($sformatf("%s: irq still high after IRQ_STATUS was cleared", what));
+    end
+    if (status[STATUS_BUSY] !== busy_after) begin
+      fail($sformatf("%s: BUSY is %b after the interrupt", what, status[STATUS_BUSY]));
+    end
+    if (status[11:8] !== expected_error) begin
+      fail($sformatf("%s: ERROR is %0d, expected %0d", what, status[11:8], expected_error));
+    end
+    if (check_verify && status[STATUS_VERIFY_OK] !== expected_verify) begin
+      fail($sformatf("%s: VERIFY_OK is %b, expected %b", what, status[STATUS_VERIFY_OK], expected_verify));
+    end
+  endtask
+
+  task automatic check_indices(input string what, input logic [127:0] check);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_expect(ADDR_LAYER, 32'hFF, {24'd0, check[119:112]}, {what, " LAYER"});
+    reg_expect(ADDR_LEAF, 32'h1FF, {16'd0, check[111:96]}, {what, " LEAF"});
+    reg_read(ADDR_TREE_LO, low);
+    reg_read(ADDR_TREE_HI, high);
+    if ({high, low} !== check[63:0]) begin
+      fail($sformatf("%s: TREE is %h, expected %h", what, {high, low}, check[63:0]));
+    end
+  endtask
+
+  // Completes a command of the case and checks what its word asks for
+  task automatic perform_finish_word(input int position);
+    logic [127:0] word;
+    logic [31:0] cycles_register;
+    word = case_words[position];
+    perform_complete_command(word_name(position), word[95:92], word[89], word[90], 1'b0);
+    if (word[91]) begin
+      check_indices(word_name(position), case_words[position + 1]);
+    end
+    reg_read(ADDR_CYCLES, cycles_register);
+    if (word[127:124] == OP_KEYGEN_LAYER) begin
+      last_keygen_cycles = command_cycles;
+    end
+    $display("%s: error %0d, %0d cycles to the interrupt, CYCLES %0d", word_name(position), word[95:92],
+             command_cycles, cycles_register);
+  endtask
+
+  task automatic perform_wait_outputs(input string what);
+    longint start;
+    start = edge_count;
+    while (output_queue.size() != 0) begin
+      @(posedge clk_core);
+      if (edge_count - start > 200000) begin
+        fail($sformatf("%s: %0d output beats never arrived", what, output_queue.size()));
+        output_queue.delete();
+      end
+    end
+  endtask
+
+  task automatic perform_prepare_case(input string name);
+    perform_load_case(name);
+    queue_inputs(1, case_input_count);
+    queue_outputs(1, case_output_count);
+    output_discard = 1'b0;
+  endtask
+
+  // Runs the words of the loaded case from the given command on, up to the
+  // first with the stop opcode, whose index is left in case_stop.
+  int case_stop = 0;
+
+  task automatic perform_run_words(input int first, input logic [3:0] stop_opcode);
+    case_stop = command_positions.size();
+    for (int i = first; i < command_positions.size(); i++) begin
+      if (case_words[command_positions[i]][127:124] == stop_opcode) begin
+        case_stop = i;
+        return;
+      end
+      perform_issue_word(command_positions[i]);
+      perform_finish_word(command_positions[i]);
+    end
+    if (case_waits_outputs) begin
+      perform_wait_outputs(case_name);
+    end
+    if (input_queue.size() != 0 || input_present) begin
+      fail($sformatf("%s: %0d input beats were never taken", case_name, input_queue.size() + int'(input_present)));
+      input_flush = 1'b1;
+    end
+  endtask
+
+  // SEQUENCE SERVER
+  // Case and command steps run in this one process, and the tasks below only
+  // pass it their arguments. The simulator copies a task into every place
+  // that calls it, and the bench would otherwise take minutes to compile.
+  typedef enum int {STEP_LOAD_CASE, STEP_PREPARE_CASE, STEP_RUN_WORDS, STEP_ISSUE, STEP_FINISH, STEP_COMPLETE,
+                    STEP_WAIT_OUTPUTS} step_t;
+
+  bit         step_request = 1'b0;
+  step_t      step_kind = STEP_LOAD_CASE;
+  string      step_name = "";
+  int         step_position = 0;
+  logic [3:0] step_opcode = '0;
+  logic [3:0] step_error = '0;
+  bit         step_check_verify = 1'b0;
+  bit         step_verify = 1'b0;
+  bit         step_busy = 1'b0;
+
+  initial begin
+    forever begin
+      wait (step_request);
+      case (step_kind)
+        STEP_LOAD_CASE: perform_load_case(step_name);
+        STEP_PREPARE_CASE: perform_prepare_case(step_name);
+        STEP_RUN_WORDS: perform_run_words(step_position, step_opcode);
+        STEP_ISSUE: perform_issue_word(step_position);
+        STEP_FINISH: perform_finish_word(step_position);
+        STEP_COMPLETE: perform_complete_command(step_name, step_error, step_check_verify, step_verify, step_busy);
+        default: perform_wait_outputs(step_name);
+      endcase
+      step_request = 1'b0;
+    end
+  end
+
+  task automatic step(input step_t kind);
+    step_kind = kind;
+    step_request = 1'b1;
+    wait (!step_request);
+  endtask
+
+  task automatic load_case(input string name);
+    step_name = name;
+    step(STEP_LOAD_CASE);
+  endtask
+
+  task automatic prepare_case(input string name);
+    step_name = name;
+    step(STEP_PREPARE_CASE);
+  endtask
+
+  // Runs commands from index `first` until the first with `stop_opcode`
+  task automatic run_words(input int first, input logic [3:0] stop_opcode);
+    step_position = first;
+    step_opcode = stop_opcode;
+    step(STEP_RUN_WORDS);
+  endtask
+
+  task automatic run_case(input string name);
+    prepare_case(name);
+    run_words(0, 4'd0);
+  endtask
+
+  // Issue and finish take an index into command_positions
+  task automatic issue_command(input int index);
+    step_position = command_positions[index];
+    step(STEP_ISSUE);
+  endtask
+
+  task automatic finish_command(input int index);
+    step_position = command_positions[index];
+    step(STEP_FINISH);
+  endtask
+
+  task automatic complete_command(input string what, input logic [3:0] expected_error, input bit check_verify,
+                                  input bit expected_verify, input bit busy_after = 1'b0);
+    step_name = what;
+    step_error = expected_error;
+    step_check_verify = check_verify;
+    step_verify = expected_verify;
+    step_busy = busy_after;
+    step(STEP_COMPLETE);
+  endtask
+
+  task automatic wait_outputs(input string what);
+    step_name = what;
+    step(STEP_WAIT_OUTPUTS);
+  endtask
+
+  // Loads the key of the loaded case from its first input segment
+  task automatic load_key_of_case();
+    queue_inputs(1, first_segment_end());
+    output_discard = 1'b0;
+    issue_command(0);
+    finish_command(0);
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic value, input int limit, input string what);
+    logic [31:0] status;
+    for (int i = 0; i < limit; i++) begin
+      read_status(status);
+      if (status[bit_index] === value) return;
+    end
+    fail($sformatf("%s: STATUS bit %0d never became %b", what, bit_index, value));
+  endtask
+
+  // RESET SERVER
+  bit reset_request = 1'b0;
+  bit reset_random = 1'b0;
+  bit reset_core = 1'b0;
+  bit reset_ctrl = 1'b0;
+  int reset_edges = 0;
+  int reset_phase = -1;
+
+  initial begin
+    forever begin
+      wait (reset_request);
+      if (reset_random) begin
+        repeat (reset_edges) begin
+          @(posedge clk_core);
+          skew();
+          if ($urandom_range(15, 0) == 0) rst_core_n = ~rst_core_n;
+          if ($urandom_range(15, 0) == 0) rst_ctrl_n = ~rst_ctrl_n;
+        end
+        @(posedge clk_core);
+        skew();
+        rst_core_n = 1'b1;
+        rst_ctrl_n = 1'b1;
+      end else begin
+        perform_reset_pulse(reset_core, reset_ctrl, reset_edges, reset_phase);
+      end
+      reset_request = 1'b0;
+    end
+  end
+
+  task automatic reset_pulse(input bit core, input bit ctrl, input int edges, input int release_phase);
+    reset_random = 1'b0;
+    reset_core = core;
+    reset_ctrl = ctrl;
+    reset_edges = edges;
+    reset_phase = release_phase;
+    reset_request = 1'b1;
+    wait (!reset_request);
+  endtask
+
+  // START-UP
+  task automatic random_start();
+    control_checks_on = 1'b0;
+    random_inputs = 1'b1;
+    reset_random = 1'b1;
+    reset_edges = $urandom_range(200, 20);
+    reset_request = 1'b1;
+    wait (!reset_request);
+    random_inputs = 1'b0;
+    input_flush = 1'b1;
+    output_queue.delete();
+    output_discard = 1'b1;
+  endtask
+
+  task automatic start_up();
+    random_start();
+    reset_pulse(1'b1, 1'b1, MINIMUM_RESET, -1);
+    wait_release(1'b0);
+    checks_on = 1'b1;
+    control_checks_on = 1'b1;
+    output_discard = 1'b0;
+    wait_edges(2);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "start-up");
+    reg_expect(ADDR_STATUS, 32'h0000_0F1D, 32'd0, "start-up STATUS");
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+  endtask
+
+  task automatic read_round_units(output int round_units);
+    logic [31:0] config_value;
+    reg_read(ADDR_CONFIG, config_value);
+    round_units = int'(config_value[1:0]);
+    if (config_value[15:8] !== 8'd1) begin
+      fail($sformatf("CONFIG version is %0d", config_value[15:8]));
+    end
+    if (round_units < 1 || round_units > 3) begin
+      fail($sformatf("CONFIG gives %0d round units", round_units));
+    end
+  endtask
+
+  // WORKLOAD RUN
+  task automatic test_workload();
+    int round_units;
+    longint wots_cycles;
+    read_round_units(round_units);
+    run_case("keygen_128f");
+    wots_cycles = (last_keygen_cycles + 7) / 8;
+    $display("FIGURE cycles %0d", last_keygen_cycles);
+    $display("FIGURE wots_pk_cycles %0d", wots_cycles);
+    $display("FIGURE round_units %0d", round_units);
+    if (round_units > 0 && wots_cycles > WOTS_SLOTS * 24 / round_units) begin
+      fail($sformatf("a WOTS+ public key takes %0d cycles, over the bound of %0d", wots_cycles,
+                     WOTS_SLOTS * 24 / round_units));
+    end
+  endtask
+
+  // SIGN RUN (DR-2, DR-3)
+  // The output is held back for the whole FORS stage and then drained at
+  // random while the layers run, so the output buffers fill up.
+  task automatic test_sign();
+    hold_output_in_fors = 1'b1;
+    run_case("sign_128f");
+    hold_output_in_fors = 1'b0;
+    output_mode = OUTPUT_READY;
+  endtask
+
+  // VERIFY RUN (DR-1)
+  task automatic test_verify();
+    run_case("verify_stages");
+    run_case("verify_full_128s");
+  endtask
+
+  // STREAM RUN (DR-3)
+  // Starts KEYGEN_LAYER of keygen_128f after a core reset with the entropy
+  // port silent, and checks that the command waits.
+  task automatic keygen_without_entropy(input bit queue_result);
+    logic [31:0] status;
+    longint outputs_before;
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    wait_release(1'b1);
+    entropy_mode = ENTROPY_ABSENT;
+    if (queue_result) begin
+      prepare_case("keygen_128f");
+    end else begin
+      load_case("keygen_128f");
+      queue_inputs(1, case_input_count);
+    end
+    output_discard = 1'b0;
+    run_words(0, OP_KEYGEN_LAYER);
+    outputs_before = output_taken;
+    issue_command(case_stop);
+    wait_edges(3000);
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_SEEDED] !== 1'b0) begin
+      fail($sformatf("without entropy STATUS is %h, expected BUSY high and SEEDED low", status));
+    end
+    if (irq !== 1'b0 || output_taken != outputs_before) begin
+      fail("a command that needs the masked core ran without entropy");
+    end
+  endtask
+
+  task automatic test_stream();
+    // Long message, pauses at every position of an H_msg block
+    input_mode = INPUT_SWEEP;
+    output_mode = OUTPUT_RANDOM;
+    input_noise = 1'b1;
+    run_case("verify_long_128f");
+
+    // Empty message
+    input_mode = INPUT_RANDOM;
+    run_case("verify_empty_128f");
+
+    // Entropy absent, then arriving slowly
+    input_mode = INPUT_STEADY;
+    keygen_without_entropy(1'b1);
+    entropy_mode = ENTROPY_SLOW;
+    finish_command(case_stop);
+    run_words(case_stop + 1, 4'd0);
+    reg_expect(ADDR_STATUS, 32'h2, 32'h2, "SEEDED after late entropy");
+    entropy_mode = ENTROPY_ALWAYS;
+
+    // Entropy absent until a core reset
+    keygen_without_entropy(1'b0);
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    complete_command("KEYGEN_LAYER waiting for entropy, ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
+    entropy_mode = ENTROPY_ALWAYS;
+    output_mode = OUTPUT_READY;
+    input_noise = 1'b0;
+  endtask
+
+  // ERRORS RUN
+  task automatic same_cycle_access(input logic [11:0] address, input logic [31:0] old_value,
+                                   input logic [31:0] new_value, input logic [31:0] mask);
+    logic [31:0] data;
+    reg_write(address, old_value);
+    axi_job(1'b1, 1'b1, address, new_value, 4'hF, address, 0);
+    data = job_read_data;
+    if (axi_ar_edge <= axi_aw_edge && axi_ar_edge <= axi_w_edge) begin
+      if ((data & mask) !== (old_value & mask)) begin
+        fail($sformatf("read beside a write to %h returned %h, expected the old value %h", address, data, old_value));
+      end
+    end else if ((data & mask) !== (new_value & mask)) begin
+      fail($sformatf("read after a write to %h returned %h, expected %h", address, data, new_value));
+    end
+    $display("write and read of %h issued together, accepted %0d and %0d core cycles later", address,
+             axi_w_edge - axi_request_edge, axi_ar_edge - axi_request_edge);
+    reg_expect(address, mask, new_value, "after a write beside a read");
+  endtask
+
+  task automatic test_errors();
+    logic [1:0] response;
+    bit aborted;
+    int round_units;
+
+    // Refused and malformed commands, from the reset state
+    run_case("errors");
+
+    // Constant and unused registers
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    read_round_units(round_units);
+    reg_expect(ADDR_CONFIG, 32'hFFFF_00FC, 32'h0000_0100, "CONFIG");
+    reg_expect(12'h008, 32'hFFFF_FFFF, 32'd0, "unused 0x008");
+    reg_write(12'h008, 32'hDEAD_BEEF);
+    reg_expect(12'h008, 32'hFFFF_FFFF, 32'd0, "unused 0x008 after a write");
+    reg_write(12'hFFC, 32'h1234_5678);
+    reg_expect(12'hFFC, 32'hFFFF_FFFF, 32'd0, "unused 0xFFC");
+    reg_write(ADDR_ID, 32'd0);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+
+    // Partial strobes write nothing
+    reg_write(ADDR_IRQ_ENABLE, 32'd0);
+    axi_write_at(ADDR_IRQ_ENABLE, 32'd3, 4'b0001, 0, response, aborted);
+    if (response != 2'b00) fail("a partial write was not answered OKAY");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE after a partial write");
+    reg_write(ADDR_IRQ_STATUS, 32'd3);
+    axi_write_at(ADDR_COMMAND, {25'd0, 3'd1, 4'd0}, 4'b0111, 0, response, aborted);
+    wait_edges(40);
+    reg_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after a partial COMMAND write");
+
+    // Index registers read back
+    reg_write(ADDR_LAYER, 32'hFFFF_FF5A);
+    reg_write(ADDR_TREE_LO, 32'h0123_4567);
+    reg_write(ADDR_TREE_HI, 32'h89AB_CDEF);
+    reg_write(ADDR_LEAF, 32'hFFFF_FFFF);
+    reg_expect(ADDR_LAYER, 32'hFFFF_FFFF, 32'h5A, "LAYER");
+    reg_expect(ADDR_TREE_LO, 32'hFFFF_FFFF, 32'h0123_4567, "TREE_LO");
+    reg_expect(ADDR_TREE_HI, 32'hFFFF_FFFF, 32'h89AB_CDEF, "TREE_HI");
+    reg_expect(ADDR_LEAF, 32'hFFFF_FFFF, 32'h1FF, "LEAF");
+
+    // Interrupt enable, status and clearing
+    write_command(4'd0, 3'd1);
+    wait_edges(20);
+    if (irq !== 1'b0) fail("irq high with IRQ_ENABLE zero");
+    reg_expect(ADDR_IRQ_STATUS, 32'h3, {30'd0, IRQ_ERROR}, "IRQ_STATUS after a refused command");
+    reg_expect(ADDR_STATUS, 32'h0000_0F01, {20'd0, ERROR_BAD_OPCODE, 8'd0}, "STATUS after opcode 0");
+    reg_write(ADDR_IRQ_ENABLE, 32'd1);
+    wait_edges(8);
+    if (irq !== 1'b0) fail("irq high for ERROR with only DONE enabled");
+    reg_write(ADDR_IRQ_ENABLE, 32'd2);
+    wait_edges(8);
+    if (irq !== 1'b1) fail("irq low with ERROR pending and enabled");
+    reg_write(ADDR_IRQ_STATUS, 32'd1);
+    wait_edges(8);
+    if (irq !== 1'b1) fail("writing DONE cleared the ERROR bit");
+    reg_write(ADDR_IRQ_STATUS, 32'd2);
+    wait_edges(8);
+    if (irq !== 1'b0) fail("irq high after IRQ_STATUS was cleared");
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+
+    // BUSY: a LOAD_PUBLIC written during VERIFY_LAYER is refused and takes
+    // none of the stream, so the verify still ends with the model's status.
+    prepare_case("verify_empty_128f");
+    run_words(0, OP_VERIFY_LAYER);
+    issue_command(case_stop);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "BUSY in the first read after the write response");
+    write_command(OP_LOAD_PUBLIC, 3'd1);
+    complete_command("LOAD_PUBLIC while busy", ERROR_BUSY, 1'b0, 1'b0, 1'b1);
+    finish_command(case_stop);
+    run_words(case_stop + 1, 4'd0);
+
+    // A write and a read of one register in one cycle
+    same_cycle_access(ADDR_IRQ_ENABLE, 32'd1, 32'd2, 32'h3);
+    same_cycle_access(ADDR_LAYER, 32'h11, 32'h22, 32'hFF);
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+  endtask
+
+  // RESETS RUN (DR-4, DR-6)
+  task automatic resets_from_random_start();
+    random_start();
+    entropy_mode = ENTROPY_ABSENT;
+
+    reset_pulse(1'b0, 1'b1, MINIMUM_RESET, -1);
+    first_read_after_reset("control reset alone");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE after a control reset");
+    reg_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after a control reset");
+
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    first_write_after_core_reset("core reset alone");
+    reg_expect(ADDR_STATUS, 32'h1B, 32'h0, "STATUS after a core reset");
+
+    reset_pulse(1'b1, 1'b1, MINIMUM_RESET, -1);
+    first_read_after_reset("both resets");
+    reg_expect(ADDR_STATUS, 32'h0000_0F1F, 32'h0, "STATUS after both resets");
+    reg_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after both resets");
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+    entropy_mode = ENTROPY_ALWAYS;
+  endtask
+
+  task automatic core_reset_in_load_key();
+    longint taken_before;
+    load_case("keygen_128f");
+    input_mode = INPUT_SLOW;
+    queue_inputs(1, first_segment_end());
+    taken_before = input_taken;
+    issue_command(0);
+    wait (input_taken >= taken_before + 4);
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    complete_command("LOAD_KEY ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
+    reg_expect(ADDR_STATUS, 32'h18, 32'h0, "STATUS after a core reset in LOAD_KEY");
+    input_mode = INPUT_STEADY;
+    load_key_of_case();
+    reg_expect(ADDR_STATUS, 32'h8, 32'h8, "KEY_LOADED after LOAD_KEY again");
+  endtask
+
+  task automatic core_reset_in_keygen();
+    load_case("keygen_128f");
+    load_key_of_case();
+    issue_command(1);
+    wait_edges($urandom_range(20000, 200));
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    complete_command("KEYGEN_LAYER ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
+    reg_expect(ADDR_STATUS, 32'h0000_0F19, {20'd0, ERROR_CORE_RESET, 8'd0},
+               "STATUS after a core reset in KEYGEN_LAYER");
+  endtask
+
+  // The status beat of a verify waits on the output when the core reset comes
+  task automatic core_reset_with_output_waiting();
+    longint taken_before;
+    output_mode = OUTPUT_HELD;
+    case_waits_outputs = 1'b0;
+    run_case("verify_empty_128f");
+    case_waits_outputs = 1'b1;
+    wait_edges(8);
+    if (m_axis_tvalid !== 1'b1) fail("no status beat waiting after the verify");
+    taken_before = output_taken;
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    wait_release(1'b1);
+    output_mode = OUTPUT_READY;
+    wait_edges(64);
+    if (output_taken != taken_before) fail("an output beat survived a core reset");
+  endtask
+
+  // A control reset in the LOAD_KEY stream and another in KEYGEN_LAYER
+  // leave both commands running to the model's root.
+  task automatic control_resets_in_commands();
+    longint taken_before;
+    prepare_case("keygen_128f");
+    input_mode = INPUT_SLOW;
+    taken_before = input_taken;
+    issue_command(0);
+    wait (input_taken >= taken_before + 4);
+    reset_pulse(1'b0, 1'b1, MINIMUM_RESET, -1);
+    first_read_after_reset("control reset in LOAD_KEY");
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+    wait (input_taken >= taken_before + first_segment_end());
+    wait_status(STATUS_BUSY, 1'b0, 200, "LOAD_KEY across a control reset");
+    reg_expect(ADDR_STATUS, 32'h8, 32'h8, "KEY_LOADED after LOAD_KEY across a control reset");
+    input_mode = INPUT_STEADY;
+
+    issue_command(1);
+    wait_edges($urandom_range(20000, 200));
+    reset_pulse(1'b0, 1'b1, MINIMUM_RESET, -1);
+    first_read_after_reset("control reset in KEYGEN_LAYER");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE after a control reset");
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+    wait (output_checked == 2);
+    wait_status(STATUS_BUSY, 1'b0, 2000, "KEYGEN_LAYER across a control reset");
+    reg_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after a command that outlived a control reset");
+    if (irq !== 1'b0) fail("irq after a command that outlived a control reset");
+    check_indices("KEYGEN_LAYER across a control reset", case_words[command_positions[1] + 1]);
+    run_words(2, 4'd0);
+  endtask
+
+  task automatic both_resets_in_keygen();
+    load_case("keygen_128f");
+    load_key_of_case();
+    issue_command(1);
+    wait_edges($urandom_range(20000, 200));
+    reset_pulse(1'b1, 1'b1, MINIMUM_RESET, -1);
+    first_read_after_reset("both resets in KEYGEN_LAYER");
+    reg_expect(ADDR_STATUS, 32'h0000_0F19, 32'h0, "STATUS after both resets in KEYGEN_LAYER");
+    reg_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after both resets in KEYGEN_LAYER");
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+  endtask
+
+  // The reset port falls in core cycle `offset` after the master edge at
+  // which the COMMAND write of a KEYGEN_LAYER is issued.
+  task automatic reset_in_transfer(input bit core, input bit ctrl, input int offset);
+    logic [1:0] response;
+    logic [31:0] status;
+    bit aborted;
+    longint start;
+    string what;
+    what = $sformatf("%s reset at offset %0d of a command transfer", core ? (ctrl ? "both" : "core") : "control",
+                     offset);
+    load_case("keygen_128f");
+    load_key_of_case();
+    reg_write(ADDR_LAYER, {24'd0, case_words[command_positions[1]][119:112]});
+    master_edge();
+    start = edge_count + 8;
+    fork
+      begin
+        wait_edges(int'(start + offset - edge_count) - 1);
+        reset_pulse(core, ctrl, MINIMUM_RESET, -1);
+      end
+      begin
+        axi_write_at(ADDR_COMMAND, {25'd0, 3'd1, OP_KEYGEN_LAYER}, 4'hF, start, response, aborted);
+        command_accept_edge = axi_b_edge;
+      end
+    join
+    if (ctrl) begin
+      first_read_after_reset(what);
+      reg_write(ADDR_IRQ_ENABLE, 32'd3);
+    end
+    if (core && !ctrl) begin
+      if (axi_aw_edge < core_reset_first_edge && axi_w_edge < core_reset_first_edge) begin
+        complete_command(what, ERROR_CORE_RESET, 1'b0, 1'b0);
+      end else begin
+        if (axi_w_edge <= core_reset_last_edge || axi_aw_edge <= core_reset_last_edge) begin
+          fail($sformatf("%s: the write was accepted while the core was in reset", what));
+        end
+        complete_command(what, ERROR_NO_KEY, 1'b0, 1'b0);
+      end
+    end else if (!core) begin
+      wait_edges(300);
+      read_status(status);
+      if (status[STATUS_KEY_LOADED] !== 1'b1) fail($sformatf("%s: KEY_LOADED dropped", what));
+      if (status[STATUS_BUSY]) begin
+        reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+        wait_release(1'b1);
+        wait_status(STATUS_BUSY, 1'b0, 50, what);
+      end
+      reg_read(ADDR_IRQ_STATUS, status);
+      reg_write(ADDR_IRQ_STATUS, status);
+    end else begin
+      wait_edges(40);
+      reg_expect(ADDR_STATUS, 32'h0000_0F19, 32'h0, what);
+      reg_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, what);
+    end
+  endtask
+
+  task automatic write_during_core_reset();
+    logic [31:0] status;
+    logic [1:0] response;
+    bit aborted;
+    fork
+      reset_pulse(1'b1, 1'b0, 5 * MINIMUM_RESET, -1);
+      begin
+        wait (rst_core_n == 1'b0);
+        wait_edges(4);
+        read_status(status);
+        if (status[STATUS_CORE_RESET] !== 1'b1 || status[STATUS_BUSY] !== 1'b0) begin
+          fail($sformatf("STATUS is %h during an idle core reset", status));
+        end
+        axi_write_at(ADDR_IRQ_ENABLE, 32'd1, 4'hF, 0, response, aborted);
+      end
+    join
+    if (axi_aw_edge <= core_reset_last_edge || axi_w_edge <= core_reset_last_edge) begin
+      fail("a write was accepted while the core domain was in reset");
+    end
+    reg_expect(ADDR_IRQ_ENABLE, 32'h3, 32'h1, "IRQ_ENABLE written during a core reset");
+    reg_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after an idle core reset");
+    reg_expect(ADDR_STATUS, 32'h10, 32'h0, "CORE_RESET after the core reset");
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+  endtask
+
+  task automatic test_resets();
+    // Each reset alone and both together from a random start
+    repeat (3) resets_from_random_start();
+
+    // Mid-traffic resets
+    axi_random_ready = 1'b1;
+    scan_noise = 1'b1;
+    core_reset_in_load_key();
+    core_reset_in_keygen();
+    core_reset_with_output_waiting();
+    control_resets_in_commands();
+    both_resets_in_keygen();
+    write_during_core_reset();
+
+    // Each core cycle of a command transfer
+    for (int offset = -3; offset <= 8; offset++) begin
+      reset_in_transfer(1'b1, 1'b0, offset);
+    end
+    for (int offset = 0; offset <= 7; offset++) begin
+      reset_in_transfer(1'b0, 1'b1, offset);
+    end
+    for (int offset = 0; offset <= 7; offset++) begin
+      reset_in_transfer(1'b1, 1'b1, offset);
+    end
+    axi_random_ready = 1'b0;
+    scan_noise = 1'b0;
+
+    run_case("verify_empty_128f");
+  endtask
+
+  // CLOCKS RUN (DR-4, DR-5)
+  task automatic phase_held_high();
+    logic [31:0] value;
+    master_edge();
+    skew();
+    phase_override = 1'b1;
+    phase_value = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      value = {30'd0, 2'($urandom)};
+      reg_write(ADDR_IRQ_ENABLE, value);
+      reg_expect(ADDR_IRQ_ENABLE, 32'h3, value, "IRQ_ENABLE with the phase pin held high");
+      reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID with the phase pin held high");
+    end
+    master_edge();
+    skew();
+    phase_override = 1'b0;
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+  endtask
+
+  task automatic phase_held_low();
+    logic [31:0] data;
+    bit aborted;
+    bit done;
+    master_edge();
+    skew();
+    phase_override = 1'b1;
+    phase_value = 1'b0;
+    axi_accept_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    wait_edges(4);
+    control_silent = 1'b1;
+    done = 1'b0;
+    fork
+      begin
+        axi_read_at(ADDR_ID, 0, data, aborted);
+        done = 1'b1;
+      end
+      begin
+        wait_edges(120);
+        if (done) fail("a read completed while clk_ctrl_phase was held low");
+        control_silent = 1'b0;
+        master_edge();
+        axi_accept_from = edge_count + 2;
+        skew();
+        phase_override = 1'b0;
+      end
+    join
+    axi_accept_from = 0;
+    if (aborted || data !== ID_VALUE) fail($sformatf("read after the phase pin returned gave %h", data));
+  endtask
+
+  task automatic release_in_phase(input bit core, input bit ctrl, input int phase);
+    string what;
+    logic [31:0] value;
+    what = $sformatf("%s reset released in master phase %0d", core ? (ctrl ? "both" : "core") : "control",
+                     phase);
+    reset_pulse(core, ctrl, MINIMUM_RESET, phase);
+    if (ctrl) begin
+      first_read_after_reset(what);
+    end else begin
+      first_write_after_core_reset(what);
+    end
+    for (int i = 0; i < 4; i++) begin
+      value = {30'd0, 2'($urandom)};
+      reg_write(ADDR_IRQ_ENABLE, value);
+      reg_expect(ADDR_IRQ_ENABLE, 32'h3, value, what);
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+  endtask
+
+  task automatic test_clocks();
+    phase_held_high();
+    phase_held_low();
+    phase_held_high();
+    for (int phase = 0; phase <= 1; phase++) begin
+      release_in_phase(1'b0, 1'b1, phase);
+      release_in_phase(1'b1, 1'b1, phase);
+      release_in_phase(1'b1, 1'b0, phase);
+    end
+    phase_held_low();
+    run_case("verify_empty_128f");
+  endtask
+
+  // SCAN RUN (DR-7)
+  task automatic test_scan();
+    int unsigned offset_ps;
+
+    // Scan entry in the middle of a command
+    scan_noise = 1'b1;
+    load_case("keygen_128f");
+    load_key_of_case();
+    issue_command(1);
+    wait_edges($urandom_range(3000, 500));
+    scan_window = 1'b1;
+    input_flush = 1'b1;
+    output_discard = 1'b1;
+    output_queue.delete();
+    output_mode = OUTPUT_HELD;
+    entropy_mode = ENTROPY_ABSENT;
+    scan_enable_high = 1'b1;
+    offset_ps = $urandom_range(int'(period_ps) - 1, 1);
+    @(posedge clk_core);
+    #(offset_ps / 1000.0);
+    scan_mode = 1'b1;
+    for (int i = 1; i <= SCAN_WIPE + 256; i++) begin
+      @(posedge clk_core);
+      if (i == 200) scan_enable_high = 1'b0;
+      if (i <= SCAN_WIPE + 1 && scan_out !== 16'd0) begin
+        fail($sformatf("scan_out is %h in cycle %0d of the scan wipe", scan_out, i));
+      end
+    end
+    offset_ps = $urandom_range(int'(period_ps) - 1, 1);
+    #(offset_ps / 1000.0);
+    scan_mode = 1'b0;
+    wait_edges(24);
+    scan_window = 1'b0;
+    output_discard = 1'b0;
+    output_mode = OUTPUT_READY;
+
+    // Scan exit resets both domains
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after scan");
+    reg_expect(ADDR_STATUS, 32'h1F, 32'h0, "STATUS after scan");
+    reg_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after scan");
+    reg_expect(ADDR_IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE after scan");
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+
+    // The masked core waits for fresh entropy, with scan_en still toggling
+    prepare_case("keygen_128f");
+    run_words(0, OP_KEYGEN_LAYER);
+    issue_command(case_stop);
+    wait_edges(3000);
+    reg_expect(ADDR_STATUS, 32'h3, 32'h1, "STATUS without entropy after scan");
+    if (output_checked != 0) fail("output before the masked core was reseeded");
+    entropy_mode = ENTROPY_ALWAYS;
+    finish_command(case_stop);
+    run_words(case_stop + 1, 4'd0);
+    scan_noise = 1'b0;
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    period_ps = longint'(period_ns * 1000.0);
+    first_edge_ps = period_ps - period_ps / 2;
+    skew_ns = (period_ps / 4) / 1000.0;
+
+    case (test_name)
+      "workload": run_budget = 60000;
+      "sign": run_budget = 900000;
+      "verify": run_budget = 600000;
+      "stream": run_budget = 300000;
+      "errors": run_budget = 200000;
+      "resets": run_budget = 300000;
+      "clocks": run_budget = 100000;
+      "scan": run_budget = 100000;
+      default: begin
+        $display("unknown run %s", test_name);
+        error_count++;
+        finish_run();
+      end
+    endcase
+    $display("run %s, seed %0d, core clock %0d ps", test_name, seed, period_ps);
+
+    fork
+      clock_loop();
+      begin
+        wait_edges(int'(run_budget));
+        fail($sformatf("watchdog: run %s still going after %0d core cycles", test_name, run_budget));
+        finish_run();
+      end
+    join_none
+
+    start_up();
+    run_started = 1'b1;
+    wait (run_finished);
+    wait_edges(16);
+    $display("run %s ended after %0d core cycles", test_name, edge_count);
+    finish_run();
+  end
+
+  // Each run sits in a process of its own to keep the compiled code small
+  bit run_started = 1'b0;
+  bit run_finished = 1'b0;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "sign") begin
+      test_sign();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "verify") begin
+      test_verify();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stream") begin
+      test_stream();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "errors") begin
+      test_errors();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      test_resets();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "clocks") begin
+      test_clocks();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "scan") begin
+      test_scan();
+      run_finished = 1'b1;
+    end
+  end
+
+endmodule
