@@ -74,8 +74,10 @@ module slh_arbiter
   // The masked result waits in out_data when the ring writes the same
   // buffer in that cycle. The next result is at least one permutation away,
   // so one pending write is enough.
+  /* verilator lint_off UNUSEDSIGNAL */
   job_tag_t ring_tag;
   job_tag_t masked_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic     masked_pending_q;
   logic     masked_buffer_q;
   logic [7:0] masked_addr_q;
