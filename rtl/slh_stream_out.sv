@@ -26,4 +26,139 @@ module slh_stream_out (
   input  logic         m_axis_tready
 );
 
+  localparam int MARKS = 4;
+  localparam logic [9:0] CAPACITY = 10'd512;
+
+  // ITEM STAGE
+  logic [255:0] stage_data_q;
+  logic [2:0]   stage_count_q;
+  logic         stage_last_q;
+  logic [255:0] item_data;
+  logic         stage_emit;
+  logic [2:0]   stage_count_next;
+  logic         stage_last_next;
+  logic         item_ready_q;
+  logic [9:0]   beats_next;
+  logic [2:0]   marks_next;
+  logic [9:0]   beats_ahead;
+  logic [2:0]   marks_ahead;
+
+  always_comb begin
+    case (item_source)
+      2'd0: item_data = nb0_rdata;
+      2'd1: item_data = nb1_rdata;
+      2'd2: item_data = digest;
+      default: item_data = masked_result;
+    endcase
+  end
+
+  assign stage_emit = stage_count_q != 3'd0;
+
+  always_comb begin
+    stage_count_next = stage_count_q - 3'(stage_emit);
+    stage_last_next = stage_last_q;
+    if (item_push) begin
+      stage_count_next = item_beats;
+      stage_last_next = item_last;
+    end else if (status_push) begin
+      stage_count_next = 3'd1;
+      stage_last_next = 1'b1;
+    end
+  end
+
+  // Ready never falls without a push, so the engine may read a node buffer
+  // on seeing it and push the item in the next cycle.
+  assign beats_ahead = beats_next + 10'(stage_count_next) + 10'd4;
+  assign marks_ahead = marks_next + 3'(stage_last_next & (stage_count_next != 3'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_count_q <= '0;
+      stage_last_q <= 1'b0;
+      item_ready_q <= 1'b0;
+    end else begin
+      stage_count_q <= stage_count_next;
+      stage_last_q <= stage_last_next;
+      item_ready_q <= (stage_count_next <= 3'd1) & (beats_ahead <= CAPACITY) & (marks_ahead < 3'(MARKS));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_push) begin
+      stage_data_q <= item_data;
+    end else if (status_push) begin
+      stage_data_q <= {192'd0, status_word};
+    end else if (stage_emit) begin
+      stage_data_q <= {64'd0, stage_data_q[255:64]};
+    end
+  end
+
+  assign item_ready = item_ready_q;
+
+  // QUEUE
+  logic        mem_enable;
+  logic        mem_write;
+  logic [7:0]  mem_addr;
+  logic [63:0] mem_wdata_even;
+  logic [63:0] mem_wdata_odd;
+  logic [63:0] mem_rdata_even;
+  logic [63:0] mem_rdata_odd;
+  logic        head_valid;
+  logic        head_take;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0]  head_keep;
+  // verilator lint_on UNUSEDSIGNAL
+
+  slh_stream_queue #(
+    .MARKS (MARKS)
+  ) u_queue (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .push_valid     (stage_emit),
+    .push_data      (stage_data_q[63:0]),
+    .push_keep      (8'hFF),
+    .push_last      (stage_last_q & (stage_count_q == 3'd1)),
+    .beats_next     (beats_next),
+    .marks_next     (marks_next),
+    .head_valid     (head_valid),
+    .head_data      (m_axis_tdata),
+    .head_keep      (head_keep),
+    .head_last      (m_axis_tlast),
+    .head_take      (head_take),
+    .mem_enable     (mem_enable),
+    .mem_write      (mem_write),
+    .mem_addr       (mem_addr),
+    .mem_wdata_even (mem_wdata_even),
+    .mem_wdata_odd  (mem_wdata_odd),
+    .mem_rdata_even (mem_rdata_even),
+    .mem_rdata_odd  (mem_rdata_odd)
+  );
+
+  // PORT
+  // The head entry of the queue is the output register. tready reaches only
+  // its load enable and the queue counters, which stay at the east edge.
+  assign m_axis_tvalid = head_valid & rst_n;
+  assign head_take = m_axis_tvalid & m_axis_tready;
+
+  // STREAM BUFFERS
+  slh_sram_256x64 u_out0 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .enable    (mem_enable),
+    .write     (mem_write),
+    .addr      (mem_addr),
+    .wdata     (mem_wdata_even),
+    .rdata     (mem_rdata_even)
+  );
+
+  slh_sram_256x64 u_out1 (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .enable    (mem_enable),
+    .write     (mem_write),
+    .addr      (mem_addr),
+    .wdata     (mem_wdata_odd),
+    .rdata     (mem_rdata_odd)
+  );
+
 endmodule
