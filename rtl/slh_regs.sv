@@ -115,9 +115,10 @@ module slh_regs
   assign b_done = s_axil_bvalid & s_axil_bready;
   assign r_done = s_axil_rvalid & s_axil_rready;
 
-  // One access at a time, read first
+  // A read and a write in one cycle both see the registers from before the
+  // edge, so the read returns the value from before the write.
   assign read_do = ar_held_q;
-  assign write_do = aw_held_q & w_held_q & ~ar_held_q & ~core_in_reset;
+  assign write_do = aw_held_q & w_held_q & ~core_in_reset;
 
   assign aw_held_next = aw_take | (aw_held_q & ~write_do);
   assign w_held_next = w_take | (w_held_q & ~write_do);
