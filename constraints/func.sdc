@@ -57,6 +57,15 @@ set_output_delay {*}$ctrl_outside -min 0 $control_outputs
 set_input_delay {*}$core_outside -max 470 [get_ports clk_ctrl_phase]
 set_input_delay {*}$core_outside -min 0 [get_ports clk_ctrl_phase]
 
+# SOUTH: SCAN
+# The chain heads see scan_in in functional mode too, but every scan enable is
+# held off there, so nothing captures it. The ports keep a delay for the port
+# rules, and their paths are timed in shift mode only.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max 470 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_false_path -from $scan_inputs
+
 # SOUTH: RESETS
 # The chip's reset controller drives both resets from clk_core registers, so
 # they get the same budget as the phase input.
