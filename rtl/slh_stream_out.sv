@@ -135,8 +135,8 @@ module slh_stream_out (
   );
 
   // PORT
-  // The head entry of the queue is the output register. tready reaches only
-  // its load enable and the queue counters, which stay at the east edge.
+  // The queue head is the output register. m_axis_tready drives the head
+  // queue and its counters directly, so they must be placed at the east edge.
   assign m_axis_tvalid = head_valid & rst_n;
   assign head_take = m_axis_tvalid & m_axis_tready;
 

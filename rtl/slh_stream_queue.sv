@@ -31,10 +31,9 @@ module slh_stream_queue #(
   input  logic [63:0] mem_rdata_odd
 );
 
-  // Even beats go to one buffer and odd beats to the other at a shared
-  // address, so a pair write or a pair read takes a single cycle of both
-  // ports. Pair writes never come in adjacent cycles, which leaves every
-  // other cycle for pair reads and keeps one beat per cycle in each direction.
+  // Even beats go to one buffer and odd beats to the other at one address, so
+  // a pair write or a pair read uses both ports for one cycle. Pair writes
+  // never fall in adjacent cycles, which leaves every other cycle for reads.
 
   typedef struct packed {
     logic [63:0] data;
