@@ -2,7 +2,9 @@
 package slh_pkg;
 
   // SIZING
-  localparam int ROUND_UNITS = 2;
+  // One unit brings the first full synthesis nearest 50,000 cells (79,000
+  // against 91,500 at two units); the WOTS+ bound scales with it.
+  localparam int ROUND_UNITS = 1;
   localparam int TAG_W = 16;
   localparam int RATE_BITS = 1088;
   localparam int STATE_BITS = 1600;
