@@ -477,6 +477,7 @@ module qujing_slh_tb;
   longint axi_aw_edge = 0;
   longint axi_w_edge = 0;
   longint axi_b_edge = 0;
+  longint axi_b_seen_edge = 0;       // first master edge that saw BVALID
   longint axi_ar_edge = 0;
   longint axi_r_edge = 0;
   longint axi_accept_from = 0;
@@ -489,7 +490,14 @@ module qujing_slh_tb;
     return axi_random_ready ? 1'($urandom_range(1, 0)) : 1'b1;
   endfunction
 
+  bit trace = 1'b0;
+
   function automatic void end_job(bit aborted);
+    if (trace) begin
+      $display("%0d: %s%s%s", edge_count, job_write ? $sformatf("write %h = %h (%b) ", job_write_address,
+               job_write_data, job_strobe) : "", job_read ? $sformatf("read %h = %h ", job_read_address,
+               job_read_data) : "", aborted ? "aborted" : "");
+    end
     job_aborted = aborted;
     job_active = 1'b0;
     job_pending = 1'b0;
@@ -572,6 +580,9 @@ module qujing_slh_tb;
             end
           end
           CHANNEL_RESPONSE: begin
+            if (s_axil_bvalid && axi_b_seen_edge < axi_request_edge) begin
+              axi_b_seen_edge = edge_count;
+            end
             if (s_axil_bready && s_axil_bvalid) begin
               job_response = s_axil_bresp;
               axi_b_edge = edge_count;
@@ -1060,7 +1071,7 @@ module qujing_slh_tb;
     start = edge_count;
     while (output_queue.size() != 0) begin
       @(posedge clk_core);
-      if (edge_count - start > 200000) begin
+      if (edge_count - start > 20000) begin
         fail($sformatf("%s: %0d output beats never arrived", what, output_queue.size()));
         output_queue.delete();
       end
@@ -1078,10 +1089,10 @@ module qujing_slh_tb;
   // first with the stop opcode, whose index is left in case_stop.
   int case_stop = 0;
 
-  task automatic perform_run_words(input int first, input logic [3:0] stop_opcode);
+  task automatic perform_run_words(input int first, input logic [4:0] stop_opcode);
     case_stop = command_positions.size();
     for (int i = first; i < command_positions.size(); i++) begin
-      if (case_words[command_positions[i]][127:124] == stop_opcode) begin
+      if ({1'b0, case_words[command_positions[i]][127:124]} == stop_opcode) begin
         case_stop = i;
         return;
       end
@@ -1108,7 +1119,7 @@ module qujing_slh_tb;
   step_t      step_kind = STEP_LOAD_CASE;
   string      step_name = "";
   int         step_position = 0;
-  logic [3:0] step_opcode = '0;
+  logic [4:0] step_opcode = '0;
   logic [3:0] step_error = '0;
   bit         step_check_verify = 1'b0;
   bit         step_verify = 1'b0;
@@ -1147,7 +1158,9 @@ module qujing_slh_tb;
   endtask
 
   // Runs commands from index `first` until the first with `stop_opcode`
-  task automatic run_words(input int first, input logic [3:0] stop_opcode);
+  localparam logic [4:0] RUN_TO_END = 5'h10;
+
+  task automatic run_words(input int first, input logic [4:0] stop_opcode);
     step_position = first;
     step_opcode = stop_opcode;
     step(STEP_RUN_WORDS);
@@ -1155,7 +1168,7 @@ module qujing_slh_tb;
 
   task automatic run_case(input string name);
     prepare_case(name);
-    run_words(0, 4'd0);
+    run_words(0, RUN_TO_END);
   endtask
 
   // Issue and finish take an index into command_positions
@@ -1296,11 +1309,29 @@ module qujing_slh_tb;
   endtask
 
   // SIGN RUN (DR-2, DR-3)
-  // The output is held back for the whole FORS stage and then drained at
-  // random while the layers run, so the output buffers fill up.
+  // SIGN_FORS starts after a core reset with the entropy port silent and
+  // must wait. Entropy then arrives slowly until the PRNG is seeded. The
+  // output is held back for the whole FORS stage and drained at random while
+  // the layers run, so the output buffers fill up.
   task automatic test_sign();
+    logic [31:0] status;
+    entropy_mode = ENTROPY_ABSENT;
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    wait_release(1'b1);
     hold_output_in_fors = 1'b1;
-    run_case("sign_128f");
+    prepare_case("sign_128f");
+    run_words(0, {1'b0, OP_SIGN_FORS});
+    issue_command(case_stop);
+    wait_edges(3000);
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_SEEDED] !== 1'b0 || irq !== 1'b0) begin
+      fail($sformatf("SIGN_FORS without entropy: STATUS is %h, expected BUSY high and SEEDED low", status));
+    end
+    entropy_mode = ENTROPY_SLOW;
+    wait_status(STATUS_SEEDED, 1'b1, 2000, "reseed from a slow entropy port");
+    entropy_mode = ENTROPY_ALWAYS;
+    finish_command(case_stop);
+    run_words(case_stop + 1, RUN_TO_END);
     hold_output_in_fors = 1'b0;
     output_mode = OUTPUT_READY;
   endtask
@@ -1312,32 +1343,31 @@ module qujing_slh_tb;
   endtask
 
   // STREAM RUN (DR-3)
-  // Starts KEYGEN_LAYER of keygen_128f after a core reset with the entropy
-  // port silent, and checks that the command waits.
-  task automatic keygen_without_entropy(input bit queue_result);
+  // Starts KEYGEN_LAYER with the entropy port silent, checks that it waits,
+  // and ends it with a core reset. A core reset first clears the seeded flag.
+  task automatic keygen_without_entropy(input string what, input bit reset_first);
     logic [31:0] status;
     longint outputs_before;
-    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
-    wait_release(1'b1);
     entropy_mode = ENTROPY_ABSENT;
-    if (queue_result) begin
-      prepare_case("keygen_128f");
-    end else begin
-      load_case("keygen_128f");
-      queue_inputs(1, case_input_count);
+    if (reset_first) begin
+      reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+      wait_release(1'b1);
     end
-    output_discard = 1'b0;
-    run_words(0, OP_KEYGEN_LAYER);
+    load_case("keygen_128f");
+    load_key_of_case();
     outputs_before = output_taken;
-    issue_command(case_stop);
+    issue_command(1);
     wait_edges(3000);
     read_status(status);
     if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_SEEDED] !== 1'b0) begin
-      fail($sformatf("without entropy STATUS is %h, expected BUSY high and SEEDED low", status));
+      fail($sformatf("%s: STATUS is %h, expected BUSY high and SEEDED low", what, status));
     end
     if (irq !== 1'b0 || output_taken != outputs_before) begin
-      fail("a command that needs the masked core ran without entropy");
+      fail($sformatf("%s: a command that needs the masked core ran without entropy", what));
     end
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    complete_command(what, ERROR_CORE_RESET, 1'b0, 1'b0);
+    entropy_mode = ENTROPY_ALWAYS;
   endtask
 
   task automatic test_stream();
@@ -1351,20 +1381,9 @@ module qujing_slh_tb;
     input_mode = INPUT_RANDOM;
     run_case("verify_empty_128f");
 
-    // Entropy absent, then arriving slowly
+    // Entropy absent until a core reset (late entropy is in the sign run)
     input_mode = INPUT_STEADY;
-    keygen_without_entropy(1'b1);
-    entropy_mode = ENTROPY_SLOW;
-    finish_command(case_stop);
-    run_words(case_stop + 1, 4'd0);
-    reg_expect(ADDR_STATUS, 32'h2, 32'h2, "SEEDED after late entropy");
-    entropy_mode = ENTROPY_ALWAYS;
-
-    // Entropy absent until a core reset
-    keygen_without_entropy(1'b0);
-    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
-    complete_command("KEYGEN_LAYER waiting for entropy, ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
-    entropy_mode = ENTROPY_ALWAYS;
+    keygen_without_entropy("KEYGEN_LAYER waiting for entropy, ended by a core reset", 1'b1);
     output_mode = OUTPUT_READY;
     input_noise = 1'b0;
   endtask
@@ -1389,6 +1408,7 @@ module qujing_slh_tb;
   endtask
 
   task automatic test_errors();
+    logic [7:0] layer_written;
     logic [1:0] response;
     bit aborted;
     int round_units;
@@ -1451,13 +1471,19 @@ module qujing_slh_tb;
     // BUSY: a LOAD_PUBLIC written during VERIFY_LAYER is refused and takes
     // none of the stream, so the verify still ends with the model's status.
     prepare_case("verify_empty_128f");
-    run_words(0, OP_VERIFY_LAYER);
+    run_words(0, {1'b0, OP_VERIFY_LAYER});
+    layer_written = case_words[command_positions[case_stop + 2]][119:112];
     issue_command(case_stop);
     reg_expect(ADDR_STATUS, 32'h1, 32'h1, "BUSY in the first read after the write response");
     write_command(OP_LOAD_PUBLIC, 3'd1);
     complete_command("LOAD_PUBLIC while busy", ERROR_BUSY, 1'b0, 1'b0, 1'b1);
     finish_command(case_stop);
-    run_words(case_stop + 1, 4'd0);
+    run_words(case_stop + 1, RUN_TO_END);
+
+    // The last VERIFY_LAYER moved LAYER on from the value written before it,
+    // and writing that value again must still set it.
+    reg_write(ADDR_LAYER, {24'd0, layer_written});
+    reg_expect(ADDR_LAYER, 32'hFF, {24'd0, layer_written}, "LAYER written again with its last written value");
 
     // A write and a read of one register in one cycle
     same_cycle_access(ADDR_IRQ_ENABLE, 32'd1, 32'd2, 32'h3);
@@ -1507,7 +1533,7 @@ module qujing_slh_tb;
     load_case("keygen_128f");
     load_key_of_case();
     issue_command(1);
-    wait_edges($urandom_range(20000, 200));
+    wait_edges($urandom_range(6000, 200));
     reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
     complete_command("KEYGEN_LAYER ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
     reg_expect(ADDR_STATUS, 32'h0000_0F19, {20'd0, ERROR_CORE_RESET, 8'd0},
@@ -1531,42 +1557,41 @@ module qujing_slh_tb;
     if (output_taken != taken_before) fail("an output beat survived a core reset");
   endtask
 
-  // A control reset in the LOAD_KEY stream and another in KEYGEN_LAYER
-  // leave both commands running to the model's root.
+  // A control reset in the LOAD_PUBLIC stream and another in VERIFY_FORS
+  // leave both commands running, and the verify still ends with the
+  // model's status beat.
   task automatic control_resets_in_commands();
     longint taken_before;
-    prepare_case("keygen_128f");
+    prepare_case("verify_empty_128f");
     input_mode = INPUT_SLOW;
     taken_before = input_taken;
     issue_command(0);
-    wait (input_taken >= taken_before + 4);
+    wait (input_taken >= taken_before + 2);
     reset_pulse(1'b0, 1'b1, MINIMUM_RESET, -1);
-    first_read_after_reset("control reset in LOAD_KEY");
+    first_read_after_reset("control reset in LOAD_PUBLIC");
     reg_write(ADDR_IRQ_ENABLE, 32'd3);
     wait (input_taken >= taken_before + first_segment_end());
-    wait_status(STATUS_BUSY, 1'b0, 200, "LOAD_KEY across a control reset");
-    reg_expect(ADDR_STATUS, 32'h8, 32'h8, "KEY_LOADED after LOAD_KEY across a control reset");
+    wait_status(STATUS_BUSY, 1'b0, 200, "LOAD_PUBLIC across a control reset");
     input_mode = INPUT_STEADY;
 
     issue_command(1);
-    wait_edges($urandom_range(20000, 200));
+    wait_edges($urandom_range(5000, 200));
     reset_pulse(1'b0, 1'b1, MINIMUM_RESET, -1);
-    first_read_after_reset("control reset in KEYGEN_LAYER");
+    first_read_after_reset("control reset in VERIFY_FORS");
     reg_expect(ADDR_IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE after a control reset");
     reg_write(ADDR_IRQ_ENABLE, 32'd3);
-    wait (output_checked == 2);
-    wait_status(STATUS_BUSY, 1'b0, 2000, "KEYGEN_LAYER across a control reset");
+    wait_status(STATUS_BUSY, 1'b0, 4000, "VERIFY_FORS across a control reset");
     reg_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after a command that outlived a control reset");
     if (irq !== 1'b0) fail("irq after a command that outlived a control reset");
-    check_indices("KEYGEN_LAYER across a control reset", case_words[command_positions[1] + 1]);
-    run_words(2, 4'd0);
+    check_indices("VERIFY_FORS across a control reset", case_words[command_positions[1] + 1]);
+    run_words(2, RUN_TO_END);
   endtask
 
   task automatic both_resets_in_keygen();
     load_case("keygen_128f");
     load_key_of_case();
     issue_command(1);
-    wait_edges($urandom_range(20000, 200));
+    wait_edges($urandom_range(6000, 200));
     reset_pulse(1'b1, 1'b1, MINIMUM_RESET, -1);
     first_read_after_reset("both resets in KEYGEN_LAYER");
     reg_expect(ADDR_STATUS, 32'h0000_0F19, 32'h0, "STATUS after both resets in KEYGEN_LAYER");
@@ -1603,14 +1628,23 @@ module qujing_slh_tb;
       first_read_after_reset(what);
       reg_write(ADDR_IRQ_ENABLE, 32'd3);
     end
+    // A command is taken when its write response is sent, which is the
+    // master edge before the one that first saw BVALID. One taken before the
+    // reset ends with CORE_RESET, and one taken after it finds the key gone.
     if (core && !ctrl) begin
-      if (axi_aw_edge < core_reset_first_edge && axi_w_edge < core_reset_first_edge) begin
+      if ((axi_aw_edge >= core_reset_first_edge && axi_aw_edge <= core_reset_last_edge) ||
+          (axi_w_edge >= core_reset_first_edge && axi_w_edge <= core_reset_last_edge)) begin
+        fail($sformatf("%s: the write was accepted while the core was in reset", what));
+      end
+      if (axi_b_seen_edge - 2 < core_reset_first_edge) begin
         complete_command(what, ERROR_CORE_RESET, 1'b0, 1'b0);
-      end else begin
-        if (axi_w_edge <= core_reset_last_edge || axi_aw_edge <= core_reset_last_edge) begin
-          fail($sformatf("%s: the write was accepted while the core was in reset", what));
-        end
+      end else if (axi_b_seen_edge - 2 > core_reset_last_edge) begin
         complete_command(what, ERROR_NO_KEY, 1'b0, 1'b0);
+      end else begin
+        fail($sformatf("%s: the write response was sent while the core was in reset", what));
+        wait_edges(40);
+        reg_read(ADDR_IRQ_STATUS, status);
+        reg_write(ADDR_IRQ_STATUS, status);
       end
     end else if (!core) begin
       wait_edges(300);
@@ -1803,23 +1837,18 @@ module qujing_slh_tb;
     output_discard = 1'b0;
     output_mode = OUTPUT_READY;
 
-    // Scan exit resets both domains
+    // Scan exit resets both domains and the PRNG's seeded flag
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after scan");
     reg_expect(ADDR_STATUS, 32'h1F, 32'h0, "STATUS after scan");
     reg_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after scan");
     reg_expect(ADDR_IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE after scan");
     reg_write(ADDR_IRQ_ENABLE, 32'd3);
 
-    // The masked core waits for fresh entropy, with scan_en still toggling
-    prepare_case("keygen_128f");
-    run_words(0, OP_KEYGEN_LAYER);
-    issue_command(case_stop);
-    wait_edges(3000);
-    reg_expect(ADDR_STATUS, 32'h3, 32'h1, "STATUS without entropy after scan");
-    if (output_checked != 0) fail("output before the masked core was reseeded");
-    entropy_mode = ENTROPY_ALWAYS;
-    finish_command(case_stop);
-    run_words(case_stop + 1, 4'd0);
+    // The masked core waits for fresh entropy
+    keygen_without_entropy("KEYGEN_LAYER after scan without entropy", 1'b0);
+
+    // Scan enable toggling in functional mode changes no result
+    run_case("verify_empty_128f");
     scan_noise = 1'b0;
   endtask
 
@@ -1835,20 +1864,21 @@ module qujing_slh_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     period_ps = longint'(period_ns * 1000.0);
     first_edge_ps = period_ps - period_ps / 2;
     skew_ns = (period_ps / 4) / 1000.0;
 
     case (test_name)
-      "workload": run_budget = 60000;
-      "sign": run_budget = 900000;
-      "verify": run_budget = 600000;
-      "stream": run_budget = 300000;
-      "errors": run_budget = 200000;
-      "resets": run_budget = 300000;
-      "clocks": run_budget = 100000;
-      "scan": run_budget = 100000;
+      "workload": run_budget = 250000;
+      "sign": run_budget = 1500000;
+      "verify": run_budget = 800000;
+      "stream": run_budget = 400000;
+      "errors": run_budget = 300000;
+      "resets": run_budget = 400000;
+      "clocks": run_budget = 150000;
+      "scan": run_budget = 150000;
       default: begin
         $display("unknown run %s", test_name);
         error_count++;
