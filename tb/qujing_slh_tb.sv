@@ -147,6 +147,7 @@ module qujing_slh_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
+      $fatal(1, "%0d checks failed", error_count);
     end
     $finish;
   endfunction
@@ -738,6 +739,15 @@ module qujing_slh_tb;
       rst_ctrl_n = 1'b1;
     end
   endtask
+
+  function automatic string reset_kind(input bit core, input bit ctrl);
+    string kind;
+    kind = "control";
+    if (core) begin
+      kind = ctrl ? "both" : "core";
+    end
+    return kind;
+  endfunction
 
   // Returns at the edge where the synchronized reset of the domain rises.
   task automatic wait_release(input bit core);
@@ -1607,8 +1617,7 @@ module qujing_slh_tb;
     bit aborted;
     longint start;
     string what;
-    what = $sformatf("%s reset at offset %0d of a command transfer", core ? (ctrl ? "both" : "core") : "control",
-                     offset);
+    what = $sformatf("%s reset at offset %0d of a command transfer", reset_kind(core, ctrl), offset);
     load_case("keygen_128f");
     load_key_of_case();
     reg_write(ADDR_LAYER, {24'd0, case_words[command_positions[1]][119:112]});
@@ -1636,6 +1645,8 @@ module qujing_slh_tb;
           (axi_w_edge >= core_reset_first_edge && axi_w_edge <= core_reset_last_edge)) begin
         fail($sformatf("%s: the write was accepted while the core was in reset", what));
       end
+      $display("%s: write response sent %0d core cycles after the reset took hold", what,
+               axi_b_seen_edge - 2 - core_reset_first_edge);
       if (axi_b_seen_edge - 2 < core_reset_first_edge) begin
         complete_command(what, ERROR_CORE_RESET, 1'b0, 1'b0);
       end else if (axi_b_seen_edge - 2 > core_reset_last_edge) begin
@@ -1772,8 +1783,7 @@ module qujing_slh_tb;
   task automatic release_in_phase(input bit core, input bit ctrl, input int phase);
     string what;
     logic [31:0] value;
-    what = $sformatf("%s reset released in master phase %0d", core ? (ctrl ? "both" : "core") : "control",
-                     phase);
+    what = $sformatf("%s reset released in master phase %0d", reset_kind(core, ctrl), phase);
     reset_pulse(core, ctrl, MINIMUM_RESET, phase);
     if (ctrl) begin
       first_read_after_reset(what);
