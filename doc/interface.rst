@@ -392,7 +392,7 @@ Command outcomes
    * - AXI4-Lite write and read to one register in one cycle
      - the order is free on the bus; the register file takes the read first, so the read returns the value from before the write
    * - AXI4-Lite write while the core domain is in reset
-     - AWREADY and WREADY stay low until the core reset has ended
+     - AWREADY and WREADY drop at the first control clock edge that sees the core reset and stay low until it has ended; a write taken at that edge starts a command that ends with CORE_RESET
    * - output back-pressure
      - the engine stalls when both output buffers are full; no data is lost
    * - input stream pauses

@@ -52,6 +52,19 @@ module slh_regs
   input  logic [31:0] core_cycles
 );
 
+  // CONTROL CLOCK COPIES
+  // The synchronized resets are launched on clk_core, which leaves 63 ps
+  // against the 850 ps output budget. Copies taken at a control clock edge
+  // reset the register file and gate its outputs, so a transfer at the edge
+  // that first sees a reset is still served by logic that is not in reset.
+  logic ctrl_rst_n_q;
+  logic core_reset_q;
+
+  always_ff @(posedge clk) begin
+    ctrl_rst_n_q <= rst_n;
+    core_reset_q <= core_in_reset;
+  end
+
   // REGISTER ADDRESSES
   localparam logic [9:0] WORD_ID = 10'h000;
   localparam logic [9:0] WORD_CONFIG = 10'h001;
@@ -98,13 +111,13 @@ module slh_regs
   logic rvalid_next;
   logic write_hold;
 
-  // Ready and valid outputs drop in the reset's first core cycle, before any
-  // control clock edge can complete a transfer.
-  assign s_axil_awready = awready_q & rst_n & ~core_in_reset;
-  assign s_axil_wready = wready_q & rst_n & ~core_in_reset;
-  assign s_axil_bvalid = bvalid_q & rst_n;
-  assign s_axil_arready = arready_q & rst_n;
-  assign s_axil_rvalid = rvalid_q & rst_n;
+  // Ready and valid outputs drop right after the first control clock edge
+  // of a reset.
+  assign s_axil_awready = awready_q & ctrl_rst_n_q & ~core_reset_q;
+  assign s_axil_wready = wready_q & ctrl_rst_n_q & ~core_reset_q;
+  assign s_axil_bvalid = bvalid_q & ctrl_rst_n_q;
+  assign s_axil_arready = arready_q & ctrl_rst_n_q;
+  assign s_axil_rvalid = rvalid_q & ctrl_rst_n_q;
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
   assign s_axil_rdata = rdata_q;
@@ -118,17 +131,17 @@ module slh_regs
   // A read and a write in one cycle both see the registers from before the
   // edge, so the read returns the value from before the write.
   assign read_do = ar_held_q;
-  assign write_do = aw_held_q & w_held_q & ~core_in_reset;
+  assign write_do = aw_held_q & w_held_q & ~core_reset_q;
 
   assign aw_held_next = aw_take | (aw_held_q & ~write_do);
   assign w_held_next = w_take | (w_held_q & ~write_do);
   assign ar_held_next = ar_take | (ar_held_q & ~read_do);
   assign bvalid_next = bvalid_q ? ~b_done : write_do;
   assign rvalid_next = rvalid_q ? ~r_done : read_do;
-  assign write_hold = bvalid_next | core_in_reset;
+  assign write_hold = bvalid_next | core_reset_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ctrl_rst_n_q) begin
       awready_q <= 1'b0;
       wready_q <= 1'b0;
       bvalid_q <= 1'b0;
@@ -211,12 +224,12 @@ module slh_regs
   assign engine_busy = busy_q | core_busy;
   assign command_start = command_write & (refuse_code == ERR_NONE);
   assign command_refused = command_write & (refuse_code != ERR_NONE);
-  assign end_by_reset = busy_q & core_in_reset;
-  assign end_by_done = busy_q & ~core_in_reset & core_done;
-  assign end_by_error = busy_q & ~core_in_reset & ~core_done & core_error;
+  assign end_by_reset = busy_q & core_reset_q;
+  assign end_by_done = busy_q & ~core_reset_q & core_done;
+  assign end_by_error = busy_q & ~core_reset_q & ~core_done & core_error;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ctrl_rst_n_q) begin
       busy_q <= 1'b0;
       error_q <= ERR_NONE;
       cmd_valid_q <= 1'b0;
@@ -266,7 +279,7 @@ module slh_regs
   assign irq_enable_next = (write_full & (write_word == WORD_IRQ_ENABLE)) ? wdata_q[1:0] : irq_enable_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ctrl_rst_n_q) begin
       irq_enable_q <= 2'b00;
       irq_status_q <= 2'b00;
       irq_q <= 1'b0;
@@ -277,7 +290,7 @@ module slh_regs
     end
   end
 
-  assign irq = irq_q & rst_n;
+  assign irq = irq_q & ctrl_rst_n_q;
 
   // INDEX SHADOWS
   logic [7:0]  layer_q;
@@ -285,7 +298,7 @@ module slh_regs
   logic [8:0]  leaf_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ctrl_rst_n_q) begin
       layer_q <= '0;
       tree_q <= '0;
       leaf_q <= '0;
@@ -308,7 +321,7 @@ module slh_regs
   logic [31:0] read_value;
   logic [31:0] status_value;
 
-  assign status_value = {20'd0, error_q, 3'd0, core_in_reset, core_key_loaded, core_verify_ok, core_seeded, engine_busy};
+  assign status_value = {20'd0, error_q, 3'd0, core_reset_q, core_key_loaded, core_verify_ok, core_seeded, engine_busy};
 
   always_comb begin
     case (araddr_q)

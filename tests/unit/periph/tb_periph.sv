@@ -577,12 +577,22 @@ module tb_periph;
     end
   end
 
+  // The register file takes both resets at a control clock edge, so its
+  // ports are judged by what the last control edge saw.
+  logic ctrl_reset_seen = 1'b0;
+  logic core_reset_seen = 1'b0;
+
+  always @(posedge clk_ctrl) begin
+    ctrl_reset_seen <= !rst_ctrl_int_n;
+    core_reset_seen <= core_in_reset;
+  end
+
   always @(negedge clk_core) begin
     if (!rst_core_int_n && (s_tready || m_tvalid)) fail("stream handshake open during the core reset");
-    if (!rst_ctrl_int_n && (awready || wready || arready || bvalid || rvalid || irq)) begin
+    if (ctrl_reset_seen && (awready || wready || arready || bvalid || rvalid || irq)) begin
       fail("register file port active during the control reset");
     end
-    if (core_in_reset && (awready || wready)) fail("write channel ready during the core reset");
+    if (core_reset_seen && (awready || wready)) fail("write channel ready during the core reset");
   end
 
   // SEQUENCES
