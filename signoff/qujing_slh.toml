@@ -25,6 +25,27 @@ model = ["tb/models/fakeram7_256x256.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# PORTS BEYOND THE LOCKED ONES
+[[timing.port]]
+name = "clk_ctrl_phase"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
