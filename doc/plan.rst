@@ -293,3 +293,26 @@ Scan
 Scan must not read out or plant secrets. When scan_mode rises, a wipe counter (non-scan) forces the scan enable of every scan flop high and the chain inputs low for 4,096 core cycles, longer than any chain, while scan_out is held low. Every scan flop, and so every secret and every piece of control state, is then zero, and a non-scan flag records the wipe. Only then does scan_en control shifting and scan_out show the chains, and the scan enable of every flop stays scan_mode AND scan_en AND the flag, so scan_en does nothing in functional mode. The SRAM wrappers block access and force their outputs to zero while scan_mode is high, so a capture cycle cannot read a stored seed share. Leaving scan mode asserts both internal resets, which also clears the PRNG's seeded flag, so a planted PRNG state is never used without fresh entropy. In scan mode the reset synchronizers are bypassed from their ports and every clock gate opens through its test enable.
 
 The chains are stitched in the layout, 16 of them by location, and avoid the synchronizers' first stages and the scan-security registers.
+
+Size
+----
+
+The first full synthesis with two round units gave 91,543 cells, and with one unit 83,251, against the plan's 50,000 (runs/cells.rst has the split per unit). The masked core is about 29,000 cells, twice its estimate, because it carries two linear layers, 3,200 share flops with their slot multiplexers, the gadget registers and the block clear. We set ROUND_UNITS to 1, the value that brings the total nearest 50,000, and kept every unit at its full size. The WOTS+ bound becomes 660 x 24 = 15,840 cycles per key.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide, west to east, as it is tall. The core is sized for 46% utilization of the scan netlist's cell area and the macros:
+
+- cells after synthesis, with each flop grown to its scan twin: 13,355 um2 (run P3);
+- macros: 2 x 33.25 x 84.0 um (node buffers) and 4 x 16.72 x 42.0 um (stream buffers), 8,395 um2;
+- core area (13,355 + 8,395) / 0.46 = 47,283 um2, so a height of sqrt(47,283 / 2) = 153.8 um, rounded up to whole rows (0.27 um) as 153.90 um, and a width of 307.80 um on the site grid;
+- a margin of 2.16 um on each side gives a die of 312.12 x 158.22 um.
+
+These figures come from run P3 and will be fixed from the frozen netlist.
+
+From west to east the core holds the input buffers, the control and masked core region, NB0, the ring, NB1, the output formatter and the output buffers; the widths between the macros are shared out by the cell area of the units that sit there. The node buffers stand flush with the north edge and face each other across the ring: NB0 mirrored (MY) with its pins east, NB1 unmirrored (R0) with its pins west. The input buffers stand at the west corners mirrored so that their pins face the core, the output buffers at the east corners unmirrored with their pins facing west. Soft blockages keep global placement out of the channels between each pair of stream buffers, which carry the stream pins into the core. Rows end a 2 um halo short of every macro.
+
+Pins: west (s_axis_, ent_) and east (m_axis_, irq) on M4 and M6, north (s_axil_) and south (clocks, resets, scan, clk_ctrl_phase) on M5 and M7, each group centred on the unit that it serves.
+
+Power grid: M1 and M2 followpins, M5 and M6 straps, M8 and M9 top straps carrying the block's VDD and VSS pins on M9, and a grid over each SRAM's M4 supply pins. Signals route on M1 to M7.
