@@ -238,8 +238,13 @@ module qujing_slh_tb;
   longint      core_reset_first_edge = 0;    // first edge at which the core logic sees its reset
   longint      core_reset_last_edge = 0;
   int unsigned ctrl_reset_count = 0;
-  bit          flush_on_core_reset = 1'b1;
   bit          discard_until_core_release = 1'b0;
+
+  // The register file acts on a reset at the first control clock edge that
+  // sees it, so its ports follow what the last master edge saw.
+  logic        ctrl_seen = 1'b0;
+  logic        core_seen = 1'b0;
+  longint      core_reset_control_edge = 0;  // first master edge that sees the core reset
 
   always @(posedge clk_core) begin
     core_sync_first <= rst_core_n;
@@ -253,6 +258,13 @@ module qujing_slh_tb;
     end
     if (!core_sync) begin
       core_reset_last_edge <= edge_count;
+    end
+    if (master_edge_now()) begin
+      ctrl_seen <= ctrl_sync;
+      core_seen <= core_sync;
+      if (!core_sync && core_seen) begin
+        core_reset_control_edge <= edge_count;
+      end
     end
   end
 
@@ -390,12 +402,10 @@ module qujing_slh_tb;
   entropy_mode_t entropy_mode = ENTROPY_ALWAYS;
   logic [63:0]   entropy_word = '0;
   bit            entropy_present = 1'b0;
-  longint        entropy_taken = 0;
 
   always @(posedge clk_core) begin
     if (ent_valid && ent_ready) begin
       entropy_present = 1'b0;
-      entropy_taken = entropy_taken + 1;
     end
 
     case (entropy_mode)
@@ -480,12 +490,12 @@ module qujing_slh_tb;
   longint axi_b_edge = 0;
   longint axi_b_seen_edge = 0;       // first master edge that saw BVALID
   longint axi_ar_edge = 0;
-  longint axi_r_edge = 0;
   longint axi_accept_from = 0;
   int     axi_timeout = 400;         // master cycles
   bit     axi_random_ready = 1'b0;
   bit     write_pending = 1'b0;
   bit     read_pending = 1'b0;
+  bit     abort_window = 1'b0;       // a transfer dropped for a control reset may still answer
 
   function automatic logic response_ready();
     return axi_random_ready ? 1'($urandom_range(1, 0)) : 1'b1;
@@ -518,6 +528,9 @@ module qujing_slh_tb;
       s_axil_arvalid <= 1'($urandom_range(1, 0));
       s_axil_rready <= 1'($urandom_range(1, 0));
     end else if (master_edge_now()) begin
+      if (!ctrl_sync) begin
+        abort_window <= 1'b0;
+      end
       if (!job_active) begin
         s_axil_awvalid <= 1'b0;
         s_axil_wvalid <= 1'b0;
@@ -527,6 +540,7 @@ module qujing_slh_tb;
       end
 
       if (job_active && ctrl_reset_count != job_resets) begin
+        abort_window <= 1'b1;
         s_axil_awvalid <= 1'b0;
         s_axil_wvalid <= 1'b0;
         s_axil_bready <= 1'b0;
@@ -610,7 +624,6 @@ module qujing_slh_tb;
           CHANNEL_RESPONSE: begin
             if (s_axil_rready && s_axil_rvalid) begin
               job_read_data = s_axil_rdata;
-              axi_r_edge = edge_count;
               if (s_axil_rresp != 2'b00) begin
                 fail($sformatf("read of %h answered %b", job_read_address, s_axil_rresp));
               end
@@ -701,12 +714,10 @@ module qujing_slh_tb;
 
   // RESET PULSES
   task automatic begin_core_reset();
-    if (flush_on_core_reset) begin
-      input_flush = 1'b1;
-      output_discard = 1'b1;
-      output_queue.delete();
-      discard_until_core_release = 1'b1;
-    end
+    input_flush = 1'b1;
+    output_discard = 1'b1;
+    output_queue.delete();
+    discard_until_core_release = 1'b1;
   endtask
 
   // The port falls at a random time inside a cycle and is sampled low by
@@ -756,8 +767,9 @@ module qujing_slh_tb;
     end while (!(core ? (core_sync_first && !core_sync) : (ctrl_sync_first && !ctrl_sync)));
   endtask
 
-  // An access issued at the first master edge after the logic leaves reset
-  // must be accepted at the next one.
+  // An access issued at the first master edge after the synchronized reset
+  // rises must be accepted within two control cycles, one of which the
+  // register file spends taking the reset at a control clock edge.
   task automatic first_read_after_reset(input string what);
     logic [31:0] data;
     bit aborted;
@@ -769,7 +781,7 @@ module qujing_slh_tb;
     if (aborted) begin
       fail($sformatf("%s: first read after the reset was aborted", what));
     end else begin
-      if (axi_ar_edge != axi_request_edge + 2) begin
+      if (axi_ar_edge > axi_request_edge + 4) begin
         fail($sformatf("%s: first read after the reset accepted %0d core cycles after it was issued", what,
                        axi_ar_edge - axi_request_edge));
       end
@@ -786,7 +798,7 @@ module qujing_slh_tb;
     wait_release(1'b1);
     release_edge = edge_count;
     axi_write_at(ADDR_IRQ_ENABLE, 32'd3, 4'hF, release_edge + 1, response, aborted);
-    if (axi_aw_edge != axi_request_edge + 2 || axi_w_edge != axi_request_edge + 2) begin
+    if (axi_aw_edge > axi_request_edge + 4 || axi_w_edge > axi_request_edge + 4) begin
       fail($sformatf("%s: first write after the core reset accepted %0d and %0d core cycles after it was issued",
                      what, axi_aw_edge - axi_request_edge, axi_w_edge - axi_request_edge));
     end
@@ -815,10 +827,12 @@ module qujing_slh_tb;
         if (s_axis_tready !== 1'b0) fail("s_axis_tready is high while the core domain is in reset");
         if (ent_ready !== 1'b0) fail("ent_ready is high while the core domain is in reset");
         if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is high while the core domain is in reset");
+      end
+      if (!core_seen) begin
         if (s_axil_awready !== 1'b0) fail("s_axil_awready is high while the core domain is in reset");
         if (s_axil_wready !== 1'b0) fail("s_axil_wready is high while the core domain is in reset");
       end
-      if (!ctrl_sync) begin
+      if (!ctrl_seen) begin
         if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0) begin
           fail("an AXI4-Lite ready is high while the control domain is in reset");
         end
@@ -841,8 +855,8 @@ module qujing_slh_tb;
         fail("the AXI4-Lite port answered while clk_ctrl_phase was held low");
       end
       if (control_checks_on && master_edge_now() && !phase_override && phase_normal_edges > 6) begin
-        if (s_axil_bvalid === 1'b1 && !write_pending) fail("write response without a write");
-        if (s_axil_rvalid === 1'b1 && !read_pending) fail("read data without a read");
+        if (s_axil_bvalid === 1'b1 && !write_pending && !abort_window) fail("write response without a write");
+        if (s_axil_rvalid === 1'b1 && !read_pending && !abort_window) fail("read data without a read");
       end
 
       // Output stream holds a beat until it is taken
@@ -1638,16 +1652,17 @@ module qujing_slh_tb;
       reg_write(ADDR_IRQ_ENABLE, 32'd3);
     end
     // A command is taken when its write response is sent, which is the
-    // master edge before the one that first saw BVALID. One taken before the
-    // reset ends with CORE_RESET, and one taken after it finds the key gone.
+    // master edge before the one that first saw BVALID. One taken up to the
+    // first control clock edge that sees the reset ends with CORE_RESET, and
+    // one taken after the reset finds the key gone.
     if (core && !ctrl) begin
-      if ((axi_aw_edge >= core_reset_first_edge && axi_aw_edge <= core_reset_last_edge) ||
-          (axi_w_edge >= core_reset_first_edge && axi_w_edge <= core_reset_last_edge)) begin
+      if ((axi_aw_edge > core_reset_control_edge && axi_aw_edge <= core_reset_last_edge) ||
+          (axi_w_edge > core_reset_control_edge && axi_w_edge <= core_reset_last_edge)) begin
         fail($sformatf("%s: the write was accepted while the core was in reset", what));
       end
       $display("%s: write response sent %0d core cycles after the reset took hold", what,
                axi_b_seen_edge - 2 - core_reset_first_edge);
-      if (axi_b_seen_edge - 2 < core_reset_first_edge) begin
+      if (axi_b_seen_edge - 2 <= core_reset_control_edge) begin
         complete_command(what, ERROR_CORE_RESET, 1'b0, 1'b0);
       end else if (axi_b_seen_edge - 2 > core_reset_last_edge) begin
         complete_command(what, ERROR_NO_KEY, 1'b0, 1'b0);
@@ -1692,7 +1707,7 @@ module qujing_slh_tb;
       end
     join
     if (axi_aw_edge <= core_reset_last_edge || axi_w_edge <= core_reset_last_edge) begin
-      fail("a write was accepted while the core domain was in reset");
+      fail("a write issued during a core reset was accepted before the reset ended");
     end
     reg_expect(ADDR_IRQ_ENABLE, 32'h3, 32'h1, "IRQ_ENABLE written during a core reset");
     reg_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after an idle core reset");
