@@ -109,3 +109,5 @@ ci: checks equiv
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_swap $(BUILD)/global_place \
 	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/check $(BUILD)/equiv
+
+include scripts/checks.mk

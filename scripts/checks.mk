@@ -1,0 +1,129 @@
+include tools/checks.mk
+
+# OWN CHECKS
+# Targets that sign-off does not measure. Each prints its figure and fails
+# over its limit or when an input is missing. They read the placed design by
+# default; pass CHECK_DEF, CHECK_DB and CHECK_SPEF to judge the final one.
+CHECK_DIR := $(BUILD)/checks
+CHECK_DEF ?= $(BUILD)/place/place.def
+CHECK_DB ?= $(BUILD)/place/place.odb
+CHECK_SPEF ?=
+CHECK_CORNERS ?= slow fast
+CHECK_MODES ?= func shift
+CHECK_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef fakeram7_256x256.lef fakeram_256x64.lef asap7_tech_1x_201209.lef)
+CHECK_MEMORIES := tb/models/fakeram7_256x256.v tb/models/fakeram_256x64.v
+
+.PHONY: own_checks own_checks_bad signoff check_reset_outputs check_reset_outputs_bad check_utilization \
+  check_utilization_bad check_threshold check_threshold_bad check_loads check_loads_bad check_stage_balance \
+  check_stage_balance_bad check_clock_slew check_clock_slew_bad scan_flush scan_flush_bad
+
+own_checks: check_reset_outputs check_utilization check_threshold check_loads check_stage_balance check_clock_slew
+own_checks_bad: check_reset_outputs_bad check_utilization_bad check_threshold_bad check_loads_bad \
+  check_stage_balance_bad check_clock_slew_bad scan_flush_bad
+
+# The scan flush takes too long for CI and runs with sign-off.
+signoff: own_checks scan_flush
+
+# UNKNOWN CONTROL OUTPUTS
+# Two seeds release the resets in both phases of the control clock.
+$(CHECK_DIR)/reset/files.f: design.json
+	@mkdir -p $(@D)
+	python3 -c "import json; d = json.load(open('design.json')); \
+	  print('\n'.join(d['files'] + [f for f in d['bench']['files'] if f.startswith('tb/models/')]))" > $@
+	echo scripts/reset_outputs_tb.sv >> $@
+
+check_reset_outputs: $(CHECK_DIR)/reset/files.f
+	$(call check_simulation,$<,reset_outputs_tb,1,)
+	$(call check_simulation,$<,reset_outputs_tb,6,)
+
+# Without a reset every output must show as unknown.
+check_reset_outputs_bad: $(CHECK_DIR)/reset/files.f
+	! $(call check_simulation,$<,reset_outputs_tb,1,+skip_reset)
+
+# UTILIZATION
+check_utilization:
+	python3 scripts/check_layout.py utilization --settings flow/settings.mk $(CHECK_LEFS) $(CHECK_DEF)
+
+# A DEF without rows has no core area.
+check_utilization_bad:
+	@mkdir -p $(CHECK_DIR)
+	grep -v '^ROW ' $(CHECK_DEF) > $(CHECK_DIR)/no_rows.def
+	! python3 scripts/check_layout.py utilization --settings flow/settings.mk $(CHECK_LEFS) $(CHECK_DIR)/no_rows.def
+
+# SLVT SHARE
+check_threshold:
+	python3 scripts/check_layout.py threshold $(CHECK_DEF)
+
+# Every cell turned SLVT is over the cap.
+check_threshold_bad:
+	@mkdir -p $(CHECK_DIR)
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_DEF) > $(CHECK_DIR)/all_slvt.def
+	! python3 scripts/check_layout.py threshold $(CHECK_DIR)/all_slvt.def
+
+# REGISTER LOADS
+check_loads:
+	python3 scripts/check_layout.py loads $(CHECK_LEFS) $(CHECK_DEF)
+
+# A DEF whose ring registers are renamed leaves no register to judge.
+check_loads_bad:
+	@mkdir -p $(CHECK_DIR)
+	sed 's/u_ring\./u_moved./g' $(CHECK_DEF) > $(CHECK_DIR)/no_ring.def
+	! python3 scripts/check_layout.py loads --units u_ring $(CHECK_LEFS) $(CHECK_DIR)/no_ring.def
+
+# STAGE BALANCE
+check_stage_balance:
+	DESIGN=$(CHECK_DB) SPEF=$(CHECK_SPEF) REPORT_DIR=$(CHECK_DIR)/stage $(CHECK_LAYOUT) scripts/stage_balance.tcl \
+	  > $(CHECK_DIR)/stage_balance.log 2>&1 || { tail -5 $(CHECK_DIR)/stage_balance.log; exit 1; }
+	@grep "^stage balance:" $(CHECK_DIR)/stage_balance.log
+
+# A DEF whose ring has no unit 0 gives no stage to measure.
+check_stage_balance_bad:
+	@mkdir -p $(CHECK_DIR)
+	sed 's/gen_unit\\\[0\\\]/gen_unit\\[7\\]/g' $(CHECK_DEF) > $(CHECK_DIR)/no_unit.def
+	! DESIGN=$(CHECK_DIR)/no_unit.def REPORT_DIR=$(CHECK_DIR)/stage_bad $(CHECK_LAYOUT) scripts/stage_balance.tcl \
+	  > $(CHECK_DIR)/stage_balance_bad.log 2>&1
+	@grep "^stage balance:" $(CHECK_DIR)/stage_balance_bad.log
+
+# CLOCK-PATH SLEW
+check_clock_slew:
+	@mkdir -p $(CHECK_DIR)
+	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  MODE_SDC=constraints/$$mode.sdc CORNER=$$corner DESIGN=$(CHECK_DB) SPEF=$(CHECK_SPEF) \
+	    $(CHECK_LAYOUT) scripts/clock_slew.tcl > $(CHECK_DIR)/clock_slew_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/clock_slew_$${mode}_$${corner}.log; exit 1; }; \
+	  grep "^clock slew:" $(CHECK_DIR)/clock_slew_$${mode}_$${corner}.log; \
+	done; done
+
+# A 60 ps cap on a design without a clock tree is broken at every clock pin.
+check_clock_slew_bad:
+	@mkdir -p $(CHECK_DIR)
+	printf 'source constraints/func.sdc\nset_max_transition 60 -clock_path [all_clocks]\n' > $(CHECK_DIR)/capped.sdc
+	! MODE_SDC=$(CHECK_DIR)/capped.sdc CORNER=slow DESIGN=$(BUILD)/place/place.odb \
+	  $(CHECK_LAYOUT) scripts/clock_slew.tcl > $(CHECK_DIR)/clock_slew_bad.log 2>&1
+	@grep "^clock slew:" $(CHECK_DIR)/clock_slew_bad.log
+
+# SCAN FLUSH
+FLUSH_NETLIST ?= $(BUILD)/scan_stitch/$(TOP).v
+FLUSH_CHAINS ?= $(BUILD)/scan_stitch/chains.txt
+
+# $(call scan_flush_inputs,NETLIST,FOLDER)
+scan_flush_inputs = python3 tests/scan/flush_inputs.py --chains $(FLUSH_CHAINS) --netlist $(1) \
+  --models $(PLATFORM_DIR)/verilog/stdcell --memories $(CHECK_MEMORIES) --bench tests/scan/scan_flush_tb.sv --out $(2)
+
+scan_flush: $(FLUSH_NETLIST) $(FLUSH_CHAINS)
+	$(call scan_flush_inputs,$(FLUSH_NETLIST),$(CHECK_DIR)/scan)
+	$(call check_netlist_simulation,$(CHECK_DIR)/scan/files.f,scan_flush_tb,1) > $(CHECK_DIR)/scan/flush.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/scan/flush.log; exit 1; }
+	@grep "^scan flush:" $(CHECK_DIR)/scan/flush.log
+
+# Output gates that ignore the wipe flag put the flops on scan_out as soon
+# as scan_mode rises.
+scan_flush_bad: $(FLUSH_NETLIST) $(FLUSH_CHAINS)
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	sed -E 's/^ AND3x1_ASAP7_75t_L (\\u_clocks\.g_chain\[[0-9]+\]\.u_scan_out_gate )/ MAJx2_ASAP7_75t_L \1/' \
+	  $(FLUSH_NETLIST) > $(CHECK_DIR)/scan_bad/$(TOP).v
+	$(call scan_flush_inputs,$(CHECK_DIR)/scan_bad/$(TOP).v,$(CHECK_DIR)/scan_bad)
+	! $(call check_netlist_simulation,$(CHECK_DIR)/scan_bad/files.f,scan_flush_tb,1) \
+	  > $(CHECK_DIR)/scan_bad/flush.log 2>&1
+	@grep "scan flush:" $(CHECK_DIR)/scan_bad/flush.log
