@@ -195,7 +195,7 @@ def fanout(design, masters, driven, net, seen):
 
 
 def check_loads(arguments):
-    sites, masters = read_lef(arguments.lef)
+    masters = read_lef(arguments.lef)[1]
     design = read_def(arguments.def_file, nets=True)
     if not design["nets"]:
         raise CheckError("the DEF has no nets")
