@@ -71,7 +71,7 @@ Second review
    * - SR-1
      - During a sign command unit 0 holds an F input with an unmasked PRF result. Scan entry cleared only the secret group, so the ring state left on scan_out and, Keccak-f being invertible, gave the WOTS+ secret. Seed shares also stayed in the input buffers, readable by a capture cycle.
      - high
-     - On scan entry the chains shift zeros for 4,096 cycles with scan_out held low before the wiped flag sets, which clears every scan flop (ring, block assembly, results, stream registers). The SRAM wrappers block access and force their outputs to zero while scan_mode is high.
+     - On scan entry the chains shift a constant for 4,096 cycles with scan_out held low before the wiped flag sets, which overwrites every scan flop with a fixed pattern (ring, block assembly, results, stream registers). The SRAM wrappers block access and force their outputs to zero while scan_mode is high.
      - Scan flush script (a key and a running sign before entry, no secret bit on scan_out); ``scan`` run (scan_out low through the wipe).
    * - SR-2
      - With scan_mode low an attacker holds scan_en high for one chain length and plants controller state that starts a PRF on the real SK.seed with the output as destination.
