@@ -193,6 +193,8 @@ module slh_regs
   assign new_set = wdata_q[6:4];
   assign needs_key = (new_opcode == OP_KEYGEN_LAYER) | (new_opcode == OP_SIGN_FORS) | (new_opcode == OP_SIGN_LAYER);
 
+  // A core in reset has already dropped KEY_LOADED, so a write taken at the
+  // first control edge of that reset starts and ends with CORE_RESET instead.
   always_comb begin
     if (engine_busy) begin
       refuse_code = ERR_BUSY;
@@ -200,7 +202,7 @@ module slh_regs
       refuse_code = ERR_BAD_OPCODE;
     end else if (new_set > 3'd5) begin
       refuse_code = ERR_BAD_SET;
-    end else if (needs_key & ~core_key_loaded) begin
+    end else if (needs_key & ~core_key_loaded & ~core_in_reset) begin
       refuse_code = ERR_NO_KEY;
     end else begin
       refuse_code = ERR_NONE;
