@@ -83,6 +83,7 @@ module qujing_slh
   logic [7:0]  cmd_layer;
   logic [63:0] cmd_tree;
   logic [8:0]  cmd_leaf;
+  logic [2:0]  cmd_index_write;
   logic        core_busy;
   logic        core_done;
   logic        core_error;
@@ -122,6 +123,7 @@ module qujing_slh
     .cmd_layer       (cmd_layer),
     .cmd_tree        (cmd_tree),
     .cmd_leaf        (cmd_leaf),
+    .cmd_index_write (cmd_index_write),
     .core_busy       (core_busy),
     .core_done       (core_done),
     .core_error      (core_error),
@@ -173,6 +175,7 @@ module qujing_slh
     .cmd_layer             (cmd_layer),
     .cmd_tree              (cmd_tree),
     .cmd_leaf              (cmd_leaf),
+    .cmd_index_write       (cmd_index_write),
     .core_busy             (core_busy),
     .core_done             (core_done),
     .core_error            (core_error),

@@ -13,6 +13,7 @@ module slh_command
   input  logic [7:0]  cmd_layer,
   input  logic [63:0] cmd_tree,
   input  logic [8:0]  cmd_leaf,
+  input  logic [2:0]  cmd_index_write,
 
   // REPORT TO REGISTER FILE
   output logic        core_busy,
@@ -70,28 +71,19 @@ module slh_command
   end
 
   // ENGINE POSITION
-  // The register file keeps its own copies of LAYER, TREE and LEAF. A
-  // change of a copy is a firmware write and replaces the engine value,
-  // which the FORS and layer commands also update at their end.
-  logic [7:0]  shadow_layer_q;
-  logic [63:0] shadow_tree_q;
-  logic [8:0]  shadow_leaf_q;
+  // The register file announces each firmware write of LAYER, TREE or LEAF,
+  // which replaces the engine value; the FORS and layer commands also update
+  // it at their end.
   logic [7:0]  layer_q;
   logic [63:0] tree_q;
   logic [8:0]  leaf_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      shadow_layer_q <= '0;
-      shadow_tree_q <= '0;
-      shadow_leaf_q <= '0;
       layer_q <= '0;
       tree_q <= '0;
       leaf_q <= '0;
     end else begin
-      shadow_layer_q <= cmd_layer;
-      shadow_tree_q <= cmd_tree;
-      shadow_leaf_q <= cmd_leaf;
       if (sign_position_valid) begin
         layer_q <= sign_next_layer;
         tree_q <= sign_next_tree;
@@ -101,13 +93,13 @@ module slh_command
         tree_q <= verify_next_tree;
         leaf_q <= verify_next_leaf;
       end else begin
-        if (cmd_layer != shadow_layer_q) begin
+        if (cmd_index_write[0]) begin
           layer_q <= cmd_layer;
         end
-        if (cmd_tree != shadow_tree_q) begin
+        if (cmd_index_write[1]) begin
           tree_q <= cmd_tree;
         end
-        if (cmd_leaf != shadow_leaf_q) begin
+        if (cmd_index_write[2]) begin
           leaf_q <= cmd_leaf;
         end
       end

@@ -36,6 +36,7 @@ module slh_regs
   output logic [7:0]  cmd_layer,
   output logic [63:0] cmd_tree,
   output logic [8:0]  cmd_leaf,
+  output logic [2:0]  cmd_index_write,    // leaf, tree, layer written
 
   // EVENTS AND LEVELS FROM CORE
   input  logic        core_busy,
@@ -315,9 +316,24 @@ module slh_regs
     end
   end
 
+  // Each write is announced for one control period, so the core takes a
+  // value written again unchanged after a command has moved its own copy.
+  logic [2:0] index_write_q;
+
+  always_ff @(posedge clk) begin
+    if (!ctrl_rst_n_q) begin
+      index_write_q <= 3'b000;
+    end else begin
+      index_write_q[0] <= write_full & (write_word == WORD_LAYER);
+      index_write_q[1] <= write_full & ((write_word == WORD_TREE_LO) | (write_word == WORD_TREE_HI));
+      index_write_q[2] <= write_full & (write_word == WORD_LEAF);
+    end
+  end
+
   assign cmd_layer = layer_q;
   assign cmd_tree = tree_q;
   assign cmd_leaf = leaf_q;
+  assign cmd_index_write = index_write_q;
 
   // READ DATA
   logic [31:0] read_value;
