@@ -20,12 +20,13 @@ FLOW_COMMON := flow/setup.tcl flow/parasitics.tcl flow/settings.mk $(CONSTRAINTS
 stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place picture \
+  cts route fill final gds handoff signoff \
   checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci clean FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
 
-all: place picture check_floorplan
+all: gds picture check_floorplan
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.sha256: FORCE
@@ -57,13 +58,53 @@ $(eval $(call layout_stage,scan_swap,$(BUILD)/pdn/pdn.def,$(BUILD)/pdn/pdn.odb))
 $(eval $(call layout_stage,global_place,$(BUILD)/scan_swap/scan_swap.def,$(BUILD)/scan_swap/scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/global_place.def,$(BUILD)/global_place/global_place.odb))
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/scan_stitch.def,$(BUILD)/scan_stitch/scan_stitch.odb))
+$(eval $(call layout_stage,cts,$(BUILD)/place/place.def,$(BUILD)/place/place.odb))
+$(eval $(call layout_stage,route,$(BUILD)/cts/cts.def,$(BUILD)/cts/cts.odb))
+$(eval $(call layout_stage,fill,$(BUILD)/route/route.def,$(BUILD)/route/route.odb))
+
+# FINAL DATABASE AND VIEWS
+# Each corner's timing view is written in a session of its own.
+CORNERS := SS FF
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/fill/fill.def FORCE
+	@$(call stamp,$(BUILD)/fill/fill.def flow/final.tcl $(FLOW_COMMON))
+
+$(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha256
+	for corner in $(CORNERS); do \
+	  STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/fill/fill.odb CORNER=$$corner $(LAYOUT) flow/final.tcl > $(@D)/final_$$corner.log 2>&1 \
+	    || { tail -30 $(@D)/final_$$corner.log; exit 1; }; \
+	done
+
+final: $(BUILD)/final/$(TOP).def
+
+# GDS
+# The cells stay instances of the kit's layouts, merged by KLayout.
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds.py
+	DEF=$< GDS=$@ klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+
+gds: $(BUILD)/final/$(TOP).gds
+
+# HAND-OFF
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).sdc $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+
+handoff: $(BUILD)/final/$(TOP).gds
+	rm -rf $(BUILD)/handoff && mkdir -p $(BUILD)/handoff
+	cp $(addprefix $(BUILD)/final/,$(HANDOFF_VIEWS)) $(BUILD)/handoff/
+
+# SIGN-OFF
+signoff: $(BUILD)/final/$(TOP).gds
+	signoff run signoff/$(TOP).toml
 
 # PICTURE
 $(BUILD)/place/placed.png: $(BUILD)/place/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/place/picture.log; exit 1; }
 
-picture: $(BUILD)/place/placed.png
+$(BUILD)/final/routed.png: $(BUILD)/final/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/picture.log; exit 1; }
+
+picture: $(BUILD)/place/placed.png $(BUILD)/final/routed.png
 
 # CHECKS
 # The flow through global placement and stitching must leave no endpoint
@@ -108,6 +149,7 @@ ci: checks equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_swap $(BUILD)/global_place \
-	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/check $(BUILD)/equiv
+	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/fill $(BUILD)/final \
+	  $(BUILD)/handoff $(BUILD)/check $(BUILD)/equiv
 
 include scripts/checks.mk

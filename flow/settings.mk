@@ -18,3 +18,17 @@ export PLACE_DENSITY ?= 0.62
 export SCAN_CHAINS ?= 16
 export SIGNAL_LAYERS ?= M2-M7
 export CLOCK_LAYERS ?= M4-M7
+
+# CLOCK TREE AND ITS REPAIR
+export CTS_MAX_SKEW ?= 25        # ps, as every time below
+export CTS_MAX_SLEW ?= 50
+export CTS_SETUP_MARGIN ?= 10
+export CTS_HOLD_MARGIN ?= 5
+
+# ROUTING
+export ROUTE_ADJUSTMENT ?= 0.25
+export ROUTE_SETUP_MARGIN ?= 5
+export ROUTE_HOLD_MARGIN ?= 3
+
+# FILL
+export FILL_CELLS ?= $(foreach vt,L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

@@ -1,0 +1,147 @@
+set corners {SS FF}
+source flow/setup.tcl
+set out $::env(STAGE_DIR)
+read_db $::env(INPUT_DB)
+read_sdc constraints/func.sdc
+source flow/parasitics.tcl
+
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# far from the registers. Their clock pins leave the net for the build and
+# join the register tree after it.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    $pin disconnect
+    lappend sram_clock_pins $pin
+  }
+}
+
+# CLOCK TREE
+# The tree is built at the slow corner, the first one loaded.
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SLEW)
+report_cts -out_file $out/tree.txt
+
+# SRAMS ON THE REGISTER TREE
+# The ungated leaves are found from the root through buffers alone. An SRAM
+# clock pin loads 25 fF, as much as a full leaf, so each SRAM gets a buffer of
+# the kind of the leaf buffer nearest its pin, fed from the same branch and
+# placed just outside the halo.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set leaves {}
+set queue [list [$block findNet clk_core]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend queue [[$inst findITerm Y] getNet]
+    } elseif {[[$inst getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach pin $sram_clock_pins {
+  lassign [$pin getAvgXY] found x y
+  set nearest ""
+  set nearest_distance inf
+  foreach net $leaves {
+    lassign [[driver $net] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  set leaf_buffer [[driver $nearest] getInst]
+  $pin connect [[$leaf_buffer findITerm A] getNet]
+
+  set macro [[$pin getInst] getBBox]
+  set side [expr {$x > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
+  set location [list [expr {double($x) / $dbu + $side * ($::env(MACRO_HALO) + 1.0)}] [expr {double($y) / $dbu}]]
+  set sram [[$pin getInst] getName]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [list $sram/clk] \
+    -location $location -buffer_name ${sram}_clock -net_name ${sram}_clock
+  puts [format "cts: %s beside %s, %.1f um from the pin" $sram [$leaf_buffer getName] [expr {$nearest_distance / $dbu}]]
+}
+
+# SMALL GATED CLOCKS
+# A clock gate with only a few registers can be left driving them without a
+# buffer, which sign-off does not take as a tree.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name [$inst getName]_tree
+    puts "cts: buffer added behind [$inst getName]"
+  }
+}
+detailed_placement
+
+# CONSTRAINTS ON THE TREE
+# Port delays now count from the mean arrival at the registers, which the
+# constraints find once the tree is marked built.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach corner $corners {
+  report_check_types -scenes $corner -max_delay -min_delay > $out/before_repair_$corner.txt
+}
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner first, then hold at both.
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+foreach corner $corners {
+  report_check_types -scenes $corner -max_delay -min_delay -clock_gating_setup -clock_gating_hold \
+    -max_slew -max_capacitance -max_fanout > $out/checks_$corner.txt
+  report_clock_latency -scenes $corner > $out/latency_$corner.txt
+  report_clock_skew -scenes $corner > $out/skew_$corner.txt
+  report_clock_skew -hold -scenes $corner >> $out/skew_$corner.txt
+}
+report_design_area > $out/area.txt
+report_checks -path_delay max -scenes SS -fields {slew cap fanout} > $out/worst.txt
+report_checks -path_delay min -scenes SS -fields {slew cap fanout} >> $out/worst.txt
+report_checks -path_delay min -scenes FF -fields {slew cap fanout} >> $out/worst.txt
+file delete $out/sram_clocks.txt
+foreach pin $sram_clock_pins {
+  foreach corner $corners {
+    report_arrival -scene $corner [[$pin getInst] getName]/clk >> $out/sram_clocks.txt
+  }
+}
+
+# CHECKPOINT
+write_db $out/cts.odb
+write_def $out/cts.def

@@ -1,0 +1,50 @@
+set corners {SS FF}
+source flow/setup.tcl
+set out $::env(STAGE_DIR)
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source flow/parasitics.tcl
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_report_file $out/congestion.rpt
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+  report_check_types -scenes $corner -max_delay -min_delay > $out/global_route_$corner.txt
+}
+
+# REPAIR ON GLOBAL ROUTES
+# Wire estimates from the routes replace those from placement. Hold buffers
+# at the fast corner go in first and can cost setup at the slow one, so
+# setup is repaired after them and hold is checked once more.
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+  report_check_types -scenes $corner -max_delay -min_delay -max_slew -max_capacitance > $out/repaired_$corner.txt
+}
+report_checks -path_delay max -scenes SS -fields {slew cap fanout} > $out/repaired_worst.txt
+report_checks -path_delay min -scenes FF -fields {slew cap fanout} >> $out/repaired_worst.txt
+
+# ANTENNAS
+# The kit has no diode cell, so a violation can only be mended by a jumper.
+if {[check_antennas -report_file $out/antenna_global.txt]} {
+  repair_antennas "" -jumper_only
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $out/drc.rpt -verbose 1
+check_antennas -report_file $out/antenna.txt
+
+# CHECKPOINT
+write_db $out/route.odb
+write_def $out/route.def
