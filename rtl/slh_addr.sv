@@ -181,6 +181,7 @@ module slh_addr
   localparam logic [2:0] SOURCE_STREAM = 3'd6;
   localparam logic [2:0] SOURCE_PAD = 3'd7;
 
+  logic                  prf_valid_q;  // single PRF block waiting for the masked core
   logic                  multi_busy_q;
   job_kind_t             multi_kind_q;
   adrs_t                 multi_adrs_q;
@@ -453,7 +454,6 @@ module slh_addr
   assign absorb_last = final_q;
 
   // MASKED CORE
-  logic                   prf_valid_q;
   adrs_t                  prf_adrs_q;
   logic [TAG_W-1:0]       prf_tag_q;
   logic [255:0]           prf_adrs_bytes;

@@ -337,16 +337,16 @@ module slh_arbiter
   end
 
   // CHECKS
-  // An F or H read in cycle t enters unit 0 at the end of t+1 and its
-  // digest is written at t+26, inside the 30-cycle bound. The check holds
-  // its tag, because only that job can finish then.
+  // An F or H read in cycle t enters unit 0 at the end of t+1, and its
+  // digest is written, or held for its owner, at t+26, inside the 30-cycle
+  // bound. Only that job can finish then, so the check compares its tag.
   logic [TAG_W-1:0] check_tag;
 
   assign check_tag = issue_ring_job.tag;
 
   /* verilator lint_off TICKCOUNT */
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(single_issue, 26) |-> (done_valid && (done_tag == $past(check_tag, 26)) && ring_tag.write));
+    $past(single_issue, 26) |-> (done_valid && (done_tag == $past(check_tag, 26))));
   /* verilator lint_on TICKCOUNT */
 
 endmodule

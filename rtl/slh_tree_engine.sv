@@ -85,7 +85,7 @@ module slh_tree_engine
   assign at_root = (node_height_q == height_q);
   assign parent_index = node_index_q >> 1;
   assign left_index = {node_index_q[19:1], 1'b0};
-  assign node_result = ring_done_valid && (ring_done_tag.owner == owner_q) && (ring_done_tag.user == USER_TREE_H);
+  assign node_result = busy_q && ring_done_valid && (ring_done_tag.owner == owner_q) && (ring_done_tag.user == USER_TREE_H);
   assign leaf_in = pending_q || leaf_valid;
   assign leaf_in_index = pending_q ? pending_index_q : leaf_index;
 
@@ -166,7 +166,7 @@ module slh_tree_engine
   assign root_addr = tree_node_addr(height_q, node_index_q, 1'b0, auth_leaf_q);
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(leaf_valid && pending_q));
+  assert property (@(posedge clk) disable iff (!rst_n) leaf_valid |-> !pending_q);
   assert property (@(posedge clk) disable iff (!rst_n) node_result |-> in_flight_q);
 
 endmodule

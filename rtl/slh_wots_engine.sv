@@ -143,7 +143,7 @@ module slh_wots_engine
   assign prf_sig = sign_mode && (prf_leaf_q == {1'b0, sign_leaf_q}) && (prf_digit == 4'd0);
   assign prf_addr = (prf_sig ? WOTS_SIG_BASE : chain_base(prf_leaf_q, sign_mode, sign_leaf_q)) + {2'd0, prf_chain_q[6:1]};
   assign prf_valid = busy_q && !verify_mode && (prf_leaf_q < end_leaf_q) && (prf_leaf_q <= t_done_leaf_q + 10'd1);
-  assign prf_result = masked_out_valid && (masked_out_tag.owner == owner_q) && (masked_out_tag.user == USER_WOTS_PRF);
+  assign prf_result = busy_q && masked_out_valid && (masked_out_tag.owner == owner_q) && (masked_out_tag.user == USER_WOTS_PRF);
 
   always_comb begin
     prf_job = '0;
@@ -256,7 +256,7 @@ module slh_wots_engine
   logic [$clog2(POOL)-1:0] result_entry;
   logic                    result_final;
 
-  assign step_result = ring_done_valid && (ring_done_tag.owner == owner_q) && !ring_done_tag.user[3];
+  assign step_result = busy_q && ring_done_valid && (ring_done_tag.owner == owner_q) && !ring_done_tag.user[3];
   assign result_entry = ring_done_tag.user[$clog2(POOL)-1:0];
   assign result_final = (entry_step_q[result_entry] == 4'd14);
 
@@ -279,7 +279,7 @@ module slh_wots_engine
   assign add_next = {1'b0, finish_next} + {1'b0, alloc_go && alloc_finished && (alloc_leaf_q != t_leaf_q)};
 
   assign compress_valid = busy_q && !t_busy_q && (t_leaf_q < end_leaf_q) && (count_current_q == len_q);
-  assign t_result = ring_done_valid && (ring_done_tag.owner == owner_q) && (ring_done_tag.user == USER_WOTS_T);
+  assign t_result = busy_q && ring_done_valid && (ring_done_tag.owner == owner_q) && (ring_done_tag.user == USER_WOTS_T);
 
   always_comb begin
     compress_job = '0;
@@ -420,6 +420,6 @@ module slh_wots_engine
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) chain_grant |-> chain_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) (step_result && entry_valid_q[result_entry]) || !step_result);
+  assert property (@(posedge clk) disable iff (!rst_n) step_result |-> entry_valid_q[result_entry]);
 
 endmodule
