@@ -167,16 +167,14 @@ package slh_jobs_pkg;
 
   // NODE BUFFER MAP
   // Word addresses, the same in both buffers. Chain c of a WOTS+ key sits
-  // in buffer c[0] at bank base plus c >> 1. FORS commands may use every
-  // address.
-  localparam int unsigned CHAIN_BANK_WORDS = 34;
+  // in buffer c[0] at bank base plus c >> 1. Addresses from 168 up are
+  // free during layer commands, and FORS commands may use every address.
   localparam logic [7:0] CHAIN_BANK0_BASE = 8'd0;
   localparam logic [7:0] CHAIN_BANK1_BASE = 8'd34;
   localparam logic [7:0] CHAIN_SIGN_BASE = 8'd68;   // chains of the signing leaf
   localparam logic [7:0] WOTS_SIG_BASE = 8'd102;    // SIG_WOTS staging
   localparam logic [7:0] TREE_STACK_BASE = 8'd136;  // node of height z at base + z
   localparam logic [7:0] AUTH_BASE = 8'd152;        // auth node of height z at base + z
-  localparam logic [7:0] FREE_BASE = 8'd168;
 
   // Tree node (height, index) of a Merkle or FORS tree, in buffer index[0].
   // The sibling of the signing path at each height goes to the auth area
