@@ -344,9 +344,16 @@ module slh_arbiter
 
   assign check_tag = issue_ring_job.tag;
 
+  // A reset inside those 26 cycles drops the job, so its check is skipped.
   /* verilator lint_off TICKCOUNT */
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(single_issue, 26) |-> (done_valid && (done_tag == $past(check_tag, 26))));
+    ($past(single_issue, 26) &&
+      $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, 6) &&
+      $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9) && $past(rst_n, 10) && $past(rst_n, 11) && $past(rst_n, 12) &&
+      $past(rst_n, 13) && $past(rst_n, 14) && $past(rst_n, 15) && $past(rst_n, 16) && $past(rst_n, 17) && $past(rst_n, 18) &&
+      $past(rst_n, 19) && $past(rst_n, 20) && $past(rst_n, 21) && $past(rst_n, 22) && $past(rst_n, 23) && $past(rst_n, 24) &&
+      $past(rst_n, 25) && $past(rst_n, 26)) |->
+    (done_valid && (done_tag == $past(check_tag, 26))));
   /* verilator lint_on TICKCOUNT */
 
 endmodule
