@@ -20,7 +20,7 @@ FLOW_COMMON := flow/setup.tcl flow/parasitics.tcl flow/settings.mk $(CONSTRAINTS
 stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place picture \
-  cts route fill final gds handoff signoff \
+  cts eco route fill final gds handoff signoff \
   checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci clean FORCE
 FORCE:
 
@@ -59,7 +59,8 @@ $(eval $(call layout_stage,global_place,$(BUILD)/scan_swap/scan_swap.def,$(BUILD
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place/global_place.def,$(BUILD)/global_place/global_place.odb))
 $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/scan_stitch.def,$(BUILD)/scan_stitch/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/place/place.def,$(BUILD)/place/place.odb))
-$(eval $(call layout_stage,route,$(BUILD)/cts/cts.def,$(BUILD)/cts/cts.odb))
+$(eval $(call layout_stage,eco,$(BUILD)/cts/cts.def,$(BUILD)/cts/cts.odb))
+$(eval $(call layout_stage,route,$(BUILD)/eco/eco.def,$(BUILD)/eco/eco.odb))
 $(eval $(call layout_stage,fill,$(BUILD)/route/route.def,$(BUILD)/route/route.odb))
 
 # FINAL DATABASE AND VIEWS
@@ -149,7 +150,7 @@ ci: checks equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_swap $(BUILD)/global_place \
-	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/fill $(BUILD)/final \
+	  $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/cts $(BUILD)/eco $(BUILD)/route $(BUILD)/fill $(BUILD)/final \
 	  $(BUILD)/handoff $(BUILD)/check $(BUILD)/equiv
 
 include scripts/checks.mk

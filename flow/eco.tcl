@@ -1,0 +1,28 @@
+set corners {SS FF}
+source flow/setup.tcl
+set out $::env(STAGE_DIR)
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+source flow/parasitics.tcl
+set_propagated_clock [all_clocks]
+
+# SHIFT MODE HOLD
+# The functional constraints take scan_in as a false path, so only the shift
+# mode times hold from the ports into the chain heads, whose clocks come
+# later than the mean that the port delays count from.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+foreach corner $corners {
+  report_check_types -scenes $corner -max_delay -min_delay > $out/checks_$corner.txt
+}
+report_checks -path_delay min -scenes SS -fields {slew cap fanout} > $out/worst.txt
+
+# CHECKPOINT
+write_db $out/eco.odb
+write_def $out/eco.def
