@@ -19,7 +19,7 @@ FLOW_COMMON := flow/setup.tcl flow/parasitics.tcl flow/settings.mk $(CONSTRAINTS
 # runs again when the content before it changed, whatever the file dates say.
 stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place picture \
+.PHONY: cases model_test all synth floorplan pdn scan_swap global_place scan_stitch place picture \
   cts eco route fill final gds handoff signoff \
   checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci clean FORCE
 FORCE:
@@ -144,9 +144,17 @@ equiv_stitch: $(BUILD)/equiv/stitch/report.json
 equiv: equiv_synth equiv_stitch
 
 # CI
-ci: checks equiv
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+ci: model_test checks equiv check_floorplan check_floorplan_bad
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def
+
+# MODEL AND CASES
+cases:
+	python3 model/gen_cases.py
+
+model_test:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_swap $(BUILD)/global_place \
