@@ -100,9 +100,10 @@ module slh_addr
   logic                  single_two_q;
   adrs_t                 single_adrs_q;
   logic [TAG_W-1:0]      single_tag_q;
-  logic [WORDS-1:0][3:0] take0_q;   // block word i takes nb0 word j
-  logic [WORDS-1:0][3:0] take1_q;
+  logic [WORDS-1:0][3:0][1:0] take0_q;   // block word i takes nb0 word j, a copy per half word
+  logic [WORDS-1:0][3:0][1:0] take1_q;
   logic                  multi_start_q;
+  logic [WORDS-1:0][1:0] multi_word_q;      // copies of multi_start_q, one per half word
 
   logic [WORDS-1:0][3:0] take0_next;
   logic [WORDS-1:0][3:0] take1_next;
@@ -129,15 +130,21 @@ module slh_addr
     if (!rst_n) begin
       single_valid_q <= 1'b0;
       multi_start_q <= 1'b0;
+      multi_word_q <= '0;
     end else begin
       single_valid_q <= single_issue;
       multi_start_q <= multi_start;
+      multi_word_q <= {(2 * WORDS){multi_start}};
     end
   end
 
   always_ff @(posedge clk) begin
-    take0_q <= take0_next;
-    take1_q <= take1_next;
+    for (int i = 0; i < WORDS; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        take0_q[i][j] <= {2{take0_next[i][j]}};
+        take1_q[i][j] <= {2{take1_next[i][j]}};
+      end
+    end
     if (single_issue) begin
       single_two_q <= (ring_job.kind == JOB_H);
       single_adrs_q <= ring_job.adrs;
@@ -437,9 +444,15 @@ module slh_addr
       logic [63:0] node_terms;
       node_terms = '0;
       for (int j = 0; j < 4; j++) begin
-        node_terms = node_terms | (nb0_rdata[64*j +: 64] & {64{take0_q[i][j]}}) | (nb1_rdata[64*j +: 64] & {64{take1_q[i][j]}});
+        for (int h = 0; h < 2; h++) begin
+          node_terms[32*h +: 32] = node_terms[32*h +: 32] | (nb0_rdata[64*j+32*h +: 32] & {32{take0_q[i][j][h]}})
+                                   | (nb1_rdata[64*j+32*h +: 32] & {32{take1_q[i][j][h]}});
+        end
       end
-      start_words[i] = (multi_start_q ? multi_block[64*i +: 64] : single_prefix[i]) | node_terms;
+      for (int h = 0; h < 2; h++) begin
+        start_words[i][32*h +: 32] = (multi_word_q[i][h] ? multi_block[64*i+32*h +: 32] : single_prefix[i][32*h +: 32])
+                                     | node_terms[32*h +: 32];
+      end
     end
   end
 

@@ -85,8 +85,8 @@ module slh_ring #(
   logic                   md_capture_q;
   logic                   done_valid_q;
   logic                   md_valid_q;
-  logic [STATE_LANES-1:0] fresh_lane_q;    // one copy per lane of the entry mux
-  logic [RATE_LANES-1:0]  absorb_lane_q;
+  logic [STATE_LANES-1:0][3:0] fresh_lane_q;    // a copy of the fresh select per quarter lane
+  logic [RATE_LANES-1:0][1:0]  absorb_lane_q;   // a copy of the absorb select per half lane
 
   // RESULT REGISTERS
   logic                          digest_clk;
@@ -122,10 +122,14 @@ module slh_ring #(
   // The fresh block takes a single mux level because it arrives late from the node buffer read.
   for (genvar l = 0; l < STATE_LANES; l++) begin : gen_entry
     if (l < RATE_LANES) begin : gen_rate
-      assign entry_state[64*l +: 64] = fresh_lane_q[l] ? start_block[64*l +: 64]
-                                                       : unit_out[LAST][64*l +: 64] ^ (absorb_block[64*l +: 64] & {64{absorb_lane_q[l]}});
+      for (genvar q = 0; q < 4; q++) begin : gen_quarter
+        assign entry_state[64*l+16*q +: 16] = fresh_lane_q[l][q] ? start_block[64*l+16*q +: 16]
+                                              : unit_out[LAST][64*l+16*q +: 16] ^ (absorb_block[64*l+16*q +: 16] & {16{absorb_lane_q[l][q/2]}});
+      end
     end else begin : gen_capacity
-      assign entry_state[64*l +: 64] = unit_out[LAST][64*l +: 64] & {64{~fresh_lane_q[l]}};
+      for (genvar q = 0; q < 4; q++) begin : gen_quarter
+        assign entry_state[64*l+16*q +: 16] = unit_out[LAST][64*l+16*q +: 16] & {16{~fresh_lane_q[l][q]}};
+      end
     end
   end
 
@@ -239,8 +243,8 @@ module slh_ring #(
       continue_q    <= continue_d;
       capture_q     <= capture_d;
       md_capture_q  <= md_capture_d;
-      fresh_lane_q  <= {STATE_LANES{fresh_d}};
-      absorb_lane_q <= {RATE_LANES{absorb_d}};
+      fresh_lane_q  <= {(4 * STATE_LANES){fresh_d}};
+      absorb_lane_q <= {(2 * RATE_LANES){absorb_d}};
     end
   end
 
