@@ -100,10 +100,10 @@ module slh_addr
   logic                  single_two_q;
   adrs_t                 single_adrs_q;
   logic [TAG_W-1:0]      single_tag_q;
-  logic [WORDS-1:0][3:0][1:0] take0_q;   // block word i takes nb0 word j, a copy per half word
-  logic [WORDS-1:0][3:0][1:0] take1_q;
+  logic [WORDS-1:0][3:0][3:0] take0_q;   // block word i takes nb0 word j, a copy per quarter word
+  logic [WORDS-1:0][3:0][3:0] take1_q;
   logic                  multi_start_q;
-  logic [WORDS-1:0][1:0] multi_word_q;      // copies of multi_start_q, one per half word
+  logic [WORDS-1:0][3:0] multi_word_q;      // copies of multi_start_q, one per quarter word
 
   logic [WORDS-1:0][3:0] take0_next;
   logic [WORDS-1:0][3:0] take1_next;
@@ -134,15 +134,15 @@ module slh_addr
     end else begin
       single_valid_q <= single_issue;
       multi_start_q <= multi_start;
-      multi_word_q <= {(2 * WORDS){multi_start}};
+      multi_word_q <= {(4 * WORDS){multi_start}};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WORDS; i++) begin
       for (int j = 0; j < 4; j++) begin
-        take0_q[i][j] <= {2{take0_next[i][j]}};
-        take1_q[i][j] <= {2{take1_next[i][j]}};
+        take0_q[i][j] <= {4{take0_next[i][j]}};
+        take1_q[i][j] <= {4{take1_next[i][j]}};
       end
     end
     if (single_issue) begin
@@ -444,14 +444,14 @@ module slh_addr
       logic [63:0] node_terms;
       node_terms = '0;
       for (int j = 0; j < 4; j++) begin
-        for (int h = 0; h < 2; h++) begin
-          node_terms[32*h +: 32] = node_terms[32*h +: 32] | (nb0_rdata[64*j+32*h +: 32] & {32{take0_q[i][j][h]}})
-                                   | (nb1_rdata[64*j+32*h +: 32] & {32{take1_q[i][j][h]}});
+        for (int h = 0; h < 4; h++) begin
+          node_terms[16*h +: 16] = node_terms[16*h +: 16] | (nb0_rdata[64*j+16*h +: 16] & {16{take0_q[i][j][h]}})
+                                   | (nb1_rdata[64*j+16*h +: 16] & {16{take1_q[i][j][h]}});
         end
       end
-      for (int h = 0; h < 2; h++) begin
-        start_words[i][32*h +: 32] = (multi_word_q[i][h] ? multi_block[64*i+32*h +: 32] : single_prefix[i][32*h +: 32])
-                                     | node_terms[32*h +: 32];
+      for (int h = 0; h < 4; h++) begin
+        start_words[i][16*h +: 16] = (multi_word_q[i][h] ? multi_block[64*i+16*h +: 16] : single_prefix[i][16*h +: 16])
+                                     | node_terms[16*h +: 16];
       end
     end
   end
