@@ -135,14 +135,19 @@ module slh_seed_store
         pk_root <= '0;
         key_loaded <= 1'b0;
       end else if (loading_q && take) begin
-        case (value_q)
-          VALUE_SK_SEED0: sk_seed_share0[64*word_q +: 64] <= word;
-          VALUE_SK_SEED1: sk_seed_share1[64*word_q +: 64] <= word;
-          VALUE_SK_PRF0: sk_prf_share0[64*word_q +: 64] <= word;
-          VALUE_SK_PRF1: sk_prf_share1[64*word_q +: 64] <= word;
-          VALUE_PK_SEED: pk_seed[64*word_q +: 64] <= word;
-          default: pk_root[64*word_q +: 64] <= word;
-        endcase
+        // Constant word selects, one per word position
+        for (int position = 0; position < 4; position++) begin
+          if (word_q == 2'(position)) begin
+            case (value_q)
+              VALUE_SK_SEED0: sk_seed_share0[64*position +: 64] <= word;
+              VALUE_SK_SEED1: sk_seed_share1[64*position +: 64] <= word;
+              VALUE_SK_PRF0: sk_prf_share0[64*position +: 64] <= word;
+              VALUE_SK_PRF1: sk_prf_share1[64*position +: 64] <= word;
+              VALUE_PK_SEED: pk_seed[64*position +: 64] <= word;
+              default: pk_root[64*position +: 64] <= word;
+            endcase
+          end
+        end
       end else if (root_load) begin
         pk_root <= root_data & node_mask;
       end
