@@ -53,6 +53,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access answers OKAY, unused addresses included, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are whole 32-bit words, so the byte offset within a word is not decoded"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
