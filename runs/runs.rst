@@ -54,3 +54,27 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not routed
      - 22,764
      - p3_placement.rst
+   * - R0
+     - f5040ea
+     - 1
+     - GDS
+     - 83,413 at synthesis
+     - +55.4 func SS (sign-off)
+     - 0
+     - shift -32.9 SS, -20.2 FF (sign-off)
+     - 0 after repair
+     - 0 (router)
+     -
+     - r0_r1_first_route.rst
+   * - R1
+     - a4eff7b
+     - 1
+     - GDS
+     - 83,413 at synthesis
+     - +35.2 SS, +236.4 FF (flow, extracted)
+     - 0
+     - +19.5 SS, +8.2 FF (flow, func)
+     - 0 after repair
+     - 0 (router)
+     -
+     - r0_r1_first_route.rst
