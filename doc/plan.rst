@@ -316,3 +316,8 @@ From west to east the core holds the input buffers, the control and masked core 
 Pins: west (s_axis_, ent_) and east (m_axis_, irq) on M4 and M6, north (s_axil_) and south (clocks, resets, scan, clk_ctrl_phase) on M5 and M7, each group centred on the unit that it serves.
 
 Power grid: M1 and M2 followpins, M5 and M6 straps, M8 and M9 top straps carrying the block's VDD and VSS pins on M9, and a grid over each SRAM's M4 supply pins. Signals route on M1 to M7.
+
+Clock tree
+----------
+
+The clock enters at the south edge centre. The tree is built for the slow corner, with clock wires estimated on M5 and a skew bound of 25 ps, while the SRAM clock pins are off the net. Each SRAM clock pin then hangs on the register tree through a buffer of its own, fed from the branch above its nearest leaf, so the macros are clocked with the registers around them (a direct hook onto a leaf net loaded it with 25 fF and made the entropy port's registers 110 ps late). The control clock gate sits in the core tree and is balanced with the free branches. scan_en reaches the scan flops through a buffer tree. Hold into the chain heads from scan_in is repaired in shift mode in a stage of its own, because the functional constraints leave those paths untimed.
