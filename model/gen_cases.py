@@ -163,7 +163,9 @@ def verify_stage(case, key, sig, fill=0):
 def keygen_128f():
     p = by_short_name("128f")
     case = Case("keygen_128f")
-    key = Key(p, 1001, zero_root=True)
+    # The top bit of byte 14 of this key's root is set, and PK.root is checked through the VERIFY_FORS below.
+    key = Key(p, 1005, zero_root=True)
+    assert key.pk[p.n + 14] & 0x80
     case.segment(key.load_segment())
     case.command(eng.LOAD_KEY, p.code)
     result = case.command(eng.KEYGEN_LAYER, p.code, write=(p.d - 1, 0, 0), check_indices=True)
@@ -283,9 +285,15 @@ def errors():
     case.command(eng.LOAD_PUBLIC, p.code)
     result = verify_fors(case, key, sig, sig_fors=sig.fors[:-8], check_indices=False)
     assert result.error == eng.ERR_FORMAT
+    case.segment(sig.r[:-8])
+    result = case.command(eng.VERIFY_FORS, p.code)
+    assert result.error == eng.ERR_FORMAT
 
     # The long segment is checked through the indices of this VERIFY_FORS, because the stage reloads the key.
     verify_fors(case, key, sig)
+    case.segment(sig.layers[0][:-8])
+    result = case.command(eng.VERIFY_LAYER, p.code)
+    assert result.error == eng.ERR_FORMAT
     verify_stage(case, key, sig)
     return case
 
