@@ -402,10 +402,14 @@ module qujing_slh_tb;
   entropy_mode_t entropy_mode = ENTROPY_ALWAYS;
   logic [63:0]   entropy_word = '0;
   bit            entropy_present = 1'b0;
+  longint        entropy_taken = 0;
 
   always @(posedge clk_core) begin
     if (ent_valid && ent_ready) begin
       entropy_present = 1'b0;
+      if (!random_inputs) begin
+        entropy_taken = entropy_taken + 1;
+      end
     end
 
     case (entropy_mode)
@@ -1238,6 +1242,22 @@ module qujing_slh_tb;
     fail($sformatf("%s: STATUS bit %0d never became %b", what, bit_index, value));
   endtask
 
+  // The PRNG takes 7 reseed beats after a core reset and 7 more after every
+  // 64 permutations of the masked core, one for each PRF or PRF_msg block.
+  localparam int RESEED_BEATS = 7;
+  localparam int RESEED_PERMUTATIONS = 64;
+
+  task automatic check_entropy_beats(input string what, input longint first, input longint permutations);
+    longint expected;
+    wait_edges(200);
+    expected = RESEED_BEATS * (1 + permutations / RESEED_PERMUTATIONS);
+    $display("%s: %0d entropy beats for %0d masked permutations", what, entropy_taken - first, permutations);
+    if (entropy_taken - first != expected) begin
+      fail($sformatf("%s: %0d entropy beats taken for %0d masked permutations, expected %0d", what,
+                     entropy_taken - first, permutations, expected));
+    end
+  endtask
+
   // RESET SERVER
   bit reset_request = 1'b0;
   bit reset_random = 1'b0;
@@ -1339,9 +1359,11 @@ module qujing_slh_tb;
   // the layers run, so the output buffers fill up.
   task automatic test_sign();
     logic [31:0] status;
+    longint entropy_first;
     entropy_mode = ENTROPY_ABSENT;
     reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
     wait_release(1'b1);
+    entropy_first = entropy_taken;
     hold_output_in_fors = 1'b1;
     prepare_case("sign_128f");
     run_words(0, {1'b0, OP_SIGN_FORS});
@@ -1358,6 +1380,10 @@ module qujing_slh_tb;
     run_words(case_stop + 1, RUN_TO_END);
     hold_output_in_fors = 1'b0;
     output_mode = OUTPUT_READY;
+
+    // Reseeds over SIGN_FORS (k trees of 2^a leaves and one PRF_msg block)
+    // and two SIGN_LAYER commands at 128f (2^h' leaves of len chains each)
+    check_entropy_beats("sign run", entropy_first, 33 * 64 + 1 + 2 * 8 * 35);
   endtask
 
   // VERIFY RUN (DR-1)
