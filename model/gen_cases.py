@@ -285,12 +285,13 @@ def errors():
     case.command(eng.LOAD_PUBLIC, p.code)
     result = verify_fors(case, key, sig, sig_fors=sig.fors[:-8], check_indices=False)
     assert result.error == eng.ERR_FORMAT
-    case.segment(sig.r[:-8])
-    result = case.command(eng.VERIFY_FORS, p.code)
-    assert result.error == eng.ERR_FORMAT
 
     # The long segment is checked through the indices of this VERIFY_FORS, because the stage reloads the key.
     verify_fors(case, key, sig)
+    # A short R right after a command that ended without error
+    case.segment(sig.r[:-8])
+    result = case.command(eng.VERIFY_FORS, p.code)
+    assert result.error == eng.ERR_FORMAT
     case.segment(sig.layers[0][:-8])
     result = case.command(eng.VERIFY_LAYER, p.code)
     assert result.error == eng.ERR_FORMAT
