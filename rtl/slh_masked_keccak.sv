@@ -40,6 +40,7 @@ module slh_masked_keccak
 
   // INDEXING
   // Slot bit p holds row (y, z) of quarter q at p = 25 * (z mod 16) + 5 * y + x.
+  // Both functions are called with constants only, so they vanish at elaboration.
   function automatic int state_index(input int quarter, input int position);
     int x;
     int y;
@@ -50,9 +51,18 @@ module slh_masked_keccak
     return 64 * (x + 5 * y) + z;
   endfunction
 
-  function automatic int row_neighbour(input int position, input int offset);
-    return position - position % 5 + (position % 5 + offset) % 5;
+  function automatic logic [QUARTER_BITS-1:0] column_mask(input int first, input int last);
+    logic [QUARTER_BITS-1:0] mask;
+    for (int p = 0; p < QUARTER_BITS; p++) begin
+      mask[p] = (p % 5 >= first) && (p % 5 <= last);
+    end
+    return mask;
   endfunction
+
+  localparam logic [QUARTER_BITS-1:0] COLUMNS_0_TO_2 = column_mask(0, 2);
+  localparam logic [QUARTER_BITS-1:0] COLUMNS_0_TO_3 = column_mask(0, 3);
+  localparam logic [QUARTER_BITS-1:0] COLUMNS_3_TO_4 = column_mask(3, 4);
+  localparam logic [QUARTER_BITS-1:0] COLUMN_4 = column_mask(4, 4);
 
   function automatic logic [63:0] rotate_left(input logic [63:0] lane, input int amount);
     return (lane << amount) | (lane >> (64 - amount));
@@ -137,15 +147,21 @@ module slh_masked_keccak
   logic [QUARTER_BITS-1:0] y1;
   logic [QUARTER_BITS-1:0] a0;
   logic [QUARTER_BITS-1:0] a1;
+  logic [STATE_BITS-1:0]   ordered0;
+  logic [STATE_BITS-1:0]   ordered1;
+  logic [63:0]             round_constant;
   logic [STATE_BITS-1:0]   folded0;
   logic [STATE_BITS-1:0]   folded1;
   logic [STATE_BITS-1:0]   linear0;
   logic [STATE_BITS-1:0]   linear1;
+  logic [3:0][QUARTER_BITS-1:0] spread0;
+  logic [3:0][QUARTER_BITS-1:0] spread1;
   logic [NODE_BITS-1:0]    unmasked;
 
   logic                    share_clk;
   logic                    gadget_clk;
   logic                    output_clk;
+  logic [6:0]              handshake_age_q;
 
   // CONTROL
   assign in_ready = seeded & ~busy_q;
@@ -227,57 +243,57 @@ module slh_masked_keccak
   );
 
   // FOLDED STATE
-  always_comb begin
-    for (int q = 0; q < 3; q++) begin
-      for (int p = 0; p < QUARTER_BITS; p++) begin
-        folded0[state_index(q, p)] = slot0_q[q+1][p];
-        folded1[state_index(q, p)] = slot1_q[q+1][p];
-      end
+  for (genvar p = 0; p < QUARTER_BITS; p++) begin : gen_fold
+    for (genvar q = 0; q < 3; q++) begin : gen_slot
+      assign ordered0[state_index(q, p)] = slot0_q[q+1][p];
+      assign ordered1[state_index(q, p)] = slot1_q[q+1][p];
     end
-    for (int p = 0; p < QUARTER_BITS; p++) begin
-      folded0[state_index(3, p)] = chi0[p];
-      folded1[state_index(3, p)] = chi1[p];
-    end
-    for (int j = 0; j < 7; j++) begin
-      folded0[(1 << j) - 1] = folded0[(1 << j) - 1] ^ iota_q[j];
-    end
+    assign ordered0[state_index(3, p)] = chi0[p];
+    assign ordered1[state_index(3, p)] = chi1[p];
   end
+
+  assign round_constant = {iota_q[6], 31'd0, iota_q[5], 15'd0, iota_q[4], 7'd0, iota_q[3], 3'd0, iota_q[2], 1'b0, iota_q[1:0]};
+  assign folded0 = ordered0 ^ {{(STATE_BITS-64){1'b0}}, round_constant};
+  assign folded1 = ordered1;
 
   // ABSORB AND LINEAR LAYER
   assign keep_state = busy_q | ~in_first;
   assign linear0 = linear_layer((folded0 & {STATE_BITS{keep_state}}) ^ {{(STATE_BITS-RATE_BITS){1'b0}}, in_share0 & {RATE_BITS{~busy_q}}});
   assign linear1 = linear_layer((folded1 & {STATE_BITS{keep_state}}) ^ {{(STATE_BITS-RATE_BITS){1'b0}}, in_share1 & {RATE_BITS{~busy_q}}});
 
+  for (genvar q = 0; q < 4; q++) begin : gen_spread
+    for (genvar p = 0; p < QUARTER_BITS; p++) begin : gen_bit
+      assign spread0[q][p] = linear0[state_index(q, p)];
+      assign spread1[q][p] = linear1[state_index(q, p)];
+    end
+  end
+
   // SHARE SLOTS
   always_ff @(posedge share_clk) begin
-    for (int q = 0; q < 4; q++) begin
-      for (int p = 0; p < QUARTER_BITS; p++) begin
-        if (load_linear) begin
-          slot0_q[q][p] <= linear0[state_index(q, p)];
-          slot1_q[q][p] <= linear1[state_index(q, p)];
-        end else if (q == 3) begin
-          slot0_q[q][p] <= chi0[p];
-          slot1_q[q][p] <= chi1[p];
-        end else begin
-          slot0_q[q][p] <= slot0_q[q+1][p];
-          slot1_q[q][p] <= slot1_q[q+1][p];
-        end
+    if (load_linear) begin
+      for (int q = 0; q < 4; q++) begin
+        slot0_q[q] <= spread0[q];
+        slot1_q[q] <= spread1[q];
       end
+    end else begin
+      for (int q = 0; q < 3; q++) begin
+        slot0_q[q] <= slot0_q[q+1];
+        slot1_q[q] <= slot1_q[q+1];
+      end
+      slot0_q[3] <= chi0;
+      slot1_q[3] <= chi1;
     end
   end
 
   // CHI GADGETS
+  // Row neighbours x+1 and x+2 are five-bit rotations within each row of slot 0.
   // Share 0 carries the inversion of chi, so only its copy of a[x+1] is inverted.
-  always_comb begin
-    for (int p = 0; p < QUARTER_BITS; p++) begin
-      a0[p] = slot0_q[0][p];
-      a1[p] = slot1_q[0][p];
-      not_x0[p] = ~slot0_q[0][row_neighbour(p, 1)];
-      x1[p] = slot1_q[0][row_neighbour(p, 1)];
-      y0[p] = slot0_q[0][row_neighbour(p, 2)];
-      y1[p] = slot1_q[0][row_neighbour(p, 2)];
-    end
-  end
+  assign a0 = slot0_q[0];
+  assign a1 = slot1_q[0];
+  assign not_x0 = ~(((slot0_q[0] >> 1) & COLUMNS_0_TO_3) | ((slot0_q[0] << 4) & COLUMN_4));
+  assign x1 = ((slot1_q[0] >> 1) & COLUMNS_0_TO_3) | ((slot1_q[0] << 4) & COLUMN_4);
+  assign y0 = ((slot0_q[0] >> 2) & COLUMNS_0_TO_2) | ((slot0_q[0] << 3) & COLUMNS_3_TO_4);
+  assign y1 = ((slot1_q[0] >> 2) & COLUMNS_0_TO_2) | ((slot1_q[0] << 3) & COLUMNS_3_TO_4);
 
   slh_dom_and #(
     .WIDTH(QUARTER_BITS)
@@ -311,8 +327,19 @@ module slh_masked_keccak
 
   // PERMUTATION LENGTH
   // The schedule is fixed, so every perm_done must follow its handshake by
-  // exactly 120 cycles. Checking from perm_done back keeps the check valid when
-  // a core reset cuts a permutation short.
-  assert property (@(posedge clk) disable iff (!rst_n) perm_done |-> $past(absorb, 120));
+  // exactly 120 cycles. The age of the last handshake saturates at 127 and
+  // starts there after reset, so a permutation cut short by a core reset never
+  // passes. Only the assertion reads the counter, so synthesis drops it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handshake_age_q <= 7'd127;
+    end else if (absorb) begin
+      handshake_age_q <= 7'd1;
+    end else if (handshake_age_q != 7'd127) begin
+      handshake_age_q <= handshake_age_q + 7'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) perm_done |-> handshake_age_q == 7'd120);
 
 endmodule
