@@ -48,12 +48,7 @@ module slh_prng (
   end
 
   // STEP BY 400
-  always_comb begin
-    stepped[STATE_BITS-STEP_BITS-1:0] = state[STATE_BITS-1:STEP_BITS];
-    for (int j = STATE_BITS - STEP_BITS; j < STATE_BITS; j++) begin
-      stepped[j] = state[j-STATE_BITS+STEP_BITS+TAP_LAG] ^ state[j-STATE_BITS+STEP_BITS];
-    end
-  end
+  assign stepped = {state[STEP_BITS+TAP_LAG-1:TAP_LAG] ^ state[STEP_BITS-1:0], state[STATE_BITS-1:STEP_BITS]};
 
   // RESEED
   // Beats rotate the state by 64 and are XORed in at the bottom. Before the
