@@ -93,8 +93,14 @@ handoff: $(BUILD)/final/$(TOP).gds
 	cp $(addprefix $(BUILD)/final/,$(HANDOFF_VIEWS)) $(BUILD)/handoff/
 
 # SIGN-OFF
+# The whole sign-off, then the own checks on the final layout and the scan
+# flush, which CI leaves out for time. Every part runs, and the target fails
+# if any of them failed.
 signoff: $(BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml
+	status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) -k own_checks scan_flush CHECK_DEF=$(BUILD)/final/$(TOP).def CHECK_DB=$(BUILD)/final/$(TOP).odb || status=1; \
+	exit $$status
 
 # PICTURE
 $(BUILD)/place/placed.png: $(BUILD)/place/place.def flow/picture.tcl

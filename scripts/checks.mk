@@ -14,7 +14,7 @@ CHECK_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a
   asap7sc7p5t_28_R_1x_220121a.lef fakeram7_256x256.lef fakeram_256x64.lef asap7_tech_1x_201209.lef)
 CHECK_MEMORIES := tb/models/fakeram7_256x256.v tb/models/fakeram_256x64.v
 
-.PHONY: own_checks own_checks_bad signoff check_reset_outputs check_reset_outputs_bad check_utilization \
+.PHONY: own_checks own_checks_bad check_reset_outputs check_reset_outputs_bad check_utilization \
   check_utilization_bad check_threshold check_threshold_bad check_loads check_loads_bad check_stage_balance \
   check_stage_balance_bad check_clock_slew check_clock_slew_bad scan_flush scan_flush_bad
 
@@ -22,8 +22,6 @@ own_checks: check_reset_outputs check_utilization check_threshold check_loads ch
 own_checks_bad: check_reset_outputs_bad check_utilization_bad check_threshold_bad check_loads_bad \
   check_stage_balance_bad check_clock_slew_bad scan_flush_bad
 
-# The scan flush takes too long for CI and runs with sign-off.
-signoff: own_checks scan_flush
 
 # UNKNOWN CONTROL OUTPUTS
 # Two seeds release the resets in both phases of the control clock.
