@@ -398,6 +398,8 @@ Command outcomes
    * - input stream pauses
      - the engine waits; a pause inside an H_msg block holds the ring
 
+A LOAD_KEY or LOAD_PUBLIC clears every seed and KEY_LOADED as it starts. One that ends with FORMAT leaves KEY_LOADED low and the seeds undefined (zero, or words of the short segment), so firmware must load again.
+
 When a command has several faults, the error is BAD_OPCODE, then BAD_SET, then NO_KEY. A refused command takes no input beat and gives no output. A command that ends with FORMAT changes no LAYER, TREE, LEAF or node state.
 
 A command is taken when the write response is sent. BUSY reads high from the first read that follows the write response.

@@ -196,7 +196,7 @@ The loop from the last unit into unit 0 cannot take another register stage. It i
 Masked Keccak core
 ------------------
 
-The core holds the state as two 1600-bit shares and is used only for PRF and PRF_msg, the two functions that take the secret seeds. Public bytes (PK.seed, ADRS, opt_rand, M) enter as share 0 with share 1 zero, the seed shares come from the seed store, and only the n-byte result is recombined, after the last permutation. A round takes five cycles: the linear layer (theta, rho, pi) on both shares, then chi on a quarter of the rows per cycle through 400 DOM-independent AND gadgets with registered cross-domain terms, then iota, so a permutation takes 120 cycles. Each gadget takes a fresh mask bit per cycle from a local PRNG with a 400-bit output, which the entropy port reseeds: 7 beats after reset, and 7 more after every 64 permutations. The core refuses to start before the first reseed after reset. An assertion in the RTL holds every permutation to 120 cycles.
+The core holds the state as two 1600-bit shares and is used only for PRF and PRF_msg, the two functions that take the secret seeds. Public bytes (PK.seed, ADRS, opt_rand, M) enter as share 0 with share 1 zero, the seed shares come from the seed store, and only the n-byte result is recombined, after the last permutation. A round takes five cycles: the linear layer (theta, rho, pi) on both shares, then chi on a quarter of the rows per cycle through 400 DOM-independent AND gadgets with registered cross-domain terms, then iota, so a permutation takes 120 cycles. Each gadget takes a fresh mask bit per cycle from a local PRNG with a 400-bit output, which the entropy port reseeds: 7 beats after reset, and 7 more after every 64 permutations. The core refuses to start before the first reseed after reset. An assertion in the RTL holds every permutation to 120 cycles, by counting cycles since the last handshake in a counter that only the assertion reads.
 
 The handshake cycle of a block is round 0's linear cycle, ``perm_done`` is high exactly 120 cycles later, and ``out_valid`` one cycle after that. The chi quarters shift down one slot per cycle, so the 400 gadgets always read the same slot and no wide read mux is needed. The PRNG is a 521-bit LFSR on the trinomial x^521 + x^32 + 1 (primitive, since 2^521 - 1 is prime) advanced 400 steps per cycle, so every mask bit comes straight from a flop; a reseed beat rotates the state by 64 and is XORed in. It is linear, which first-order DOM allows, and it has had no review for leakage. The output XOR sees share 1 only through an AND with an enable that is high in the final cycle of a last block, so intermediate states are never recombined.
 

@@ -196,9 +196,20 @@ class Engine:
         self.error = result.error
         return result
 
+    # A load clears every seed as it starts, so one that ends with FORMAT
+    # leaves no usable key; the hardware may keep the words it took before
+    # the short end, which the specification leaves open.
+    def clear_seeds(self):
+        self.sk_seed = [b"", b""]
+        self.sk_prf = [b"", b""]
+        self.pk_seed = b""
+        self.pk_root = b""
+        self.key_loaded = False
+
     # LOAD_KEY
     def load_key(self, scheme, stream, result):
         n = scheme.p.n
+        self.clear_seeds()
         data = self.read_fixed(stream, 6 * n, result)
         parts = [data[i * n:(i + 1) * n] for i in range(6)]
         self.sk_seed = parts[0:2]
@@ -211,6 +222,7 @@ class Engine:
     # LOAD_PUBLIC
     def load_public(self, scheme, stream, result):
         n = scheme.p.n
+        self.clear_seeds()
         data = self.read_fixed(stream, 2 * n, result)
         self.pk_seed = data[:n]
         self.pk_root = data[n:]
