@@ -78,3 +78,15 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 (router)
      -
      - r0_r1_first_route.rst
+   * - P4
+     - 88ca8f3
+     - 1
+     - placement (CI rehearsal from a clean clone)
+     - 84,399
+     - +47.2
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 23,089
+     - p4_placement.rst
