@@ -43,3 +43,26 @@ The control draw passed (19 of 20 caught). Survivors of the "all" draw:
      - the arbiter's masked-result buffer select stuck at 1
 
 Each gets a better test in the bench; the table in signoff/pending carries the figure until a run shows the bar met.
+
+M2 ran the same check in a CI rehearsal from a clean clone at 88ca8f3 (740 s, with the faster masked core description), after the bench gained three tests: the sign run counts the entropy beats taken against 7 plus 7 for every 64 masked permutations (2,673 permutations, 294 beats; catches 20), the keygen case uses a key whose root has bit 119 set and checks it through a VERIFY_FORS (catches 9), and the errors case ends a VERIFY_FORS and a VERIFY_LAYER with a short segment right after a command that ended without error (catches 10).
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 740 s
+        fail all: 70 % (at least 85), 21 of 30 caught (2 others proved equivalent, 1 set aside)
+
+The control draw passed (19 of 20). Of the nine survivors of the "all" draw, reading the RTL shows that four change no output at the ports, and the checker's proof did not decide them within its time:
+
+- 21: the input buffer's ready compares the fill against 512 with ``<``, which only bit 9 of the sum decides, so inverting bit 8 changes nothing;
+- 12: inside the queue a pop is ``head_take & head_valid_q``, so the extra tvalid term matters only in a cycle that the synchronous reset clears anyway;
+- 25: the stream buffer returns the old word on a write, so a read turned into a write returns correct data and overwrites a word that has just been read and is never read again;
+- 5: push_odd is loaded whenever push_active rises, before anything reads it.
+
+Survivor 14 changes one PRNG bit, which only feeds masks. Four remain to be tested:
+
+- 18: the keygen root's node-buffer address bit 2 matters only at tree height 4 (256f); a 256f KEYGEN_LAYER catches it but adds about 390,000 cycles to the bench;
+- 23: no sign command runs at 256s, whose first outputs come millions of cycles in;
+- 13: the sign tree engine's auth capture enable inverted still passes the sign run, which is not yet understood;
+- 15: shows only after a load that ends with FORMAT, where the seeds are now undefined by the interface.
+
+Survivor 106 of the control draw (the arbiter's masked-result buffer select stuck at 1) has not been analysed.
