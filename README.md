@@ -22,7 +22,7 @@ Runs are listed in runs/runs.rst.
 | SLVT share | at most 28% of cells | 10.4% at placement | P3 52f597c |
 | round-unit stage balance | within 100 ps | one unit (R = 1): 738.9 ps data path, nothing to compare | P3 52f597c |
 | register loads in the ring and dispatch | at most 64 | worst 65 (one copy), all others 55 or less | d94d694 |
-| mutants | 85% of 30, 70% of 20 in control | 60% and 95% (improved tests landed since) | M1 bd0ae9b |
+| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30) and 95% (19 of 20) | M2 88ca8f3 |
 | static IR drop | at most 3% per rail | not yet judged | |
 | DRC, LVS | clean | router 0 violations; LVS passed on R0; KLayout DRC not yet run | R0 f5040ea |
 
