@@ -21,3 +21,45 @@ The shift misses were the scan_in paths into the five chain heads: they are fals
 R1 from the flow's own extracted timing: SS setup +35.2, SS hold +19.5, FF setup +236.4, FF hold +8.2 ps; global routing left 4,554 edges over the adjusted capacity and detailed routing 0 violations. Sign-off's timing read func SS +54.9 setup and +21.1 hold, TT +164.5 and +13.3, before the run was stopped; shift mode and FF were not read.
 
 Sign-off groups that ran to the end on R0: placement, grid, macros and LVS passed (the SRAMs are black boxes taken as their LEF pins; ASAP7 has no LVS deck, so metal and vias were traced to the cells' pins). The one whole run was killed after 894 s for lack of memory, beside a mutant proof and an equivalence job, so electrical, clocks, routing, DRC, power and IR, gatesim and the rest have not been judged on a routed layout yet.
+
+A later run of sign-off's slack, clocks and electrical groups on R1 (``--only``, 690 s) read every mode and corner met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+   * - func
+     - SS
+     - +54.9
+     - +21.1
+   * - func
+     - FF
+     - +226.2
+     - +8.1
+   * - func
+     - TT
+     - +164.5
+     - +13.3
+   * - shift
+     - SS
+     - +5,512.8
+     - +21.1
+   * - shift
+     - FF
+     - +5,708.3
+     - +8.1
+   * - shift
+     - TT
+     - +5,637.5
+     - +13.3
+
+::
+
+  PASS  slack        36 of 36 items passed, 692 s
+  FAIL  electrical   12 of 13 items passed, 690 s
+        fail port_buffers: 80 ports meet logic with no buffer or pad between: m_axis_tready, s_axil_araddr[10], ...
+
+The port_buffers miss needs an input and output buffer at each switching port, which the flow does not insert yet. The clocks group had not ended when this record was written.
