@@ -244,7 +244,8 @@ module qujing_slh
   logic [255:0]      digest;
   logic [255:0]      masked_result;
   logic              item_push;
-  logic [1:0]        item_source;
+  logic [15:0]       item_push_slice;
+  logic [15:0]       item_source_slice;
   logic [2:0]        item_beats;
   logic              item_last;
   logic              item_ready;
@@ -255,8 +256,9 @@ module qujing_slh
     .clk           (clk_core),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
-    .item_push     (item_push),
-    .item_source   (item_source),
+    .item_push         (item_push),
+    .item_push_slice   (item_push_slice),
+    .item_source_slice (item_source_slice),
     .item_beats    (item_beats),
     .item_last     (item_last),
     .item_ready    (item_ready),
@@ -264,8 +266,6 @@ module qujing_slh
     .status_word   (status_word),
     .nb0_rdata     (nb_rdata[0]),
     .nb1_rdata     (nb_rdata[1]),
-    .digest        (digest),
-    .masked_result (masked_result),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tvalid (m_axis_tvalid),
@@ -618,7 +618,8 @@ module qujing_slh
     .nb_addr             (nb_addr),
     .nb_wdata            (nb_wdata),
     .item_push           (item_push),
-    .item_source         (item_source),
+    .item_push_slice     (item_push_slice),
+    .item_source_slice   (item_source_slice),
     .item_beats          (item_beats),
     .item_last           (item_last),
     .item_ready          (item_ready)

@@ -103,7 +103,7 @@ module slh_addr
   logic [WORDS-1:0][3:0][3:0] take0_q;   // block word i takes nb0 word j, a copy per quarter word
   logic [WORDS-1:0][3:0][3:0] take1_q;
   logic                  multi_start_q;
-  logic [WORDS-1:0][3:0] multi_word_q;      // copies of multi_start_q, one per quarter word
+  logic [WORDS-1:0][7:0] multi_word_q;      // copies of multi_start_q, one per byte of a word
 
   logic [WORDS-1:0][3:0] take0_next;
   logic [WORDS-1:0][3:0] take1_next;
@@ -134,7 +134,7 @@ module slh_addr
     end else begin
       single_valid_q <= single_issue;
       multi_start_q <= multi_start;
-      multi_word_q <= {(4 * WORDS){multi_start}};
+      multi_word_q <= {(8 * WORDS){multi_start}};
     end
   end
 
@@ -449,9 +449,9 @@ module slh_addr
                                    | (nb1_rdata[64*j+16*h +: 16] & {16{take1_q[i][j][h]}});
         end
       end
-      for (int h = 0; h < 4; h++) begin
-        start_words[i][16*h +: 16] = (multi_word_q[i][h] ? multi_block[64*i+16*h +: 16] : single_prefix[i][16*h +: 16])
-                                     | node_terms[16*h +: 16];
+      for (int h = 0; h < 8; h++) begin
+        start_words[i][8*h +: 8] = (multi_word_q[i][h] ? multi_block[64*i+8*h +: 8] : single_prefix[i][8*h +: 8])
+                                   | node_terms[8*h +: 8];
       end
     end
   end

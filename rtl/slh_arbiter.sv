@@ -60,7 +60,8 @@ module slh_arbiter
 
   // OUTPUT ITEMS
   output logic         item_push,
-  output logic [1:0]   item_source,
+  output logic [15:0]  item_push_slice,    // copies of item_push, one per 16-bit slice of the item
+  output logic [15:0]  item_source_slice,  // per slice: 0 takes node buffer 0, 1 node buffer 1
   output logic [2:0]   item_beats,
   output logic         item_last,
   input  logic         item_ready
@@ -204,7 +205,8 @@ module slh_arbiter
   logic [1:0] block_reads;
   logic [1:0] push_reads;
   logic       push_pending_q;
-  logic       push_buffer_q;
+  logic [15:0] push_slice_q;   // copies of push_pending_q, one per 16-bit slice of the item
+  logic [15:0] buffer_slice_q; // the buffer read for the push, a copy per slice
   logic       push_last_q;
 
   assign single_addr0 = issue_ring_job.addr0;
@@ -220,20 +222,23 @@ module slh_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_pending_q <= 1'b0;
+      push_slice_q <= '0;
     end else begin
       push_pending_q <= push_grant;
+      push_slice_q <= {16{push_grant}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (push_grant) begin
-      push_buffer_q <= push.buffer;
+      buffer_slice_q <= {16{push.buffer}};
       push_last_q <= push.last;
     end
   end
 
   assign item_push = push_pending_q;
-  assign item_source = {1'b0, push_buffer_q};
+  assign item_push_slice = push_slice_q;
+  assign item_source_slice = buffer_slice_q;
   assign item_beats = node_words;
   assign item_last = push_last_q;
 

@@ -6,7 +6,8 @@ module slh_stream_out (
 
   // ITEM PUSH
   input  logic         item_push,
-  input  logic [1:0]   item_source,   // 0 nb0, 1 nb1, 2 ring digest, 3 masked result
+  input  logic [15:0]  item_push_slice,    // copies of item_push, one per 16-bit slice
+  input  logic [15:0]  item_source_slice,  // per slice: 0 node buffer 0, 1 node buffer 1
   input  logic [2:0]   item_beats,    // 1 to 4
   input  logic         item_last,
   output logic         item_ready,
@@ -16,8 +17,6 @@ module slh_stream_out (
   // ITEM SOURCES
   input  logic [255:0] nb0_rdata,
   input  logic [255:0] nb1_rdata,
-  input  logic [255:0] digest,
-  input  logic [255:0] masked_result,
 
   // AXI4-STREAM MASTER
   output logic [63:0]  m_axis_tdata,
@@ -43,13 +42,12 @@ module slh_stream_out (
   logic [9:0]   beats_ahead;
   logic [2:0]   marks_ahead;
 
+  // Items come from the node buffers only: digests and masked results are
+  // written there first.
   always_comb begin
-    case (item_source)
-      2'd0: item_data = nb0_rdata;
-      2'd1: item_data = nb1_rdata;
-      2'd2: item_data = digest;
-      default: item_data = masked_result;
-    endcase
+    for (int k = 0; k < 16; k++) begin
+      item_data[16*k +: 16] = item_source_slice[k] ? nb1_rdata[16*k +: 16] : nb0_rdata[16*k +: 16];
+    end
   end
 
   assign stage_emit = stage_count_q != 3'd0;
@@ -83,13 +81,22 @@ module slh_stream_out (
     end
   end
 
+  // Each 16-bit slice of the stage loads under its own copy of the push.
+  logic [255:0] stage_status;
+  logic [255:0] stage_shifted;
+
+  assign stage_status = {192'd0, status_word};
+  assign stage_shifted = {64'd0, stage_data_q[255:64]};
+
   always_ff @(posedge clk) begin
-    if (item_push) begin
-      stage_data_q <= item_data;
-    end else if (status_push) begin
-      stage_data_q <= {192'd0, status_word};
-    end else if (stage_emit) begin
-      stage_data_q <= {64'd0, stage_data_q[255:64]};
+    for (int k = 0; k < 16; k++) begin
+      if (item_push_slice[k]) begin
+        stage_data_q[16*k +: 16] <= item_data[16*k +: 16];
+      end else if (status_push) begin
+        stage_data_q[16*k +: 16] <= stage_status[16*k +: 16];
+      end else if (stage_emit) begin
+        stage_data_q[16*k +: 16] <= stage_shifted[16*k +: 16];
+      end
     end
   end
 

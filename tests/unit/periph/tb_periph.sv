@@ -142,7 +142,7 @@ module tb_periph;
   logic         word_take = 1'b0;
 
   logic         item_push = 1'b0;
-  logic [1:0]   item_source = '0;
+  logic [1:0]   item_source = '0;   // bit 1 is always 0: items come from the node buffers
   logic [2:0]   item_beats = 3'd1;
   logic         item_last = 1'b0;
   logic         item_ready;
@@ -175,7 +175,8 @@ module tb_periph;
     .rst_n         (rst_core_int_n),
     .test_mode     (test_mode),
     .item_push     (item_push),
-    .item_source   (item_source),
+    .item_push_slice ({16{item_push}}),
+    .item_source_slice ({16{item_source[0]}}),
     .item_beats    (item_beats),
     .item_last     (item_last),
     .item_ready    (item_ready),
@@ -183,8 +184,6 @@ module tb_periph;
     .status_word   (status_word),
     .nb0_rdata     (source_data[0]),
     .nb1_rdata     (source_data[1]),
-    .digest        (source_data[2]),
-    .masked_result (source_data[3]),
     .m_axis_tdata  (m_tdata),
     .m_axis_tlast  (m_tlast),
     .m_axis_tvalid (m_tvalid),
@@ -526,7 +525,7 @@ module tb_periph;
         status_word = {$urandom, $urandom};
       end else begin
         item_push = 1'b1;
-        item_source = 2'($urandom);
+        item_source = {1'b0, 1'($urandom)};
         item_beats = 3'($urandom_range(1, 4));
         item_last = ($urandom_range(0, 99) < last_percent);
       end
