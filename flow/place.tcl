@@ -4,6 +4,39 @@ read_db $::env(INPUT_DB)
 read_sdc constraints/func.sdc
 source flow/parasitics.tcl
 
+# PORT BUFFERS
+# Each port that switches meets one buffer next to its pin, so that the
+# block's timing at its edge does not depend on the logic behind it. The
+# clock keeps its tree's root. The port buffering passes over scan_mode,
+# which case analysis holds in this mode, and the scan outputs, whose gates
+# are kept as drawn, so they get theirs one by one.
+buffer_ports -inputs -outputs
+insert_buffer -net scan_mode -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name scan_mode_port -net_name scan_mode_buffered
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  insert_buffer -net "scan_out\[$chain\]" -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name scan_out_port_$chain \
+    -net_name scan_out_gated_$chain
+}
+
+# A port is buffered when its net reaches one cell and that cell is a buffer.
+set unbuffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk_core"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] > 1 || ![string match BUF* [$master getName]]} {
+    if {![string match TIE* [$master getName]]} {
+      lappend unbuffered [$bterm getName]
+    }
+  }
+}
+set report [open $out/port_buffers.txt w]
+puts $report "ports without a buffer of their own: [llength $unbuffered]"
+foreach name $unbuffered { puts $report "  $name" }
+close $report
+puts "place: [llength $unbuffered] ports without a buffer of their own"
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
