@@ -151,7 +151,7 @@ equiv: equiv_synth equiv_stitch
 
 # CI
 ci: model_test checks equiv check_floorplan check_floorplan_bad
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def
 
 # MODEL AND CASES
