@@ -37,7 +37,10 @@ read_spef $out/qujing_slh_$corner.spef
 write_timing_model -library_name qujing_slh_$corner $out/qujing_slh_$corner.lib
 
 # REPORTS
-report_check_types -max_delay -min_delay -max_slew -max_capacitance > $out/checks_$corner.txt
+report_check_types -max_delay -min_delay > $out/checks_$corner.txt
+unset_case_analysis [get_ports scan_mode]
+report_check_types -max_slew -max_capacitance >> $out/checks_$corner.txt
+set_case_analysis 0 [get_ports scan_mode]
 report_clock_latency > $out/latency_$corner.txt
 report_checks -path_delay max -fields {slew cap fanout} > $out/worst_$corner.txt
 report_checks -path_delay min -fields {slew cap fanout} >> $out/worst_$corner.txt

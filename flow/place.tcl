@@ -38,8 +38,12 @@ close $report
 puts "place: [llength $unbuffered] ports without a buffer of their own"
 
 # DESIGN REPAIR
+# Slew and load are repaired with scan_mode free: held by case analysis, its
+# net is left unrepaired, while sign-off judges its slew all the same.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 
 # TIMING REPAIR

@@ -21,7 +21,9 @@ foreach corner $corners {
 # at the fast corner go in first and can cost setup at the slow one, so
 # setup is repaired after them and hold is checked once more.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin 0
@@ -30,8 +32,13 @@ global_route -end_incremental -congestion_report_file $out/congestion_repaired.r
 
 estimate_parasitics -global_routing
 foreach corner $corners {
-  report_check_types -scenes $corner -max_delay -min_delay -max_slew -max_capacitance > $out/repaired_$corner.txt
+  report_check_types -scenes $corner -max_delay -min_delay > $out/repaired_$corner.txt
 }
+unset_case_analysis [get_ports scan_mode]
+foreach corner $corners {
+  report_check_types -scenes $corner -max_slew -max_capacitance >> $out/repaired_$corner.txt
+}
+set_case_analysis 0 [get_ports scan_mode]
 report_checks -path_delay max -scenes SS -fields {slew cap fanout} > $out/repaired_worst.txt
 report_checks -path_delay min -scenes FF -fields {slew cap fanout} >> $out/repaired_worst.txt
 
