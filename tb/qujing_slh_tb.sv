@@ -1876,7 +1876,9 @@ module qujing_slh_tb;
     for (int i = 1; i <= SCAN_WIPE + 256; i++) begin
       @(posedge clk_core);
       if (i == 200) scan_enable_high = 1'b0;
-      if (i <= SCAN_WIPE + 1 && scan_out !== 16'd0) begin
+      // Sampled at edge i, scan_out shows the state after edge i - 1. The
+      // wipe shifts on edges 1 to 4096, and the chains may show after that.
+      if (i <= SCAN_WIPE && scan_out !== 16'd0) begin
         fail($sformatf("scan_out is %h in cycle %0d of the scan wipe", scan_out, i));
       end
     end
