@@ -113,7 +113,8 @@ def master_of(design, masters, name):
 # The floorplan sizes the core at the start target for the scan netlist and
 # the macros. Taps, repair buffers and the clock tree add to that, and a
 # figure more than the allowed growth over the target means the netlist has
-# outgrown the fixed outline.
+# outgrown the fixed outline. Filler and decap cells only fill what is left
+# after routing, so they are reported and not counted.
 def check_utilization(arguments):
     settings = read_settings(arguments.settings)
     if "CORE_UTILIZATION" not in settings:
@@ -124,20 +125,22 @@ def check_utilization(arguments):
     core = core_area(design, sites)
     if not design["components"]:
         raise CheckError("the DEF has no cells")
-    cells = physical = macros = 0.0
+    cells = taps = fill = macros = 0.0
     for name in design["components"]:
         master = master_of(design, masters, name)
         width, height = masters[master]["size"]
         if masters[master]["block"]:
             macros += width * height
+        elif master.startswith("TAPCELL"):
+            taps += width * height
         elif master.startswith(PHYSICAL_ONLY):
-            physical += width * height
+            fill += width * height
         else:
             cells += width * height
-    figure = 100.0 * (cells + physical + macros) / core
+    figure = 100.0 * (cells + taps + macros) / core
     ceiling = target + arguments.growth
-    print(f"utilization: cells {cells:.1f} um2, taps and fill {physical:.1f} um2, macros {macros:.1f} um2, "
-          f"core {core:.1f} um2")
+    print(f"utilization: cells {cells:.1f} um2, taps {taps:.1f} um2, macros {macros:.1f} um2, "
+          f"core {core:.1f} um2, fill {fill:.1f} um2 not counted")
     print(f"utilization: {figure:.1f}% (start target {target:.0f}%, ceiling {ceiling:.0f}%)")
     return figure <= ceiling
 
