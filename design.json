@@ -77,7 +77,9 @@
       "+test=errors",
       "+test=resets +seed=7",
       "+test=clocks +seed=11",
-      "+test=scan +seed=5"
+      "+test=scan +seed=5",
+      "+test=keygen256",
+      "+test=sign256"
     ]
   },
   "spec": "doc/interface.rst",

@@ -115,9 +115,11 @@ class Signature:
         node = scheme.fors_pk_from_sig(self.fors, md, pk_seed, scheme.fors_adrs(tree, leaf))
         self.roots = [node]
         self.layers = []
+        self.leaves = []
         for layer in range(layers):
             if layer > 0:
                 leaf, tree = scheme.next_indices(tree)
+            self.leaves.append(leaf)
             adrs = scheme.layer_adrs(layer, tree)
             part = scheme.xmss_sign(node, sk_seed, leaf, pk_seed, adrs)
             node = scheme.xmss_pk_from_sig(leaf, part, node, pk_seed, scheme.layer_adrs(layer, tree))
@@ -176,16 +178,34 @@ def keygen_128f():
     return case
 
 
+def keygen_256f():
+    p = by_short_name("256f")
+    case = Case("keygen_256f")
+    key = Key(p, 1006, zero_root=True)
+    case.segment(key.load_segment())
+    case.command(eng.LOAD_KEY, p.code)
+    result = case.command(eng.KEYGEN_LAYER, p.code, write=(p.d - 1, 0, 0), check_indices=True)
+    assert result.output_bytes() == key.pk[p.n:]
+
+    sig = Signature(key, pure_message(b"keygen 256f"), layers=0)
+    verify_fors(case, key, sig)
+    return case
+
+
 def sign_128f():
     p = by_short_name("128f")
     scheme = SlhDsa(p)
     case = Case("sign_128f")
     key = Key(p, 1002)
+    # Both layers need a zero digit. Layer 0 signs leaf 0 or 1, whose sibling
+    # enters the first node of the tree, and layer 1 signs leaf 2 or 3, for
+    # which that first node is the auth node of height 1.
     for count in range(1000):
         sig = Signature(key, pure_message(b"sign %d" % count), layers=2)
-        if 0 in sig.layer_digits(scheme, 0) and 0 in sig.layer_digits(scheme, 1):
+        if (0 in sig.layer_digits(scheme, 0) and 0 in sig.layer_digits(scheme, 1) and sig.leaves[0] in (0, 1)
+                and sig.leaves[1] in (2, 3)):
             break
-    assert 0 in sig.layer_digits(scheme, 0)
+    assert 0 in sig.layer_digits(scheme, 0) and sig.leaves == [0, 2]
 
     case.segment(key.load_segment())
     case.command(eng.LOAD_KEY, p.code)
@@ -200,6 +220,20 @@ def sign_128f():
     produced = b"".join(data.to_bytes(8, "little") for data, _ in case.output)
     assert produced == expected
     assert produced == scheme.sign_internal(sig.message, key.sk)[:len(expected)]
+    return case
+
+
+SIGN_256S_INDICES = (3, 0x2C5, 11)
+
+
+def sign_256s():
+    p = by_short_name("256s")
+    case = Case("sign_256s")
+    key = Key(p, 1007)
+    case.segment(key.load_segment())
+    case.command(eng.LOAD_KEY, p.code)
+    result = case.command(eng.SIGN_LAYER, p.code, write=SIGN_256S_INDICES, check_indices=True)
+    assert len(result.output) == (p.len + p.hp) * p.n // 8
     return case
 
 
@@ -299,7 +333,8 @@ def errors():
     return case
 
 
-CASES = [keygen_128f, sign_128f, verify_stages, verify_full_128s, verify_long_128f, verify_empty_128f, errors]
+CASES = [keygen_128f, keygen_256f, sign_128f, sign_256s, verify_stages, verify_full_128s, verify_long_128f,
+         verify_empty_128f, errors]
 
 
 def build_case(job):

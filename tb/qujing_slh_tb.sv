@@ -1905,6 +1905,36 @@ module qujing_slh_tb;
     scan_noise = 1'b0;
   endtask
 
+  // 256-BIT SET RUNS
+  // A SIGN_LAYER at 256s builds a tree of 256 leaves over millions of cycles.
+  // It is ended by a core reset once a tree of 16 leaves (the 256f height,
+  // about 393,000 cycles with one round unit) would have been pushed, and
+  // every beat that leaves before then must be the model's.
+  localparam longint SIGN_256S_WAIT = 450000;   // core cycles
+
+  task automatic test_sign256();
+    longint start;
+    prepare_case("sign_256s");
+    run_words(0, {1'b0, OP_SIGN_LAYER});
+    issue_command(case_stop);
+    start = edge_count;
+    while (irq !== 1'b1 && edge_count - start < SIGN_256S_WAIT) begin
+      @(posedge clk_core);
+    end
+    if (irq === 1'b1) begin
+      finish_command(case_stop);
+      wait_outputs(case_name);
+    end else begin
+      reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+      complete_command("SIGN_LAYER at 256s ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
+    end
+  endtask
+
+  // The root of a 256f tree sits at a height no other set uses
+  task automatic test_keygen256();
+    run_case("keygen_256f");
+  endtask
+
   // RUN SELECTION
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -1932,6 +1962,8 @@ module qujing_slh_tb;
       "resets": run_budget = 400000;
       "clocks": run_budget = 150000;
       "scan": run_budget = 150000;
+      "keygen256": run_budget = 600000;
+      "sign256": run_budget = 600000;
       default: begin
         $display("unknown run %s", test_name);
         error_count++;
@@ -2021,6 +2053,22 @@ module qujing_slh_tb;
     wait (run_started);
     if (test_name == "scan") begin
       test_scan();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "keygen256") begin
+      test_keygen256();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "sign256") begin
+      test_sign256();
       run_finished = 1'b1;
     end
   end
