@@ -302,14 +302,15 @@ The first full synthesis with two round units gave 91,543 cells, and with one un
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide, west to east, as it is tall. The core is sized for 46% utilization of the scan netlist's cell area and the macros:
+The outline is a rectangle twice as wide, west to east, as it is tall. The core is sized for 46% utilization of the scan netlist's cell area and the macros. From the frozen netlist (5d0b947, 85,027 cells after synthesis):
 
-- cells after synthesis, with each flop grown to its scan twin: 13,355 um2 (run P3);
-- macros: 2 x 33.25 x 84.0 um (node buffers) and 4 x 16.72 x 42.0 um (stream buffers), 8,395 um2;
-- core area (13,355 + 8,395) / 0.46 = 47,283 um2, so a height of sqrt(47,283 / 2) = 153.8 um, rounded up to whole rows (0.27 um) as 153.90 um, and a width of 307.80 um on the site grid;
-- a margin of 2.16 um on each side gives a die of 312.12 x 158.22 um.
+- cells after synthesis, with each of the 16,476 flops grown to its scan twin: 13,604.4 um2;
+- macros: 2 x 33.25 x 84.0 um (node buffers) and 4 x 16.72 x 42.0 um (stream buffers), 8,395.0 um2;
+- core area (13,604.4 + 8,395.0) / 0.46 = 47,825 um2, so a height of sqrt(47,825 / 2) = 154.64 um, rounded up to whole rows (0.27 um) as 154.71 um, and a width of 309.42 um on the site grid;
+- the core is then 309.42 x 154.71 um, 47,870 um2;
+- a margin of 2.16 um on each side gives a die of 313.74 x 159.03 um, 49,894 um2.
 
-These figures come from run P3 and will be fixed from the frozen netlist.
+The floorplan stage computes these figures from the netlist that it reads and prints them in its log (``floorplan: ... core 309.42 x 154.71 um``). Before the freeze the core was 307.80 x 153.90 um (run P3).
 
 From west to east the core holds the input buffers, the control and masked core region, NB0, the ring, NB1, the output formatter and the output buffers; the widths between the macros are shared out by the cell area of the units that sit there. The node buffers stand flush with the north edge and face each other across the ring: NB0 mirrored (MY) with its pins east, NB1 unmirrored (R0) with its pins west. The input buffers stand at the west corners mirrored so that their pins face the core, the output buffers at the east corners unmirrored with their pins facing west. Soft blockages keep global placement out of the channels between each pair of stream buffers, which carry the stream pins into the core. Rows end a 2 um halo short of every macro.
 

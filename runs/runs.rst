@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, ideal clocks before the tree. Area is the standard-cell area that the placer reports; utilization counts cells, taps and macros over the core.
+The RTL is frozen at 5d0b947; F1 is the first run on it. One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, ideal clocks before the tree. Area is the standard-cell area that the placer reports; utilization counts cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +90,27 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not routed
      - 23,089
      - p4_placement.rst
+   * - F1
+     - 0573af1 (RTL 5d0b947)
+     - 1
+     - GDS, whole sign-off
+     - 85,021 at synthesis
+     - +36.7 func SS (sign-off)
+     - 0
+     - +7.7 FF, +16.0 shift SS (sign-off)
+     - not read
+     - router 0; deck 510 (M7 width, V6 spacing)
+     - 15,062
+     - f1_full_pass.rst
+   * - T1
+     - 2c48f75 with the grid of 8d6a14d
+     - 1
+     - GDS; sign-off's drc, ir, electrical and slack
+     - 85,021 at synthesis
+     - +24.6 func SS (sign-off)
+     - 0
+     - +8.6 FF (sign-off)
+     - none past the layers' tracks (7,381 edges over the adjusted capacity)
+     - router 0; deck 0
+     - not read
+     - f1_full_pass.rst

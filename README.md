@@ -26,6 +26,10 @@ Runs are listed in runs/runs.rst.
 | static IR drop | at most 3% per rail | not yet judged | |
 | DRC, LVS | clean | router 0 violations; LVS passed on R0; KLayout DRC not yet run | R0 f5040ea |
 
+## RTL freeze
+
+The RTL (rtl/, with ROUND_UNITS = 1) is frozen at commit 5d0b947. Its netlist has 85,021 cells, and the outline that it gives at 46% starting utilization and 2:1 is a core of 309.42 x 154.71 um in a die of 313.74 x 159.03 um (doc/plan.rst). Later RTL changes need a reason from a report, a review or a failing test, and are listed here with it. There are none so far.
+
 ## Layout of the repository
 
 | folder | contents |
