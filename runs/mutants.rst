@@ -66,3 +66,11 @@ Survivor 14 changes one PRNG bit, which only feeds masks. Four remain to be test
 - 15: shows only after a load that ends with FORMAT, where the seeds are now undefined by the interface.
 
 Survivor 106 of the control draw (the arbiter's masked-result buffer select stuck at 1) has not been analysed.
+
+M3 ran the check twice on the frozen RTL (5d0b947). With the bench of 12af3e3 it caught 22 of 30 (612 s): mutant 20 is now caught by the entropy count, and 5 was set aside by rule and redrawn. With the bench of eae0619 it caught 25 of 30 and 19 of 20 in control (616 s):
+
+- 13 is caught by the sign run. The mutated auth capture enable toggles every cycle, so only a tree job issued an odd number of cycles after the start loses its authentication path, and in the old case that job only changed layer 1's root, which no command of the case puts out. The case now signs leaf 0 in layer 0 and leaf 2 in layer 1, so layer 0's wrong root shows in layer 1's WOTS+ signature.
+- 18 is caught by the run keygen256, a whole 256f KEYGEN_LAYER (about 406,000 cycles), the only tree height at which the root address's bit 2 is set.
+- 23 is caught by the run sign256. With the mutant, 256s takes 256f's tree height and a SIGN_LAYER ends after 16 leaves, with tlast on beat 283 of 300. The run checks every beat against the model for 450,000 cycles and then ends the command with a core reset.
+
+Survivors after M3, all draw: 12, 21 and 25 (no change at the ports, above), 14 (masks only; the bench may not reach inside the design, which sign-off's design check forbids), and 15 (a short LOAD_KEY, whose seeds the interface leaves undefined). Control survivor 106: the arbiter's masked-result buffer register is read only when a masked result and a ring write reach the same node buffer in the same cycle. A probe in a scratch copy of the RTL counted no such cycle in any run, nor in FORS runs slowed by output back-pressure, because ring writes land at fixed offsets from masked results. No stimulus has been found that reaches it.
