@@ -95,10 +95,12 @@ handoff: $(BUILD)/final/$(TOP).gds
 # SIGN-OFF
 # The whole sign-off, then the own checks on the final layout and the scan
 # flush, which CI leaves out for time. Every part runs, and the target fails
-# if any of them failed.
+# if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/final/$(TOP).gds
 	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own_checks scan_flush CHECK_DEF=$(BUILD)/final/$(TOP).def CHECK_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	exit $$status
 

@@ -55,7 +55,7 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), the t
 | `make ci` | the test command: the flow through global placement and stitching with its constraint, macro and supply checks, the floorplan and scan check, equivalence of the netlists to the RTL, `signoff run --only lock,design,bench,coverage,mutants` (coverage: 90% of lines and branches) and `signoff run --early` on the placed DEF |
 | `make place` | synthesis to detailed placement, with a database after each stage |
 | `make gds` | on to the clock tree, routing, fill and GDS |
-| `make signoff` | rebuild to GDS and run the whole sign-off and the own checks |
+| `make signoff` | rebuild to GDS and run the whole sign-off and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make cases` | regenerate tests/cases from the model |
 
