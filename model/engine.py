@@ -77,17 +77,21 @@ class InputStream:
         self.position += 1
         return beat
 
-    def read_segment(self):
-        data = bytearray()
-        beats = 0
+    def read_beats(self):
+        beats = []
         while True:
-            beat = self.take()
-            beats += 1
+            beats.append(self.take())
+            if beats[-1].last:
+                return beats
+
+    def read_segment(self):
+        beats = self.read_beats()
+        data = bytearray()
+        for beat in beats:
             for i in range(8):
                 if beat.keep >> i & 1:
                     data.append(beat.data >> (8 * i) & 0xFF)
-            if beat.last:
-                return bytes(data), beats
+        return bytes(data), len(beats)
 
     def remaining(self):
         return len(self.beats) - self.position
@@ -196,9 +200,7 @@ class Engine:
         self.error = result.error
         return result
 
-    # A load clears every seed as it starts, so one that ends with FORMAT
-    # leaves no usable key; the hardware may keep the words it took before
-    # the short end, which the specification leaves open.
+    # SEED LOADS
     def clear_seeds(self):
         self.sk_seed = [b"", b""]
         self.sk_prf = [b"", b""]
@@ -206,29 +208,38 @@ class Engine:
         self.pk_root = b""
         self.key_loaded = False
 
+    # Every beat the load took is stored as a whole word, tdata outside tkeep
+    # included, because the seed store has no tkeep input. A short segment
+    # leaves its words in place and every later word at zero.
+    def read_seeds(self, stream, count, n, result):
+        beats = stream.read_beats()
+        result.in_beats += len(beats)
+        words = b"".join(beat.data.to_bytes(8, "little") for beat in beats)
+        values = [words[i * n:(i + 1) * n] for i in range(count)]
+        short = sum(bin(beat.keep).count("1") for beat in beats) < count * n
+        return values, short
+
     # LOAD_KEY
     def load_key(self, scheme, stream, result):
-        n = scheme.p.n
         self.clear_seeds()
-        data = self.read_fixed(stream, 6 * n, result)
-        parts = [data[i * n:(i + 1) * n] for i in range(6)]
-        self.sk_seed = parts[0:2]
-        self.sk_prf = parts[2:4]
-        self.pk_seed = parts[4]
-        self.pk_root = parts[5]
+        values, short = self.read_seeds(stream, 6, scheme.p.n, result)
+        self.sk_seed = values[0:2]
+        self.sk_prf = values[2:4]
+        self.pk_seed = values[4]
+        self.pk_root = values[5]
+        if short:
+            raise FormatError()
         self.key_loaded = True
         return result.in_beats + COMMAND_CYCLES
 
     # LOAD_PUBLIC
     def load_public(self, scheme, stream, result):
-        n = scheme.p.n
         self.clear_seeds()
-        data = self.read_fixed(stream, 2 * n, result)
-        self.pk_seed = data[:n]
-        self.pk_root = data[n:]
-        self.sk_seed = [b"", b""]
-        self.sk_prf = [b"", b""]
-        self.key_loaded = False
+        values, short = self.read_seeds(stream, 2, scheme.p.n, result)
+        self.pk_seed = values[0]
+        self.pk_root = values[1]
+        if short:
+            raise FormatError()
         return result.in_beats + COMMAND_CYCLES
 
     # KEYGEN_LAYER

@@ -329,6 +329,16 @@ def errors():
     case.segment(sig.layers[0][:-8])
     result = case.command(eng.VERIFY_LAYER, p.code)
     assert result.error == eng.ERR_FORMAT
+
+    # A short LOAD_KEY that ends one word into PK.seed. The indices of the
+    # VERIFY_FORS after it hash PK.seed and PK.root, so a secret word left
+    # in either shows there.
+    case.segment(key.load_segment()[:4 * p.n + 8])
+    result = case.command(eng.LOAD_KEY, p.code)
+    assert result.error == eng.ERR_FORMAT
+    assert case.engine.pk_seed == key.pk_seed[:8] and case.engine.pk_root == b""
+    verify_fors(case, key, sig)
+
     verify_stage(case, key, sig)
     return case
 

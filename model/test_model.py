@@ -139,9 +139,12 @@ def check_errors():
         result = engine.command(opcode, set_code, stream)
         checks.expect(f"opcode {opcode} set {set_code}", result.error == error and not result.output)
 
-    stream.segment(key_segment(p, sk, masks)[:-8])
+    segment = key_segment(p, sk, masks)
+    stream.segment(segment[:-8])
     result = engine.command(eng.LOAD_KEY, 1, stream)
     checks.expect("short segment", result.error == eng.ERR_FORMAT and stream.remaining() == 0)
+    checks.expect("short segment words", engine.sk_seed == [segment[:16], segment[16:32]]
+                  and engine.pk_seed == segment[64:80] and engine.pk_root == segment[80:88] and not engine.key_loaded)
 
     stream.segment(pk + bytes(16))
     result = engine.command(eng.LOAD_PUBLIC, 1, stream)
