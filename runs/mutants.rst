@@ -74,3 +74,5 @@ M3 ran the check twice on the frozen RTL (5d0b947). With the bench of 12af3e3 it
 - 23 is caught by the run sign256. With the mutant, 256s takes 256f's tree height and a SIGN_LAYER ends after 16 leaves, with tlast on beat 283 of 300. The run checks every beat against the model for 450,000 cycles and then ends the command with a core reset.
 
 Survivors after M3, all draw: 12, 21 and 25 (no change at the ports, above), 14 (masks only; the bench may not reach inside the design, which sign-off's design check forbids), and 15 (a short LOAD_KEY, whose seeds the interface leaves undefined). Control survivor 106: the arbiter's masked-result buffer register is read only when a masked result and a ring write reach the same node buffer in the same cycle. A probe in a scratch copy of the RTL counted no such cycle in any run, nor in FORS runs slowed by output back-pressure, because ring writes land at fixed offsets from masked results. No stimulus has been found that reaches it.
+
+M4 ran the check once on eae0619 with the errors case of 4188da4 (544 s): 26 of 30 (86.7%, bar 85%) and 19 of 20 in control. Mutant 15 is caught by the errors run. The case ends a LOAD_KEY one word into PK.seed and then runs a VERIFY_FORS whose TREE and LEAF hash PK.seed and PK.root. With the mutant, SK.seed words also land in PK.root, and LEAF reads 1 where 2 is expected. The interface now states what a short load leaves, which is what the seed store did before. A hand-made copy of the RTL with the mutant fails the new case and passes the old one. Survivors: 12, 14, 21 and 25 of the all draw, 106 of control; 5 and 28 were set aside by rule.
