@@ -114,3 +114,15 @@ The RTL is frozen at 5d0b947; F1 is the first run on it. One row per run that de
      - router 0; deck 0
      - not read
      - f1_full_pass.rst
+   * - F2
+     - 4188da4 (RTL 5d0b947)
+     - 1
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 85,021 at synthesis
+     - +24.6 func SS (sign-off)
+     - 0
+     - +8.6 FF (sign-off)
+     - none past the layers' tracks (7,381 edges over the adjusted capacity)
+     - router 0; deck 0
+     - 15,151
+     - f2_signoff.rst

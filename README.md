@@ -2,9 +2,9 @@
 
 Qujing-SLH is the SLH-DSA (FIPS 205) signature engine of our HSM chip: one flat ASAP7 hard macro, `qujing_slh`, for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C), with six SRAM macros. Each command over AXI4-Lite runs one stage of a signature operation (the FORS stage or one hypertree layer, for sign, verify or keygen) for any of the six SHAKE parameter sets. Messages, seeds and signatures enter on a 64-bit AXI4-Stream on the west edge and results leave on the east edge. WOTS+ chains, FORS leaves and Merkle nodes run on a Keccak-f[1600] round unit in a loop; PRF calls on the secret seeds run on a first-order masked Keccak core.
 
-**Not signed off.** The design is placed and routed at the target clock; the whole sign-off has not yet run to the end on one layout (see runs/ and signoff/pending).
+**Signed off.** The whole sign-off passes on the routed layout of run F2 (commit 4188da4, RTL frozen at 5d0b947): SIGNOFF PASS with 28 checks passed and 5 not applicable. runs/f2_signoff.rst has the figures, and runs/signoff.csv the recorded ones that later runs are compared with.
 
-![placed layout, run P3](runs/p3_placed.png)
+![routed layout, run F2](runs/f2_routed.png)
 
 ## Targets and results
 
@@ -12,19 +12,19 @@ Runs are listed in runs/runs.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup | 941 ps at SS, 5% OCV, 28 ps uncertainty | placement: WNS +47.2 ps, TNS 0 (ideal clocks); routed and extracted: +35.2 ps at SS | P4 88ca8f3; R1 a4eff7b |
-| hold | met in both modes at SS and FF | routed, functional: +19.5 ps SS, +8.2 ps FF; shift mode repaired in R1, not yet judged by sign-off | R1 a4eff7b |
-| WOTS+ public key, SHAKE-128f | at most 660 x 24 / R = 15,840 cycles (R = 1) | 12,789 cycles (RTL bench, workload run) | 88ca8f3 |
-| node read to written digest | at most 30 cycles | 26 cycles, held by an RTL assertion in every bench run | 88ca8f3 |
-| masked permutation | at most 120 cycles | 120, held by an RTL assertion | 88ca8f3 |
-| cells | about 50,000 (limit 100,000) | 84,399 synthesized, R = 1 | P4 88ca8f3 |
-| outline | 2:1 at 46% starting utilization | core 307.80 x 153.90 um (P3), 48% after placement | P3, P4 |
-| SLVT share | at most 28% of cells | 10.4% at placement | P3 52f597c |
-| round-unit stage balance | within 100 ps | one unit (R = 1): 738.9 ps data path, nothing to compare | P3 52f597c |
-| register loads in the ring and dispatch | at most 64 | worst 65 (one copy), all others 55 or less | d94d694 |
-| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30) and 95% (19 of 20) | M2 88ca8f3 |
-| static IR drop | at most 3% per rail | not yet judged | |
-| DRC, LVS | clean | router 0 violations; LVS passed on R0; KLayout DRC not yet run | R0 f5040ea |
+| core clock, setup | 941 ps at SS, 5% OCV, 28 ps uncertainty | sign-off, routed and extracted: +24.6 ps at SS, TNS 0 | F2 4188da4 |
+| hold | met in both modes at SS and FF | sign-off: +8.6 ps at FF, +24.5 ps at SS, in func and shift | F2 4188da4 |
+| WOTS+ public key, SHAKE-128f | at most 660 x 24 / R = 15,840 cycles (R = 1) | 12,789 cycles in the workload run, on the RTL and both netlists | F2 4188da4 |
+| node read to written digest | at most 30 cycles | 26 cycles, held by an RTL assertion in every bench run | F2 4188da4 |
+| masked permutation | at most 120 cycles | 120, held by an RTL assertion | F2 4188da4 |
+| cells | about 50,000 (limit 100,000) | 85,021 synthesized, R = 1 (84,814 without buffers and ties) | F2 4188da4 |
+| outline | 2:1 at 46% starting utilization | core 309.42 x 154.71 um, die 313.74 x 159.03 um; 49.5% after routing, fill not counted | F2 4188da4 |
+| SLVT share | at most 28% of cells | 5.1% | F2 4188da4 |
+| round-unit stage balance | within 100 ps | one unit (R = 1): 731.2 ps loop, nothing to compare | F2 4188da4 |
+| register loads in the ring and dispatch | at most 64 | worst 52 | F2 4188da4 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 95% (19 of 20) | F2 4188da4 |
+| static IR drop | at most 3% per rail | 1.09% VDD, 1.13% VSS | F2 4188da4 |
+| DRC, LVS | clean | DRC deck clean in 103 of 512 windows, router 0; LVS clean (SRAMs as black boxes) | F2 4188da4 |
 
 ## RTL freeze
 
