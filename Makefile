@@ -64,7 +64,7 @@ $(eval $(call layout_stage,route,$(BUILD)/eco/eco.def,$(BUILD)/eco/eco.odb))
 $(eval $(call layout_stage,fill,$(BUILD)/route/route.def,$(BUILD)/route/route.odb))
 
 # FINAL DATABASE AND VIEWS
-# Each corner's timing view is written in a session of its own.
+# Each corner's timing view is written by a run of its own.
 CORNERS := SS FF
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/fill/fill.def FORCE

@@ -5,7 +5,7 @@ set out $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
 
 # DATABASE, NETLIST AND ABSTRACT
-# The slow corner's session also writes what does not depend on the corner.
+# The slow corner's run also writes what does not depend on the corner.
 # Extraction drops the router's patches, so these come before it.
 if {$corner eq "SS"} {
   write_db $out/qujing_slh.odb
@@ -16,7 +16,7 @@ if {$corner eq "SS"} {
 
 # CONSTRAINTS
 # A timing model would count the input driver into every arc, and the top
-# gives the ports drivers of its own, so they are left out of this session.
+# gives the ports drivers of its own, so they are left out of this run.
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -32,7 +32,7 @@ write_spef $out/qujing_slh_$corner.spef
 read_spef $out/qujing_slh_$corner.spef
 
 # TIMING VIEW
-# Each corner is written in a session of its own, because a session with
+# Each corner is written by a run of its own, because a run with
 # both would give the fast view the slow clock to output.
 write_timing_model -library_name qujing_slh_$corner $out/qujing_slh_$corner.lib
 
