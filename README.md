@@ -36,7 +36,6 @@ The RTL (rtl/, with ROUND_UNITS = 1) is frozen at commit 5d0b947. Its netlist ha
 - Four mutants of the all draw and one of the control draw survive (runs/mutants.rst). Three change no output at the ports, one changes only the masks, and the control one sits on a path that no stimulus found so far exercises.
 - The DRC deck runs on 103 of the die's 512 windows in each sign-off run, so a rule broken only in the other windows would not show.
 - The SRAMs are black boxes with typical-only timing views, so paths through them, their power and the IR drop around them are estimates.
-- CI takes about 30 minutes against an aim of 20, most of it the mutant check and the early check.
 
 ## Layout of the repository
 
