@@ -78,3 +78,11 @@ load_ff = 5.0
 figure = "wots_pk_slots"
 value = "bench_wots_pk_cycles * bench_round_units / 24"
 max = 660
+
+# OUTLINE
+# Fixed at RTL freeze: the frozen scan netlist and the six macros at 46%
+# starting utilization give a core of 309.42 x 154.71 um; a die twice as wide
+# as it is tall around that core is 318.06 x 159.03 um.
+[[goal]]
+figure = "die_area_um2"
+max = 50600
