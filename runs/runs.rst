@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at 5d0b947; F1 is the first run on it. One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, ideal clocks before the tree. Area is the standard-cell area that the placer reports; utilization counts cells, taps and macros over the core.
+The RTL is frozen at 5d0b947; F1 is the first run on it. One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, ideal clocks before the tree. Area is the standard-cell area without the six SRAMs (8,395 um2). For P1 to P4 it is the design area that the placer reported, less the SRAMs; from F1 on it is sign-off's cell_area_um2, which leaves fill and decap out. Utilization counts cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ The RTL is frozen at 5d0b947; F1 is the first run on it. One row per run that de
      - not timed
      - not routed
      - not routed
-     - 24,254
+     - 15,859
      - first_placements.rst
    * - P2
      - 4eb82bb with unit edits in progress
@@ -40,7 +40,7 @@ The RTL is frozen at 5d0b947; F1 is the first run on it. One row per run that de
      - not timed
      - not routed
      - not routed
-     - about 22,800
+     - about 14,400
      - first_placements.rst
    * - P3
      - 52f597c
@@ -52,7 +52,7 @@ The RTL is frozen at 5d0b947; F1 is the first run on it. One row per run that de
      - not timed
      - not routed
      - not routed
-     - 22,764
+     - 14,369
      - p3_placement.rst
    * - R0
      - f5040ea
@@ -88,7 +88,7 @@ The RTL is frozen at 5d0b947; F1 is the first run on it. One row per run that de
      - not timed
      - not routed
      - not routed
-     - 23,089
+     - 14,694
      - p4_placement.rst
    * - F1
      - 0573af1 (RTL 5d0b947)
