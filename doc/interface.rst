@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      - clk_core
-     - phase of the chip's divide-by-2; high in the core cycle before each rising edge of the AXI4-Lite master's clock
+     - phase of the chip's divide-by-2, one core cycle ahead of the AXI4-Lite master's clock; high in core cycle t gives a control clock edge at the start of cycle t+2
    * - ``rst_core_n``
      - in
      - 1
