@@ -1,0 +1,323 @@
+Qujing-SLH integration notes
+============================
+
+Qujing-SLH reaches the chip as one flat ASAP7 hard macro, ``qujing_slh``, closed at 941 ps on ``clk_core`` at the slow corner (SS, 0.63 V, 100 C). It has one supply domain (VDD, VSS) and six SRAM macros inside. The chip integrates it from its abstract and the hand-off views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - ``abstract/qujing_slh.lef``
+     - outline, pins, M9 supply straps and routing obstructions
+   * - ``abstract/qujing_slh_func_SS.lib``, ``abstract/qujing_slh_func_FF.lib``
+     - timing model in functional mode, for setup at SS and hold at FF
+   * - ``abstract/qujing_slh_shift_SS.lib``, ``abstract/qujing_slh_shift_FF.lib``
+     - timing model in scan shift mode
+   * - ``build/handoff`` (from ``make handoff``)
+     - GDS, routed netlist, SPEF at SS and FF, and one SDC per mode with the clocks and port budgets
+
+What the ports do is specified in interface.rst. Figures that depend on a layout run are kept in the table under Figures and are named by their run, so that the next run can replace them in one place.
+
+Outline
+-------
+
+The die is being widened to a 2:1 outline. The core keeps its size, and its origin moves east by the added margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - die (um)
+     - core (um)
+     - core origin (um)
+   * - run F2 (signed off)
+     - 313.74 x 159.03
+     - 309.42 x 154.71
+     - (2.16, 2.16)
+   * - 2:1 die, being laid out
+     - 318.06 x 159.03
+     - 309.42 x 154.71
+     - (4.32, 2.16)
+
+The new die has an area of 50,581 um2. Pin layers and sides are the same as in F2. West pins stay on x = 0, and east pins move out with the east edge to x = 318.06 um.
+
+Pins
+----
+
+Every signal pin is a minimum-width shape on the die edge. West and east pins are on the horizontal layers M4 and M6, and north and south pins are on the vertical layers M5 and M7. Each group is centred on the logic that it serves. The counts below are read from the F2 layout, and so are the spans, which are along the edge from the die origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - group
+     - pins
+     - layers
+     - F2 span (um)
+   * - west
+     - ``s_axis_``
+     - 75
+     - M4 41, M6 34
+     - y 79.60 to 94.57
+   * - west
+     - ``ent_``
+     - 66
+     - M4 35, M6 31
+     - y 46.19 to 53.52
+   * - east
+     - ``m_axis_``
+     - 67
+     - M4 40, M6 27
+     - y 46.19 to 66.54
+   * - east
+     - ``irq``
+     - 1
+     - M4
+     - y 112.81
+   * - north
+     - ``s_axil_``
+     - 106
+     - M5 60, M7 46
+     - x 28.91 to 134.54
+   * - south
+     - ``clk_core``
+     - 1
+     - M5
+     - x 170.03
+   * - south
+     - ``clk_ctrl_phase``
+     - 1
+     - M5
+     - x 137.00
+   * - south
+     - ``rst_core_n``, ``rst_ctrl_n``
+     - 2
+     - M7, M5
+     - x 136.98, 136.91
+   * - south
+     - ``scan_mode``, ``scan_en``
+     - 2
+     - M7, M5
+     - x 176.27, 176.84
+   * - south
+     - ``scan_in``
+     - 16
+     - M5 12, M7 4
+     - x 173.96 to 175.60
+   * - south
+     - ``scan_out``
+     - 16
+     - M5 9, M7 7
+     - x 175.21 to 176.78
+   * - over the die
+     - ``VDD``, ``VSS``
+     - 15 straps each
+     - M9
+     - full die height
+
+That makes 353 signal pins and the two supply pins. The LEF of the 2:1 die gives the final positions.
+
+Layers over the block
+---------------------
+
+Signals inside the block are routed on M1 to M7, and F2 has no signal wire above M7. The supply grid uses M1, M2 and M5 to M9, with the block's pins on the M9 straps. The LEF obstructs M1 to M9 over the whole outline, so the chip must route no wire across the block on M1 to M9. On M9 the chip only connects to the block's VDD and VSS straps. The block draws nothing on the Pad layer.
+
+Clocks
+------
+
+``clk_core`` is the only clock pin. It runs at 941 ps (1.0625 GHz) in functional operation and is the 10 ns shift clock in scan mode. It enters at the south edge centre and drives one balanced tree, built for the slow corner with a skew bound of 25 ps. The AXI4-Lite slave runs on ``clk_ctrl``, which a clock gate on that tree makes by passing every second core pulse. Port budgets count from the mean clock arrival at the block's port registers, so the chip should balance the registers facing the block to that insertion delay (see Figures).
+
+The gate is steered by ``clk_ctrl_phase``, which the chip must drive from the divide-by-2 that clocks the AXI4-Lite master. The block registers the pin once, which gives the phase a lead of one core cycle:
+
+- When ``clk_ctrl_phase`` is high in core cycle t, ``clk_ctrl`` rises at the start of cycle t+2.
+- The pin must therefore be high in the core cycle that begins with a rising edge of the master's clock and low in the cycle after it. The level of the chip's divider register, taken on ``clk_core``, has that waveform.
+- A phase one core cycle late puts ``clk_ctrl`` a core period away from the master's clock, which the hand-off SDC cannot show. The master then captures the block's AXI4-Lite outputs one core period after launch, which leaves about 63 ps for about 88 ps of clock-to-output and drive.
+- A pin held high still gives a half-rate clock, in an arbitrary phase. A pin held low stops ``clk_ctrl``, and the AXI4-Lite port does not answer.
+
+The phase must keep toggling through every reset, because the register file resets on ``clk_ctrl`` edges and the minimum reset length counts one control clock period.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ctrl_n`` are active low and each passes a two-stage synchronizer on ``clk_core``, for assertion as well as release. They may therefore change at any time, and the internal reset starts and ends two core cycles after the pin changes. Either reset may be asserted alone or with the other. What each one clears is given in interface.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - during the reset
+   * - ``rst_core_n``
+     - 8 core cycles (7.53 ns)
+     - ``s_axis_tready``, ``ent_ready`` and ``m_axis_tvalid`` low, AXI4-Lite writes held off
+   * - ``rst_ctrl_n``
+     - 8 core cycles (7.53 ns)
+     - AXI4-Lite ready and valid outputs low, ``irq`` low
+
+``clk_core`` must run and ``clk_ctrl_phase`` must toggle for the whole reset, power-on included. The first access is accepted in the first cycle of its clock after the internal reset ends. In scan mode the synchronizers are bypassed and both resets reach the logic straight from their pins.
+
+Port budgets
+------------
+
+The block was closed with the budgets below, each counted from the mean clock arrival at the port registers with a minimum delay of 0. Input budgets are the time that the chip may take before the pin, and output budgets the time that it needs after the pin. Every input was driven by a ``BUFx2_ASAP7_75t_R`` and every output carried 5 fF. Setup uncertainty was 28 ps and hold uncertainty 8 ps, with 5% OCV early and late on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - input budget
+     - output budget
+   * - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - clk_core
+     - 380 ps (40.4%)
+     - 380 ps (40.4%)
+   * - ``ent_data``, ``ent_valid``, ``ent_ready``
+     - clk_core
+     - 510 ps (54.2%)
+     - 430 ps (45.7%)
+   * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - clk_core
+     - 420 ps (44.6%)
+     - 470 ps (49.9%)
+   * - ``irq``
+     - clk_core
+     -
+     - 470 ps (49.9%)
+   * - ``s_axil_*``
+     - clk_ctrl
+     - 850 ps (45.2%)
+     - 850 ps (45.2%)
+   * - ``clk_ctrl_phase``
+     - clk_core
+     - 470 ps (49.9%)
+     -
+   * - ``rst_core_n``, ``rst_ctrl_n``
+     - clk_core
+     - 470 ps (49.9%)
+     -
+   * - ``scan_in``, ``scan_en``, ``scan_out``, and every other port but ``scan_mode`` in shift mode
+     - clk_scan (10 ns)
+     - 2.0 ns (20%)
+     - 2.0 ns (20%)
+
+Percentages are of the clock period, 941 ps for clk_core and 1,882 ps for clk_ctrl. The wire from each reset pin to the first stage of its synchronizer is bounded at 941 ps without clock latency, and its hold check is cut. ``scan_in`` has no timed path in functional mode, because the scan enables are held off there. ``scan_mode`` is a static input, low in functional operation.
+
+Scan
+----
+
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location in the layout. Their lengths are listed under Figures. Shift runs on ``clk_core`` with ``scan_mode`` high, at the 10 ns period that shift mode was closed at, and ``scan_en`` reaches the scan flops through a buffer tree. While ``scan_mode`` is high, the clock gates are open, so ``clk_ctrl`` runs at the core rate. The SRAMs are neither read nor written and their outputs read as zero, so a capture cycle through an SRAM sees zero.
+
+Entering scan mode wipes the chains before anything can be shifted out or in:
+
+- When ``scan_mode`` rises, a counter outside the chains shifts all chains for 4,096 core cycles (40.96 us at 10 ns). The chain heads take zero and ``scan_out`` is held low, whatever ``scan_en`` and ``scan_in`` do.
+- A flag outside the chains sets with the last shifting edge of the wipe. From the next sample on, ``scan_out`` shows the chain tails, and ``scan_en`` controls shifting.
+- Each scan flop has only an inverting output, so a wiped chain holds alternating ones and zeros, independent of what it held. For the same reason a chain of odd length returns its input inverted and a chain of even length returns it as it went in.
+- ``scan_mode`` must stay high for the whole test. Dropping it clears the flag, and the next entry runs the wipe again.
+
+Leaving scan mode resets the block. When ``scan_mode`` falls, the wipe counter and flag clear and ``scan_out`` goes low. The synchronizers were kept empty during scan, so both internal resets stay asserted for at least two core cycles, and longer if the reset pins are low. That clears the seed store, the PRNG's seeded flag, the controllers and the register file. Firmware must load the key again, and the masked core waits for seven entropy beats before it runs. The scan flush testbench checks this on the stitched netlist: after exit STATUS reads unseeded, with no key loaded and no command busy.
+
+The chain order, with the head and tail flop of each chain, is written by the layout flow to ``build/scan_stitch/chains.txt``. It is not yet among the hand-off views.
+
+Power
+-----
+
+VDD and VSS enter only on M9. Each net has 15 vertical straps, 1.6 um wide and 21.6 um apart, running the full die height with pin shapes at the north and south edges. Each VDD strap is centred 3.6 um east of a VSS strap, and the first VSS strap is centred 2.0 um east of the core's west edge. There is no power switch and no second domain.
+
+The specification allows 3% static IR drop per rail, and in a hierarchy the drops of the levels add. The drop inside the block was computed at TT (0.70 V) on the power of the workload run, with ideal supplies on all M9 straps. The chip's grid may take the rest of the 3% down to the block's straps, and it must feed all 30 of them, because the block's figure assumes that. Both shares are given under Figures.
+
+Power is measured on the testbench's workload run, a KEYGEN_LAYER for SLH-DSA-SHAKE-128f, at the signed-off period. The activity comes from a simulation without cell delays, so glitch power is not included.
+
+Timing models
+-------------
+
+The functional models (``_func_``) time the block with ``scan_mode`` low. ``scan_mode``, ``scan_in``, ``scan_en`` and ``scan_out`` carry no timing arcs there. The shift models (``_shift_``) time it with ``scan_mode`` high on the 10 ns shift clock, and they are the only models that hold scan timing. SS models are at 0.63 V and 100 C, FF models at 0.77 V and 0 C. The models leave out the following, which the chip applies itself:
+
+- No driving cell and no output load is built in. The block was closed with the drivers and loads given under Port budgets.
+- No OCV derate is built in. The block was closed with 5% early and late on cells and nets.
+- The SRAMs have typical-only timing views, which the block's timing took with 10% either way at SS and FF. Arcs that pass through an SRAM rest on those views and are estimates (``m_axis_tready`` into the output buffers' address pins is one).
+
+In F2's models every arc refers to ``clk_core``, because ``clk_ctrl`` is made inside the block:
+
+- The AXI4-Lite pins appear as single-cycle paths on ``clk_core``. In the chip they have two core periods, in the phase that ``clk_ctrl_phase`` sets. The chip's constraints must give the ``s_axil_*`` paths two core periods for setup and keep their hold check where a single-cycle path has it.
+- The reset pins appear with setup and hold against ``clk_core``. The bound and the cut hold check into the synchronizers are not carried into the models, so these arcs are stricter than the constraints that the block was closed with.
+
+Figures
+-------
+
+Each figure is from sign-off run F2 (commit 4188da4, RTL 5d0b947, die 313.74 x 159.03 um). A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power. The pin spans under Pins are F2's as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+     - basis
+   * - setup slack, functional, SS
+     - +24.6 ps (``m_axis_tready`` to ``u_stream_out.item_ready_q``)
+     - F2
+     - measured
+   * - setup slack, functional, TT and FF
+     - +156.9 ps and +219.4 ps (``m_axis_tready`` to an output buffer's address)
+     - F2
+     - estimate
+   * - hold slack, functional and shift
+     - +24.5 ps at SS, +8.6 ps at FF (scan links in ``u_sign``)
+     - F2
+     - measured
+   * - setup slack, shift, SS
+     - +6.59 ns to registers, +5.57 ns to outputs
+     - F2
+     - measured
+   * - mean clock arrival at the port registers (clk_core)
+     - 275 ps at SS, 207 ps at TT, 169 ps at FF
+     - F2
+     - measured
+   * - port register skew, SS
+     - at most 8.6 ps on clk_core (limit 47.1 ps), 3.7 ps on clk_ctrl (limit 94.1 ps)
+     - F2
+     - measured
+   * - worst slew and capacitance
+     - 0.275 ns (limit 0.32 ns), 6.2 fF (limit 23.0 fF), no port without a buffer
+     - F2
+     - measured
+   * - scan chains
+     - 15 of 1,029 flops (chains 0 to 14) and 1 of 1,028 (chain 15), 16,463 flops
+     - F2
+     - measured
+   * - static IR drop of the block, TT
+     - VDD 1.09% (7.66 mV), VSS 1.13% (7.88 mV)
+     - F2
+     - estimate
+   * - IR drop left to the chip's grid
+     - VDD 1.91% (13.3 mV), VSS 1.87% (13.1 mV)
+     - F2
+     - estimate
+   * - power on the workload run, TT
+     - 77.4 mW
+     - F2
+     - estimate
+   * - of which SRAMs
+     - 36.0 mW
+     - F2
+     - estimate
+   * - of which cells (clock 9.0, sequential 21.2, combinational 11.2)
+     - 41.4 mW
+     - F2
+     - measured
+   * - leakage, included above
+     - 0.98 mW
+     - F2
+     - measured
+   * - length of the workload run
+     - 103.7 us
+     - F2
+     - measured
+   * - energy of the workload run
+     - 8,022 nJ
+     - F2
+     - estimate
+
+The F2 layout was not built on the 2:1 die, so none of these figures has been measured there yet.
