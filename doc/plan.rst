@@ -308,9 +308,11 @@ The outline is a rectangle twice as wide, west to east, as it is tall. The core 
 - macros: 2 x 33.25 x 84.0 um (node buffers) and 4 x 16.72 x 42.0 um (stream buffers), 8,395.0 um2;
 - core area (13,604.4 + 8,395.0) / 0.46 = 47,825 um2, so a height of sqrt(47,825 / 2) = 154.64 um, rounded up to whole rows (0.27 um) as 154.71 um, and a width of 309.42 um on the site grid;
 - the core is then 309.42 x 154.71 um, 47,870 um2;
-- a margin of 2.16 um on each side gives a die of 313.74 x 159.03 um, 49,894 um2.
+- a margin of 2.16 um above and below gives a die height of 159.03 um;
+- the die is twice as wide as it is tall, 318.06 um, so the west and east margins are (318.06 - 309.42) / 2 = 4.32 um, 80 sites each;
+- the die is then 318.06 x 159.03 um, 50,581 um2, within the outline goal of 50,600 um2.
 
-The floorplan stage computes these figures from the netlist that it reads and prints them in its log (``floorplan: ... core 309.42 x 154.71 um``). Before the freeze the core was 307.80 x 153.90 um (run P3).
+The floorplan stage computes these figures from the netlist that it reads and prints them in its log (``floorplan: ... core 309.42 x 154.71 um, die 318.06 x 159.03 um``). The netlist after the seed store's tkeep change gives 13,587.0 um2 of scan cells and the same 573 rows, so the core is unchanged. Before the freeze the core was 307.80 x 153.90 um (run P3), and until F2 the die kept 2.16 um on every side (313.74 x 159.03 um, 1.97:1).
 
 From west to east the core holds the input buffers, the control and masked core region, NB0, the ring, NB1, the output formatter and the output buffers; the widths between the macros are shared out by the cell area of the units that sit there. The node buffers stand flush with the north edge and face each other across the ring: NB0 mirrored (MY) with its pins east, NB1 unmirrored (R0) with its pins west. The input buffers stand at the west corners mirrored so that their pins face the core, the output buffers at the east corners unmirrored with their pins facing west. Soft blockages keep global placement out of the channels between each pair of stream buffers, which carry the stream pins into the core. Rows end a 2 um halo short of every macro.
 

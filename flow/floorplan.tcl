@@ -52,9 +52,15 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_height / $::env(CORE_ASPECT) / $site_width) * $site_width}]
 set margin $::env(CORE_MARGIN)
 
+# The die has the core's 2:1 outline too, so the west and east margins take
+# the extra width, whole sites each.
+set die_height [expr {$core_height + 2 * $margin}]
+set side_margin [expr {round(($die_height / $::env(CORE_ASPECT) - $core_width) / 2 / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $side_margin}]
+
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $side_margin $margin [expr {$side_margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 source flow/parasitics.tcl
 
@@ -63,8 +69,8 @@ set x0 [microns [$core xMin]]
 set y0 [microns [$core yMin]]
 set x1 [microns [$core xMax]]
 set y1 [microns [$core yMax]]
-puts [format "floorplan: cells %.1f um2, %d flops, scan %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $flops $scan_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, %d flops, scan %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $flops $scan_area $macro_area $core_width $core_height $die_width $die_height]
 
 # REGIONS FROM THE DATA FLOW
 # From west to east: input buffers, the control and masked core region, NB0,

@@ -58,6 +58,16 @@ def read_def(path):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()
     design["die"] = [float(value) / units for value in die]
+
+    # Rows run the full width between the stream buffers, so their extent is the core.
+    rows = [(int(x), int(y), int(count), int(step)) for x, y, count, step in
+            re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)]
+    if not rows:
+        raise SystemExit(f"check_floorplan: FAIL {path} has no rows")
+    row_height = sorted({y for _, y, _, _ in rows})
+    design["core"] = (min(x for x, _, _, _ in rows) / units, row_height[0] / units,
+                      max(x + count * step for x, _, count, step in rows) / units,
+                      (row_height[-1] + (row_height[-1] - row_height[-2])) / units)
     for section in ("COMPONENTS", "PINS", "NETS"):
         block = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
         for statement in block.group(1).split(";") if block else []:
@@ -99,11 +109,21 @@ def read_chains(path):
 def check_outline(design, settings, sizes, failures):
     x0, y0, x1, y1 = design["die"]
     margin = float(settings["CORE_MARGIN"])
-    core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
+    core = design["core"]
     width = core[2] - core[0]
     height = core[3] - core[1]
     if abs(width - 2 * height) > 0.6:
         failures.append(f"core is {width:.2f} x {height:.2f} um, not twice as wide as tall")
+
+    # The die is what integration sees, so its ratio is exact to the database unit.
+    die_width = x1 - x0
+    die_height = y1 - y0
+    print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um, {die_width / die_height:.4f}:1")
+    if abs(die_width - 2 * die_height) > 0.001:
+        failures.append(f"die is {die_width:.3f} x {die_height:.3f} um, not twice as wide as tall")
+    edges = (core[0] - x0, core[1] - y0, x1 - core[2], y1 - core[3])
+    if min(edges) < margin - 0.001:
+        failures.append(f"core lies {min(edges):.2f} um from the die edge, under the {margin} um margin")
     if float(settings["CORE_UTILIZATION"]) != 46 or float(settings["CORE_ASPECT"]) != 0.5:
         failures.append("settings leave the 46% start or the 2:1 outline")
 
