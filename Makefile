@@ -113,7 +113,12 @@ $(BUILD)/final/routed.png: $(BUILD)/final/$(TOP).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/picture.log; exit 1; }
 
-picture: $(BUILD)/place/placed.png $(BUILD)/final/routed.png
+# The floorplan picture colours the cells by region and leaves the wiring out.
+$(BUILD)/final/floorplan.png: $(BUILD)/final/$(TOP).def flow/floorplan_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(VIEWER) flow/floorplan_picture.tcl > $(BUILD)/final/floorplan_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/floorplan_picture.log; exit 1; }
+
+picture: $(BUILD)/place/placed.png $(BUILD)/final/routed.png $(BUILD)/final/floorplan.png
 
 # CHECKS
 # The flow through global placement and stitching must leave no endpoint
