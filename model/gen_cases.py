@@ -340,6 +340,27 @@ def errors():
     verify_fors(case, key, sig)
 
     verify_stage(case, key, sig)
+
+    # Loads with the full beat count whose last beat keeps only its low four
+    # bytes. They come last so that a load taken without FORMAT cannot shift
+    # the beats or outputs of the commands before them.
+    first_beat = len(case.stream.beats)
+    case.segment(key.load_segment()[:-4])
+    partial = case.stream.beats[first_beat:]
+    assert len(partial) == 6 * p.n // 8 and partial[-1].keep == 0x0F
+    result = case.command(eng.LOAD_KEY, p.code)
+    assert result.error == eng.ERR_FORMAT and not case.engine.key_loaded
+    assert case.engine.pk_root == key.pk_root[:-4] + bytes(4)
+    verify_fors(case, key, sig)
+    result = case.command(eng.KEYGEN_LAYER, p.code)
+    assert result.error == eng.ERR_NO_KEY
+
+    first_beat = len(case.stream.beats)
+    case.segment(key.pk[:-4])
+    partial = case.stream.beats[first_beat:]
+    assert len(partial) == 2 * p.n // 8 and partial[-1].keep == 0x0F
+    result = case.command(eng.LOAD_PUBLIC, p.code)
+    assert result.error == eng.ERR_FORMAT
     return case
 
 
