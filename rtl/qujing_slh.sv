@@ -309,6 +309,7 @@ module qujing_slh
     .load_short     (seeds_short),
     .word_valid     (word_valid),
     .word           (word),
+    .word_keep      (word_keep),
     .word_last      (word_last),
     .word_take      (seeds_word_take),
     .root_load      (root_load),

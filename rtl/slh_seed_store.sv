@@ -16,6 +16,7 @@ module slh_seed_store
   // INPUT STREAM QUEUE
   input  logic         word_valid,
   input  logic [63:0]  word,
+  input  logic [7:0]   word_keep,       // all ones but on a segment's last beat
   input  logic         word_last,
   output logic         word_take,
 
@@ -53,10 +54,12 @@ module slh_seed_store
   logic [1:0] word_q;
   logic       last_word;
   logic       last_value;
+  logic       word_full;
   logic       take;
 
   assign last_word = (3'(word_q) == node_words - 3'd1);
   assign last_value = (value_q == VALUE_PK_ROOT);
+  assign word_full = (word_keep == 8'hFF);
   assign take = (loading_q || dropping_q) && word_valid;
   assign word_take = take;
 
@@ -72,10 +75,13 @@ module slh_seed_store
       if (load_start) begin
         loading_q <= 1'b1;
       end else if (loading_q && take) begin
+        // A last beat that keeps fewer than eight bytes leaves the segment
+        // short, even when it brings the last word.
         if (last_word && last_value) begin
           loading_q <= 1'b0;
           dropping_q <= !word_last;
           load_done <= word_last;
+          load_short <= !word_full;
         end else if (word_last) begin
           loading_q <= 1'b0;
           load_done <= 1'b1;
@@ -108,7 +114,7 @@ module slh_seed_store
   logic key_done;
   logic load_public_q;
 
-  assign key_done = loading_q && take && last_word && last_value;
+  assign key_done = loading_q && take && last_word && last_value && word_full;
 
   always_ff @(posedge clk) begin
     if (load_start) begin
