@@ -28,11 +28,14 @@ Runs are listed in runs/runs.rst.
 
 ## RTL freeze
 
-The RTL (rtl/, with ROUND_UNITS = 1) is frozen at commit 5d0b947. Its netlist has 85,021 cells, and the outline that it gives at 46% starting utilization and 2:1 is a core of 309.42 x 154.71 um in a die of 313.74 x 159.03 um (doc/plan.rst). Later RTL changes need a reason from a report, a review or a failing test, and are listed here with it. There are none so far.
+The RTL (rtl/, with ROUND_UNITS = 1) is frozen at commit 5d0b947. Its netlist has 85,021 cells, and the outline that it gives at 46% starting utilization and 2:1 is a core of 309.42 x 154.71 um in a die of 313.74 x 159.03 um (doc/plan.rst). Later RTL changes need a reason from a report, a review or a failing test, and are listed here with it:
+
+| commit | change | reason |
+|---|---|---|
+| 176549a | the seed store reads the beat's tkeep; a load whose last needed beat keeps fewer than eight bytes ends with FORMAT and leaves KEY_LOADED low | a review found that the store counted beats only; the errors case of e6a2a17 failed on the frozen RTL (runs/tkeep_case.rst) and passes with the change |
 
 ## Known weaknesses
 
-- The seed store counts whole beats and has no tkeep input. A key segment whose last beat has a partial tkeep, which the port's rule allows only at the end of a message, loads without FORMAT, while the model reports FORMAT there. The bench sends no such segment.
 - Four mutants of the all draw and one of the control draw survive (runs/mutants.rst). Three change no output at the ports, one changes only the masks, and the control one sits on a path that no stimulus found so far exercises.
 - The DRC deck runs on 103 of the die's 512 windows in each sign-off run, so a rule broken only in the other windows would not show.
 - The SRAMs are black boxes with typical-only timing views, so paths through them, their power and the IR drop around them are estimates.
