@@ -88,9 +88,13 @@ Other jobs ran on the machine at the same time (load average 17 to 20 on 15 core
 
 The errors run is longer only because the frozen RTL runs the KEYGEN_LAYER that should be refused. Once it is refused, the new commands add about 7,700 cycles, nearly all of them the VERIFY_FORS. The ten runs one after another on the compiled bench took 63 s, of which errors 5.3 s, sign 15.1 s, sign256 13.3 s, keygen256 12.7 s and verify 8.0 s. The runs were already over sign-off's 40 s note before this case.
 
+The fix
+-------
+
+Commit 176549a gives the seed store the beat's tkeep. A load whose last needed beat keeps fewer than eight bytes ends with FORMAT, and KEY_LOADED is set only by a full last word. With it, ``signoff run signoff/qujing_slh.toml --only bench`` passed all 13 runs (136 s), errors included, with the vectors above unchanged.
+
 Open
 ----
 
-- The seed store is fixed separately afterwards, and the bench must then pass the errors run with these vectors unchanged.
 - The direct simulator run of errors exits 1 even on the old cases, with BENCH PASS, because an assertion in slh_keygen.sv (line 192) fails at 1.4 ns, in the first cycles of the run. Sign-off's run does not show it. This is not looked into here.
 - Only 128f is sent a partial last beat, with four bytes kept. Other sets and other tkeep values were not run.
