@@ -80,3 +80,22 @@ reason = "in scan mode the synchronizers are bypassed so the tester drives the i
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTS
+# The scan fault remakes synthesis and the layout through stitching, because
+# the flush runs on the stitched netlist. A whole build is over 3 GB, and its
+# copies then keep only the large files that the run reads or needs names.
+[[fault]]
+patch = "tests/cases/faults/scan_wipe_skipped.patch"
+build = "make scan_stitch"
+command = "make scan_flush"
+says = "after the wipe"
+needs = ["build/scan_stitch/qujing_slh.v", "build/scan_stitch/chains.txt"]
+
+[[fault]]
+patch = "tests/cases/faults/stream_ready_in_reset.patch"
+fails = "bench:run/test=resets,seed=7"
+
+[[fault]]
+patch = "tests/cases/faults/message_digest_cut.patch"
+fails = "bench:run/test=verify"
