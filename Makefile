@@ -11,7 +11,8 @@ RTL_FILES ?= $(shell python3 -c "import json; files = json.load(open('design.jso
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/slh_pkg.sv rtl/slh_jobs_pkg.sv $(filter-out rtl/slh_pkg.sv rtl/slh_jobs_pkg.sv,$(wildcard rtl/*.sv))
 endif
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
+CONSTRAINTS := $(foreach mode,func shift,constraints/$(mode).sdc constraints/clocks_$(mode).sdc constraints/ports_$(mode).sdc) \
+  constraints/block.sdc
 FLOW_COMMON := flow/setup.tcl flow/parasitics.tcl flow/settings.mk $(CONSTRAINTS)
 
 # CONTENT STAMPS
