@@ -364,8 +364,27 @@ def errors():
     return case
 
 
+def sign_stall_128f():
+    p = by_short_name("128f")
+    case = Case("sign_stall_128f")
+    key = Key(p, 1008)
+    case.segment(key.load_segment())
+    case.command(eng.LOAD_KEY, p.code)
+    for text in (b"fill", b"held output"):
+        message = pure_message(text)
+        case.segment(key.pk_seed)
+        case.segment(message)
+        case.segment(message)
+        case.command(eng.SIGN_FORS, p.code, check_indices=True)
+    # The bench aims the secret of leaf 0 of trees 5 to 13 at a root write in
+    # node buffer 0. An odd tree that signs leaf 0 keeps it in buffer 1.
+    assert all(case.engine.fors_indices[tree] != 0 for tree in range(5, 14, 2))
+    return case
+
+
 CASES = [keygen_128f, keygen_256f, sign_128f, sign_256s, verify_stages, verify_full_128s, verify_long_128f,
-         verify_empty_128f, errors]
+         verify_empty_128f, errors,
+         sign_stall_128f]
 
 
 def build_case(job):
