@@ -79,7 +79,8 @@
       "+test=clocks +seed=11",
       "+test=scan +seed=5",
       "+test=keygen256",
-      "+test=sign256"
+      "+test=sign256",
+      "+test=stall"
     ]
   },
   "spec": "doc/interface.rst",

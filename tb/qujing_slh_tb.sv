@@ -48,7 +48,7 @@ module qujing_slh_tb;
   localparam int WOTS_SLOTS = 660;      // a WOTS+ key within 660 * 24 / R cycles
 
   typedef enum int {INPUT_STEADY, INPUT_RANDOM, INPUT_SWEEP, INPUT_SLOW} input_mode_t;
-  typedef enum int {OUTPUT_READY, OUTPUT_RANDOM, OUTPUT_HELD} output_mode_t;
+  typedef enum int {OUTPUT_READY, OUTPUT_RANDOM, OUTPUT_HELD, OUTPUT_COUNTED} output_mode_t;
   typedef enum int {ENTROPY_ALWAYS, ENTROPY_SLOW, ENTROPY_ABSENT} entropy_mode_t;
 
   // DUT PORTS
@@ -363,11 +363,15 @@ module qujing_slh_tb;
   bit           output_discard = 1'b1;
   output_mode_t output_mode = OUTPUT_READY;
   string        output_case = "";
+  longint       output_credit = 0;   // beats still to take in OUTPUT_COUNTED
 
   always @(posedge clk_core) begin
     logic [64:0] expected;
     if (!random_inputs && m_axis_tvalid === 1'b1 && m_axis_tready) begin
       output_taken = output_taken + 1;
+      if (output_mode == OUTPUT_COUNTED) begin
+        output_credit = output_credit - 1;
+      end
       if (!output_discard) begin
         if (output_queue.size() == 0) begin
           fail($sformatf("unexpected output beat %h (last %b)", m_axis_tdata, m_axis_tlast));
@@ -393,6 +397,7 @@ module qujing_slh_tb;
       case (output_mode)
         OUTPUT_RANDOM: m_axis_tready <= 1'($urandom_range(1, 0));
         OUTPUT_HELD: m_axis_tready <= 1'b0;
+        OUTPUT_COUNTED: m_axis_tready <= (output_credit > 0);
         default: m_axis_tready <= 1'b1;
       endcase
     end
@@ -1935,6 +1940,65 @@ module qujing_slh_tb;
     run_case("keygen_256f");
   endtask
 
+  // OUTPUT STALL RUN
+  // The first SIGN_FORS of the case stays in the output buffers, so each
+  // tree's SIG_FORS items in the second wait for beats that the bench takes.
+  // The leaf secrets of tree j + 2 start when tree j is pushed, so at odd j
+  // the release of its last item aims the leaf 0 secret of tree j + 2 at the
+  // root of tree j + 1, which the ring writes to the same node buffer, from
+  // two cycles early to two cycles late. Even trees are released later, so
+  // that the next tree starts on an idle ring. A core reset ends the command
+  // once tree 13 has been checked.
+  // The cycle counts were measured on the RTL with one round unit.
+  localparam longint STALL_FIRST = 38646;  // from the command to the release of tree 3
+  localparam longint STALL_TREE = 7756;    // leaf 0 secret of a tree to its root write
+  localparam longint STALL_APART = 200;    // extra wait after an even tree
+  localparam int     STALL_TREE_BEATS = 14;
+  localparam int     STALL_LAST_RELEASE = 11;
+  localparam int     STALL_LAST_CHECKED = 13;
+
+  task automatic test_stall();
+    longint start;
+    longint release_edge;
+    longint checked_beats;
+    int offset;
+    output_mode = OUTPUT_HELD;
+    prepare_case("sign_stall_128f");
+    run_words(0, {1'b0, OP_SIGN_FORS});
+    issue_command(case_stop);
+    finish_command(case_stop);
+
+    // The first SIGN_FORS, then R and trees 0 to 13 of the second
+    checked_beats = longint'(case_words[command_positions[case_stop]][87:64]) + 2 +
+                    STALL_TREE_BEATS * (STALL_LAST_CHECKED + 1);
+
+    // An item is pushed only while the buffers hold at most 508 beats. R and
+    // trees 0 to 2 bring them to 508, so 10 beats taken now let tree 3 push
+    // all but its last item.
+    issue_command(case_stop + 1);
+    start = command_accept_edge;
+    output_credit = STALL_TREE_BEATS - 4;
+    output_mode = OUTPUT_COUNTED;
+
+    for (int tree = 3; tree <= STALL_LAST_RELEASE; tree++) begin
+      offset = (tree - 7) / 2;
+      if (tree == 3) begin
+        release_edge = start + STALL_FIRST + offset;
+      end else begin
+        release_edge += STALL_TREE + ((tree % 2 == 1) ? offset : STALL_APART);
+      end
+      while (edge_count < release_edge) @(posedge clk_core);
+      $display("output stall: tree %0d released %0d cycles after the command%s", tree, edge_count - start,
+               (tree % 2 == 1) ? $sformatf(", aimed %0d cycles from the root write", offset) : "");
+      output_credit += STALL_TREE_BEATS;
+    end
+
+    output_mode = OUTPUT_READY;
+    while (output_checked < checked_beats) @(posedge clk_core);
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    complete_command("SIGN_FORS with held output ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
+  endtask
+
   // RUN SELECTION
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -1964,6 +2028,7 @@ module qujing_slh_tb;
       "scan": run_budget = 150000;
       "keygen256": run_budget = 600000;
       "sign256": run_budget = 600000;
+      "stall": run_budget = 450000;
       default: begin
         $display("unknown run %s", test_name);
         error_count++;
@@ -2069,6 +2134,14 @@ module qujing_slh_tb;
     wait (run_started);
     if (test_name == "sign256") begin
       test_sign256();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stall") begin
+      test_stall();
       run_finished = 1'b1;
     end
   end
