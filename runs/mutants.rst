@@ -76,3 +76,94 @@ M3 ran the check twice on the frozen RTL (5d0b947). With the bench of 12af3e3 it
 Survivors after M3, all draw: 12, 21 and 25 (no change at the ports, above), 14 (masks only; the bench may not reach inside the design, which sign-off's design check forbids), and 15 (a short LOAD_KEY, whose seeds the interface leaves undefined). Control survivor 106: the arbiter's masked-result buffer register is read only when a masked result and a ring write reach the same node buffer in the same cycle. A probe in a scratch copy of the RTL counted no such cycle in any run, nor in FORS runs slowed by output back-pressure, because ring writes land at fixed offsets from masked results. No stimulus has been found that reaches it.
 
 M4 ran the check once on eae0619 with the errors case of 4188da4 (544 s): 26 of 30 (86.7%, bar 85%) and 19 of 20 in control. Mutant 15 is caught by the errors run. The case ends a LOAD_KEY one word into PK.seed and then runs a VERIFY_FORS whose TREE and LEAF hash PK.seed and PK.root. With the mutant, SK.seed words also land in PK.root, and LEAF reads 1 where 2 is expected. The interface now states what a short load leaves, which is what the seed store did before. A hand-made copy of the RTL with the mutant fails the new case and passes the old one. Survivors: 12, 14, 21 and 25 of the all draw, 106 of control; 5 and 28 were set aside by rule.
+
+M5: control survivor 106
+------------------------
+
+Survivor 106 is the arbiter's ``masked_buffer_q`` stuck at 1. The register is read only in the cycle after a masked result with its write bit set has met a ring write to the same node buffer, and the stuck value changes a write only when that buffer is node buffer 0.
+
+We first measured why no run reached it, with a probe in the arbiter of a scratch copy of the RTL. Inside a SIGN_LAYER the masked core gives a result every 120 cycles, which is five ring passes, so its results keep a fixed offset to the chain steps. In the sign run the nearest ring write came 1 cycle after a masked write (272 times) or 2 cycles before it (4 times), and never in the same cycle. In SIGN_FORS the ring waits for each leaf secret, and in every tree the secret of leaf 0 of tree j + 1 lands 76 cycles before the ring writes the root of tree j.
+
+The bench can move that offset in SIGN_FORS. The masked core starts the leaf secrets of tree j + 2 only when the SIG_FORS items of tree j have been pushed, and a push waits while the output buffers hold more than 508 beats. Near the first secret of a tree the only ring write to buffer 0 is the root of the tree before it when that tree is even, so the test aims leaf 0 of an odd tree at the root of the even tree before it.
+
+The stall run
+~~~~~~~~~~~~~
+
+The case ``sign_stall_128f`` holds a LOAD_KEY and two SIGN_FORS at 128f. The run ``+test=stall`` holds the output through the first SIGN_FORS, which leaves 464 beats in the buffers, and then takes beats by count, 14 for each tree. The last item of each of trees 3 to 11 is released at a cycle counted from the COMMAND write, with constants measured on the RTL. At odd trees the leaf 0 secret of tree j + 2 is aimed at the root write of tree j + 1, from two cycles early to two cycles late. Even trees are released 200 cycles later than that, so the next tree starts on an idle ring. A core reset ends the command once the output of tree 13 has been checked. The generator asserts that none of the odd trees 5 to 13 signs its leaf 0, because that secret would go to buffer 1.
+
+The probe gave these offsets of the leaf 0 secret against the root write (negative is earlier). The arbiter held a masked result once in the run, at the release of tree 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - last item released
+     - secret of leaf 0
+     - root write
+     - aimed (cycles)
+     - measured (cycles)
+   * - tree 3
+     - tree 5
+     - tree 4
+     - -2
+     - -2
+   * - tree 5
+     - tree 7
+     - tree 6
+     - -1
+     - -1
+   * - tree 7
+     - tree 9
+     - tree 8
+     - 0
+     - 0, held for one cycle
+   * - tree 9
+     - tree 11
+     - tree 10
+     - +1
+     - +1
+   * - tree 11
+     - tree 13
+     - tree 12
+     - +2
+     - +2
+
+Results
+~~~~~~~
+
+The mutant copy was made by hand, with the register loading 1 instead of the tag's buffer bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - copy with the mutant
+   * - stall, Verilator as sign-off builds the bench
+     - BENCH PASS, 363,702 cycles, 11.6 s
+     - BENCH FAIL at beats 602 and 603 (tree 9, auth node of height 4)
+   * - stall, the simulator
+     - BENCH PASS, 3.8 s
+     - BENCH FAIL at the same beats
+   * - the ten other runs, Verilator
+     - all pass
+     - all pass
+
+Sign-off's checks on b1d72d0:
+
+::
+
+  signoff run signoff/qujing_slh.toml --only design,bench,coverage --out build/signoff/b_bench
+  PASS  bench        14 of 14 items passed, 91 s
+        note: the runs took 73 s in all; over 40 s makes gatesim and mutants slow
+  PASS  coverage     3 of 3 items passed, 124 s
+
+  signoff run signoff/qujing_slh.toml --only mutants --out build/signoff/b_mutants
+  PASS  mutants      2 of 2 items passed, 605 s
+        all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 2 set aside)
+        control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+Mutant 106 is caught by ``test=stall``. The all draw is unchanged, with survivors 12, 14, 21 and 25.
+
+We conclude that the collision is reachable from the ports, so a proof of unreachability does not apply, and survivor 106 is answered by a test.
+
+The release cycles are constants of the frozen RTL. The bench cannot see inside the design, so a change in the timing of SIGN_FORS, the masked core or the output port would move the collision out of the window of five cycles, and the run would still pass without reaching it. Measuring the offsets again needs a probe like the one above, which is not kept in the repository. The run adds about 12 s to the bench, and the bench check now reports 73 s for all runs on a loaded machine, against 52 s in F2. Gate-level simulation of the new run, which repeats its 363,702 cycles at every start, has not been run.
