@@ -44,7 +44,7 @@ module slh_clocks (
   logic ctrl_reset_sync_n;
 
   // Gating the inputs with scan_mode empties both synchronizers during scan,
-  // so leaving scan mode holds the internal resets for two more core cycles.
+  // so leaving scan mode starts both internal resets.
   slh_sync u_core_reset_sync (
     .clk (clk_core),
     .d   (rst_core_n & ~scan_mode),
@@ -57,9 +57,24 @@ module slh_clocks (
     .q   (ctrl_reset_sync_n)
   );
 
+  // SCAN EXIT RESET
+  // Control registers take a reset only at their second control clock edge,
+  // so two core cycles of reset let the core leave it while the register
+  // file still holds scan data, a command request among it. Both resets are
+  // therefore held for six more core cycles after scan mode ends. The stages
+  // stay out of the chains, so they are full when scan mode ends.
+  logic [5:0] exit_hold_noscan_q;
+  logic       exit_hold;
+
+  always_ff @(posedge clk_core) begin
+    exit_hold_noscan_q <= {exit_hold_noscan_q[4:0], scan_mode};
+  end
+
+  assign exit_hold = |exit_hold_noscan_q;
+
   // Scan mode bypass
-  assign rst_core_int_n = scan_mode ? rst_core_n : core_reset_sync_n;
-  assign rst_ctrl_int_n = scan_mode ? rst_ctrl_n : ctrl_reset_sync_n;
+  assign rst_core_int_n = scan_mode ? rst_core_n : (core_reset_sync_n & ~exit_hold);
+  assign rst_ctrl_int_n = scan_mode ? rst_ctrl_n : (ctrl_reset_sync_n & ~exit_hold);
 
   assign core_in_reset = ~rst_core_int_n;
   assign test_mode = scan_mode;
