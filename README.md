@@ -33,6 +33,7 @@ The RTL (rtl/, with ROUND_UNITS = 1) is frozen at commit 5d0b947. Its netlist ha
 | commit | change | reason |
 |---|---|---|
 | 176549a | the seed store reads the beat's tkeep; a load whose last needed beat keeps fewer than eight bytes ends with FORMAT and leaves KEY_LOADED low | a review found that the store counted beats only; the errors case of e6a2a17 failed on the frozen RTL (runs/tkeep_case.rst) and passes with the change |
+| 5a1109e | scan exit holds both internal resets six core cycles longer (eight in all), so the register file is reset at a control clock edge before the core domain leaves reset | the scan flush on the first netlist of the 2:1 die (c3f92d7) read BUSY after scan exit: the core left reset after two cycles and took a command request that the register file still held from the scan pattern (runs/f3_signoff.rst) |
 
 ## Known weaknesses
 
