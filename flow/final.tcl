@@ -4,37 +4,25 @@ source flow/setup.tcl
 set out $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
 
-# DATABASE, NETLIST AND ABSTRACT
+# DATABASE AND NETLIST
 # The slow corner's run also writes what does not depend on the corner.
 # Extraction drops the router's patches, so these come before it.
 if {$corner eq "SS"} {
   write_db $out/qujing_slh.odb
   write_def $out/qujing_slh.def
   write_verilog $out/qujing_slh.v
-  write_abstract_lef -bloat_occupied_layers $out/qujing_slh.lef
 }
 
 # CONSTRAINTS
-# A timing model would count the input driver into every arc, and the top
-# gives the ports drivers of its own, so they are left out of this run.
-proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/parasitics.tcl
 set_propagated_clock [all_clocks]
-if {$corner eq "SS"} {
-  write_sdc $out/qujing_slh.sdc
-}
 
 # PARASITICS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/qujing_slh_$corner.spef
 read_spef $out/qujing_slh_$corner.spef
-
-# TIMING VIEW
-# Each corner is written by a run of its own, because a run with
-# both would give the fast view the slow clock to output.
-write_timing_model -library_name qujing_slh_$corner $out/qujing_slh_$corner.lib
 
 # REPORTS
 report_check_types -max_delay -min_delay > $out/checks_$corner.txt
