@@ -21,7 +21,7 @@ FLOW_COMMON := flow/setup.tcl flow/parasitics.tcl flow/settings.mk $(CONSTRAINTS
 stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: cases model_test all synth floorplan pdn scan_swap global_place scan_stitch place picture \
-  cts eco route fill final gds handoff signoff \
+  cts eco route fill final gds handoff abstract signoff \
   checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci clean FORCE
 FORCE:
 
@@ -112,13 +112,21 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF)/inputs.sha256
 
 handoff: $(HANDOFF)/$(TOP).lef
 
+# COMMITTED ABSTRACT
+# The LEF and the timing models are kept in abstract/, where sign-off
+# compares them with the ones just built.
+abstract: $(HANDOFF)/$(TOP).lef
+	mkdir -p abstract
+	cp $(addprefix $(HANDOFF)/,$(TOP).lef $(HANDOFF_MODELS)) abstract/
+
 # SIGN-OFF
 # The whole sign-off, then the own checks on the final layout and the scan
 # flush, which CI leaves out for time. Every part runs, and the target fails
-# if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The
+# hand-off views are built first, because sign-off compares abstract/ with them.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final/$(TOP).gds
+signoff: $(HANDOFF)/$(TOP).lef
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own_checks scan_flush CHECK_DEF=$(BUILD)/final/$(TOP).def CHECK_DB=$(BUILD)/final/$(TOP).odb || status=1; \

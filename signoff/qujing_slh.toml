@@ -99,3 +99,12 @@ fails = "bench:run/test=resets,seed=7"
 [[fault]]
 patch = "tests/cases/faults/message_digest_cut.patch"
 fails = "bench:run/test=verify"
+
+# HAND-OFF ABSTRACT
+[[rebuilt]]
+committed = "abstract/qujing_slh.lef"
+built = "build/handoff/qujing_slh.lef"
+
+[[rebuilt]]
+committed = "abstract/qujing_slh_*.lib"
+built = "build/handoff/qujing_slh_*.lib"
