@@ -120,16 +120,17 @@ abstract: $(HANDOFF)/$(TOP).lef
 	cp $(addprefix $(HANDOFF)/,$(TOP).lef $(HANDOFF_MODELS)) abstract/
 
 # SIGN-OFF
-# The whole sign-off, then the own checks on the final layout and the scan
-# flush, which CI leaves out for time. Every part runs, and the target fails
-# if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The
-# hand-off views are built first, because sign-off compares abstract/ with them.
+# The whole sign-off, then the own checks on the final layout, the scan flush
+# and the read of the hand-off abstract, which CI leaves out for time. Every
+# part runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv. The hand-off views are built first, because sign-off
+# compares abstract/ with them.
 SIGNOFF_FLAGS ?=
 
 signoff: $(HANDOFF)/$(TOP).lef
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own_checks scan_flush CHECK_DEF=$(BUILD)/final/$(TOP).def CHECK_DB=$(BUILD)/final/$(TOP).odb || status=1; \
+	$(MAKE) -k own_checks scan_flush check_abstract CHECK_DEF=$(BUILD)/final/$(TOP).def CHECK_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	exit $$status
 
 # PICTURE

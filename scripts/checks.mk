@@ -16,7 +16,8 @@ CHECK_MEMORIES := tb/models/fakeram7_256x256.v tb/models/fakeram_256x64.v
 
 .PHONY: own_checks own_checks_bad check_reset_outputs check_reset_outputs_bad check_utilization \
   check_utilization_bad check_threshold check_threshold_bad check_loads check_loads_bad check_stage_balance \
-  check_stage_balance_bad check_clock_slew check_clock_slew_bad scan_flush scan_flush_bad
+  check_stage_balance_bad check_clock_slew check_clock_slew_bad scan_flush scan_flush_bad check_abstract \
+  check_abstract_bad
 
 own_checks: check_reset_outputs check_utilization check_threshold check_loads check_stage_balance check_clock_slew
 own_checks_bad: check_reset_outputs_bad check_utilization_bad check_threshold_bad check_loads_bad \
@@ -125,3 +126,35 @@ scan_flush_bad: $(FLUSH_NETLIST) $(FLUSH_CHAINS)
 	! $(call check_netlist_simulation,$(CHECK_DIR)/scan_bad/files.f,scan_flush_tb,1) \
 	  > $(CHECK_DIR)/scan_bad/flush.log 2>&1
 	@grep "scan flush:" $(CHECK_DIR)/scan_bad/flush.log
+
+# HAND-OFF ABSTRACT
+# Chip integration's first read of the LEF and the four timing models. The
+# models are read at the block's own clock slew limit on every clock and data
+# pin, and at the output load of its constraints.
+ABSTRACT_CHECK = python3 scripts/check_abstract.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  --site-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --def $(BUILD)/final/$(TOP).def \
+  $(foreach mode,$(MODES),--sdc $(mode)=$(HANDOFF)/$(TOP)_$(mode).sdc) --block-sdc constraints/block.sdc \
+  --config signoff/$(TOP).toml --transition $(strip $(CTS_MAX_SLEW)) --layout-command "$(CHECK_LAYOUT)"
+
+# $(call abstract_models,FOLDER)
+abstract_models = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),--model $(mode)_$(corner)=$(1)/$(TOP)_$(mode)_$(corner).lib))
+
+check_abstract: $(HANDOFF)/$(TOP).lef
+	$(ABSTRACT_CHECK) --lef $< $(call abstract_models,$(HANDOFF)) --work $(CHECK_DIR)/abstract
+
+# An s_axis_ pin moved to the east edge, and a model without the setup arc of
+# that input, must each fail for their own reason.
+check_abstract_bad: $(HANDOFF)/$(TOP).lef
+	mkdir -p $(CHECK_DIR)/abstract_bad
+	awk '/^ *SIZE /{width = $$2} /^ *PIN s_axis_tvalid$$/{moving = 1} \
+	  moving && $$1 == "RECT"{$$2 = width - ($$4 - $$2); $$4 = width; moving = 0} {print}' $< > $(CHECK_DIR)/abstract_bad/$(TOP).lef
+	! $(ABSTRACT_CHECK) --lef $(CHECK_DIR)/abstract_bad/$(TOP).lef $(call abstract_models,$(HANDOFF)) \
+	  --work $(CHECK_DIR)/abstract_bad/moved > $(CHECK_DIR)/abstract_bad/moved.log
+	grep "FAIL s_axis_tvalid lies at the east edge" $(CHECK_DIR)/abstract_bad/moved.log
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_MODELS)) $(CHECK_DIR)/abstract_bad/
+	awk '/^ *pin\("s_axis_tvalid"\)/{inside = 1} inside && /^ *timing\(\)/{group = ""; grouping = 1} \
+	  grouping{group = group $$0 "\n"; if (/^      }/) {grouping = 0; if (group !~ /setup_rising/) printf "%s", group}; next} \
+	  inside && /^    }/{inside = 0} {print}' $(HANDOFF)/$(TOP)_func_SS.lib > $(CHECK_DIR)/abstract_bad/$(TOP)_func_SS.lib
+	! $(ABSTRACT_CHECK) --lef $< $(call abstract_models,$(CHECK_DIR)/abstract_bad) \
+	  --work $(CHECK_DIR)/abstract_bad/dropped > $(CHECK_DIR)/abstract_bad/dropped.log
+	grep "FAIL s_axis_tvalid has no setup arc" $(CHECK_DIR)/abstract_bad/dropped.log
