@@ -88,3 +88,46 @@ Second review
      - medium
      - AWREADY and WREADY stay low while the core is in reset; a core reset while BUSY ends the command with error CORE_RESET.
      - ``resets`` run: a write held off during a core reset, and a command accepted before a core reset ending with CORE_RESET.
+
+Release review
+--------------
+
+A review of the repository after the first passing sign-off (F2) found two faults that change the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - LOAD_KEY at 128f with 12 beats whose last keeps four bytes: the seed store counted beats only, so the load ended without FORMAT and a KEYGEN_LAYER after it ran, where the model reports FORMAT and refuses it with NO_KEY.
+     - medium
+     - The seed store reads the beat's tkeep. A load whose last needed beat keeps fewer than eight bytes ends with FORMAT, and KEY_LOADED is set only by a full last word.
+     - ``errors`` run: a LOAD_KEY and a LOAD_PUBLIC with a partial last beat, a VERIFY_FORS over the words left and a KEYGEN_LAYER that must be refused (runs/tkeep_case.rst).
+   * - RR-2
+     - The core was 2:1, but with 2.16 um on every side the die that integration sees in the LEF was 313.74 x 159.03 um, 1.97:1.
+     - low
+     - The die is 318.06 x 159.03 um, exactly 2:1, with the extra width in the west and east margins (4.32 um each) and the core unchanged.
+     - Floorplan check (die ratio and margins, and a copy cut back to F2's die that must fail); the acceptance read of the abstract (LEF size against the die, 2:1).
+
+Found in closure
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CL-1
+     - Scan exit on the first netlist of the 2:1 die: the core domain left reset after two core cycles, while the register file, which takes a reset only at its second control clock edge, still held a command request from the scan pattern. The core started a command, and STATUS read BUSY after exit.
+     - high
+     - Both internal resets are held for six more core cycles after scan mode ends, eight in all, by stages kept out of the chains.
+     - Scan flush script on the stitched netlist (STATUS idle, unseeded and without a key after exit), run with seeds 1 to 5.
