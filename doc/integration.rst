@@ -17,35 +17,17 @@ Qujing-SLH reaches the chip as one flat ASAP7 hard macro, ``qujing_slh``, closed
    * - ``build/handoff`` (from ``make handoff``)
      - GDS, routed netlist, SPEF at SS and FF, and one SDC per mode with the clocks and port budgets
 
-What the ports do is specified in interface.rst. Figures that depend on a layout run are kept in the table under Figures and are named by their run, so that the next run can replace them in one place.
+What the ports do is specified in interface.rst. Figures that depend on a layout run are kept in the table under Figures and are named by their run.
 
 Outline
 -------
 
-The die is being widened to a 2:1 outline. The core keeps its size, and its origin moves east by the added margin:
-
-.. list-table::
-   :header-rows: 1
-
-   * - outline
-     - die (um)
-     - core (um)
-     - core origin (um)
-   * - run F2 (signed off)
-     - 313.74 x 159.03
-     - 309.42 x 154.71
-     - (2.16, 2.16)
-   * - 2:1 die, being laid out
-     - 318.06 x 159.03
-     - 309.42 x 154.71
-     - (4.32, 2.16)
-
-The new die has an area of 50,581 um2. Pin layers and sides are the same as in F2. West pins stay on x = 0, and east pins move out with the east edge to x = 318.06 um.
+The die is 318.06 x 159.03 um (50,581 um2), exactly twice as wide as it is tall. The core is 309.42 x 154.71 um with its origin at (4.32, 2.16), so the margins are 4.32 um west and east and 2.16 um south and north. The LEF's SIZE is the die.
 
 Pins
 ----
 
-Every signal pin is a minimum-width shape on the die edge. West and east pins are on the horizontal layers M4 and M6, and north and south pins are on the vertical layers M5 and M7. Each group is centred on the logic that it serves. The counts below are read from the F2 layout, and so are the spans, which are along the edge from the die origin.
+Every signal pin is a minimum-width shape on the die edge. West and east pins are on the horizontal layers M4 and M6, and north and south pins are on the vertical layers M5 and M7. Each group is centred on the logic that it serves. The counts and spans below are read from the final layout of run F3; spans run along the edge from the die origin.
 
 .. list-table::
    :header-rows: 1
@@ -54,22 +36,22 @@ Every signal pin is a minimum-width shape on the die edge. West and east pins ar
      - group
      - pins
      - layers
-     - F2 span (um)
+     - span (um)
    * - west
      - ``s_axis_``
      - 75
-     - M4 41, M6 34
-     - y 79.60 to 94.57
+     - M4 45, M6 30
+     - y 79.60 to 89.58
    * - west
      - ``ent_``
      - 66
-     - M4 35, M6 31
-     - y 46.19 to 53.52
+     - M4 38, M6 28
+     - y 46.19 to 52.72
    * - east
      - ``m_axis_``
      - 67
-     - M4 40, M6 27
-     - y 46.19 to 66.54
+     - M4 48, M6 19
+     - y 52.72 to 86.51
    * - east
      - ``irq``
      - 1
@@ -78,45 +60,45 @@ Every signal pin is a minimum-width shape on the die edge. West and east pins ar
    * - north
      - ``s_axil_``
      - 106
-     - M5 60, M7 46
-     - x 28.91 to 134.54
+     - M5 59, M7 47
+     - x 31.12 to 136.52
    * - south
      - ``clk_core``
      - 1
      - M5
-     - x 170.03
+     - x 165.52
    * - south
      - ``clk_ctrl_phase``
      - 1
-     - M5
-     - x 137.00
+     - M7
+     - x 154.90
    * - south
      - ``rst_core_n``, ``rst_ctrl_n``
      - 2
-     - M7, M5
-     - x 136.98, 136.91
+     - M5, M7
+     - x 140.08 to 140.43
    * - south
      - ``scan_mode``, ``scan_en``
      - 2
-     - M7, M5
-     - x 176.27, 176.84
+     - M5, M7
+     - x 178.96
    * - south
      - ``scan_in``
      - 16
-     - M5 12, M7 4
-     - x 173.96 to 175.60
+     - M5 10, M7 6
+     - x 175.21 to 176.91
    * - south
      - ``scan_out``
      - 16
-     - M5 9, M7 7
-     - x 175.21 to 176.78
+     - M5 7, M7 9
+     - x 175.89 to 178.70
    * - over the die
      - ``VDD``, ``VSS``
      - 15 straps each
      - M9
      - full die height
 
-That makes 353 signal pins and the two supply pins. The LEF of the 2:1 die gives the final positions.
+That makes 353 signal pins and the two supply pins. A layout run may move pins along their edge but keeps their sides and layers, which the acceptance read of the abstract (``make check_abstract``) holds.
 
 Layers over the block
 ---------------------
@@ -216,7 +198,7 @@ Entering scan mode wipes the chains before anything can be shifted out or in:
 - Each scan flop has only an inverting output, so a wiped chain holds alternating ones and zeros, independent of what it held. For the same reason a chain of odd length returns its input inverted and a chain of even length returns it as it went in.
 - ``scan_mode`` must stay high for the whole test. Dropping it clears the flag, and the next entry runs the wipe again.
 
-Leaving scan mode resets the block. When ``scan_mode`` falls, the wipe counter and flag clear and ``scan_out`` goes low. The synchronizers were kept empty during scan, so both internal resets stay asserted for at least two core cycles, and longer if the reset pins are low. That clears the seed store, the PRNG's seeded flag, the controllers and the register file. Firmware must load the key again, and the masked core waits for seven entropy beats before it runs. The scan flush testbench checks this on the stitched netlist: after exit STATUS reads unseeded, with no key loaded and no command busy.
+Leaving scan mode resets the block. When ``scan_mode`` falls, the wipe counter and flag clear and ``scan_out`` goes low. The synchronizers were kept empty during scan, and stages outside the chains hold both internal resets six core cycles longer, so both stay asserted for at least eight core cycles, and longer if the reset pins are low. The register file, which takes a reset at its second control clock edge, is then reset before the core leaves its own. That clears the seed store, the PRNG's seeded flag, the controllers and the register file. Firmware must load the key again, and the masked core waits for seven entropy beats before it runs. The scan flush testbench checks this on the stitched netlist: after exit STATUS reads unseeded, with no key loaded and no command busy.
 
 The chain order, with the head and tail flop of each chain, is written by the layout flow to ``build/scan_stitch/chains.txt``. It is not yet among the hand-off views.
 
@@ -238,7 +220,7 @@ The functional models (``_func_``) time the block with ``scan_mode`` low. ``scan
 - No OCV derate is built in. The block was closed with 5% early and late on cells and nets.
 - The SRAMs have typical-only timing views, which the block's timing took with 10% either way at SS and FF. Arcs that pass through an SRAM rest on those views and are estimates (``m_axis_tready`` into the output buffers' address pins is one).
 
-In F2's models every arc refers to ``clk_core``, because ``clk_ctrl`` is made inside the block:
+In the models every arc refers to ``clk_core``, because ``clk_ctrl`` is made inside the block:
 
 - The AXI4-Lite pins appear as single-cycle paths on ``clk_core``. In the chip they have two core periods, in the phase that ``clk_ctrl_phase`` sets. The chip's constraints must give the ``s_axil_*`` paths two core periods for setup and keep their hold check where a single-cycle path has it.
 - The reset pins appear with setup and hold against ``clk_core``. The bound and the cut hold check into the synchronizers are not carried into the models, so these arcs are stricter than the constraints that the block was closed with.
