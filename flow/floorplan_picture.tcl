@@ -25,7 +25,6 @@ foreach {group name units} $groups {
   foreach unit $units {
     dict set unit_group $unit $group
   }
-  set sum($group) {0 0 0}
 }
 
 set block [ord::get_db_block]
@@ -37,19 +36,23 @@ foreach inst [$block getInsts] {
     set group [dict get $unit_group $unit]
     lappend commands "gui::highlight_inst {[$inst getName]} $group"
     lassign [$inst getLocation] x y
-    lassign $sum($group) count x_sum y_sum
-    set sum($group) [list [incr count] [expr {$x_sum + $x}] [expr {$y_sum + $y}]]
+    set bin [list $group [expr {$x / (15 * $dbu)}] [expr {$y / (15 * $dbu)}]]
+    if {[info exists density($bin)]} {
+      incr density($bin)
+    } else {
+      set density($bin) 1
+    }
   }
 }
 
 # LABELS
-# Each region is named at the centre of its cells.
+# Each region is named in the 15 um square that holds most of its cells.
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 set labels [list \
-  [list 22 [expr {$height / 2}] "west: s_axis_, ent_"] \
-  [list [expr {$width - 22}] [expr {$height / 2}] "east: m_axis_, irq"] \
+  [list 24 [expr {$height / 2 + 15}] "west: s_axis_, ent_"] \
+  [list [expr {$width - 24}] [expr {$height / 2 + 15}] "east: m_axis_, irq"] \
   [list [expr {$width * 0.22}] [expr {$height - 6}] "north: s_axil_"] \
   [list [expr {$width / 2}] 6 "south: clocks, resets, phase, scan"]]
 foreach inst [$block getInsts] {
@@ -61,12 +64,18 @@ foreach inst [$block getInsts] {
   }
 }
 foreach {group name units} $groups {
-  lassign $sum($group) count x_sum y_sum
-  lappend labels [list [expr {$x_sum / $count / $dbu}] [expr {$y_sum / $count / $dbu}] $name]
+  set best 0
+  foreach bin [array names density "$group *"] {
+    if {$density($bin) > $best} {
+      set best $density($bin)
+      lassign $bin - column row
+    }
+  }
+  lappend labels [list [expr {($column + 0.5) * 15}] [expr {($row + 0.5) * 15}] $name]
 }
 foreach label $labels {
   lassign $label x y text
-  lappend commands "gui::add_label $x $y {$text} center white 18"
+  lappend commands "gui::add_label $x $y {$text} center white 12"
 }
 
 # VIEW
@@ -76,5 +85,5 @@ lappend commands \
   {gui::set_display_controls "Nets/*" visible false} \
   {gui::set_display_controls "Instances/Physical/*" visible false} \
   {gui::set_display_controls "Misc/Instances/Names" visible false} \
-  "save_image -resolution 0.2 $image"
+  "save_image -resolution 0.3 $image"
 gui::show [join $commands "; "] false
