@@ -10,7 +10,13 @@ set_propagated_clock [all_clocks]
 # SHIFT MODE HOLD
 # The functional constraints take scan_in as a false path, so only the shift
 # mode times hold from the ports into the chain heads, whose clocks come
-# later than the mean that the port delays count from.
+# later than the mean that the port delays count from. Routing took 13 ps of
+# hold from one such path in F3b, so here scan_in may change earlier by the
+# margin again, which doubles it on those 16 paths and leaves the chain links
+# at the plain margin.
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival clk_scan]
+set_input_delay {*}$tester -min -$::env(SHIFT_HOLD_MARGIN) [get_ports {scan_in[*]}]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 detailed_placement

@@ -24,7 +24,7 @@ export CTS_MAX_SKEW ?= 25        # ps, as every time below
 export CTS_MAX_SLEW ?= 50
 export CTS_SETUP_MARGIN ?= 10
 export CTS_HOLD_MARGIN ?= 5
-export SHIFT_HOLD_MARGIN ?= 30   # F3 lost 13 of 15 ps from placement to routing
+export SHIFT_HOLD_MARGIN ?= 15
 
 # ROUTING
 export ROUTE_ADJUSTMENT ?= 0.25
