@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at 5d0b947; F1 is the first run on it. One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, ideal clocks before the tree. Area is the standard-cell area without the six SRAMs (8,395 um2). For P1 to P4 it is the design area that the placer reported, less the SRAMs; from F1 on it is sign-off's cell_area_um2, which leaves fill and decap out. Utilization counts cells, taps and macros over the core.
+The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a on include the RTL changes that the README lists after the freeze. One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, ideal clocks before the tree. Area is the standard-cell area without the six SRAMs (8,395 um2). For P1 to P4 it is the design area that the placer reported, less the SRAMs; from F1 on it is sign-off's cell_area_um2, which leaves fill and decap out. Utilization counts cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +126,51 @@ The RTL is frozen at 5d0b947; F1 is the first run on it. One row per run that de
      - router 0; deck 0
      - 15,151
      - f2_signoff.rst
+   * - F3a
+     - c3f92d7 (2:1 die, RTL with 176549a)
+     - 1
+     - GDS; sign-off killed for memory after 941 s with 15 checks passed; scan flush failed
+     - 84,970 at synthesis (its log)
+     - not kept
+     - 0
+     - not kept
+     - not read
+     - router 0
+     - not read
+     - f3_signoff.rst
+   * - F3b
+     - cf24919 (RTL with 5a1109e)
+     - 1
+     - GDS, whole sign-off: SIGNOFF PASS, own checks pass
+     - 84,785 at synthesis
+     - +28.9 func SS (sign-off)
+     - 0
+     - +1.8 shift FF (sign-off, scan_in into a chain head)
+     - not read
+     - router 0; deck 0
+     - 15,123
+     - f3_signoff.rst
+   * - F3c
+     - 5246600, clean checkout
+     - 1
+     - GDS, whole sign-off: SIGNOFF PASS; own utilization check failed (52.2%)
+     - 84,785 at synthesis
+     - +36.8 func SS (sign-off)
+     - 0
+     - +14.6 FF (sign-off)
+     - not read
+     - router 0; deck 0
+     - 16,458
+     - f3_signoff.rst
+   * - F3
+     - aeccc45, clean checkout, --record
+     - 1
+     - GDS, whole sign-off: SIGNOFF PASS, own checks pass
+     - 84,785 at synthesis
+     - +37.7 func SS (sign-off)
+     - 0
+     - +9.5 FF (sign-off)
+     - not read
+     - router 0; deck 0
+     - 15,115
+     - f3_signoff.rst
