@@ -103,7 +103,7 @@ That makes 353 signal pins and the two supply pins. A layout run may move pins a
 Layers over the block
 ---------------------
 
-Signals inside the block are routed on M1 to M7, and F2 has no signal wire above M7. The supply grid uses M1, M2 and M5 to M9, with the block's pins on the M9 straps. The LEF obstructs M1 to M9 over the whole outline, so the chip must route no wire across the block on M1 to M9. On M9 the chip only connects to the block's VDD and VSS straps. The block draws nothing on the Pad layer.
+Signals inside the block are routed on M1 to M7, and F3 has no signal wire above M7. The supply grid uses M1, M2 and M5 to M9, with the block's pins on the M9 straps. The LEF obstructs M1 to M9 over the whole outline, so the chip must route no wire across the block on M1 to M9. On M9 the chip only connects to the block's VDD and VSS straps. The block draws nothing on the Pad layer.
 
 Clocks
 ------
@@ -228,78 +228,59 @@ In the models every arc refers to ``clk_core``, because ``clk_ctrl`` is made ins
 Figures
 -------
 
-Each figure is from sign-off run F2 (commit 4188da4, RTL 5d0b947, die 313.74 x 159.03 um). A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power. The pin spans under Pins are F2's as well.
+Each figure is from sign-off run F3 (the record run at aeccc45, die 318.06 x 159.03 um; runs/f3_signoff.rst). A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-     - run
      - basis
    * - setup slack, functional, SS
-     - +24.6 ps (``m_axis_tready`` to ``u_stream_out.item_ready_q``)
-     - F2
+     - +37.7 ps (``u_verify.node_to_check`` to ``u_verify.u_wots.checksum_q``)
      - measured
    * - setup slack, functional, TT and FF
-     - +156.9 ps and +219.4 ps (``m_axis_tready`` to an output buffer's address)
-     - F2
-     - estimate
+     - +166.5 ps (``m_axis_tready`` to ``u_stream_out.item_ready_q``) and +216.3 ps (``ent_data[39]`` to ``u_entropy.port_data_q``)
+     - measured
    * - hold slack, functional and shift
-     - +24.5 ps at SS, +8.6 ps at FF (scan links in ``u_sign``)
-     - F2
+     - +25.6 ps at SS, +9.5 ps at FF (a scan link from ``u_verify.request`` into ``u_masked.tag_q``)
      - measured
    * - setup slack, shift, SS
-     - +6.59 ns to registers, +5.57 ns to outputs
-     - F2
+     - +6.82 ns to registers, +5.57 ns to outputs
      - measured
    * - mean clock arrival at the port registers (clk_core)
-     - 275 ps at SS, 207 ps at TT, 169 ps at FF
-     - F2
+     - 278 ps at SS, 208 ps at TT, 168 ps at FF
      - measured
    * - port register skew, SS
-     - at most 8.6 ps on clk_core (limit 47.1 ps), 3.7 ps on clk_ctrl (limit 94.1 ps)
-     - F2
+     - at most 8.2 ps on clk_core (limit 47.1 ps), 4.2 ps on clk_ctrl (limit 94.1 ps)
      - measured
-   * - worst slew and capacitance
-     - 0.275 ns (limit 0.32 ns), 6.2 fF (limit 23.0 fF), no port without a buffer
-     - F2
+   * - worst slew and capacitance, SS
+     - 0.255 ns (limit 0.32 ns), 7.1 fF (limit 23.0 fF), no port without a buffer
      - measured
    * - scan chains
-     - 15 of 1,029 flops (chains 0 to 14) and 1 of 1,028 (chain 15), 16,463 flops
-     - F2
+     - 15 of 1,029 flops and 1 of 1,028, 16,463 flops
      - measured
    * - static IR drop of the block, TT
-     - VDD 1.09% (7.66 mV), VSS 1.13% (7.88 mV)
-     - F2
+     - VDD 1.00% (6.99 mV), VSS 1.23% (8.63 mV)
      - estimate
    * - IR drop left to the chip's grid
-     - VDD 1.91% (13.3 mV), VSS 1.87% (13.1 mV)
-     - F2
+     - VDD 2.00% (14.0 mV), VSS 1.77% (12.4 mV)
      - estimate
    * - power on the workload run, TT
-     - 77.4 mW
-     - F2
+     - 77.6 mW
      - estimate
    * - of which SRAMs
      - 36.0 mW
-     - F2
      - estimate
-   * - of which cells (clock 9.0, sequential 21.2, combinational 11.2)
-     - 41.4 mW
-     - F2
+   * - of which cells (clock 9.3, sequential 21.3, combinational 11.1)
+     - 41.7 mW
      - measured
    * - leakage, included above
-     - 0.98 mW
-     - F2
+     - 0.99 mW
      - measured
    * - length of the workload run
      - 103.7 us
-     - F2
      - measured
    * - energy of the workload run
-     - 8,022 nJ
-     - F2
+     - 8,050 nJ
      - estimate
-
-The F2 layout was not built on the 2:1 die, so none of these figures has been measured there yet.

@@ -314,9 +314,9 @@ The outline is a rectangle twice as wide, west to east, as it is tall. The core 
 
 The floorplan stage computes these figures from the netlist that it reads and prints them in its log (``floorplan: ... core 309.42 x 154.71 um, die 318.06 x 159.03 um``). The netlist after the seed store's tkeep change gives 13,587.0 um2 of scan cells and the same 573 rows, so the core is unchanged. Before the freeze the core was 307.80 x 153.90 um (run P3), and until F2 the die kept 2.16 um on every side (313.74 x 159.03 um, 1.97:1).
 
-From west to east the core holds the input buffers, the control and masked core region, NB0, the ring, NB1, the output formatter and the output buffers; the widths between the macros are shared out by the cell area of the units that sit there. The node buffers stand flush with the north edge and face each other across the ring: NB0 mirrored (MY) with its pins east, NB1 unmirrored (R0) with its pins west. The input buffers stand at the west corners mirrored so that their pins face the core, the output buffers at the east corners unmirrored with their pins facing west. Soft blockages keep global placement out of the channels between each pair of stream buffers, which carry the stream pins into the core. Rows end a 2 um halo short of every macro.
+From west to east the core holds the input buffers, the control and masked core region, NB0, the ring, NB1, the output formatter and the output buffers; the widths between the macros are shared out by the cell area of the units that sit there. The node buffers stand flush with the north edge and face each other across the ring: NB0 mirrored (MY) with its pins east, NB1 unmirrored (R0) with its pins west. The input buffers stand at the west corners mirrored so that their pins face the core, the output buffers at the east corners unmirrored with their pins facing west. Soft blockages keep global placement out of the channels between each pair of stream buffers, which carry the stream pins into the core. Rows end a 2 um halo short of every macro. The region widths place the macros, but the cells are not fenced into the regions: in F3 the placer put the masked core east of NB0 and the ring west of it (runs/f3_floorplan.png).
 
-Pins: west (s_axis_, ent_) and east (m_axis_, irq) on M4 and M6, north (s_axil_) and south (clocks, resets, scan, clk_ctrl_phase) on M5 and M7, each group centred on the unit that it serves.
+Pins: west (``s_axis_``, ``ent_``) and east (``m_axis_``, ``irq``) on M4 and M6, north (``s_axil_``) and south (clocks, resets, scan, clk_ctrl_phase) on M5 and M7, each group centred on the unit that it serves.
 
 Power grid: M1 and M2 followpins, M5 and M6 straps, M8 and M9 top straps carrying the block's VDD and VSS pins on M9, and a grid over each SRAM's M4 supply pins. Signals route on M1 to M7.
 
