@@ -167,3 +167,5 @@ Mutant 106 is caught by ``test=stall``. The all draw is unchanged, with survivor
 We conclude that the collision is reachable from the ports, so a proof of unreachability does not apply, and survivor 106 is answered by a test.
 
 The release cycles are constants of the frozen RTL. The bench cannot see inside the design, so a change in the timing of SIGN_FORS, the masked core or the output port would move the collision out of the window of five cycles, and the run would still pass without reaching it. Measuring the offsets again needs a probe like the one above, which is not kept in the repository. The run adds about 12 s to the bench, and the bench check now reports 73 s for all runs on a loaded machine, against 52 s in F2. Gate-level simulation of the new run, which repeats its 363,702 cycles at every start, has not been run.
+
+In F3 (aeccc45, RTL with the tkeep and scan exit changes) the draw set aside only mutant 5, so the survivors of the all draw are numbered 13, 15, 22 and 26. They are the ones listed above as 12, 14, 21 and 25, at the same lines. The check gave 26 of 30 and 20 of 20 in control, with 106 caught by the stall run.
