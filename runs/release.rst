@@ -1,0 +1,22 @@
+Release run
+===========
+
+Release 1.0 was judged from a clean checkout with an empty build folder, in two steps in the same checkout:
+
+- ``make signoff SIGNOFF_FLAGS=--record`` at aeccc45 (run F3, 71 minutes): the flow from synthesis to the hand-off views, the whole sign-off and the own checks. It ended in SIGNOFF PASS with every own check passing, and wrote runs/signoff.csv, which was committed as 2d9e9d6 and pulled into the checkout.
+- ``signoff run signoff/qujing_slh.toml --release --out build/signoff/release`` at 2d9e9d6, on the build of the first step, in 75 minutes:
+
+::
+
+  SIGNOFF PASS qujing_slh: 31 passed; not applicable: frozen, antenna, levels
+  figures: bench_cycles=1.0231e+05 bench_wots_pk_cycles=12789 bench_round_units=1 synth_cells=84785
+    die_area_um2=50581 core_area_um2=47870 cell_area_um2=15115 wire_length_um=1.3322e+06
+    power_mw=77.636 period_ns=0.941 setup_slack_ns=0.037691 hold_slack_ns=0.00951
+    timed_endpoints=83390 exceptions=5 excepted_endpoints=20 max_delays_ns=0.941 wots_pk_slots=532.88
+  record: 19 of 19 items passed
+  faults: 3 of 3 items passed, 240 s
+  rebuilt: 5 of 5 items passed
+
+The release run compares its figures with the runs/signoff.csv that the first step wrote, so its record check is the one that the first step could not make.
+
+A CI rehearsal, ``.ci/run`` from a clean clone of eefbd8a with an empty HOME, passed in 30 minutes beside the release run.
