@@ -282,6 +282,21 @@ The control clock gate opens when the registered ``clk_ctrl_phase`` is high and 
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode, with 5% OCV early and late on cells and nets. Port delays count from the mean clock arrival at the port registers. Each input is driven by a BUFx2_ASAP7_75t_R and each output carries 5 fF. ``clk_ctrl_phase`` has a budget of 470 ps on clk_core, half the period, since the chip's clock controller drives it from a register beside its divider.
 
+Clock gating
+------------
+
+Release 1.0 gates only the ring, the masked core and the PRNG (33 gates). Every other register that holds its value keeps it through a feedback multiplexer and is clocked every cycle. In sign-off's power report of F3 (workload at TT) the flops take 21.3 mW and the clock tree 9.1 mW, and 7,371 such enable registers take 9.8 mW. Release 1.1 gates them, and the SRAM clocks, by these rules:
+
+- A register bank is a group of flops that load under one condition. Every bank of 8 bits or more whose value holds for whole cycles gets a gate of its own (``slh_clock_gate``) in place of its feedback multiplexer. Narrower registers, and registers that load in most cycles, stay on the free clock.
+- The gate's enable is the bank's load condition. A bank with a synchronous reset has the reset in its enable (``load | ~rst_n``), so that every reset cycle still loads the reset value, and its data input is the reset value or the new value.
+- The enable is computed in the cycle before the edge that it passes, from flops of clk_core, exactly as the load condition was. No gate adds a cycle or moves one, so the WOTS+ count of 12,789 cycles stays as it is.
+- The test enable of every gate is ``test_mode`` (``scan_mode``), so in scan mode, during the wipe, shift and capture, every flop is clocked in every cycle, as behind the existing gates.
+- The register file on clk_ctrl is not gated.
+
+Each SRAM wrapper puts a gate in front of its macro's clock pin. Its enable is the wrapper's access enable (a read or a write in this cycle), and its test enable is ``test_mode``, so in scan mode the macro is clocked as before while the wrapper blocks every access. A macro then gets a clock edge only at the end of a cycle with an access, and its read data stays as the last read left it until the next access. Every reader takes the read data in the cycle after the read, which is the only cycle in which it was defined before, so no reader changes. The SRAM views are typical only and charge their clock power per clock edge, so the saving is an estimate.
+
+The gates sit in the core tree like the existing ones, and the tree builder balances the gated branches against the free ones. A gate's enable is timed at the gate against the rising edge (clock gating setup).
+
 Resets
 ------
 
