@@ -17,7 +17,7 @@ CHECK_MEMORIES := tb/models/fakeram7_256x256.v tb/models/fakeram_256x64.v
 .PHONY: own_checks own_checks_bad check_reset_outputs check_reset_outputs_bad check_utilization \
   check_utilization_bad check_threshold check_threshold_bad check_loads check_loads_bad check_stage_balance \
   check_stage_balance_bad check_clock_slew check_clock_slew_bad scan_flush scan_flush_bad check_abstract \
-  check_abstract_bad
+  check_abstract_bad power_breakdown power_breakdown_bad
 
 own_checks: check_reset_outputs check_utilization check_threshold check_loads check_stage_balance check_clock_slew
 own_checks_bad: check_reset_outputs_bad check_utilization_bad check_threshold_bad check_loads_bad \
@@ -158,3 +158,20 @@ check_abstract_bad: $(HANDOFF)/$(TOP).lef
 	! $(ABSTRACT_CHECK) --lef $< $(call abstract_models,$(CHECK_DIR)/abstract_bad) \
 	  --work $(CHECK_DIR)/abstract_bad/dropped > $(CHECK_DIR)/abstract_bad/dropped.log
 	grep "FAIL s_axis_tvalid has no setup arc" $(CHECK_DIR)/abstract_bad/dropped.log
+
+# POWER BY UNIT AND CLASS
+# Sign-off's instance table of the workload run, split by unit and cell class
+# on the final layout.
+POWER_TABLE ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --limits signoff/qujing_slh.limits.toml
+
+power_breakdown:
+	@mkdir -p $(CHECK_DIR)
+	$(POWER_BREAKDOWN) --instances $(POWER_TABLE) --def $(CHECK_DEF) > $(CHECK_DIR)/power_breakdown.csv
+	column -t -s, $(CHECK_DIR)/power_breakdown.csv
+
+# A table with a line cut short must not be read.
+power_breakdown_bad:
+	@mkdir -p $(CHECK_DIR)
+	awk -F'\t' 'NR == 100 { NF = 4 } { print }' OFS='\t' $(POWER_TABLE) > $(CHECK_DIR)/cut_power.tsv
+	! $(POWER_BREAKDOWN) --instances $(CHECK_DIR)/cut_power.tsv --def $(CHECK_DEF)

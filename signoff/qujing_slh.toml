@@ -108,3 +108,14 @@ built = "build/handoff/qujing_slh.lef"
 [[rebuilt]]
 committed = "abstract/qujing_slh_*.lib"
 built = "build/handoff/qujing_slh_*.lib"
+
+# RELEASE 1.1
+# Power on the workload at TT and standard-cell area, against F3's 77.6 mW
+# and 15,115 um2.
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14300
