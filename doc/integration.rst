@@ -15,7 +15,7 @@ Qujing-SLH reaches the chip as one flat ASAP7 hard macro, ``qujing_slh``, closed
    * - ``abstract/qujing_slh_shift_SS.lib``, ``abstract/qujing_slh_shift_FF.lib``
      - timing model in scan shift mode
    * - ``build/handoff`` (from ``make handoff``)
-     - GDS, routed netlist, SPEF at SS and FF, and one SDC per mode with the clocks and port budgets
+     - GDS, routed netlist, SPEF at SS and FF, one SDC per mode with the clocks and port budgets, and the scan chain order
 
 What the ports do is specified in interface.rst. Figures that depend on a layout run are kept in the table under Figures and are named by their run.
 
@@ -200,7 +200,7 @@ Entering scan mode wipes the chains before anything can be shifted out or in:
 
 Leaving scan mode resets the block. When ``scan_mode`` falls, the wipe counter and flag clear and ``scan_out`` goes low. The synchronizers were kept empty during scan, and stages outside the chains hold both internal resets six core cycles longer, so both stay asserted for at least eight core cycles, and longer if the reset pins are low. The register file, which takes a reset at its second control clock edge, is then reset before the core leaves its own. That clears the seed store, the PRNG's seeded flag, the controllers and the register file. Firmware must load the key again, and the masked core waits for seven entropy beats before it runs. The scan flush testbench checks this on the stitched netlist: after exit STATUS reads unseeded, with no key loaded and no command busy.
 
-The chain order, with the head and tail flop of each chain, is written by the layout flow to ``build/scan_stitch/chains.txt``. It is not yet among the hand-off views.
+The chain order is a hand-off view, ``qujing_slh_scan_chains.txt``, written by ``make handoff`` from the layout's stitch. Its first line names the columns. Each chain then has a line with its number, its length and its head and tail flops, followed by its flops one per line from the head (the flop that ``scan_in[i]`` reaches first) to the tail (the flop that drives ``scan_out[i]``). Names are the final netlist's instance names, with the brackets escaped as in DEF. Each flop drives the chain from its inverting output, so a bit shifted in reaches a flop inverted once for every flop that it passed before.
 
 Power
 -----
