@@ -438,4 +438,4 @@ The minimum length covers the two synchronizer stages, one reset cycle of the lo
 Scan
 ----
 
-When ``scan_mode`` rises, the block first shifts a constant into every chain for 4,096 core cycles with ``scan_out`` held low, whatever ``scan_en`` does, so every scan flop, secrets included, is overwritten with a fixed value that does not depend on its contents (the scan flops have only an inverting output, so the chains hold alternating ones and zeros). A non-scan flag then records the wipe, ``scan_out`` shows the chains, and ``scan_en`` controls shifting. The scan enable of every scan flop is ``scan_mode`` AND ``scan_en`` AND the flag, so ``scan_en`` has no effect in functional mode. The SRAMs are not read or written while ``scan_mode`` is high, and their outputs read as zero. When ``scan_mode`` falls, both internal resets are asserted for at least two core cycles and the PRNG's seeded flag is cleared.
+When ``scan_mode`` rises, the block first shifts a constant into every chain for 4,096 core cycles with ``scan_out`` held low, whatever ``scan_en`` does, so every scan flop, secrets included, is overwritten with a fixed value that does not depend on its contents (the scan flops have only an inverting output, so the chains hold alternating ones and zeros). A non-scan flag then records the wipe, ``scan_out`` shows the chains, and ``scan_en`` controls shifting. The scan enable of every scan flop is ``scan_mode`` AND ``scan_en`` AND the flag, so ``scan_en`` has no effect in functional mode. The SRAMs are not read or written while ``scan_mode`` is high, and their outputs read as zero. When ``scan_mode`` falls, both internal resets are asserted for at least eight core cycles, the minimum reset length, and the PRNG's seeded flag is cleared. ``clk_ctrl_phase`` must toggle through that reset, as through any other, so that the register file sees it at a control clock edge.

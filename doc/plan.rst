@@ -288,19 +288,19 @@ Clock gating
 Release 1.0 gates only the ring, the masked core and the PRNG (33 gates). Every other register that holds its value keeps it through a feedback multiplexer and is clocked every cycle. In sign-off's power report of F3 (workload at TT) the flops take 21.3 mW and the clock tree 9.1 mW, and 7,371 such enable registers take 9.8 mW. Release 1.1 gates them, and the SRAM clocks, by these rules:
 
 - A register bank is a group of flops that load under one condition. Every bank of 8 bits or more whose value holds for whole cycles gets a gate of its own (``slh_clock_gate``) in place of its feedback multiplexer. Narrower registers, and registers that load in most cycles, stay on the free clock.
-- The gate's enable is the bank's load condition. A bank with a synchronous reset has the reset in its enable (``load | ~rst_n``), so that every reset cycle still loads the reset value, and its data input is the reset value or the new value.
+- The gate's enable is exactly the select of the feedback multiplexer that it replaces: every load, every clear (a LOAD_KEY clears the seed shares, for example) and, for a bank with a synchronous reset, the reset (``load | clear | ~rst_n``). Every reset cycle then still loads the reset value, and the data input is the reset value, the cleared value or the new value.
 - The enable is computed in the cycle before the edge that it passes, from flops of clk_core, exactly as the load condition was. No gate adds a cycle or moves one, so the WOTS+ count of 12,789 cycles stays as it is.
 - The test enable of every gate is ``test_mode`` (``scan_mode``), so in scan mode, during the wipe, shift and capture, every flop is clocked in every cycle, as behind the existing gates.
-- The register file on clk_ctrl is not gated.
+- The register file on clk_ctrl is not gated, nor is the clock and reset unit (``u_clocks``), whose wipe counter and scan flags must see every edge.
 
 Each SRAM wrapper puts a gate in front of its macro's clock pin. Its enable is the wrapper's access enable (a read or a write in this cycle), and its test enable is ``test_mode``, so in scan mode the macro is clocked as before while the wrapper blocks every access. A macro then gets a clock edge only at the end of a cycle with an access, and its read data stays as the last read left it until the next access. Every reader takes the read data in the cycle after the read, which is the only cycle in which it was defined before, so no reader changes. The SRAM views are typical only and charge their clock power per clock edge, so the saving is an estimate.
 
-The gates sit in the core tree like the existing ones, and the tree builder balances the gated branches against the free ones. A gate's enable is timed at the gate against the rising edge (clock gating setup).
+The gates sit in the core tree like the existing ones, and the tree builder balances the gated branches against the free ones. A gate's enable is timed at the gate against the rising edge (clock gating setup). An SRAM's gate takes the place that the SRAM clock pin had in the tree: its clock input hangs on a branch above the nearest ungated leaf, found from the root through buffers alone, so no other gate lies between the root and a macro.
 
 Resets
 ------
 
-Each reset port passes a two-stage synchronizer on clk_core, for assertion as well as release, so every internal reset starts and ends at a core clock edge and the logic behind it sees a synchronous reset. Every other flop with a reset resets synchronously, so every flop outside the synchronizers and the scan-security registers has a scan twin. Ready and valid outputs are ANDed with the registered reset of their domain. The register file holds AXI4-Lite writes off while the core domain is in reset, and a core reset during a command ends it with error CORE_RESET. What each reset clears and keeps, and the minimum length of 8 core cycles, are given in interface.rst. That length covers the two synchronizer stages, one cycle of synchronous reset in the logic and one full control clock period (two core cycles), with two cycles of margin.
+Each reset port passes a two-stage synchronizer on clk_core, for assertion as well as release, so every internal reset starts and ends at a core clock edge and the logic behind it sees a synchronous reset. Every other flop with a reset resets synchronously, so every flop outside the synchronizers and the scan-security registers has a scan twin. Ready and valid outputs are ANDed with the registered reset of their domain. The register file holds AXI4-Lite writes off while the core domain is in reset, and a core reset during a command ends it with error CORE_RESET. What each reset clears and keeps, and the minimum length of 8 core cycles, are given in interface.rst. That length covers the two synchronizer stages, one cycle of synchronous reset in the logic and one full control clock period (two core cycles), with three cycles of margin.
 
 Scan
 ----
