@@ -432,6 +432,7 @@ module qujing_slh
   slh_keygen u_keygen (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .start            (keygen_start),
     .set              (set),
     .layer            (layer),
@@ -457,6 +458,7 @@ module qujing_slh
   slh_sign u_sign (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .start              (sign_start),
     .opcode             (opcode),
     .set                (set),
@@ -492,6 +494,7 @@ module qujing_slh
   slh_verify u_verify (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .start              (verify_start),
     .opcode             (opcode),
     .set                (set),

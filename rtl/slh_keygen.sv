@@ -5,6 +5,7 @@ module slh_keygen
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   // COMMAND
   input  logic                   start,
@@ -69,6 +70,7 @@ module slh_keygen
   slh_wots_engine u_wots (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .start            (start),
     .mode             (WOTS_KEYGEN),
     .set              (set),
@@ -106,6 +108,7 @@ module slh_keygen
   slh_tree_engine u_tree (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .start           (start),
     .owner           (OWNER_KEYGEN),
     .height          (height),
@@ -166,10 +169,21 @@ module slh_keygen
     if (start) begin
       top_layer_q <= ({3'd0, set_layers(set)} == layer + 8'd1);
     end
-    if (root_valid) begin
-      root_buffer_q <= tree_root_buffer;
-      root_addr_q <= tree_root_addr;
-    end
+  end
+
+  // ROOT POSITION
+  logic root_clk;
+
+  slh_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (root_valid),
+    .test_enable (test_mode),
+    .gated_clk   (root_clk)
+  );
+
+  always_ff @(posedge root_clk) begin
+    root_buffer_q <= tree_root_buffer;
+    root_addr_q <= tree_root_addr;
   end
 
   // The root leaves through the output push. In the cycle after the grant

@@ -5,6 +5,7 @@ module slh_sign
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
 
   // COMMAND
   input  logic                     start,
@@ -194,6 +195,7 @@ module slh_sign
   slh_wots_engine u_wots (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .start            (layer_start),
     .mode             (WOTS_SIGN),
     .set              (set),
@@ -231,6 +233,7 @@ module slh_sign
   slh_tree_engine u_tree (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .start           (layer_start),
     .owner           (OWNER_SIGN),
     .height          (params.hp),

@@ -5,6 +5,7 @@ module slh_tree_engine
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // RUN SETUP
   input  logic         start,
@@ -49,17 +50,24 @@ module slh_tree_engine
   logic        auth_enable_q;
   logic [19:0] auth_leaf_q;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      owner_q <= owner;
-      height_q <= height;
-      layer_q <= layer;
-      tree_q <= tree;
-      adrs_kind_q <= adrs_kind;
-      keypair_q <= keypair;
-      auth_enable_q <= auth_enable;
-      auth_leaf_q <= auth_leaf;
-    end
+  logic        setup_clk;
+
+  slh_clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    owner_q <= owner;
+    height_q <= height;
+    layer_q <= layer;
+    tree_q <= tree;
+    adrs_kind_q <= adrs_kind;
+    keypair_q <= keypair;
+    auth_enable_q <= auth_enable;
+    auth_leaf_q <= auth_leaf;
   end
 
   // CASCADE
@@ -135,8 +143,6 @@ module slh_tree_engine
             if (node_result) begin
               in_flight_q <= 1'b0;
               node_busy_q <= 1'b0;
-              node_height_q <= node_height_q + 4'd1;
-              node_index_q <= parent_index;
             end
           end else if (at_root) begin
             climb_q <= 1'b0;
@@ -149,16 +155,50 @@ module slh_tree_engine
           end
           if (leaf_valid) begin
             pending_q <= 1'b1;
-            pending_index_q <= leaf_index;
           end
         end else if (leaf_in) begin
           climb_q <= 1'b1;
           pending_q <= 1'b0;
-          node_height_q <= '0;
-          node_index_q <= leaf_in_index;
         end
       end
     end
+  end
+
+  // NODE REGISTERS
+  logic node_enable;
+  logic pending_enable;
+  logic node_clk;
+  logic pending_clk;
+
+  assign node_enable = rst_n & ~start & busy_q & (climb_q ? (node_busy_q & node_result) : leaf_in);
+  assign pending_enable = rst_n & ~start & busy_q & climb_q & leaf_valid;
+
+  slh_clock_gate u_node_gate (
+    .clk         (clk),
+    .enable      (node_enable),
+    .test_enable (test_mode),
+    .gated_clk   (node_clk)
+  );
+
+  slh_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_enable),
+    .test_enable (test_mode),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge node_clk) begin
+    if (climb_q) begin
+      node_height_q <= node_height_q + 4'd1;
+      node_index_q <= parent_index;
+    end else begin
+      node_height_q <= '0;
+      node_index_q <= leaf_in_index;
+    end
+  end
+
+  always_ff @(posedge pending_clk) begin
+    pending_index_q <= leaf_index;
   end
 
   assign busy = busy_q;

@@ -5,6 +5,7 @@ module slh_verify
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
 
   // COMMAND
   input  logic                     start,
@@ -162,6 +163,7 @@ module slh_verify
   slh_wots_engine u_wots (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .start            (wots_start),
     .mode             (WOTS_VERIFY),
     .set              (set),

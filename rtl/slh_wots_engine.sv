@@ -7,6 +7,7 @@ module slh_wots_engine
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // RUN SETUP
   input  logic         start,
@@ -90,19 +91,26 @@ module slh_wots_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      mode_q <= mode;
-      owner_q <= owner;
-      len_q <= chain_count;
-      layer_q <= layer;
-      tree_q <= tree;
-      end_leaf_q <= {1'b0, first_leaf} + leaf_count;
-      sign_leaf_q <= sign_leaf;
-      auth_enable_q <= auth_enable;
-      auth_leaf_q <= auth_leaf;
-      checksum_q <= checksum;
-    end
+  logic setup_clk;
+
+  slh_clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    mode_q <= mode;
+    owner_q <= owner;
+    len_q <= chain_count;
+    layer_q <= layer;
+    tree_q <= tree;
+    end_leaf_q <= {1'b0, first_leaf} + leaf_count;
+    sign_leaf_q <= sign_leaf;
+    auth_enable_q <= auth_enable;
+    auth_leaf_q <= auth_leaf;
+    checksum_q <= checksum;
   end
 
   // Digit of a chain: message nibbles high first, then three checksum nibbles
@@ -351,20 +359,15 @@ module slh_wots_engine
 
   always_ff @(posedge clk) begin
     if (start) begin
-      prf_leaf_q <= {1'b0, first_leaf};
       prf_chain_q <= '0;
       prf_ahead_q <= '0;
-      alloc_leaf_q <= {1'b0, first_leaf};
       alloc_chain_q <= '0;
-      t_leaf_q <= {1'b0, first_leaf};
-      t_done_leaf_q <= {1'b0, first_leaf};
       count_current_q <= '0;
       count_next_q <= '0;
     end else begin
       if (prf_grant) begin
         if (prf_chain_q == len_q - 7'd1) begin
           prf_chain_q <= '0;
-          prf_leaf_q <= prf_leaf_q + 10'd1;
         end else begin
           prf_chain_q <= prf_chain_q + 7'd1;
         end
@@ -375,41 +378,160 @@ module slh_wots_engine
       if (alloc_go) begin
         if (alloc_chain_q == len_q - 7'd1) begin
           alloc_chain_q <= '0;
-          alloc_leaf_q <= alloc_leaf_q + 10'd1;
         end else begin
           alloc_chain_q <= alloc_chain_q + 7'd1;
         end
       end
 
       if (compress_grant) begin
-        t_flight_leaf_q <= t_leaf_q;
-        t_leaf_q <= t_leaf_q + 10'd1;
         count_current_q <= count_next_q + {5'd0, add_next};
         count_next_q <= '0;
       end else begin
         count_current_q <= count_current_q + {5'd0, add_current};
         count_next_q <= count_next_q + {5'd0, add_next};
       end
-
-      if (t_result && t_busy_q) begin
-        t_done_leaf_q <= t_done_leaf_q + 10'd1;
-      end
     end
+  end
+
+  // LEAF COUNTERS
+  logic prf_leaf_enable;
+  logic alloc_leaf_enable;
+  logic t_leaf_enable;
+  logic t_flight_enable;
+  logic t_done_enable;
+  logic prf_leaf_clk;
+  logic alloc_leaf_clk;
+  logic t_leaf_clk;
+  logic t_flight_clk;
+  logic t_done_clk;
+
+  assign prf_leaf_enable = start | (prf_grant & (prf_chain_q == len_q - 7'd1));
+  assign alloc_leaf_enable = start | (alloc_go & (alloc_chain_q == len_q - 7'd1));
+  assign t_leaf_enable = start | compress_grant;
+  assign t_flight_enable = ~start & compress_grant;
+  assign t_done_enable = start | (t_result & t_busy_q);
+
+  slh_clock_gate u_prf_leaf_gate (
+    .clk         (clk),
+    .enable      (prf_leaf_enable),
+    .test_enable (test_mode),
+    .gated_clk   (prf_leaf_clk)
+  );
+
+  slh_clock_gate u_alloc_leaf_gate (
+    .clk         (clk),
+    .enable      (alloc_leaf_enable),
+    .test_enable (test_mode),
+    .gated_clk   (alloc_leaf_clk)
+  );
+
+  slh_clock_gate u_t_leaf_gate (
+    .clk         (clk),
+    .enable      (t_leaf_enable),
+    .test_enable (test_mode),
+    .gated_clk   (t_leaf_clk)
+  );
+
+  slh_clock_gate u_t_flight_gate (
+    .clk         (clk),
+    .enable      (t_flight_enable),
+    .test_enable (test_mode),
+    .gated_clk   (t_flight_clk)
+  );
+
+  slh_clock_gate u_t_done_gate (
+    .clk         (clk),
+    .enable      (t_done_enable),
+    .test_enable (test_mode),
+    .gated_clk   (t_done_clk)
+  );
+
+  always_ff @(posedge prf_leaf_clk) begin
+    if (start) begin
+      prf_leaf_q <= {1'b0, first_leaf};
+    end else begin
+      prf_leaf_q <= prf_leaf_q + 10'd1;
+    end
+  end
+
+  always_ff @(posedge alloc_leaf_clk) begin
+    if (start) begin
+      alloc_leaf_q <= {1'b0, first_leaf};
+    end else begin
+      alloc_leaf_q <= alloc_leaf_q + 10'd1;
+    end
+  end
+
+  always_ff @(posedge t_leaf_clk) begin
+    if (start) begin
+      t_leaf_q <= {1'b0, first_leaf};
+    end else begin
+      t_leaf_q <= t_leaf_q + 10'd1;
+    end
+  end
+
+  always_ff @(posedge t_flight_clk) begin
+    t_flight_leaf_q <= t_leaf_q;
+  end
+
+  always_ff @(posedge t_done_clk) begin
+    if (start) begin
+      t_done_leaf_q <= {1'b0, first_leaf};
+    end else begin
+      t_done_leaf_q <= t_done_leaf_q + 10'd1;
+    end
+  end
+
+  // POOL ENTRIES
+  // The step of an entry also counts on each result, so it stays on the
+  // free clock.
+  for (genvar e = 0; e < POOL; e++) begin : gen_entry
+    localparam logic [$clog2(POOL)-1:0] ENTRY = e;
+
+    logic       entry_clk;
+    logic [9:0] leaf_q;
+    logic [6:0] chain_q;
+    logic [3:0] digit_q;
+
+    slh_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (alloc_go & ~alloc_finished & (alloc_entry == ENTRY)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      leaf_q <= alloc_leaf_q;
+      chain_q <= alloc_chain_q;
+      digit_q <= alloc_digit;
+    end
+
+    assign entry_leaf_q[e] = leaf_q;
+    assign entry_chain_q[e] = chain_q;
+    assign entry_digit_q[e] = digit_q;
   end
 
   always_ff @(posedge clk) begin
     if (alloc_go && !alloc_finished) begin
-      entry_leaf_q[alloc_entry] <= alloc_leaf_q;
-      entry_chain_q[alloc_entry] <= alloc_chain_q;
       entry_step_q[alloc_entry] <= alloc_step;
-      entry_digit_q[alloc_entry] <= alloc_digit;
     end
     if (step_result && !result_final) begin
       entry_step_q[result_entry] <= entry_step_q[result_entry] + 4'd1;
     end
-    if (t_result) begin
-      leaf_index <= {10'd0, t_flight_leaf_q};
-    end
+  end
+
+  // LEAF RESULT
+  logic leaf_index_clk;
+
+  slh_clock_gate u_leaf_index_gate (
+    .clk         (clk),
+    .enable      (t_result),
+    .test_enable (test_mode),
+    .gated_clk   (leaf_index_clk)
+  );
+
+  always_ff @(posedge leaf_index_clk) begin
+    leaf_index <= {10'd0, t_flight_leaf_q};
   end
 
   assign busy = busy_q;
