@@ -4,6 +4,7 @@ module slh_fors_index
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic [2:0]         set,
 
   // DIGEST
@@ -106,11 +107,18 @@ module slh_fors_index
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (md_valid) begin
-      tree_index <= tree_shifted & tree_mask;
-      leaf_index <= leaf_shifted & leaf_mask;
-    end
+  logic field_clk;
+
+  slh_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (md_valid),
+    .test_enable (test_mode),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    tree_index <= tree_shifted & tree_mask;
+    leaf_index <= leaf_shifted & leaf_mask;
   end
 
   // INDEX READER
@@ -118,28 +126,57 @@ module slh_fors_index
   logic [8:0] bit_position;
   logic [3:0] bits_left;
   logic       md_bit;
+  logic       shift;
+  logic       position_enable;
+  logic       index_enable;
+  logic       position_clk;
+  logic       index_clk;
 
   assign md_bit = md[{bit_position[8:3], ~bit_position[2:0]}];
+  assign shift = (bits_left != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bit_position <= '0;
-      bits_left    <= '0;
+      bits_left <= '0;
     end else if (index_start) begin
-      bit_position <= '0;
-      bits_left    <= '0;
+      bits_left <= '0;
     end else if (index_next) begin
       bits_left <= index_bits;
-    end else if (bits_left != 4'd0) begin
-      bit_position <= bit_position + 9'd1;
-      bits_left    <= bits_left - 4'd1;
+    end else if (shift) begin
+      bits_left <= bits_left - 4'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // READER GATES
+  assign position_enable = ~rst_n | index_start | (~index_next & shift);
+  assign index_enable = index_next | shift;
+
+  slh_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_enable),
+    .test_enable (test_mode),
+    .gated_clk   (position_clk)
+  );
+
+  slh_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_enable),
+    .test_enable (test_mode),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (!rst_n || index_start) begin
+      bit_position <= '0;
+    end else begin
+      bit_position <= bit_position + 9'd1;
+    end
+  end
+
+  always_ff @(posedge index_clk) begin
     if (index_next) begin
       index <= '0;
-    end else if (bits_left != 4'd0) begin
+    end else begin
       index <= {index[12:0], md_bit};
     end
   end

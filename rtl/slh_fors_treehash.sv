@@ -7,6 +7,7 @@ module slh_fors_treehash
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // RUN SETUP
   input  logic        start,
@@ -128,9 +129,6 @@ module slh_fors_treehash
     end else if (start) begin
       prf_state <= PRF_INDEX;
       prf_valid <= 1'b0;
-      prf_tree  <= '0;
-      prf_leaf  <= '0;
-      prf_base  <= '0;
     end else begin
       case (prf_state)
         PRF_INDEX: begin
@@ -140,21 +138,14 @@ module slh_fors_treehash
         end
         PRF_WAIT_INDEX: begin
           if (index_ready) begin
-            prf_sel                <= index;
-            sel_store[prf_tree[0]] <= index;
-            prf_state              <= PRF_ISSUE;
+            prf_state <= PRF_ISSUE;
           end
         end
         PRF_ISSUE: begin
           if (prf_valid && prf_grant) begin
             prf_valid <= 1'b0;
             if (prf_leaf == last_leaf) begin
-              prf_leaf <= '0;
-              prf_tree <= prf_tree + 6'd1;
-              prf_base <= prf_base + leaves;
               prf_state <= (prf_tree == last_tree) ? PRF_IDLE : PRF_INDEX;
-            end else begin
-              prf_leaf <= prf_leaf + 14'd1;
             end
           end else if (!prf_valid && (secrets_issued < 2'd2)) begin
             prf_valid <= 1'b1;
@@ -164,6 +155,83 @@ module slh_fors_treehash
         end
       endcase
     end
+  end
+
+  // PRF POSITION
+  logic prf_step;
+  logic prf_tree_enable;
+  logic prf_leaf_enable;
+  logic prf_sel_enable;
+  logic prf_tree_clk;
+  logic prf_leaf_clk;
+  logic prf_sel_clk;
+
+  assign prf_step = (prf_state == PRF_ISSUE) & prf_valid & prf_grant;
+  assign prf_tree_enable = rst_n & (start | (prf_step & (prf_leaf == last_leaf)));
+  assign prf_leaf_enable = rst_n & (start | prf_step);
+  assign prf_sel_enable = rst_n & ~start & (prf_state == PRF_WAIT_INDEX) & index_ready;
+
+  slh_clock_gate u_prf_tree_gate (
+    .clk         (clk),
+    .enable      (prf_tree_enable),
+    .test_enable (test_mode),
+    .gated_clk   (prf_tree_clk)
+  );
+
+  slh_clock_gate u_prf_leaf_gate (
+    .clk         (clk),
+    .enable      (prf_leaf_enable),
+    .test_enable (test_mode),
+    .gated_clk   (prf_leaf_clk)
+  );
+
+  slh_clock_gate u_prf_sel_gate (
+    .clk         (clk),
+    .enable      (prf_sel_enable),
+    .test_enable (test_mode),
+    .gated_clk   (prf_sel_clk)
+  );
+
+  always_ff @(posedge prf_tree_clk) begin
+    if (start) begin
+      prf_tree <= '0;
+      prf_base <= '0;
+    end else begin
+      prf_tree <= prf_tree + 6'd1;
+      prf_base <= prf_base + leaves;
+    end
+  end
+
+  always_ff @(posedge prf_leaf_clk) begin
+    if (start || (prf_leaf == last_leaf)) begin
+      prf_leaf <= '0;
+    end else begin
+      prf_leaf <= prf_leaf + 14'd1;
+    end
+  end
+
+  always_ff @(posedge prf_sel_clk) begin
+    prf_sel <= index;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : gen_sel_store
+    localparam logic PARITY = i;
+
+    logic        store_clk;
+    logic [13:0] store_q;
+
+    slh_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (prf_sel_enable & (prf_tree[0] == PARITY)),
+      .test_enable (test_mode),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      store_q <= index;
+    end
+
+    assign sel_store[i] = store_q;
   end
 
   always_comb begin
@@ -219,9 +287,6 @@ module slh_fors_treehash
       ring_state <= RING_LEAF;
       ring_valid <= 1'b0;
       roots_done <= '0;
-      ring_tree  <= '0;
-      leaf       <= '0;
-      tree_base  <= '0;
     end else begin
       case (ring_state)
         RING_LEAF: begin
@@ -230,20 +295,12 @@ module slh_fors_treehash
             ring_state <= RING_WAIT;
           end else if (!ring_valid && (secrets_ready != 2'd0)) begin
             ring_valid <= 1'b1;
-            level      <= '0;
-            node       <= leaf;
-            path       <= ring_sel;
-            node_base  <= tree_base;
           end
         end
         RING_NODE: begin
           if (ring_valid && ring_grant) begin
             ring_valid <= 1'b0;
             ring_state <= RING_WAIT;
-            level      <= level + 4'd1;
-            node       <= node >> 1;
-            path       <= path >> 1;
-            node_base  <= node_base >> 1;
           end else begin
             ring_valid <= 1'b1;
           end
@@ -252,14 +309,10 @@ module slh_fors_treehash
           if (node_written) begin
             if (level == height) begin
               roots_done <= roots_done + 6'd1;
-              ring_tree  <= ring_tree + 6'd1;
-              leaf       <= '0;
-              tree_base  <= tree_base + leaves;
               ring_state <= (ring_tree == last_tree) ? RING_IDLE : RING_LEAF;
             end else if (node[0]) begin
               ring_state <= RING_NODE;
             end else begin
-              leaf       <= leaf + 14'd1;
               ring_state <= RING_LEAF;
             end
           end
@@ -267,6 +320,75 @@ module slh_fors_treehash
         default: begin
         end
       endcase
+    end
+  end
+
+  // RING POSITION
+  logic tree_done;
+  logic ring_tree_enable;
+  logic leaf_enable;
+  logic node_enable;
+  logic ring_tree_clk;
+  logic leaf_clk;
+  logic node_clk;
+
+  assign tree_done = (ring_state == RING_WAIT) & node_written & (level == height);
+  assign ring_tree_enable = rst_n & (start | tree_done);
+  assign leaf_enable = rst_n & (start | ((ring_state == RING_WAIT) & node_written & ((level == height) | ~node[0])));
+  assign node_enable = rst_n & ~start
+                     & (((ring_state == RING_LEAF) & ~ring_valid & (secrets_ready != 2'd0))
+                        | ((ring_state == RING_NODE) & ring_valid & ring_grant));
+
+  slh_clock_gate u_ring_tree_gate (
+    .clk         (clk),
+    .enable      (ring_tree_enable),
+    .test_enable (test_mode),
+    .gated_clk   (ring_tree_clk)
+  );
+
+  slh_clock_gate u_leaf_gate (
+    .clk         (clk),
+    .enable      (leaf_enable),
+    .test_enable (test_mode),
+    .gated_clk   (leaf_clk)
+  );
+
+  slh_clock_gate u_node_gate (
+    .clk         (clk),
+    .enable      (node_enable),
+    .test_enable (test_mode),
+    .gated_clk   (node_clk)
+  );
+
+  always_ff @(posedge ring_tree_clk) begin
+    if (start) begin
+      ring_tree <= '0;
+      tree_base <= '0;
+    end else begin
+      ring_tree <= ring_tree + 6'd1;
+      tree_base <= tree_base + leaves;
+    end
+  end
+
+  always_ff @(posedge leaf_clk) begin
+    if (start || (level == height)) begin
+      leaf <= '0;
+    end else begin
+      leaf <= leaf + 14'd1;
+    end
+  end
+
+  always_ff @(posedge node_clk) begin
+    if (ring_state == RING_LEAF) begin
+      level     <= '0;
+      node      <= leaf;
+      path      <= ring_sel;
+      node_base <= tree_base;
+    end else begin
+      level     <= level + 4'd1;
+      node      <= node >> 1;
+      path      <= path >> 1;
+      node_base <= node_base >> 1;
     end
   end
 
@@ -331,7 +453,6 @@ module slh_fors_treehash
       if (pushed_trees != roots_done) begin
         push_active <= 1'b1;
         push_step   <= '0;
-        push_path   <= sel_store[pushed_trees[0]];
         push_odd    <= pushed_trees[0];
       end
     end else if (push_grant) begin
@@ -340,10 +461,30 @@ module slh_fors_treehash
         pushed_trees <= pushed_trees + 6'd1;
       end else begin
         push_step <= push_step + 4'd1;
-        if (push_step != 4'd0) begin
-          push_path <= push_path >> 1;
-        end
       end
+    end
+  end
+
+  // PUSH PATH
+  logic push_path_enable;
+  logic push_path_clk;
+
+  assign push_path_enable = rst_n & ~start
+                          & (push_active ? (push_grant & (push_step != height) & (push_step != 4'd0))
+                                         : (pushed_trees != roots_done));
+
+  slh_clock_gate u_push_path_gate (
+    .clk         (clk),
+    .enable      (push_path_enable),
+    .test_enable (test_mode),
+    .gated_clk   (push_path_clk)
+  );
+
+  always_ff @(posedge push_path_clk) begin
+    if (push_active) begin
+      push_path <= push_path >> 1;
+    end else begin
+      push_path <= sel_store[pushed_trees[0]];
     end
   end
 

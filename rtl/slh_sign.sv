@@ -111,6 +111,7 @@ module slh_sign
   slh_fors_index u_index (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .set         (set),
     .md_valid    (md_valid & (state == S_WAIT_MD)),
     .md          (md),
@@ -141,6 +142,7 @@ module slh_sign
   ) u_treehash (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .start            (trees_start),
     .set              (set),
     .tree             (idx_tree),
@@ -285,7 +287,6 @@ module slh_sign
       state        <= S_IDLE;
       request      <= 1'b0;
       fors_command <= 1'b0;
-      node_to_sign <= '0;
       end_code     <= ERR_NONE;
       end_position <= 1'b0;
       root_seen    <= 1'b0;
@@ -303,9 +304,6 @@ module slh_sign
             root_seen    <= 1'b0;
             wots_seen    <= 1'b0;
           end
-          command_layer <= layer;
-          command_tree  <= tree;
-          command_leaf  <= leaf;
         end
 
         // SIGN_FORS
@@ -367,8 +365,7 @@ module slh_sign
         end
         S_WAIT_FORS_PK: begin
           if (is_mine_ring && (ring_done_tag.user == USER_FORS_PK)) begin
-            node_to_sign <= digest & node_mask;
-            state        <= S_FORS_END;
+            state <= S_FORS_END;
           end
         end
         S_FORS_END: begin
@@ -406,7 +403,6 @@ module slh_sign
                 push_chain <= push_chain + 7'd1;
               end
             end else if (push_height == params.hp - 4'd1) begin
-              node_to_sign <= digest & node_mask;
               end_code     <= ERR_NONE;
               end_position <= 1'b1;
               state        <= S_END;
@@ -425,6 +421,47 @@ module slh_sign
           request <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // COMMAND FIELDS AND NODE TO SIGN
+  // The node to sign is cleared in reset, so its gate stays open while
+  // reset is held.
+  logic command_enable;
+  logic node_enable;
+  logic command_clk;
+  logic node_clk;
+
+  assign command_enable = rst_n & (state == S_IDLE);
+  assign node_enable = ~rst_n
+                     | ((state == S_WAIT_FORS_PK) & is_mine_ring & (ring_done_tag.user == USER_FORS_PK))
+                     | ((state == S_LAYER_PUSH) & push_grant & push_auth & (push_height == params.hp - 4'd1));
+
+  slh_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_enable),
+    .test_enable (test_mode),
+    .gated_clk   (command_clk)
+  );
+
+  slh_clock_gate u_node_gate (
+    .clk         (clk),
+    .enable      (node_enable),
+    .test_enable (test_mode),
+    .gated_clk   (node_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_layer <= layer;
+    command_tree  <= tree;
+    command_leaf  <= leaf;
+  end
+
+  always_ff @(posedge node_clk) begin
+    if (!rst_n) begin
+      node_to_sign <= '0;
+    end else begin
+      node_to_sign <= digest & node_mask;
     end
   end
 

@@ -127,6 +127,7 @@ module slh_verify
   slh_fors_index u_index (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .set         (set),
     .md_valid    (md_valid & (state == S_WAIT_MD)),
     .md          (md),
