@@ -221,7 +221,6 @@ module slh_verify
       state         <= S_IDLE;
       request       <= 1'b0;
       fors_command  <= 1'b0;
-      node_to_check <= '0;
       verify_ok     <= 1'b0;
       end_code      <= ERR_NONE;
       end_position  <= 1'b0;
@@ -237,10 +236,7 @@ module slh_verify
 
       case (state)
         S_IDLE: begin
-          command_layer <= layer;
-          command_tree  <= tree;
-          command_leaf  <= leaf;
-              load_count    <= '0;
+          load_count <= '0;
           if (start && (opcode == OP_VERIFY_FORS)) begin
             state        <= S_LOAD_R;
             request      <= 1'b1;
@@ -273,7 +269,6 @@ module slh_verify
         end
         S_WAIT_MD: begin
           fors_tree <= '0;
-          node_base <= '0;
           if (md_valid) begin
             state <= S_TREE_INDEX;
           end
@@ -284,7 +279,6 @@ module slh_verify
         S_TREE_WAIT_INDEX: begin
           level <= '0;
           if (index_ready) begin
-            node    <= index;
             request <= 1'b1;
             state   <= S_LOAD_SECRET;
           end
@@ -316,11 +310,9 @@ module slh_verify
         end
         S_FORS_NODE: begin
           if (ring_take) begin
-            request   <= 1'b0;
-            level     <= level + 4'd1;
-            node      <= node >> 1;
-            node_base <= node_base >> 1;
-            state     <= S_FORS_WAIT;
+            request <= 1'b0;
+            level   <= level + 4'd1;
+            state   <= S_FORS_WAIT;
           end
         end
         S_FORS_WAIT: begin
@@ -332,7 +324,6 @@ module slh_verify
               state <= S_FORS_PK;
             end else begin
               fors_tree <= fors_tree + 6'd1;
-              node_base <= ({18'd0, fors_tree} + 24'd1) << params.a;
               request   <= 1'b0;
               state     <= S_TREE_INDEX;
             end
@@ -346,10 +337,9 @@ module slh_verify
         end
         S_WAIT_FORS_PK: begin
           if (mine_done) begin
-            node_to_check <= digest & node_mask;
-            end_code      <= ERR_NONE;
-            end_position  <= 1'b1;
-            state         <= S_END;
+            end_code     <= ERR_NONE;
+            end_position <= 1'b1;
+            state        <= S_END;
           end
         end
 
@@ -387,7 +377,6 @@ module slh_verify
         end
         S_LAYER_WAIT: begin
           level <= '0;
-          node  <= {5'd0, command_leaf};
           if (leaf_seen && wots_seen && !wots_busy) begin
             request <= 1'b1;
             state   <= S_LAYER_NODE;
@@ -397,7 +386,6 @@ module slh_verify
           if (ring_take) begin
             request <= 1'b0;
             level   <= level + 4'd1;
-            node    <= node >> 1;
             state   <= S_LAYER_NODE_WAIT;
           end
         end
@@ -407,9 +395,8 @@ module slh_verify
               request <= 1'b1;
               state   <= S_LAYER_NODE;
             end else begin
-              node_to_check <= digest & node_mask;
-              end_code      <= ERR_NONE;
-              end_position  <= 1'b1;
+              end_code     <= ERR_NONE;
+              end_position <= 1'b1;
               if (final_layer) begin
                 verify_ok <= ((digest & node_mask) == (pk_root & node_mask));
                 request   <= 1'b1;
@@ -454,6 +441,90 @@ module slh_verify
         wots_seen <= 1'b1;
       end
     end
+  end
+
+  // COMMAND FIELDS AND CLIMB
+  // The node to check is cleared in reset, so its gate stays open while
+  // reset is held.
+  logic command_enable;
+  logic check_enable;
+  logic node_enable;
+  logic node_base_enable;
+  logic command_clk;
+  logic check_clk;
+  logic node_clk;
+  logic node_base_clk;
+
+  assign command_enable = rst_n & (state == S_IDLE);
+  assign check_enable = ~rst_n
+                      | (mine_done & ((state == S_WAIT_FORS_PK)
+                                      | ((state == S_LAYER_NODE_WAIT) & (level == params.hp))));
+  assign node_enable = rst_n
+                     & (((state == S_TREE_WAIT_INDEX) & index_ready)
+                        | (((state == S_FORS_NODE) | (state == S_LAYER_NODE)) & ring_take)
+                        | (state == S_LAYER_WAIT));
+  assign node_base_enable = rst_n
+                          & ((state == S_WAIT_MD)
+                             | ((state == S_FORS_NODE) & ring_take)
+                             | ((state == S_FORS_WAIT) & (!ring_pending || mine_done) & (level == params.a)
+                                & (fors_tree != params.k - 6'd1)));
+
+  slh_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_enable),
+    .test_enable (test_mode),
+    .gated_clk   (command_clk)
+  );
+
+  slh_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_enable),
+    .test_enable (test_mode),
+    .gated_clk   (check_clk)
+  );
+
+  slh_clock_gate u_node_gate (
+    .clk         (clk),
+    .enable      (node_enable),
+    .test_enable (test_mode),
+    .gated_clk   (node_clk)
+  );
+
+  slh_clock_gate u_node_base_gate (
+    .clk         (clk),
+    .enable      (node_base_enable),
+    .test_enable (test_mode),
+    .gated_clk   (node_base_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_layer <= layer;
+    command_tree  <= tree;
+    command_leaf  <= leaf;
+  end
+
+  always_ff @(posedge check_clk) begin
+    if (!rst_n) begin
+      node_to_check <= '0;
+    end else begin
+      node_to_check <= digest & node_mask;
+    end
+  end
+
+  always_ff @(posedge node_clk) begin
+    case (state)
+      S_TREE_WAIT_INDEX: node <= index;
+      S_LAYER_WAIT:      node <= {5'd0, command_leaf};
+      default:           node <= node >> 1;
+    endcase
+  end
+
+  always_ff @(posedge node_base_clk) begin
+    case (state)
+      S_WAIT_MD:   node_base <= '0;
+      S_FORS_WAIT: node_base <= ({18'd0, fors_tree} + 24'd1) << params.a;
+      default:     node_base <= node_base >> 1;
+    endcase
   end
 
   // OWN RING JOB
