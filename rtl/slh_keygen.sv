@@ -201,8 +201,19 @@ module slh_keygen
 
   // CHECKS
   // The last leaf key is done before the root, and both engines are idle
-  // once the root is out.
-  assert property (@(posedge clk) disable iff (!rst_n) root_valid |-> (!wots_busy || wots_done));
-  assert property (@(posedge clk) disable iff (!rst_n) done |-> (!wots_busy && !tree_busy));
+  // once the root is out. The checks wait for the first reset, because a
+  // run from an unknown start sees unknown flags before reset reaches them.
+`ifndef SYNTHESIS
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) root_valid |-> (!wots_busy || wots_done));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) done |-> (!wots_busy && !tree_busy));
+`endif
 
 endmodule
