@@ -169,6 +169,7 @@ module qujing_slh
   slh_command u_command (
     .clk                   (clk_core),
     .rst_n                 (rst_n),
+    .test_mode             (test_mode),
     .cmd_valid             (cmd_valid),
     .cmd_opcode            (cmd_opcode),
     .cmd_set               (cmd_set),

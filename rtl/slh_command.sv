@@ -5,6 +5,7 @@ module slh_command
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // COMMAND FROM REGISTER FILE
   input  logic        cmd_valid,
@@ -74,36 +75,76 @@ module slh_command
   // The register file announces each firmware write of LAYER, TREE or LEAF,
   // which replaces the engine value; the FORS and layer commands also update
   // it at their end.
+  logic        layer_clk;
+  logic        tree_clk;
+  logic        leaf_clk;
+  logic        position_load;
+  logic        layer_load;
+  logic        tree_load;
+  logic        leaf_load;
+  logic [7:0]  layer_d;
+  logic [63:0] tree_d;
+  logic [8:0]  leaf_d;
   logic [7:0]  layer_q;
   logic [63:0] tree_q;
   logic [8:0]  leaf_q;
 
-  always_ff @(posedge clk) begin
+  assign position_load = sign_position_valid || verify_position_valid;
+  assign layer_load = !rst_n || position_load || cmd_index_write[0];
+  assign tree_load = !rst_n || position_load || cmd_index_write[1];
+  assign leaf_load = !rst_n || position_load || cmd_index_write[2];
+
+  always_comb begin
     if (!rst_n) begin
-      layer_q <= '0;
-      tree_q <= '0;
-      leaf_q <= '0;
+      layer_d = '0;
+      tree_d = '0;
+      leaf_d = '0;
+    end else if (sign_position_valid) begin
+      layer_d = sign_next_layer;
+      tree_d = sign_next_tree;
+      leaf_d = sign_next_leaf;
+    end else if (verify_position_valid) begin
+      layer_d = verify_next_layer;
+      tree_d = verify_next_tree;
+      leaf_d = verify_next_leaf;
     end else begin
-      if (sign_position_valid) begin
-        layer_q <= sign_next_layer;
-        tree_q <= sign_next_tree;
-        leaf_q <= sign_next_leaf;
-      end else if (verify_position_valid) begin
-        layer_q <= verify_next_layer;
-        tree_q <= verify_next_tree;
-        leaf_q <= verify_next_leaf;
-      end else begin
-        if (cmd_index_write[0]) begin
-          layer_q <= cmd_layer;
-        end
-        if (cmd_index_write[1]) begin
-          tree_q <= cmd_tree;
-        end
-        if (cmd_index_write[2]) begin
-          leaf_q <= cmd_leaf;
-        end
-      end
+      layer_d = cmd_layer;
+      tree_d = cmd_tree;
+      leaf_d = cmd_leaf;
     end
+  end
+
+  slh_clock_gate u_layer_gate (
+    .clk         (clk),
+    .enable      (layer_load),
+    .test_enable (test_mode),
+    .gated_clk   (layer_clk)
+  );
+
+  slh_clock_gate u_tree_gate (
+    .clk         (clk),
+    .enable      (tree_load),
+    .test_enable (test_mode),
+    .gated_clk   (tree_clk)
+  );
+
+  slh_clock_gate u_leaf_gate (
+    .clk         (clk),
+    .enable      (leaf_load),
+    .test_enable (test_mode),
+    .gated_clk   (leaf_clk)
+  );
+
+  always_ff @(posedge layer_clk) begin
+    layer_q <= layer_d;
+  end
+
+  always_ff @(posedge tree_clk) begin
+    tree_q <= tree_d;
+  end
+
+  always_ff @(posedge leaf_clk) begin
+    leaf_q <= leaf_d;
   end
 
   assign core_layer = layer_q;
