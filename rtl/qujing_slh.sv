@@ -582,6 +582,7 @@ module qujing_slh
   slh_arbiter u_arbiter (
     .clk                 (clk_core),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .set                 (set),
     .ring_valid          (ring_valid),
     .ring_job            (ring_job),

@@ -5,6 +5,7 @@ module slh_arbiter
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [2:0]   set,
 
   // CONTROLLER REQUESTS
@@ -79,6 +80,7 @@ module slh_arbiter
   job_tag_t ring_tag;
   job_tag_t masked_tag;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic     masked_clk;
   logic     masked_pending_q;
   logic     masked_buffer_q;
   logic [7:0] masked_addr_q;
@@ -127,11 +129,16 @@ module slh_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_valid) begin
-      masked_buffer_q <= masked_tag.buffer;
-      masked_addr_q <= masked_tag.addr;
-    end
+  slh_clock_gate u_masked_gate (
+    .clk         (clk),
+    .enable      (out_valid),
+    .test_enable (test_mode),
+    .gated_clk   (masked_clk)
+  );
+
+  always_ff @(posedge masked_clk) begin
+    masked_buffer_q <= masked_tag.buffer;
+    masked_addr_q <= masked_tag.addr;
   end
 
   // RING ISSUE
@@ -204,6 +211,7 @@ module slh_arbiter
   logic [7:0] single_addr1;
   logic [1:0] block_reads;
   logic [1:0] push_reads;
+  logic       push_clk;
   logic       push_pending_q;
   logic [15:0] push_slice_q;   // copies of push_pending_q, one per 16-bit slice of the item
   logic [15:0] buffer_slice_q; // the buffer read for the push, a copy per slice
@@ -229,11 +237,16 @@ module slh_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_grant) begin
-      buffer_slice_q <= {16{push.buffer}};
-      push_last_q <= push.last;
-    end
+  slh_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push_grant),
+    .test_enable (test_mode),
+    .gated_clk   (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    buffer_slice_q <= {16{push.buffer}};
+    push_last_q <= push.last;
   end
 
   assign item_push = push_pending_q;
