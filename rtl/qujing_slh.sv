@@ -634,6 +634,7 @@ module qujing_slh
   slh_addr u_addr (
     .clk                 (clk_core),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .set                 (set),
     .pk_seed             (pk_seed),
     .pk_root             (pk_root),

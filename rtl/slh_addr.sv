@@ -5,6 +5,7 @@ module slh_addr
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_mode,
   input  logic [2:0]    set,
 
   // SEEDS
@@ -96,6 +97,7 @@ module slh_addr
   // The node words of an F or H reach unit 0 through one AND-OR per word,
   // enabled by flops set in the issue cycle. PK.seed, ADRS and the padding
   // come from registers only.
+  logic                  single_clk;
   logic                  single_valid_q;
   logic                  single_two_q;
   adrs_t                 single_adrs_q;
@@ -145,11 +147,19 @@ module slh_addr
         take1_q[i][j] <= {4{take1_next[i][j]}};
       end
     end
-    if (single_issue) begin
-      single_two_q <= (ring_job.kind == JOB_H);
-      single_adrs_q <= ring_job.adrs;
-      single_tag_q <= ring_job.tag;
-    end
+  end
+
+  slh_clock_gate u_single_gate (
+    .clk         (clk),
+    .enable      (single_issue),
+    .test_enable (test_mode),
+    .gated_clk   (single_clk)
+  );
+
+  always_ff @(posedge single_clk) begin
+    single_two_q <= (ring_job.kind == JOB_H);
+    single_adrs_q <= ring_job.adrs;
+    single_tag_q <= ring_job.tag;
   end
 
   // Prefix words of F and H
@@ -188,6 +198,7 @@ module slh_addr
   localparam logic [2:0] SOURCE_STREAM = 3'd6;
   localparam logic [2:0] SOURCE_PAD = 3'd7;
 
+  logic                  multi_clk;
   logic                  prf_valid_q;  // single PRF block waiting for the masked core
   logic                  multi_busy_q;
   job_kind_t             multi_kind_q;
@@ -371,29 +382,34 @@ module slh_addr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (multi_take) begin
-      multi_kind_q <= multi_job.kind;
-      multi_adrs_q <= multi_job.adrs;
-      multi_tag_q <= multi_job.tag;
-      multi_left_q <= multi_job.left_buffer;
-      multi_addr0_q <= multi_job.addr0;
-      multi_addr1_q <= multi_job.addr1;
-      multi_count_q <= multi_job.count;
-    end
+  slh_clock_gate u_multi_gate (
+    .clk         (clk),
+    .enable      (multi_take),
+    .test_enable (test_mode),
+    .gated_clk   (multi_clk)
+  );
 
+  always_ff @(posedge multi_clk) begin
+    multi_kind_q <= multi_job.kind;
+    multi_adrs_q <= multi_job.adrs;
+    multi_tag_q <= multi_job.tag;
+    multi_left_q <= multi_job.left_buffer;
+    multi_addr0_q <= multi_job.addr0;
+    multi_addr1_q <= multi_job.addr1;
+    multi_count_q <= multi_job.count;
+  end
+
+  always_ff @(posedge clk) begin
     if (read_valid && read_grant) begin
       pending_buffer_q <= read_buffer;
       pending_word_q <= read_word_q;
     end
 
     if (multi_take || block_take) begin
-      block_q <= '0;
       fill_q <= '0;
       final_q <= 1'b0;
       first_q <= multi_take;
     end else if (write_enable) begin
-      block_q[fill_q] <= write_data;
       fill_q <= fill_q + 5'd1;
       final_q <= write_final;
     end
@@ -428,6 +444,31 @@ module slh_addr
         read_word_q <= read_word_q + 2'd1;
       end
     end
+  end
+
+  // Block words
+  logic        block_clear;
+  logic [63:0] block_d;
+
+  assign block_clear = multi_take || block_take;
+  assign block_d = block_clear ? '0 : write_data;
+
+  for (genvar i = 0; i < WORDS; i++) begin : gen_block_word
+    logic        word_clk;
+    logic [63:0] block_word_q;
+
+    slh_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (block_clear || (write_enable && (fill_q == 5'(i)))),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      block_word_q <= block_d;
+    end
+
+    assign block_q[i] = block_word_q;
   end
 
   assign multi_busy = multi_busy_q;
@@ -467,6 +508,7 @@ module slh_addr
   assign absorb_last = final_q;
 
   // MASKED CORE
+  logic                   prf_clk;
   adrs_t                  prf_adrs_q;
   logic [TAG_W-1:0]       prf_tag_q;
   logic [255:0]           prf_adrs_bytes;
@@ -487,11 +529,16 @@ module slh_addr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prf_issue) begin
-      prf_adrs_q <= masked_job.adrs;
-      prf_tag_q <= masked_job.tag;
-    end
+  slh_clock_gate u_prf_gate (
+    .clk         (clk),
+    .enable      (prf_issue),
+    .test_enable (test_mode),
+    .gated_clk   (prf_clk)
+  );
+
+  always_ff @(posedge prf_clk) begin
+    prf_adrs_q <= masked_job.adrs;
+    prf_tag_q <= masked_job.tag;
   end
 
   assign prf_adrs_bytes = adrs_bytes(prf_adrs_q);
