@@ -10,11 +10,21 @@ module slh_sram_256x256 (
 );
 
   logic [255:0] macro_rdata;
+  logic        macro_clk;
+
+  // The macro is clocked only in cycles with an access, so its read data
+  // holds until the next one.
+  slh_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_mode),
+    .gated_clk   (macro_clk)
+  );
 
   // Scan mode blocks every access and hides the macro's output latch, so a
   // capture cycle can neither read a stored secret nor plant a word.
   fakeram7_256x256 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (enable & ~test_mode),
     .we_in  (write & ~test_mode),
     .addr_in(addr),
