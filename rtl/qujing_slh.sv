@@ -281,6 +281,7 @@ module qujing_slh
   slh_entropy u_entropy (
     .clk        (clk_core),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .ent_data   (ent_data),
     .ent_valid  (ent_valid),
     .ent_ready  (ent_ready),

@@ -2,6 +2,7 @@
 module slh_entropy (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [63:0] ent_data,
   input  logic        ent_valid,
   output logic        ent_ready,
@@ -21,6 +22,7 @@ module slh_entropy (
   logic [5:0]  perm_count_q;
   logic        seed_valid_q;
   logic [63:0] seed_data_q;
+  logic        seed_clk;
   logic        arrived;
   logic        reseed_due;
 
@@ -78,10 +80,15 @@ module slh_entropy (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrived) begin
-      seed_data_q <= port_data_q;
-    end
+  slh_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (arrived),
+    .test_enable (test_mode),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed_data_q <= port_data_q;
   end
 
   assign seed_valid = seed_valid_q;

@@ -51,6 +51,7 @@ module tb_masked;
   slh_entropy u_entropy (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
     .ent_data  (ent_data),
     .ent_valid (ent_valid),
     .ent_ready (ent_ready),
