@@ -304,6 +304,7 @@ module qujing_slh
   slh_seed_store u_seeds (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .set            (set),
     .load_start     (seeds_start),
     .load_public    (seeds_public),

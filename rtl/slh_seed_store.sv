@@ -5,6 +5,7 @@ module slh_seed_store
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [2:0]   set,
 
   // LOAD COMMANDS
@@ -110,11 +111,20 @@ module slh_seed_store
 
   // SEED REGISTERS
   // Secrets clear at reset and whenever a load starts, so a short LOAD_KEY
-  // leaves no key behind.
-  logic key_done;
-  logic load_public_q;
+  // leaves no key behind. Each word of each value is a bank on its own gate.
+  localparam int VALUES = 6;
+
+  logic                     key_done;
+  logic                     load_public_q;
+  logic                     clear;
+  logic                     load_word;
+  logic [255:0]             root_masked;
+  logic [VALUES-1:0][255:0] values;
 
   assign key_done = loading_q && take && last_word && last_value && word_full;
+  assign clear = !rst_n || load_start;
+  assign load_word = loading_q && take;
+  assign root_masked = root_data & node_mask;
 
   always_ff @(posedge clk) begin
     if (load_start) begin
@@ -122,42 +132,67 @@ module slh_seed_store
     end
   end
 
+  for (genvar value = 0; value < VALUES; value++) begin : g_value
+    for (genvar position = 0; position < 4; position++) begin : g_word
+      logic        taken;
+      logic        word_load;
+      logic        word_clk;
+      logic [63:0] value_word_q;
+
+      slh_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_load),
+        .test_enable (test_mode),
+        .gated_clk   (word_clk)
+      );
+
+      // The root takes the stream words of every value past PK.seed, and the
+      // whole keygen root when no stream word is taken.
+      if (value == int'(VALUE_PK_ROOT)) begin : g_root
+        assign taken = load_word && (value_q >= VALUE_PK_ROOT) && (word_q == 2'(position));
+        assign word_load = clear || taken || (!load_word && root_load);
+
+        always_ff @(posedge word_clk) begin
+          if (clear) begin
+            value_word_q <= '0;
+          end else if (load_word) begin
+            value_word_q <= word;
+          end else begin
+            value_word_q <= root_masked[64*position +: 64];
+          end
+        end
+      end else begin : g_share
+        assign taken = load_word && (value_q == 3'(value)) && (word_q == 2'(position));
+        assign word_load = clear || taken;
+
+        always_ff @(posedge word_clk) begin
+          if (clear) begin
+            value_word_q <= '0;
+          end else begin
+            value_word_q <= word;
+          end
+        end
+      end
+
+      assign values[value][64*position +: 64] = value_word_q;
+    end
+  end
+
+  assign sk_seed_share0 = values[VALUE_SK_SEED0];
+  assign sk_seed_share1 = values[VALUE_SK_SEED1];
+  assign sk_prf_share0 = values[VALUE_SK_PRF0];
+  assign sk_prf_share1 = values[VALUE_SK_PRF1];
+  assign pk_seed = values[VALUE_PK_SEED];
+  assign pk_root = values[VALUE_PK_ROOT];
+
+  // KEY FLAG
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sk_seed_share0 <= '0;
-      sk_seed_share1 <= '0;
-      sk_prf_share0 <= '0;
-      sk_prf_share1 <= '0;
-      pk_seed <= '0;
-      pk_root <= '0;
       key_loaded <= 1'b0;
     end else begin
       if (load_start) begin
-        sk_seed_share0 <= '0;
-        sk_seed_share1 <= '0;
-        sk_prf_share0 <= '0;
-        sk_prf_share1 <= '0;
-        pk_seed <= '0;
-        pk_root <= '0;
         key_loaded <= 1'b0;
-      end else if (loading_q && take) begin
-        // Constant word selects, one per word position
-        for (int position = 0; position < 4; position++) begin
-          if (word_q == 2'(position)) begin
-            case (value_q)
-              VALUE_SK_SEED0: sk_seed_share0[64*position +: 64] <= word;
-              VALUE_SK_SEED1: sk_seed_share1[64*position +: 64] <= word;
-              VALUE_SK_PRF0: sk_prf_share0[64*position +: 64] <= word;
-              VALUE_SK_PRF1: sk_prf_share1[64*position +: 64] <= word;
-              VALUE_PK_SEED: pk_seed[64*position +: 64] <= word;
-              default: pk_root[64*position +: 64] <= word;
-            endcase
-          end
-        end
-      end else if (root_load) begin
-        pk_root <= root_data & node_mask;
       end
-
       if (key_done && !load_public_q) begin
         key_loaded <= 1'b1;
       end
