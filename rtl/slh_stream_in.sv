@@ -65,6 +65,7 @@ module slh_stream_in (
   ) u_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .push_valid     (in_valid_q),
     .push_data      (in_data_q),
     .push_keep      (in_keep_q),

@@ -81,23 +81,39 @@ module slh_stream_out (
     end
   end
 
-  // Each 16-bit slice of the stage loads under its own copy of the push.
+  // Each 16-bit slice of the stage loads under its own copy of the push, so
+  // each has a gate of its own.
   logic [255:0] stage_status;
   logic [255:0] stage_shifted;
 
   assign stage_status = {192'd0, status_word};
   assign stage_shifted = {64'd0, stage_data_q[255:64]};
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 16; k++) begin
+  for (genvar k = 0; k < 16; k++) begin : g_slice
+    logic        slice_load;
+    logic        slice_clk;
+    logic [15:0] stage_slice_q;
+
+    assign slice_load = item_push_slice[k] | status_push | stage_emit;
+
+    slh_clock_gate u_slice_gate (
+      .clk         (clk),
+      .enable      (slice_load),
+      .test_enable (test_mode),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
       if (item_push_slice[k]) begin
-        stage_data_q[16*k +: 16] <= item_data[16*k +: 16];
+        stage_slice_q <= item_data[16*k +: 16];
       end else if (status_push) begin
-        stage_data_q[16*k +: 16] <= stage_status[16*k +: 16];
-      end else if (stage_emit) begin
-        stage_data_q[16*k +: 16] <= stage_shifted[16*k +: 16];
+        stage_slice_q <= stage_status[16*k +: 16];
+      end else begin
+        stage_slice_q <= stage_shifted[16*k +: 16];
       end
     end
+
+    assign stage_data_q[16*k +: 16] = stage_slice_q;
   end
 
   assign item_ready = item_ready_q;
@@ -121,6 +137,7 @@ module slh_stream_out (
   ) u_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .push_valid     (stage_emit),
     .push_data      (stage_data_q[63:0]),
     .push_keep      (8'hFF),

@@ -5,6 +5,7 @@ module slh_stream_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // PUSH
   input  logic        push_valid,
@@ -174,52 +175,102 @@ module slh_stream_queue #(
   end
 
   // DATA REGISTERS
-  always_ff @(posedge clk) begin
-    if (even_load) begin
-      even_data_q <= push_data;
-    end
+  logic even_clk;
+
+  slh_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_load),
+    .test_enable (test_mode),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_data_q <= push_data;
   end
 
-  // Head queue shifts toward entry 0 and appends behind the survivors
+  // Head queue shifts toward entry 0 and appends behind the survivors. An
+  // entry is clocked only when it moves or takes a new beat.
   for (genvar i = 0; i < DEPTH; i++) begin : g_head
-    beat_t shifted;
+    logic  kept;
+    logic  shift;
+    logic  first_here;
+    logic  second_here;
+    logic  entry_load;
+    logic  entry_clk;
+    beat_t appended;
+    beat_t entry_d;
+    beat_t entry_q;
+
+    assign kept = 3'(i) < head_base;
+    assign first_here = (3'(i) == head_base) & first_valid;
+    assign second_here = ~kept & (3'(i) == head_base + 3'd1) & second_valid;
+    assign appended = first_here ? first_beat : second_beat;
 
     if (i < DEPTH - 1) begin : g_inner
-      assign shifted = pop ? head_q[i + 1] : head_q[i];
+      assign shift = kept & pop;
+      assign entry_d = kept ? head_q[i + 1] : appended;
     end else begin : g_tail
-      assign shifted = head_q[i];
+      assign shift = 1'b0;
+      assign entry_d = appended;
     end
 
-    always_ff @(posedge clk) begin
-      if (3'(i) < head_base) begin
-        head_q[i] <= shifted;
-      end else if ((3'(i) == head_base) & first_valid) begin
-        head_q[i] <= first_beat;
-      end else if ((3'(i) == head_base + 3'd1) & second_valid) begin
-        head_q[i] <= second_beat;
-      end
+    assign entry_load = shift | first_here | second_here;
+
+    slh_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= entry_d;
     end
+
+    assign head_q[i] = entry_q;
   end
 
+  // Marks shift toward entry 0 as last beats leave and append behind the
+  // survivors, each entry on its own gate.
+  mark_t mark_new;
+
+  assign mark_new = '{seq: push_seq_q, keep: push_keep};
+
   for (genvar i = 0; i < MARKS; i++) begin : g_mark
-    mark_t shifted;
+    logic  kept;
+    logic  moves;         // a pop brings a later mark into this entry
+    logic  mark_load;
+    logic  mark_clk;
+    mark_t mark_d;
+    mark_t mark_entry_q;
 
-    always_comb begin
-      shifted = mark_q[i];
-      if ((mark_pops == 2'd1) & (i + 1 < MARKS)) begin
-        shifted = mark_q[(i + 1) % MARKS];
-      end else if ((mark_pops == 2'd2) & (i + 2 < MARKS)) begin
-        shifted = mark_q[(i + 2) % MARKS];
-      end
+    assign kept = 3'(i) < mark_base;
+
+    if (i + 2 < MARKS) begin : g_inner
+      assign moves = (mark_pops == 2'd1) | (mark_pops == 2'd2);
+      assign mark_d = kept ? ((mark_pops == 2'd1) ? mark_q[i + 1] : mark_q[i + 2]) : mark_new;
+    end else if (i + 1 < MARKS) begin : g_next_to_last
+      assign moves = mark_pops == 2'd1;
+      assign mark_d = kept ? mark_q[i + 1] : mark_new;
+    end else begin : g_last
+      assign moves = 1'b0;
+      assign mark_d = mark_new;
     end
 
-    always_ff @(posedge clk) begin
-      if (3'(i) < mark_base) begin
-        mark_q[i] <= shifted;
-      end else if ((3'(i) == mark_base) & mark_push) begin
-        mark_q[i] <= '{seq: push_seq_q, keep: push_keep};
-      end
+    assign mark_load = (kept & moves) | ((3'(i) == mark_base) & mark_push);
+
+    slh_clock_gate u_mark_gate (
+      .clk         (clk),
+      .enable      (mark_load),
+      .test_enable (test_mode),
+      .gated_clk   (mark_clk)
+    );
+
+    always_ff @(posedge mark_clk) begin
+      mark_entry_q <= mark_d;
     end
+
+    assign mark_q[i] = mark_entry_q;
   end
 
   assign head_valid = head_valid_q;
