@@ -17,7 +17,7 @@ CHECK_MEMORIES := tb/models/fakeram7_256x256.v tb/models/fakeram_256x64.v
 .PHONY: own_checks own_checks_bad check_reset_outputs check_reset_outputs_bad check_utilization \
   check_utilization_bad check_threshold check_threshold_bad check_loads check_loads_bad check_stage_balance \
   check_stage_balance_bad check_clock_slew check_clock_slew_bad scan_flush scan_flush_bad check_abstract \
-  check_abstract_bad power_breakdown power_breakdown_bad
+  check_abstract_bad power_breakdown power_breakdown_bad hold_buffers hold_buffers_bad
 
 own_checks: check_reset_outputs check_utilization check_threshold check_loads check_stage_balance check_clock_slew
 own_checks_bad: check_reset_outputs_bad check_utilization_bad check_threshold_bad check_loads_bad \
@@ -175,3 +175,23 @@ power_breakdown_bad:
 	@mkdir -p $(CHECK_DIR)
 	awk -F'\t' 'NR == 100 { NF = 4 } { print }' OFS='\t' $(POWER_TABLE) > $(CHECK_DIR)/cut_power.tsv
 	! $(POWER_BREAKDOWN) --instances $(CHECK_DIR)/cut_power.tsv --def $(CHECK_DEF)
+
+# HOLD BUFFERS
+# Hold buffers in each stage's database, by the class of the endpoint that
+# their chain serves. The count has no limit: it fails only on a missing or
+# unreadable database.
+HOLD_STAGES ?= place=$(BUILD)/place/place.odb cts=$(BUILD)/cts/cts.odb eco=$(BUILD)/eco/eco.odb \
+  route=$(BUILD)/route/route.odb final=$(BUILD)/final/$(TOP).odb
+
+hold_buffers:
+	@mkdir -p $(CHECK_DIR)/hold_buffers
+	REPORT_DIR=$(CHECK_DIR)/hold_buffers HOLD_STAGES="$(HOLD_STAGES)" $(CHECK_LAYOUT) scripts/hold_buffers.tcl \
+	  > $(CHECK_DIR)/hold_buffers.log 2>&1 || { tail -5 $(CHECK_DIR)/hold_buffers.log; exit 1; }
+	@cat $(CHECK_DIR)/hold_buffers/hold_buffers.txt
+
+# A stage whose database is missing stops the count before any is read.
+hold_buffers_bad:
+	@mkdir -p $(CHECK_DIR)/hold_buffers_bad
+	! REPORT_DIR=$(CHECK_DIR)/hold_buffers_bad HOLD_STAGES="place=$(BUILD)/place/place.odb cts=$(CHECK_DIR)/missing.odb" \
+	  $(CHECK_LAYOUT) scripts/hold_buffers.tcl > $(CHECK_DIR)/hold_buffers_bad.log 2>&1
+	@grep "^hold buffers:" $(CHECK_DIR)/hold_buffers_bad.log
