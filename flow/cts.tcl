@@ -10,14 +10,31 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # far from the registers. Their clock pins leave the net for the build and
-# join the register tree after it.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    $pin disconnect
-    lappend sram_clock_pins $pin
+# join the register tree after it. Where a clock gate drives an SRAM's clock
+# pin, the gate's own clock pin takes that place and the gate stays wired to
+# the macro.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
   }
+  return ""
+}
+
+set sram_clock_pins {}
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set source [expr {$net eq "NULL" ? "" : [driver $net]}]
+  if {$source ne "" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+    set pin [[$source getInst] findITerm CLK]
+  }
+  $pin disconnect
+  lappend sram_clock_pins $pin
+  lappend srams $inst
 }
 
 # CLOCK TREE
@@ -29,16 +46,7 @@ report_cts -out_file $out/tree.txt
 # The ungated leaves are found from the root through buffers alone. An SRAM
 # clock pin loads 25 fF, as much as a full leaf, so each SRAM gets a buffer of
 # the kind of the leaf buffer nearest its pin, fed from the same branch and
-# placed just outside the halo.
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
+# placed just outside the halo, or at the clock gate in front of the macro.
 set leaves {}
 set queue [list [$block findNet clk_core]]
 while {[llength $queue]} {
@@ -60,7 +68,8 @@ while {[llength $queue]} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-foreach pin $sram_clock_pins {
+set sram_buffers {}
+foreach pin $sram_clock_pins sram_inst $srams {
   lassign [$pin getAvgXY] found x y
   set nearest ""
   set nearest_distance inf
@@ -75,13 +84,20 @@ foreach pin $sram_clock_pins {
   set leaf_buffer [[driver $nearest] getInst]
   $pin connect [[$leaf_buffer findITerm A] getNet]
 
-  set macro [[$pin getInst] getBBox]
-  set side [expr {$x > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
-  set location [list [expr {double($x) / $dbu + $side * ($::env(MACRO_HALO) + 1.0)}] [expr {double($y) / $dbu}]]
-  set sram [[$pin getInst] getName]
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [list $sram/clk] \
+  set sram [$sram_inst getName]
+  set load [$pin getInst]
+  if {$load eq $sram_inst} {
+    set macro [$sram_inst getBBox]
+    set side [expr {$x > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
+    set location [list [expr {double($x) / $dbu + $side * ($::env(MACRO_HALO) + 1.0)}] [expr {double($y) / $dbu}]]
+  } else {
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [list [$load getName]/[[$pin getMTerm] getName]] \
     -location $location -buffer_name ${sram}_clock -net_name ${sram}_clock
-  puts [format "cts: %s beside %s, %.1f um from the pin" $sram [$leaf_buffer getName] [expr {$nearest_distance / $dbu}]]
+  lappend sram_buffers [[driver [$pin getNet]] getInst]
+  puts [format "cts: %s beside %s, %.1f um from the pin" [$load getName] [$leaf_buffer getName] \
+    [expr {$nearest_distance / $dbu}]]
 }
 
 # SMALL GATED CLOCKS
@@ -110,6 +126,65 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# EARLY SRAM CLOCKS
+# The macros hold their inputs 50 ps past the clock edge, so the short paths
+# into them took long hold chains while the macros were clocked with the
+# registers around them. Each SRAM's clock buffer moves up the tree one
+# branch at a time, clocking the macro earlier, while the setup slack into
+# the macro (and into its clock gate's enable, if it has one) stays above
+# SRAM_SETUP_KEEP and the clock comes at most SRAM_MAX_ADVANCE earlier, both
+# at the slow corner. A branch higher up also carries the buffer's wire and
+# can delay the registers below it, so a step that lowers the worst setup
+# slack of the design below where it stood before the first step (or below
+# SRAM_SETUP_KEEP, if that is lower) is taken back. In a trial that let it
+# fall to 5 ps on placement estimates, one such step cost 45 ps of setup
+# after routing, on the ports whose delays count from the mean arrival.
+# Paths out of the macros gain the time, and their 218 ps from clock to
+# output keep hold there.
+proc setup_into {sram pin} {
+  set slack inf
+  foreach iterm [concat [$sram getITerms] [[$pin getInst] getITerms]] {
+    set port [$iterm getMTerm]
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$port getSigType] ne "SIGNAL"} continue
+    if {[$port getName] in {clk CLK}} continue
+    set name [[$iterm getInst] getName]/[$port getName]
+    set slack [expr {min($slack, [get_property [get_pins $name] slack_max])}]
+  }
+  return $slack
+}
+
+proc clock_arrival {sram} {
+  return [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
+}
+
+set design_floor [expr {min([worst_slack -max], $::env(SRAM_SETUP_KEEP))}]
+foreach buffer $sram_buffers pin $sram_clock_pins sram $srams {
+  set input [$buffer findITerm A]
+  set slack [setup_into $sram $pin]
+  set start [clock_arrival $sram]
+  set arrival $start
+  while {1} {
+    set source [driver [$input getNet]]
+    if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
+    set tap [$input getNet]
+    $input disconnect
+    $input connect [[[$source getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set tried_slack [setup_into $sram $pin]
+    set tried_arrival [clock_arrival $sram]
+    if {$tried_slack < $::env(SRAM_SETUP_KEEP) || $start - $tried_arrival > $::env(SRAM_MAX_ADVANCE)
+        || [worst_slack -max] < $design_floor} {
+      $input disconnect
+      $input connect $tap
+      estimate_parasitics -placement
+      break
+    }
+    set slack $tried_slack
+    set arrival $tried_arrival
+  }
+  puts [format "cts: %s clocked %.1f ps earlier, setup into it %.1f ps" [$sram getName] [expr {$start - $arrival}] $slack]
+}
 
 foreach corner $corners {
   report_check_types -scenes $corner -max_delay -min_delay > $out/before_repair_$corner.txt

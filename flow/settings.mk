@@ -25,6 +25,8 @@ export CTS_MAX_SLEW ?= 50
 export CTS_SETUP_MARGIN ?= 10
 export CTS_HOLD_MARGIN ?= 5
 export SHIFT_HOLD_MARGIN ?= 15
+export SRAM_SETUP_KEEP ?= 20
+export SRAM_MAX_ADVANCE ?= 80
 
 # ROUTING
 export ROUTE_ADJUSTMENT ?= 0.25
