@@ -17,16 +17,17 @@ foreach corner $corners {
 }
 
 # REPAIR ON GLOBAL ROUTES
-# Wire estimates from the routes replace those from placement. Hold buffers
-# at the fast corner go in first and can cost setup at the slow one, so
-# setup is repaired after them and hold is checked once more.
+# Wire estimates from the routes replace those from placement. Setup goes
+# first, because its sizing moves hold, and hold is repaired last, once, to
+# the margin that must survive extraction. Ends that meet the margin are not
+# padded: in F3 one end missed a 3 ps margin here, and padding took 1,318
+# buffers.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 

@@ -23,15 +23,15 @@ export CLOCK_LAYERS ?= M4-M7
 export CTS_MAX_SKEW ?= 25        # ps, as every time below
 export CTS_MAX_SLEW ?= 50
 export CTS_SETUP_MARGIN ?= 10
-export CTS_HOLD_MARGIN ?= 5
-export SHIFT_HOLD_MARGIN ?= 15
+export CTS_HOLD_MARGIN ?= 5      # both modes, before routing
+export SHIFT_HOLD_MARGIN ?= 25   # scan_in alone, on top of the above
 export SRAM_SETUP_KEEP ?= 20
 export SRAM_MAX_ADVANCE ?= 80
 
 # ROUTING
 export ROUTE_ADJUSTMENT ?= 0.25
 export ROUTE_SETUP_MARGIN ?= 5
-export ROUTE_HOLD_MARGIN ?= 3
+export ROUTE_HOLD_MARGIN ?= 12   # every end, on global routes
 
 # FILL
 export FILL_CELLS ?= $(foreach vt,L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
