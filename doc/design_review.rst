@@ -114,6 +114,56 @@ A review of the repository after the first passing sign-off (F2) found two fault
      - The die is 318.06 x 159.03 um, exactly 2:1, with the extra width in the west and east margins (4.32 um each) and the core unchanged.
      - Floorplan check (die ratio and margins, and a copy cut back to F2's die that must fail); the acceptance read of the abstract (LEF size against the die, 2:1).
 
+Clock gating review
+-------------------
+
+The clock gating plan of release 1.1 (the plan's Clock gating section) was reviewed against the specification and the plan alone, before the gated RTL was merged, with these cases worked through it: scan entry and exit with gated banks, each reset alone and both in mid-traffic, a gate enable in the first cycle after reset, a read whose data is used after the SRAM's clock stops, the wipe, and the timing of the enables. The review found no fault in the wipe, in the reads after an SRAM's clock stops, in the first cycle after reset or in resets in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GR-1
+     - The tree hooks each SRAM on the branch above its nearest leaf. If that branch lay behind a bank's gate (an input queue head that holds, say), a write to the stream buffer in a cycle when that gate is shut would get no clock edge and be lost.
+     - high
+     - The hook is found from the root through buffers alone, so it is always an ungated branch, and the plan says so.
+     - The tree stage hooks each SRAM gate that way and prints the branch; sign-off's gate-level bench runs every case on the final netlist.
+   * - GR-2
+     - With a gate in the wrapper, hooking "the SRAM clock pin" through a buffer of its own would either bypass the gate or give the pin two drivers, and the gate's delay would fall outside the balanced tree, late for the node read into unit 0.
+     - medium
+     - The SRAM's gate takes the place that the macro's clock pin had: its clock input is hooked on the ungated branch.
+     - The SRAM clock arrival report of the tree stage; sign-off's setup, hold and clock gating checks at SS and FF.
+   * - GR-3
+     - Every gate opens on ``test_mode``, so in a capture cycle every bank loads, and a stuck-at-0 fault on a bank's load enable cannot be caught by scan patterns.
+     - medium
+     - None in this release. The new gates open in scan mode exactly as the existing ones do, which the release asks for. The loss of capture coverage on the load enables is listed in the README.
+     - Not covered: the project runs no pattern generation.
+   * - GR-4
+     - The wipe counter, if gated and held open by ``test_mode``, would run past 4,096 and start the wipe again in the middle of a test.
+     - medium
+     - The clock and reset unit (``u_clocks``) is not gated.
+     - Scan flush (the wipe, then shifting through every chain) on the stitched netlist.
+   * - GR-5
+     - If a gate's enable were only the load and the reset, a LOAD_KEY's clear of the seed shares would not open the shares' gates, and a secret would stay after a short LOAD_KEY.
+     - medium
+     - The plan defines the enable as exactly the select of the feedback multiplexer that the gate replaces, every clear included.
+     - ``errors`` run (a short LOAD_KEY, then a KEYGEN_LAYER that must be refused); equivalence of each netlist to the RTL.
+   * - GR-6
+     - The digest and message digest registers behind the ring's existing gates keep their contents through a core reset while idle.
+     - low
+     - None. They have no reset in release 1.0 either, and the interface does not list them among what a reset clears. Their contents are results that the output port has already sent.
+     - Not applicable.
+   * - GR-7
+     - The interface said that leaving scan mode resets the block for at least two core cycles. With ``clk_ctrl_phase`` low in that time, the register file would keep its scan pattern.
+     - low
+     - The text was out of date: the exit reset lasts eight cycles since CL-1. The interface now says so and asks for ``clk_ctrl_phase`` to toggle through it, as through any reset. The plan's sum for the eight-cycle reset length was also corrected.
+     - Scan flush (STATUS after exit). A phase pin held low through scan exit is not run.
+
 Found in closure
 ----------------
 

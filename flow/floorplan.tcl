@@ -42,14 +42,14 @@ foreach inst [$block getInsts] {
 set scan_area [expr {$cell_area + $flops * $scan_extra}]
 
 # OUTLINE
-# The core holds the scan netlist and the macros at the starting utilization,
-# twice as wide as it is tall. Height snaps up to whole rows.
+# The outline was fixed at the RTL freeze: the frozen scan netlist and the
+# macros at the starting utilization, twice as wide as tall, in whole rows.
+# Later netlists keep it, so the start utilization is only printed.
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($scan_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_height [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {$::env(CORE_ROWS) * $row_height}]
 set core_width [expr {round($core_height / $::env(CORE_ASPECT) / $site_width) * $site_width}]
+set start_utilization [expr {100.0 * ($scan_area + $macro_area) / ($core_width * $core_height)}]
 set margin $::env(CORE_MARGIN)
 
 # The die has the core's 2:1 outline too, so the west and east margins take
@@ -69,8 +69,8 @@ set x0 [microns [$core xMin]]
 set y0 [microns [$core yMin]]
 set x1 [microns [$core xMax]]
 set y1 [microns [$core yMax]]
-puts [format "floorplan: cells %.1f um2, %d flops, scan %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $flops $scan_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, %d flops, scan %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, start %.1f%%" \
+  $cell_area $flops $scan_area $macro_area $core_width $core_height $die_width $die_height $start_utilization]
 
 # REGIONS FROM THE DATA FLOW
 # From west to east: input buffers, the control and masked core region, NB0,

@@ -7,6 +7,7 @@ export FLOW_THREADS ?= 8
 
 # FLOORPLAN
 export CORE_UTILIZATION ?= 46
+export CORE_ROWS ?= 573          # fixed at the RTL freeze, 154.71 um
 export CORE_ASPECT ?= 0.5
 export CORE_MARGIN ?= 2.16
 export MACRO_HALO ?= 2.0

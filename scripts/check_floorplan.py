@@ -127,13 +127,17 @@ def check_outline(design, settings, sizes, failures):
     if float(settings["CORE_UTILIZATION"]) != 46 or float(settings["CORE_ASPECT"]) != 0.5:
         failures.append("settings leave the 46% start or the 2:1 outline")
 
+    # The outline was fixed at the RTL freeze, and later netlists keep it.
+    if abs(height - 154.71) > 0.001 or abs(width - 309.42) > 0.001:
+        failures.append(f"core is {width:.2f} x {height:.2f} um, not the frozen 309.42 x 154.71 um")
+
     area = 0.0
     for master, x, y, orientation in design["components"].values():
         area += sizes[master][0] * sizes[master][1]
     utilization = 100 * area / (width * height)
     print(f"check_floorplan: utilization {utilization:.1f}% of a {width:.2f} x {height:.2f} um core")
-    if not 45 <= utilization <= 70:
-        failures.append(f"utilization {utilization:.1f}% lies outside 45 to 70%")
+    if not 40 <= utilization <= 70:
+        failures.append(f"utilization {utilization:.1f}% lies outside 40 to 70%")
     return core
 
 
