@@ -37,7 +37,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set_dont_touch [get_cells -hierarchical {*u_icg *u_scan_enable_buf *u_scan_in_gate *u_scan_out_gate}]
+set_dont_touch [get_cells -hierarchical {*u_scan_enable_buf *u_scan_in_gate *u_scan_out_gate}]
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
