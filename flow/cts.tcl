@@ -213,7 +213,7 @@ report_checks -path_delay min -scenes FF -fields {slew cap fanout} >> $out/worst
 file delete $out/sram_clocks.txt
 foreach pin $sram_clock_pins {
   foreach corner $corners {
-    report_arrival -scene $corner [[$pin getInst] getName]/clk >> $out/sram_clocks.txt
+    report_arrival -scene $corner [[$pin getInst] getName]/[[$pin getMTerm] getName] >> $out/sram_clocks.txt
   }
 }
 
