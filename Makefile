@@ -169,14 +169,18 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.mk
 check_floorplan: $(BUILD)/place/place.def $(BUILD)/scan_stitch/scan_stitch.def
 	$(FLOORPLAN_CHECK) --chains $(BUILD)/scan_stitch/chains.txt $(BUILD)/place/place.def
 
-# Copies of the placed design with NB1 mirrored, or with the die cut back to
-# the width of F2 (313.74 um, 1.97:1), must fail the check.
+# Copies of the placed design with NB1 mirrored, with the die cut back to the
+# width of F2 (313.74 um, 1.97:1), or with the masked core moved 150 um east
+# into the ring region, must fail the check.
 check_floorplan_bad: $(BUILD)/place/place.def
 	mkdir -p $(BUILD)/check
 	sed -E '/^ *- u_nb1\.u_macro /s/ N ;/ FN ;/' $< > $(BUILD)/check/mirrored.def
 	! $(FLOORPLAN_CHECK) --chains $(BUILD)/scan_stitch/chains.txt $(BUILD)/check/mirrored.def
 	awk '/^DIEAREA/ { $$7 = $$7 - 4320 } { print }' $< > $(BUILD)/check/narrowed.def
 	! $(FLOORPLAN_CHECK) --chains $(BUILD)/scan_stitch/chains.txt $(BUILD)/check/narrowed.def
+	awk '/^ *- u_masked\./ && / PLACED / { $$7 = $$7 + 150000 } { print }' $< > $(BUILD)/check/moved.def
+	! $(FLOORPLAN_CHECK) --chains $(BUILD)/scan_stitch/chains.txt $(BUILD)/check/moved.def > $(BUILD)/check/moved.log
+	grep "FAIL u_masked has" $(BUILD)/check/moved.log
 
 # EQUIVALENCE
 $(BUILD)/equiv/synth/report.json: $(BUILD)/synth/$(TOP).v

@@ -73,10 +73,12 @@ puts [format "floorplan: cells %.1f um2, %d flops, scan %.1f um2, macros %.1f um
   $cell_area $flops $scan_area $macro_area $core_width $core_height $die_width $die_height $start_utilization]
 
 # REGIONS FROM THE DATA FLOW
-# From west to east: input buffers, the control and masked core region, NB0,
-# the ring, NB1, the output formatter and the output buffers. The free width
-# is shared by the cell area of the units that sit in each region.
-set ring_units {u_ring u_arbiter u_addr}
+# From west to east: input buffers, the masked core region, NB0, the ring
+# with its dispatch and the controllers, NB1, the output formatter and the
+# output buffers. The free width is shared by the cell area of the units that
+# sit in each region. The controllers feed the ring and the address unit in
+# every cycle of a job, so they share its region.
+set ring_units {u_ring u_arbiter u_addr u_sign u_verify u_keygen}
 set east_units {u_stream_out}
 set ring_area 0.0
 set east_area 0.0

@@ -26,6 +26,17 @@ MACRO_ORIENTATIONS = {
     "u_out0": "N",
     "u_out1": "N",
 }
+# Planned region of each unit, west to east. Every unit of more than
+# REGION_UNIT_CELLS cells must keep REGION_SHARE of its cells in its region.
+UNIT_REGIONS = {
+    "u_stream_in": "west", "u_masked": "west",
+    "u_ring": "ring", "u_arbiter": "ring", "u_addr": "ring",
+    "u_sign": "ring", "u_verify": "ring", "u_keygen": "ring",
+    "u_stream_out": "east",
+}
+REGION_UNIT_CELLS = 3000
+REGION_SHARE = 0.90
+
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 FLUSH = 0.3
 
@@ -186,6 +197,35 @@ def check_macros(design, settings, sizes, core, failures):
         failures.append(f"{len(intruders)} cells in all lie in macro halos")
 
 
+def check_regions(design, sizes, failures):
+    # The borders between the regions run down the node buffers' centre
+    # lines, so the cells under a buffer count to the side that they are on.
+    centres = {}
+    for name, (master, x, y, orientation) in design["components"].items():
+        if master.startswith("fakeram"):
+            centres[name.split(".")[-2]] = x + sizes[master][0] / 2
+    if "u_nb0" not in centres or "u_nb1" not in centres:
+        failures.append("the node buffers are missing, so the regions are unknown")
+        return
+    counts = {}
+    for name, (master, x, y, orientation) in design["components"].items():
+        unit = name.split(".")[0]
+        if unit not in UNIT_REGIONS or master.startswith("fakeram"):
+            continue
+        middle = x + sizes[master][0] / 2
+        region = "west" if middle < centres["u_nb0"] else "ring" if middle < centres["u_nb1"] else "east"
+        inside, total = counts.get(unit, (0, 0))
+        counts[unit] = (inside + (region == UNIT_REGIONS[unit]), total + 1)
+    for unit, region in UNIT_REGIONS.items():
+        inside, total = counts.get(unit, (0, 0))
+        share = inside / total if total else 0.0
+        judged = total > REGION_UNIT_CELLS
+        print(f"check_floorplan: {unit} {total} cells, {100 * share:.1f}% in the {region} region"
+              + ("" if judged else " (not judged, small unit)"))
+        if judged and share < REGION_SHARE:
+            failures.append(f"{unit} has {100 * share:.1f}% of its cells in the {region} region, under {100 * REGION_SHARE:.0f}%")
+
+
 def check_pins(design, failures):
     x0, y0, x1, y1 = design["die"]
     for name, pin in design["pins"].items():
@@ -269,6 +309,7 @@ def main():
 
     core = check_outline(design, settings, sizes, failures)
     check_macros(design, settings, sizes, core, failures)
+    check_regions(design, sizes, failures)
     check_pins(design, failures)
     check_layers(design, settings, failures)
     check_chains(design, settings, read_chains(args.chains), failures)
