@@ -142,7 +142,7 @@ def check_utilization(arguments):
     print(f"utilization: cells {cells:.1f} um2, taps {taps:.1f} um2, macros {macros:.1f} um2, "
           f"core {core:.1f} um2, fill {fill:.1f} um2 not counted")
     print(f"utilization: {figure:.1f}% (start target {target:.0f}%, ceiling {ceiling:.0f}%)")
-    return figure <= ceiling
+    return figure < ceiling
 
 
 # THRESHOLD SHARE
@@ -250,7 +250,7 @@ def main():
     utilization = commands.add_parser("utilization")
     utilization.add_argument("--settings", required=True)
     utilization.add_argument("--lef", action="append", required=True)
-    utilization.add_argument("--growth", type=float, default=4.0)
+    utilization.add_argument("--growth", type=float, default=2.0)
     utilization.add_argument("def_file")
     utilization.set_defaults(check=check_utilization)
 
