@@ -85,8 +85,11 @@ def write_map(chains, path):
     lines.append(f"localparam int CHAIN_START [CHAINS] = '{{{', '.join(starts)}}};")
 
     secret_rows = []
-    for secret in SECRETS:
-        indices = [str(register_bit.get(f"u_seeds.{secret}[{bit}]", -1)) for bit in range(SECRET_BITS)]
+    # The seed store keeps each value as four 64-bit words, each behind a
+    # clock gate of its own, in the order of SECRETS.
+    for value, secret in enumerate(SECRETS):
+        names = [f"u_seeds.g_value[{value}].g_word[{bit // 64}].value_word_q[{bit % 64}]" for bit in range(SECRET_BITS)]
+        indices = [str(register_bit.get(name, -1)) for name in names]
         if all(index == "-1" for index in indices):
             fail(f"no flop of u_seeds.{secret} in any chain")
         secret_rows.append("'{" + ", ".join(indices) + "}")
