@@ -21,7 +21,7 @@ FLOW_COMMON := flow/setup.tcl flow/parasitics.tcl flow/settings.mk $(CONSTRAINTS
 stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: cases model_test all synth floorplan pdn scan_swap global_place scan_stitch place picture \
-  cts eco route fill final gds handoff abstract signoff \
+  cts eco route route_eco fill final gds handoff abstract signoff \
   checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci clean FORCE
 FORCE:
 
@@ -62,7 +62,21 @@ $(eval $(call layout_stage,place,$(BUILD)/scan_stitch/scan_stitch.def,$(BUILD)/s
 $(eval $(call layout_stage,cts,$(BUILD)/place/place.def,$(BUILD)/place/place.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/cts/cts.def,$(BUILD)/cts/cts.odb))
 $(eval $(call layout_stage,route,$(BUILD)/eco/eco.def,$(BUILD)/eco/eco.odb))
-$(eval $(call layout_stage,fill,$(BUILD)/route/route.def,$(BUILD)/route/route.odb))
+
+# HOLD ECO ON THE ROUTED DESIGN
+# Functional mode first, then shift mode on its result.
+$(BUILD)/route_eco/inputs.sha256: $(BUILD)/route/route.def FORCE
+	@$(call stamp,$(BUILD)/route/route.def flow/route_eco.tcl $(FLOW_COMMON))
+
+$(BUILD)/route_eco/route_eco.def: $(BUILD)/route_eco/inputs.sha256
+	STAGE_DIR=$(@D) MODE=func INPUT_DB=$(BUILD)/route/route.odb $(LAYOUT) flow/route_eco.tcl > $(@D)/route_eco_func.log 2>&1 \
+	  || { tail -30 $(@D)/route_eco_func.log; exit 1; }
+	STAGE_DIR=$(@D) MODE=shift INPUT_DB=$(@D)/route_eco_func.odb $(LAYOUT) flow/route_eco.tcl > $(@D)/route_eco_shift.log 2>&1 \
+	  || { tail -30 $(@D)/route_eco_shift.log; exit 1; }
+
+route_eco: $(BUILD)/route_eco/route_eco.def
+
+$(eval $(call layout_stage,fill,$(BUILD)/route_eco/route_eco.def,$(BUILD)/route_eco/route_eco.odb))
 
 # FINAL DATABASE AND REPORTS
 # Each corner is timed by a run of its own.
