@@ -327,9 +327,17 @@ The outline is a rectangle twice as wide, west to east, as it is tall. The core 
 - the die is twice as wide as it is tall, 318.06 um, so the west and east margins are (318.06 - 309.42) / 2 = 4.32 um, 80 sites each;
 - the die is then 318.06 x 159.03 um, 50,581 um2, within the outline goal of 50,600 um2.
 
-The floorplan stage computes these figures from the netlist that it reads and prints them in its log (``floorplan: ... core 309.42 x 154.71 um, die 318.06 x 159.03 um``). The netlist after the seed store's tkeep change gives 13,587.0 um2 of scan cells and the same 573 rows, so the core is unchanged. Before the freeze the core was 307.80 x 153.90 um (run P3), and until F2 the die kept 2.16 um on every side (313.74 x 159.03 um, 1.97:1).
+The outline was fixed at the freeze, so the floorplan stage now takes the core as 573 rows (``CORE_ROWS``) and derives the width and the die from it, whatever netlist it reads. It prints the figures in its log with the start utilization of that netlist (``floorplan: ... core 309.42 x 154.71 um, die 318.06 x 159.03 um, start 44.2%`` for release 1.1, whose gated netlist has 12,749.5 um2 of scan cells). The netlist after the seed store's tkeep change gave 13,587.0 um2 of scan cells and the same 573 rows. Before the freeze the core was 307.80 x 153.90 um (run P3), and until F2 the die kept 2.16 um on every side (313.74 x 159.03 um, 1.97:1).
 
-From west to east the core holds the input buffers, the control and masked core region, NB0, the ring, NB1, the output formatter and the output buffers; the widths between the macros are shared out by the cell area of the units that sit there. The node buffers stand flush with the north edge and face each other across the ring: NB0 mirrored (MY) with its pins east, NB1 unmirrored (R0) with its pins west. The input buffers stand at the west corners mirrored so that their pins face the core, the output buffers at the east corners unmirrored with their pins facing west. Soft blockages keep global placement out of the channels between each pair of stream buffers, which carry the stream pins into the core. Rows end a 2 um halo short of every macro. The region widths place the macros, but the cells are not fenced into the regions: in F3 the placer put the masked core east of NB0 and the ring west of it (runs/f3_floorplan.png).
+From west to east the core holds the input buffers, the masked core region, NB0, the ring region, NB1, the output formatter and the output buffers. The ring region holds the ring, its dispatch (the arbiter and the address unit) and the three controllers, which feed the ring and the address unit in every cycle of a job. The free width between the macros is shared out by the cell area of the units of each region, the east region taking at least two channels:
+
+- free width: 309.42 - 2 x 16.72 - 2 x 33.25 = 209.48 um;
+- east (output formatter): at least 2 x 10 um, so 20.0 um;
+- west and ring: the other 189.48 um in proportion to their cell area, 103.0 um and 86.5 um for release 1.1's netlist.
+
+The node buffers stand flush with the north edge and face each other across the ring region: NB0 mirrored (MY) with its pins east, NB1 unmirrored (R0) with its pins west. The input buffers stand at the west corners mirrored so that their pins face the core, the output buffers at the east corners unmirrored with their pins facing west. Soft blockages keep global placement out of the channels between each pair of stream buffers, which carry the stream pins into the core. Rows end a 2 um halo short of every macro.
+
+The cells are not fenced. We tried fences on release 1.0's netlist (runs/r11_regions.rst): the plan's order with the ring fenced between the buffers left 19 to 34% of the die over routing capacity, because the ring, the arbiter and the address unit share 7,383 nets with the rest of the block, and a masked core guided into the centre left 4,900 nets to cross the line at NB0's east edge, where the router counts about 3,400 tracks. Release 1.0's widths counted only the ring, the arbiter and the address unit into the ring region. In F3 the placer then put the ring and the controllers west of NB0 and the masked core between the buffers. On the gated netlist the same widths gave the plan's order, but 78.5 ps of setup short on global routes (run X0 in runs/r11_regions.rst). With the controllers counted into the ring region (X4), the placer keeps the plan's order by itself, with 17.1 ps of setup to spare there. The floorplan check holds it: every unit of more than 3,000 cells keeps at least 90% of its cells in its region, with the borders on the node buffers' centre lines.
 
 Pins: west (``s_axis_``, ``ent_``) and east (``m_axis_``, ``irq``) on M4 and M6, north (``s_axil_``) and south (clocks, resets, scan, clk_ctrl_phase) on M5 and M7, each group centred on the unit that it serves.
 
