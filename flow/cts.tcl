@@ -137,9 +137,10 @@ estimate_parasitics -placement
 # at the slow corner. A branch higher up also carries the buffer's wire and
 # can delay the registers below it, so a step that lowers the worst setup
 # slack of the design below where it stood before the first step (or below
-# SRAM_SETUP_KEEP, if that is lower) is taken back. In a trial that let it
-# fall to 5 ps on placement estimates, one such step cost 45 ps of setup
-# after routing, on the ports whose delays count from the mean arrival.
+# SRAM_SETUP_KEEP, if that is lower) is taken back. In a trial with a floor
+# of 5 ps on placement estimates, two more steps on one stream buffer cost
+# 45 ps of setup after routing, on a port whose delay counts from the mean
+# arrival.
 # Paths out of the macros gain the time, and their 218 ps from clock to
 # output keep hold there.
 proc setup_into {sram pin} {
