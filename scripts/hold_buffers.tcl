@@ -292,15 +292,14 @@ foreach stage $order {
   set previous [dict get $members $stage]
 }
 
-set table [open $report_dir/hold_buffers.txt w]
-puts $table "Hold buffers in each stage's database, by the endpoint that their chain drives"
-puts $table [row class $order]
+set lines [list "Hold buffers in each stage's database, by the endpoint that their chain drives"]
+lappend lines [row class $order]
 foreach class $classes {
   set values {}
   foreach stage $order {
     lappend values $count($stage,$class)
   }
-  puts $table [row $class $values]
+  lappend lines [row $class $values]
 }
 set totals {}
 set news {}
@@ -308,8 +307,9 @@ foreach stage $order {
   lappend totals [llength [dict get $members $stage]]
   lappend news [dict get $added $stage]
 }
-puts $table [row total $totals]
-puts $table [row "added by the stage" $news]
+lappend lines [row total $totals] [row "added by the stage" $news]
+set table [open $report_dir/hold_buffers.txt w]
+puts $table [join $lines "\n"]
 close $table
-puts [read [open $report_dir/hold_buffers.txt]]
+puts [join $lines "\n"]
 puts "hold buffers: [lindex $totals end] in the [lindex $order end] database"
