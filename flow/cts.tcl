@@ -134,13 +134,14 @@ estimate_parasitics -placement
 # branch at a time, clocking the macro earlier, while the setup slack into
 # the macro (and into its clock gate's enable, if it has one) stays above
 # SRAM_SETUP_KEEP and the clock comes at most SRAM_MAX_ADVANCE earlier, both
-# at the slow corner. A branch higher up also carries the buffer's wire and
-# can delay the registers below it, so a step that lowers the worst setup
-# slack of the design below where it stood before the first step (or below
-# SRAM_SETUP_KEEP, if that is lower) is taken back. In a trial with a floor
-# of 5 ps on placement estimates, two more steps on one stream buffer cost
-# 45 ps of setup after routing, on a port whose delay counts from the mean
-# arrival.
+# at the slow corner. A tap buffer in front of the macro's own buffer makes
+# the climb and stands beside the driver of the branch that it taps, so the
+# wire to the macro hangs on the tap buffer: hung on the branches, it made 420
+# of the 568 port registers later than sign-off allows around the mean. A
+# step is taken back unless it clocks the macro earlier, if any register leaf
+# comes later by more than SRAM_LEAF_SLIP, or if the worst setup slack of the
+# design falls by more than that below where it stood (or below
+# SRAM_SETUP_KEEP, if lower).
 # Paths out of the macros gain the time, and their 218 ps from clock to
 # output keep hold there.
 proc setup_into {sram pin} {
@@ -159,33 +160,91 @@ proc clock_arrival {sram} {
   return [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
 }
 
-set design_floor [expr {min([worst_slack -max], $::env(SRAM_SETUP_KEEP))}]
+proc leaf_arrivals {leaves} {
+  set arrivals {}
+  foreach net $leaves {
+    set source [driver $net]
+    lappend arrivals [get_property [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# Every net that clocks registers, behind a gate or not.
+set register_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || $clock eq ""} continue
+  set net [$clock getNet]
+  if {$net ne "NULL" && [driver $net] ne ""} {
+    dict set register_leaves [$net getName] $net
+  }
+}
+set register_leaves [dict values $register_leaves]
+
+proc leaves_slipped {leaves before} {
+  foreach arrival [leaf_arrivals $leaves] reference $before {
+    if {$arrival > $reference + $::env(SRAM_LEAF_SLIP)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set design_floor [expr {min([worst_slack -max], $::env(SRAM_SETUP_KEEP)) - $::env(SRAM_LEAF_SLIP)}]
+set leaf_start [leaf_arrivals $register_leaves]
 foreach buffer $sram_buffers pin $sram_clock_pins sram $srams {
-  set input [$buffer findITerm A]
   set slack [setup_into $sram $pin]
   set start [clock_arrival $sram]
   set arrival $start
+  set branch [[$buffer findITerm A] getNet]
+  set name [$sram getName]
+  set tap [insert_buffer -buffer_cell [[$buffer getMaster] getName] -load_pins [list [$buffer getName]/A] \
+    -buffer_name ${name}_tap -net_name ${name}_tap]
+  set tap [$block findInst [get_property $tap full_name]]
+  set input [$tap findITerm A]
+  set steps 0
   while {1} {
     set source [driver [$input getNet]]
     if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
-    set tap [$input getNet]
+    set from [$input getNet]
+    set place [$tap getLocation]
+    set above [[[$source getInst] findITerm A] getNet]
     $input disconnect
-    $input connect [[[$source getInst] findITerm A] getNet]
+    $input connect $above
+    $tap setLocation {*}[[$source getInst] getLocation]
     estimate_parasitics -placement
     set tried_slack [setup_into $sram $pin]
     set tried_arrival [clock_arrival $sram]
-    if {$tried_slack < $::env(SRAM_SETUP_KEEP) || $start - $tried_arrival > $::env(SRAM_MAX_ADVANCE)
-        || [worst_slack -max] < $design_floor} {
+    if {$tried_arrival >= $arrival || $tried_slack < $::env(SRAM_SETUP_KEEP)
+        || $start - $tried_arrival > $::env(SRAM_MAX_ADVANCE) || [worst_slack -max] < $design_floor
+        || [leaves_slipped $register_leaves $leaf_start]} {
       $input disconnect
-      $input connect $tap
-      estimate_parasitics -placement
+      $input connect $from
+      $tap setLocation {*}$place
       break
     }
     set slack $tried_slack
     set arrival $tried_arrival
+    incr steps
   }
-  puts [format "cts: %s clocked %.1f ps earlier, setup into it %.1f ps" [$sram getName] [expr {$start - $arrival}] $slack]
+
+  # Without a step the tap buffer only adds delay, so it goes again.
+  if {!$steps} {
+    set tap_net [[$tap findITerm Y] getNet]
+    [$buffer findITerm A] disconnect
+    $input disconnect
+    [$tap findITerm Y] disconnect
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+    [$buffer findITerm A] connect $branch
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s clocked %.1f ps earlier, %d branches up, setup into it %.1f ps" $name \
+    [expr {$start - $arrival}] $steps $slack]
 }
+detailed_placement
+estimate_parasitics -placement
 
 foreach corner $corners {
   report_check_types -scenes $corner -max_delay -min_delay > $out/before_repair_$corner.txt

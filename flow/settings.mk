@@ -28,6 +28,7 @@ export CTS_HOLD_MARGIN ?= 5      # both modes, before routing
 export SHIFT_HOLD_MARGIN ?= 25   # scan_in alone, on top of the above
 export SRAM_SETUP_KEEP ?= 20
 export SRAM_MAX_ADVANCE ?= 80
+export SRAM_LEAF_SLIP ?= 5
 
 # ROUTING
 export ROUTE_ADJUSTMENT ?= 0.25
