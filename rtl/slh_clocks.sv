@@ -61,13 +61,14 @@ module slh_clocks (
   // Control registers take a reset only at their second control clock edge,
   // so two core cycles of reset let the core leave it while the register
   // file still holds scan data, a command request among it. Both resets are
-  // therefore held for six more core cycles after scan mode ends. The stages
-  // stay out of the chains, so they are full when scan mode ends.
-  logic [5:0] exit_hold_noscan_q;
+  // therefore held for eight core cycles after scan mode ends, the minimum
+  // reset length. The stages count from the end of scan mode, beside the
+  // synchronizers, and stay out of the chains, so they are full by then.
+  logic [7:0] exit_hold_noscan_q;
   logic       exit_hold;
 
   always_ff @(posedge clk_core) begin
-    exit_hold_noscan_q <= {exit_hold_noscan_q[4:0], scan_mode};
+    exit_hold_noscan_q <= {exit_hold_noscan_q[6:0], scan_mode};
   end
 
   assign exit_hold = |exit_hold_noscan_q;
