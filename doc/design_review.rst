@@ -179,5 +179,5 @@ Found in closure
    * - CL-1
      - Scan exit on the first netlist of the 2:1 die: the core domain left reset after two core cycles, while the register file, which takes a reset only at its second control clock edge, still held a command request from the scan pattern. The core started a command, and STATUS read BUSY after exit.
      - high
-     - Both internal resets are held for six more core cycles after scan mode ends, eight in all, by stages kept out of the chains.
-     - Scan flush script on the stitched netlist (STATUS idle, unseeded and without a key after exit), run with seeds 1 to 5.
+     - Both internal resets are held for eight core cycles after scan mode ends, by stages kept out of the chains. The first fix (5a1109e) counted its six stages beside the synchronizers rather than after them, so the reset lasted six cycles; the periph unit bench measured it, and 16d00de made it eight.
+     - Scan flush script on the stitched netlist (STATUS idle, unseeded and without a key after exit), run with seeds 1 to 5; the periph unit bench (``make seeds`` in tests/unit/periph) checks the exit reset's length.
