@@ -7,6 +7,7 @@ module tb_periph;
   localparam int HALF_LOW = 470;
   localparam int HALF_HIGH = 471;
   localparam int WIPE_CYCLES = 4096;
+  localparam int EXIT_RESET_CYCLES = 8;
 
   int errors = 0;
   longint cycle = 0;
@@ -251,14 +252,20 @@ module tb_periph;
   logic scan_mode_before = 1'b0;
   logic scan_mode_previous = 1'b0;
   bit reset_checks = 1'b0;
+  longint scan_exit = -100;
 
+  // Leaving scan mode holds both resets for the minimum reset length, and
+  // longer where the synchronizers still hold a reset from the ports
   always @(negedge clk_core) begin
     logic expect_core;
     logic expect_ctrl;
+    logic exit_hold;
     logic wiping;
 
-    expect_core = scan_mode ? rst_core_n : core_sync_history[1];
-    expect_ctrl = scan_mode ? rst_ctrl_n : ctrl_sync_history[1];
+    if (!scan_mode && scan_mode_previous) scan_exit = cycle;
+    exit_hold = !scan_mode && (cycle - scan_exit < EXIT_RESET_CYCLES);
+    expect_core = scan_mode ? rst_core_n : (core_sync_history[1] & ~exit_hold);
+    expect_ctrl = scan_mode ? rst_ctrl_n : (ctrl_sync_history[1] & ~exit_hold);
     if (reset_checks && rst_core_int_n !== expect_core) fail("core reset out of step with its port");
     if (reset_checks && rst_ctrl_int_n !== expect_ctrl) fail("control reset out of step with its port");
     if (core_in_reset !== ~rst_core_int_n) fail("core_in_reset differs from the core reset");
@@ -663,12 +670,16 @@ module tb_periph;
     scan_en <= 1'b0;
     #1;
     if (rst_core_int_n !== 1'b0 || rst_ctrl_int_n !== 1'b0) fail("scan exit does not assert both resets");
-    @(posedge clk_core);
-    #1;
-    if (rst_core_int_n !== 1'b0 || rst_ctrl_int_n !== 1'b0) fail("scan exit reset shorter than two cycles");
-    @(posedge clk_core);
-    #1;
-    if (rst_core_int_n !== 1'b1 || rst_ctrl_int_n !== 1'b1) fail("scan exit reset longer than two cycles");
+    for (int i = 1; i < EXIT_RESET_CYCLES; i++) begin
+      @(posedge clk_core);
+      #1;
+      if (rst_core_int_n !== 1'b0 || rst_ctrl_int_n !== 1'b0) begin
+        fail($sformatf("scan exit reset ends after %0d cycles, expected %0d", i, EXIT_RESET_CYCLES));
+        break;
+      end
+    end
+    core_cycles_wait(1);
+    if (rst_core_int_n !== 1'b1 || rst_ctrl_int_n !== 1'b1) fail("scan exit reset longer than eight cycles");
     core_cycles_wait(4);
     // A short scan visit, too short for the wipe
     scan_mode <= 1'b1;
