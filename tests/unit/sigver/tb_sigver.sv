@@ -190,6 +190,7 @@ module tb_sigver;
   slh_sign u_sign (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (1'b0),
     .start            (command_start),
     .opcode           (command_opcode),
     .set              (3'(set_code)),
@@ -225,6 +226,7 @@ module tb_sigver;
   slh_verify u_verify (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (1'b0),
     .start           (command_start),
     .opcode          (command_opcode),
     .set             (3'(set_code)),
