@@ -6,6 +6,7 @@ module tb_addr;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   always #1 clk = ~clk;
 
