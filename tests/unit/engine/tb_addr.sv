@@ -101,23 +101,27 @@ module tb_addr;
   end
 
   // INPUT STREAM
+  // The read position moves by a nonblocking write. A pop at the clock edge
+  // races the unit's registers, which can then see the next word or none.
   logic [63:0] stream_words [$];
   logic [7:0]  stream_keeps [$];
+  int          stream_position = 0;
+  logic        stream_left;
   logic        stream_gap;
 
   always @(posedge clk) begin
     stream_gap <= ($urandom_range(4) == 0);
   end
 
-  assign word_valid = (stream_words.size() != 0) && !stream_gap;
-  assign word = (stream_words.size() != 0) ? stream_words[0] : 64'h0;
-  assign word_keep = (stream_keeps.size() != 0) ? stream_keeps[0] : 8'h0;
-  assign word_last = (stream_words.size() == 1);
+  assign stream_left = (stream_position < stream_words.size());
+  assign word_valid = stream_left && !stream_gap;
+  assign word = stream_left ? stream_words[stream_position] : 64'h0;
+  assign word_keep = stream_left ? stream_keeps[stream_position] : 8'h0;
+  assign word_last = (stream_position == stream_words.size() - 1);
 
   always @(posedge clk) begin
     if (word_take) begin
-      void'(stream_words.pop_front());
-      void'(stream_keeps.pop_front());
+      stream_position <= stream_position + 1;
     end
   end
 
@@ -217,6 +221,7 @@ module tb_addr;
     int bytes_left;
     stream_words.delete();
     stream_keeps.delete();
+    stream_position <= 0;
     bytes_left = length;
     do begin
       logic [63:0] value;
