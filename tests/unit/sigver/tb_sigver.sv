@@ -280,21 +280,20 @@ module tb_sigver;
     logic         multi;
   } ring_result_t;
 
+  // The grant is taken from copies of the queue made by nonblocking writes.
+  // Read from the queue itself, it changed within the edge that granted and
+  // raced the controllers' registers.
   ring_result_t ring_queue [$];
   logic         ring_gate = 1'b1;
   logic         masked_gate = 1'b1;
   logic         push_gate = 1'b1;
   int           stall_percent = 20;
-  logic         multi_in_flight;
-
-  always_comb begin
-    multi_in_flight = 1'b0;
-    foreach (ring_queue[i]) multi_in_flight |= ring_queue[i].multi;
-  end
+  int           ring_entries = 0;
+  logic         multi_in_flight = 1'b0;
 
   always_comb begin
     ring_grant = '0;
-    if (ring_gate && ring_queue.size() < 2) begin
+    if (ring_gate && ring_entries < 2) begin
       for (int level = 0; level < RING_LEVELS; level++) begin
         if (ring_valid[level] && ring_grant == '0 && !(job_is_multi_block(ring_job[level].kind) && multi_in_flight)) begin
           ring_grant[level] = 1'b1;
@@ -377,6 +376,11 @@ module tb_sigver;
         pending_addr   <= result.tag.addr;
         pending_value  <= result.value & node_mask;
       end
+    end
+    ring_entries <= ring_queue.size();
+    multi_in_flight <= 1'b0;
+    foreach (ring_queue[i]) begin
+      if (ring_queue[i].multi) multi_in_flight <= 1'b1;
     end
     ring_gate   <= ($urandom_range(99) >= stall_percent);
     masked_gate <= ($urandom_range(99) >= stall_percent);
