@@ -169,3 +169,16 @@ We conclude that the collision is reachable from the ports, so a proof of unreac
 The release cycles are constants of the frozen RTL. The bench cannot see inside the design, so a change in the timing of SIGN_FORS, the masked core or the output port would move the collision out of the window of five cycles, and the run would still pass without reaching it. Measuring the offsets again needs a probe like the one above, which is not kept in the repository. The run adds about 12 s to the bench, and the bench check now reports 73 s for all runs on a loaded machine, against 52 s in F2. Gate-level simulation of the new run, which repeats its 363,702 cycles at every start, has not been run.
 
 In F3 (aeccc45, RTL with the tkeep and scan exit changes) the draw set aside only mutant 5, so the survivors of the all draw are numbered 13, 15, 22 and 26. They are the ones listed above as 12, 14, 21 and 25, at the same lines. The check gave 26 of 30 and 20 of 20 in control, with 106 caught by the stall run.
+
+M6: the gated RTL of release 1.1
+--------------------------------
+
+The clock gates changed most of the RTL's lines, so the checker draws a new sample. ``signoff run --only design,mutants`` on the gated RTL before and after the scan exit change (16d00de) drew the same sample and gave the same result (790 s and 933 s on a loaded machine): 24 of 30 in the all draw (80%, bar 85%), with one mutant proved equivalent and two set aside, and 17 of 20 in control (85%, bar 70%). The testbench and its vectors are locked for this release, so no survivor can get a new test.
+
+Survivors of the all draw:
+
+- 16, 17, 22 and 26 are the four survivors of release 1.0 (13, 15, 22 and 26 in F3's numbering), at the same lines: an extra tvalid term in the output queue's pop, a PRNG bit that only feeds masks, the input buffer's ready compare, and a stream buffer read turned into a write of a word that is never read again.
+- 8 removes the reset from the enable of the sign controller's node register (``node_enable`` in rtl/slh_sign.sv), so the node to sign keeps its value through a core reset. Every SIGN_LAYER and SIGN_FORS writes the node before it is signed, so the stale value is never read, and no port shows it. Release 1.0 cleared the same register in the same reset, through its feedback multiplexer, where the same fault would equally go unseen; the draw did not pick it then.
+- 13 inverts bit 9 of the tree engine's pending index. The pending index is used only when a leaf arrives while the engine is still climbing, and control survivor 105 (the pending enable stuck at 0) shows that no bench run reaches that case. It is a gap in the bench's stimulus, not in the gating.
+
+Control survivors: 90 (the FORS treehash's push path enable when all roots are pushed), 105 (above) and 109 (a seed store word select stuck at 1 for PK.root's last word, where the keygen root write and the stream write of PK.root give the same word in every run). The mutants row of tb/pending carries the all draw's 80%.

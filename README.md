@@ -46,6 +46,12 @@ The RTL (rtl/, with ROUND_UNITS = 1) is frozen at commit 5d0b947. Its netlist ha
 |---|---|---|
 | 176549a | the seed store reads the beat's tkeep; a load whose last needed beat keeps fewer than eight bytes ends with FORMAT and leaves KEY_LOADED low | a review found that the store counted beats only; the errors case of e6a2a17 failed on the frozen RTL (runs/tkeep_case.rst) and passes with the change |
 | 5a1109e | scan exit holds both internal resets six core cycles longer (eight in all), so the register file is reset at a control clock edge before the core domain leaves reset | the scan flush on the first netlist of the 2:1 die (c3f92d7) read BUSY after scan exit: the core left reset after two cycles and took a command request that the register file still held from the scan pattern (runs/f3_signoff.rst) |
+| 7240da9, 068b7fc, ecf2ceb | release 1.1: the WOTS+ and tree engines, the sign, verify and keygen controllers and the FORS units load their register banks through clock gates in place of feedback multiplexers | sign-off's power report of F3: 7,371 enable registers clocked every cycle took 9.8 mW (runs/f3_power.rst); the plan's Clock gating section |
+| c4e7d46, 434c652, f32905f | release 1.1: the same for the command unit, the arbiter and the address unit | as above |
+| 417edca, 94b131c, 9a054da | release 1.1: the same for the entropy port, the seed store (one gate per 64-bit word) and the stream ports | as above |
+| 8a1c0d2 | release 1.1: each SRAM wrapper gates its macro's clock on the access enable | each SRAM view charged 2.86 mW of clock power whether accessed or not (runs/f3_power.rst) |
+| 0cc9647 | the keygen assertions wait for the first reset (no netlist change) | a four-state run of the bench from an unknown start exited 1 after BENCH PASS |
+| 16d00de | the scan exit reset lasts eight core cycles, as specified | 5a1109e's stages counted beside the synchronizers, so the reset lasted six; the periph unit bench measured it |
 
 ## Closed and open
 
