@@ -181,4 +181,4 @@ Survivors of the all draw:
 - 8 removes the reset from the enable of the sign controller's node register (``node_enable`` in rtl/slh_sign.sv), so the node to sign keeps its value through a core reset. Every SIGN_LAYER and SIGN_FORS writes the node before it is signed, so the stale value is never read, and no port shows it. Release 1.0 cleared the same register in the same reset, through its feedback multiplexer, where the same fault would equally go unseen; the draw did not pick it then.
 - 13 inverts bit 9 of the tree engine's pending index. The pending index is used only when a leaf arrives while the engine is still climbing, and control survivor 105 (the pending enable stuck at 0) shows that no bench run reaches that case. It is a gap in the bench's stimulus, not in the gating.
 
-Control survivors: 90 (the FORS treehash's push path enable when all roots are pushed), 105 (above) and 109 (a seed store word select stuck at 1 for PK.root's last word, where the keygen root write and the stream write of PK.root give the same word in every run). The mutants row of tb/pending carries the all draw's 80%.
+Control survivors: 90 (``pushed_trees != roots_done`` stuck at 1 in the FORS treehash's push path enable), 105 (above) and 109 (the word select ``word_q == 2'(position)`` stuck at 1 in the enable of PK.root's last word in the seed store). 90 and 109 have not been analysed. The mutants row of tb/pending carries the all draw's 80%.
