@@ -182,3 +182,5 @@ Survivors of the all draw:
 - 13 inverts bit 9 of the tree engine's pending index. The pending index is used only when a leaf arrives while the engine is still climbing, and control survivor 105 (the pending enable stuck at 0) shows that no bench run reaches that case. It is a gap in the bench's stimulus, not in the gating.
 
 Control survivors: 90 (``pushed_trees != roots_done`` stuck at 1 in the FORS treehash's push path enable), 105 (above) and 109 (the word select ``word_q == 2'(position)`` stuck at 1 in the enable of PK.root's last word in the seed store). 90 and 109 have not been analysed. The mutants row of tb/pending carries the all draw's 80%.
+
+The new control draw holds no mutant of the arbiter's masked-result register, so it no longer shows whether the stall run still reaches its collision after the gating. We made the M5 mutant by hand in a scratch copy of the gated RTL (``masked_buffer_q`` loading 1 in rtl/slh_arbiter.sv) and ran ``signoff run --only design,bench``: 13 of 14 runs passed, and ``test=stall`` failed in the second SIGN_FORS with output beats 602 and 603 wrong (``cadaffb6a4d71d74`` for ``2d41c3a02861dfcf``). The gating moved no cycle, so the release times still aim the collision.
