@@ -181,7 +181,7 @@ power_breakdown_bad:
 # their chain serves. The count has no limit: it fails only on a missing or
 # unreadable database.
 HOLD_STAGES ?= place=$(BUILD)/place/place.odb cts=$(BUILD)/cts/cts.odb eco=$(BUILD)/eco/eco.odb \
-  route=$(BUILD)/route/route.odb final=$(BUILD)/final/$(TOP).odb
+  route=$(BUILD)/route/route.odb route_eco=$(BUILD)/route_eco/route_eco.odb final=$(BUILD)/final/$(TOP).odb
 
 hold_buffers:
 	@mkdir -p $(CHECK_DIR)/hold_buffers
