@@ -1,7 +1,7 @@
 Hold buffers by class (release 1.1)
 ===================================
 
-F3's final layout holds 6,445 hold buffers. We counted them by the endpoint that each chain of buffers finally drives (``make hold_buffers``, scripts/hold_buffers.tcl), fixed the three largest classes where they arise, and carried the result to a routed and extracted layout. The committed flow (run H10 below) ends with 2,603, and H8, with less margin at the route stage, with 1,966.
+F3's final layout holds 6,445 hold buffers. We counted them by the endpoint that each chain of buffers finally drives (``make hold_buffers``, scripts/hold_buffers.tcl), fixed the three largest classes where they arise, and carried the result to a routed and extracted layout. On release 1.0's netlist the flow of these fixes ended with 1,966 (H8) and, with more margin at the route stage, 2,603 (H10). Release 1.1 keeps the stitch, the SRAM clock climb and the margins by stage, but replaces H10's raised route margins by a hold ECO on the extracted routes, and its gated netlist puts a clock gate in front of every SRAM; its figures are in the last section.
 
 Where F3's buffers went
 -----------------------
@@ -278,6 +278,50 @@ The gate that the RTL will put in each SRAM wrapper (``u_gate``, an ``slh_clock_
 
 The stage first failed at its SRAM clock report, which named the hooked pin's instance with the macro's pin name (STA-0132); with that fixed the flow ran to the final stage. The result is poor: 4,551 hold buffers, 3,323 of them into the SRAMs, with +8.9 ps of hold at FF and +36.1 ps of setup at SS. Behind a gate and the buffer after it, the macros' late clock arrivals at SS are 292 to 335 ps after the climb, and ``u_stream_in.u_in0.u_macro`` is the latest clock pin of the tree (334.8 ps, the earliest register 244.9 ps). A gated SRAM needs its climb measured from the registers around it, as H9 did at a cost in hold, and probably the gate placed at the macro, which was not tried.
 
+
+Release 1.1
+-----------
+
+The release layout (the gated RTL at 16d00de, the same layout as the record run of a63edae) was counted with ``make hold_buffers``, which now also reads the route ECO stage:
+
+::
+
+  class                     place      cts      eco    route route_eco    final
+  scan_link_same_leaf           0        0        0       21       22       22
+  scan_link_same_gate           0       70       70      306      329      329
+  scan_link_other_gate          0       19       19       38       40       40
+  scan_in                       0        0       12       12       14       14
+  sram                          0     2332     2332     2350     2358     2358
+  functional                    0      772      772      908      908      908
+  logic                         0        0        0        2        2        2
+  total                         0     3193     3205     3637     3673     3673
+  added by the stage            0     3193       12      432       36        0
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - F3
+     - release 1.1
+   * - scan links
+     - 3,887
+     - 391
+   * - scan_in
+     - 10
+     - 14
+   * - SRAM inputs
+     - 1,936
+     - 2,358
+   * - functional
+     - 586
+     - 908
+   * - total
+     - 6,445
+     - 3,673
+
+The scan links fell by a factor of ten, since the gated netlist groups nearly every bank behind its own gate and the stitch follows the gates. The shift repair needed 12 buffers, and the route ECO 36 (the functional pass; the shift pass found none), where raising the route margin from 12 to 18 ps instead took 8,362 buffers in all on this netlist.
+
+The SRAM class grew. Each SRAM is now clocked through its wrapper's gate and the buffer that the tree stage puts behind every gate, which together add about 35 ps at SS to the macro's clock, and the climb found little room: NB0 is clocked 1.5 ps earlier, limited by setup into its address pins from the arbiter (21.3 ps), NB1 not at all, and the stream buffers 40 to 60 ps. Letting the gate drive the macro without the buffer behind it, or placing the gate at the macro and measuring the climb from the registers around it, were not tried, and the functional class rose with the new banks' short paths.
 
 Not run or not judged
 ---------------------
