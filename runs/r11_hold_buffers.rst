@@ -321,7 +321,7 @@ The release layout (the gated RTL at 16d00de, the same layout as the record run 
 
 The scan links fell by a factor of ten, since the gated netlist groups nearly every bank behind its own gate and the stitch follows the gates. The shift repair needed 12 buffers, and the route ECO 36 (the functional pass; the shift pass found none), where raising the route margin from 12 to 18 ps instead took 8,362 buffers in all on this netlist.
 
-The SRAM class grew. Each SRAM is now clocked through its wrapper's gate and the buffer that the tree stage puts behind every gate, which together add about 35 ps at SS to the macro's clock, and the climb found little room: NB0 is clocked 1.5 ps earlier, limited by setup into its address pins from the arbiter (21.3 ps), NB1 not at all, and the stream buffers 40 to 60 ps. Letting the gate drive the macro without the buffer behind it, or placing the gate at the macro and measuring the climb from the registers around it, were not tried, and the functional class rose with the new banks' short paths.
+The SRAM class grew. Each SRAM is now clocked through its wrapper's gate and the buffer that the tree stage puts behind every gate, which together add about 35 ps at SS to the macro's clock, and the climb left NB1 where it was: NB0 and the four stream buffers are clocked 49 to 61 ps earlier, but no step for NB1 passed the climb's rules, although 69.0 ps of setup into it remained (the tree stage's log of the release layout). Letting the gate drive the macro without the buffer behind it, or placing the gate at the macro and measuring the climb from the registers around it, were not tried, and the functional class rose with the new banks' short paths.
 
 Not run or not judged
 ---------------------
