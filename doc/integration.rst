@@ -27,7 +27,7 @@ The die is 318.06 x 159.03 um (50,581 um2), exactly twice as wide as it is tall.
 Pins
 ----
 
-Every signal pin is a minimum-width shape on the die edge. West and east pins are on the horizontal layers M4 and M6, and north and south pins are on the vertical layers M5 and M7. Each group is centred on the logic that it serves. The counts and spans below are read from the final layout of run F3; spans run along the edge from the die origin.
+Every signal pin is a minimum-width shape on the die edge. West and east pins are on the horizontal layers M4 and M6, and north and south pins are on the vertical layers M5 and M7. Each group is centred on the logic that it serves. The counts and spans below are read from the final layout of release 1.1 (run R11); spans run along the edge from the die origin.
 
 .. list-table::
    :header-rows: 1
@@ -40,18 +40,18 @@ Every signal pin is a minimum-width shape on the die edge. West and east pins ar
    * - west
      - ``s_axis_``
      - 75
-     - M4 45, M6 30
-     - y 79.60 to 89.58
+     - M4 44, M6 31
+     - y 79.60 to 100.62
    * - west
      - ``ent_``
      - 66
      - M4 38, M6 28
-     - y 46.19 to 52.72
+     - y 46.19 to 49.74
    * - east
      - ``m_axis_``
      - 67
-     - M4 48, M6 19
-     - y 52.72 to 86.51
+     - M4 46, M6 21
+     - y 58.26 to 85.84
    * - east
      - ``irq``
      - 1
@@ -60,38 +60,38 @@ Every signal pin is a minimum-width shape on the die edge. West and east pins ar
    * - north
      - ``s_axil_``
      - 106
-     - M5 59, M7 47
-     - x 31.12 to 136.52
+     - M5 60, M7 46
+     - x 31.12 to 114.25
    * - south
      - ``clk_core``
      - 1
-     - M5
-     - x 165.52
+     - M7
+     - x 178.83
    * - south
      - ``clk_ctrl_phase``
      - 1
-     - M7
-     - x 154.90
+     - M5
+     - x 146.80
    * - south
      - ``rst_core_n``, ``rst_ctrl_n``
      - 2
      - M5, M7
-     - x 140.08 to 140.43
+     - x 178.96
    * - south
      - ``scan_mode``, ``scan_en``
      - 2
      - M5, M7
-     - x 178.96
+     - x 166.42 to 178.86
    * - south
      - ``scan_in``
      - 16
-     - M5 10, M7 6
-     - x 175.21 to 176.91
+     - M5 12, M7 4
+     - x 163.69 to 166.38
    * - south
      - ``scan_out``
      - 16
-     - M5 7, M7 9
-     - x 175.89 to 178.70
+     - M5 9, M7 7
+     - x 163.60 to 166.28
    * - over the die
      - ``VDD``, ``VSS``
      - 15 straps each
