@@ -2,17 +2,17 @@ name,figure,value
 qujing_slh,bench_cycles,102310
 qujing_slh,bench_round_units,1
 qujing_slh,bench_wots_pk_cycles,12789
-qujing_slh,cell_area_um2,15115.1
+qujing_slh,cell_area_um2,14045
 qujing_slh,core_area_um2,47870.4
 qujing_slh,die_area_um2,50581.1
 qujing_slh,excepted_endpoints,20
 qujing_slh,exceptions,5
-qujing_slh,hold_slack_ns,0.00951
+qujing_slh,hold_slack_ns,0.010724
 qujing_slh,max_delays_ns,0.941
 qujing_slh,period_ns,0.941
-qujing_slh,power_mw,77.6362
-qujing_slh,setup_slack_ns,0.037691
-qujing_slh,synth_cells,84785
-qujing_slh,timed_endpoints,83390
-qujing_slh,wire_length_um,1.33219e+06
+qujing_slh,power_mw,48.6961
+qujing_slh,setup_slack_ns,0.034944
+qujing_slh,synth_cells,75696
+qujing_slh,timed_endpoints,83206
+qujing_slh,wire_length_um,1.19293e+06
 qujing_slh,wots_pk_slots,532.875
