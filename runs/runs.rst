@@ -174,3 +174,39 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - router 0; deck 0
      - 15,115
      - f3_signoff.rst
+   * - X0
+     - 715fbe2 (gated RTL), release 1.0's region widths, 4 threads
+     - 1
+     - global route and detailed route
+     - 75,277 at synthesis
+     - -78.5 func SS (global routes, after repair)
+     - not read
+     - not read
+     - not read
+     - router 0
+     - not read
+     - r11_regions.rst
+   * - X4
+     - ac5a11c (controllers in the ring region), 4 threads
+     - 1
+     - global route and detailed route
+     - 75,398 at synthesis
+     - +17.1 func SS (global routes, after repair)
+     - 0
+     - +11.9 FF (global routes)
+     - not read
+     - router 0
+     - 14,018 (own check, 8 threads)
+     - r11_regions.rst
+   * - R11
+     - a63edae, clean checkout, --record
+     - 1
+     - GDS, whole sign-off: SIGNOFF OPEN (mutants' all draw open), own checks pass
+     - 75,696 at synthesis
+     - +34.9 func SS (sign-off)
+     - 0
+     - +10.7 FF (sign-off)
+     - not read
+     - router 0; deck 0
+     - 14,045
+     - r11_signoff.rst
