@@ -183,7 +183,7 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - not read
      - not read
      - not read
-     - router 0
+     - not read
      - not read
      - r11_regions.rst
    * - X4
