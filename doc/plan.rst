@@ -295,7 +295,47 @@ Release 1.0 gates only the ring, the masked core and the PRNG (33 gates). Every 
 
 Each SRAM wrapper puts a gate in front of its macro's clock pin. Its enable is the wrapper's access enable (a read or a write in this cycle), and its test enable is ``test_mode``, so in scan mode the macro is clocked as before while the wrapper blocks every access. A macro then gets a clock edge only at the end of a cycle with an access, and its read data stays as the last read left it until the next access. Every reader takes the read data in the cycle after the read, which is the only cycle in which it was defined before, so no reader changes. The SRAM views are typical only and charge their clock power per clock edge, so the saving is an estimate.
 
+After synthesis the block has 181 gates. Three that the RTL gives verify's WOTS+ engine drive registers that nothing reads, and synthesis sweeps them with the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - what they clock
+   * - ``u_ring``, ``u_masked``, ``u_clocks``
+     - 28, 4, 1
+     - as in release 1.0: the units, slot tags and result captures, the share, gadget and output registers and the PRNG, the control clock
+   * - ``u_sign``, ``u_verify``, ``u_keygen``
+     - 28, 15, 15
+     - command fields, the node to sign or check, the WOTS+ and tree engines' run set-up, leaf counters, pool entries and nodes, the FORS index and treehash registers
+   * - ``u_seeds``
+     - 24
+     - one 64-bit word of a seed value each
+   * - ``u_addr``, ``u_arbiter``, ``u_command``
+     - 20, 2, 3
+     - the 17 block words and the job registers, the held masked result and the push slices, the engine position
+   * - ``u_stream_in``, ``u_stream_out``, ``u_entropy``
+     - 9, 25, 1
+     - queue entries and marks, the output stage's 16-bit slices, the entropy seed word
+   * - SRAM wrappers
+     - 6
+     - one macro each
+
 The gates sit in the core tree like the existing ones, and the tree builder balances the gated branches against the free ones. A gate's enable is timed at the gate against the rising edge (clock gating setup). An SRAM's gate takes the place that the SRAM clock pin had in the tree: its clock input hangs on a branch above the nearest ungated leaf, found from the root through buffers alone, so no other gate lies between the root and a macro.
+
+Power budget
+------------
+
+The budget is for the workload run at TT (103.7 us of KEYGEN_LAYER and the commands around it), in mW, from F3's figures by class (runs/f3_power.rst) and the share of cycles in which each gated part is clocked. The limits add 5.0 mW for each node buffer and 2.0 for each stream buffer, 18.0 in all, which the design does not move.
+
+- SRAMs: F3 charged 3.0 mW to each macro at every edge. A node buffer is read or written in about one cycle in ten while the ring runs, and the stream buffers only while beats pass, so the six macros should take about 1 mW.
+- Flops: the 7,371 gated flops took 9.8 of F3's 21.3 mW, nearly all of it clock pin power. Idle for most cycles, they should take under 2, so the flops take about 13.
+- Clock tree: the free tree up to the gates runs as before, and the branches behind the new gates mostly stop, so about 6 to 7 of F3's 9.1.
+- Logic and buffers: the feedback multiplexers switched only when their banks loaded, so logic stays near F3's 10.1, and the buffers and hold buffers near 1.
+- Instances in all: about 31, and with the macros' fixed 18.0, about 49 against the goal of 70.
+
+R11 measured 1.1 for the SRAMs, 12.8 for the flops, 6.0 for the clock tree, 10.0 for the logic, 0.9 for the gates and buffers, and 48.7 in all (runs/r11_signoff.rst).
 
 Resets
 ------
