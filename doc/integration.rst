@@ -189,7 +189,7 @@ Percentages are of the clock period, 941 ps for clk_core and 1,882 ps for clk_ct
 Scan
 ----
 
-The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by location in the layout. Their lengths are listed under Figures. Shift runs on ``clk_core`` with ``scan_mode`` high, at the 10 ns period that shift mode was closed at, and ``scan_en`` reaches the scan flops through a buffer tree. While ``scan_mode`` is high, the clock gates are open, so ``clk_ctrl`` runs at the core rate. The SRAMs are neither read nor written and their outputs read as zero, so a capture cycle through an SRAM sees zero.
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched in the layout clock gate by clock gate, each gate's flops in the order of a curve over the die. Their lengths are listed under Figures. Shift runs on ``clk_core`` with ``scan_mode`` high, at the 10 ns period that shift mode was closed at, and ``scan_en`` reaches the scan flops through a buffer tree. While ``scan_mode`` is high, the clock gates are open, so ``clk_ctrl`` runs at the core rate. The SRAMs are neither read nor written and their outputs read as zero, so a capture cycle through an SRAM sees zero.
 
 Entering scan mode wipes the chains before anything can be shifted out or in:
 
@@ -228,7 +228,7 @@ In the models every arc refers to ``clk_core``, because ``clk_ctrl`` is made ins
 Figures
 -------
 
-Each figure is from sign-off run F3 (the record run at aeccc45, die 318.06 x 159.03 um; runs/f3_signoff.rst). A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power.
+Each figure is from sign-off run R11 (the record run of release 1.1 at a63edae, die 318.06 x 159.03 um; runs/r11_signoff.rst). A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power.
 
 .. list-table::
    :header-rows: 1
@@ -237,50 +237,51 @@ Each figure is from sign-off run F3 (the record run at aeccc45, die 318.06 x 159
      - value
      - basis
    * - setup slack, functional, SS
-     - +37.7 ps (``u_verify.node_to_check`` to ``u_verify.u_wots.checksum_q``)
+     - +34.9 ps (``u_sign.node_to_sign`` to ``u_sign.u_wots.checksum_q``)
      - measured
    * - setup slack, functional, TT and FF
-     - +166.5 ps (``m_axis_tready`` to ``u_stream_out.item_ready_q``) and +216.3 ps (``ent_data[39]`` to ``u_entropy.port_data_q``)
+     - +170.7 ps and +227.8 ps (``rst_ctrl_n`` into its synchronizer)
      - measured
    * - hold slack, functional and shift
-     - +25.6 ps at SS, +9.5 ps at FF (a scan link from ``u_verify.request`` into ``u_masked.tag_q``)
+     - +27.2 ps at SS (a scan link in ``u_verify``), +10.7 ps at FF (``u_arbiter.load_data_q`` into NB1's write data)
      - measured
    * - setup slack, shift, SS
-     - +6.82 ns to registers, +5.57 ns to outputs
+     - +6.95 ns to registers, +5.60 ns to outputs
      - measured
    * - mean clock arrival at the port registers (clk_core)
-     - 278 ps at SS, 208 ps at TT, 168 ps at FF
+     - 313 ps at SS, 234 ps at TT, 189 ps at FF
      - measured
    * - port register skew, SS
-     - at most 8.2 ps on clk_core (limit 47.1 ps), 4.2 ps on clk_ctrl (limit 94.1 ps)
+     - at most 10.9 ps on clk_core (limit 47.1 ps), 2.5 ps on clk_ctrl (limit 94.1 ps)
      - measured
    * - worst slew and capacitance, SS
-     - 0.255 ns (limit 0.32 ns), 7.1 fF (limit 23.0 fF), no port without a buffer
+     - 0.210 ns (limit 0.32 ns), 8.9 fF (limit 23.0 fF), no port without a buffer
      - measured
    * - scan chains
      - 15 of 1,029 flops and 1 of 1,028, 16,463 flops
      - measured
    * - static IR drop of the block, TT
-     - VDD 1.00% (6.99 mV), VSS 1.23% (8.63 mV)
+     - VDD 1.06% (7.44 mV), VSS 1.10% (7.72 mV)
      - estimate
    * - IR drop left to the chip's grid
-     - VDD 2.00% (14.0 mV), VSS 1.77% (12.4 mV)
+     - VDD 1.94% (13.6 mV), VSS 1.90% (13.3 mV)
      - estimate
    * - power on the workload run, TT
-     - 77.6 mW
+     - 48.7 mW
      - estimate
-   * - of which SRAMs
-     - 36.0 mW
+   * - of which SRAMs, with the fixed 18.0 mW of the limits
+     - 19.1 mW
      - estimate
-   * - of which cells (clock 9.3, sequential 21.3, combinational 11.1)
-     - 41.7 mW
+   * - of which cells (clock 6.2, sequential 12.8, combinational 10.7)
+     - 29.6 mW
      - measured
    * - leakage, included above
-     - 0.99 mW
+     - 0.95 mW
      - measured
    * - length of the workload run
      - 103.7 us
      - measured
    * - energy of the workload run
-     - 8,050 nJ
+     - 5,049 nJ
+     - estimate
      - estimate

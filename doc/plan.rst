@@ -347,7 +347,7 @@ Scan
 
 Scan must not read out or plant secrets. When scan_mode rises, a wipe counter (non-scan) forces the scan enable of every scan flop high and the chain inputs low for 4,096 core cycles, longer than any chain, while scan_out is held low. Every scan flop, and so every secret and every piece of control state, then holds a fixed pattern that does not depend on what it held (alternating, since each scan flop inverts), and a non-scan flag records the wipe. Only then does scan_en control shifting and scan_out show the chains, and the scan enable of every flop stays scan_mode AND scan_en AND the flag, so scan_en does nothing in functional mode. The SRAM wrappers block access and force their outputs to zero while scan_mode is high, so a capture cycle cannot read a stored seed share. Leaving scan mode asserts both internal resets, which also clears the PRNG's seeded flag, so a planted PRNG state is never used without fresh entropy. In scan mode the reset synchronizers are bypassed from their ports and every clock gate opens through its test enable.
 
-The chains are stitched in the layout, 16 of them by location, and avoid the synchronizers' first stages and the scan-security registers.
+The chains are stitched in the layout, 16 of them, clock gate by clock gate with each gate's flops in the order of a Hilbert curve over the die, so that a link rarely joins two branches of the tree, and avoid the synchronizers' first stages and the scan-security registers.
 
 Size
 ----
@@ -386,4 +386,4 @@ Power grid: M1 and M2 followpins, M5 and M6 straps, M8 and M9 top straps carryin
 Clock tree
 ----------
 
-The clock enters at the south edge centre. The tree is built for the slow corner, with clock wires estimated on M5 and a skew bound of 25 ps, while the SRAM clock pins are off the net. Each SRAM clock pin then hangs on the register tree through a buffer of its own, fed from the branch above its nearest leaf, so the macros are clocked with the registers around them (a direct hook onto a leaf net loaded it with 25 fF and made the entropy port's registers 110 ps late). The control clock gate sits in the core tree and is balanced with the free branches. scan_en reaches the scan flops through a buffer tree. Hold into the chain heads from scan_in is repaired in shift mode in a stage of its own, because the functional constraints leave those paths untimed.
+The clock enters at the south edge. The tree is built for the slow corner, with clock wires estimated on M5 and a skew bound of 25 ps, while the SRAM gates' clock inputs are off the net. Each SRAM gate then hangs on the register tree through a buffer of its own, fed from the branch above its nearest ungated leaf, so the macros are clocked with the registers around them (a direct hook onto a leaf net loaded it with 25 fF and made the entropy port's registers 110 ps late). A tap buffer in front of it then climbs the tree a branch at a time, clocking the macro earlier, because the macros hold their inputs 50 ps past the edge. A step stands while setup into the macro keeps 20 ps, the macro comes at most 80 ps earlier, and no register leaf comes more than 5 ps later. The control clock gate and the 180 other gates sit in the core tree and are balanced with the free branches. scan_en reaches the scan flops through a buffer tree. Hold into the chain heads from scan_in is repaired in shift mode in a stage of its own, because the functional constraints leave those paths untimed. After routing, the routes are extracted and only the ends that miss 12 ps of hold in either mode get buffers, in a stage of its own.
