@@ -20,3 +20,27 @@ Release 1.0 was judged from a clean checkout with an empty build folder, in two 
 The release run compares its figures with the runs/signoff.csv that the first step wrote, so its record check is the one that the first step could not make.
 
 A CI rehearsal, ``.ci/run`` from a clean clone of eefbd8a with an empty HOME, passed in 30 minutes beside the release run.
+
+Release 1.1
+-----------
+
+Release 1.1 was judged the same way, in a clean checkout with an empty build folder:
+
+- ``make signoff SIGNOFF_FLAGS=--record`` at a63edae (run R11, 65 minutes): SIGNOFF OPEN, 29 checks passed, with the mutants' all draw open in tb/pending at 80% (24 of 30), and every own check passing. runs/signoff.csv was committed as a6574ba and pulled into the checkout.
+- ``signoff run signoff/qujing_slh.toml --release --out build/signoff/release`` at a6574ba, on the build of the first step, in 50 minutes. A release run takes no open item, so the mutants' all draw fails it:
+
+::
+
+  SIGNOFF FAIL qujing_slh (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, levels
+  figures: bench_cycles=1.0231e+05 bench_wots_pk_cycles=12789 bench_round_units=1 synth_cells=75696
+    die_area_um2=50581 core_area_um2=47870 cell_area_um2=14045 wire_length_um=1.1929e+06
+    power_mw=48.696 period_ns=0.941 setup_slack_ns=0.034944 hold_slack_ns=0.010724
+    timed_endpoints=83206 exceptions=5 excepted_endpoints=20 max_delays_ns=0.941 wots_pk_slots=532.88
+  record: 19 of 19 items passed
+  faults: 3 of 3 items passed, 218 s
+  rebuilt: 5 of 5 items passed
+  mutants: all 80 % (at least 85), 24 of 30 caught; control 85 % (at least 70), 17 of 20 caught
+
+Every other check passed in both runs, and the release run's figures equal the record. The equivalence check notes in both runs that 18 of its 50,372 compare points (bits of ``u_sign.u_wots.checksum_q`` and others) rest on 20,000 random cycles rather than a proof.
+
+A CI rehearsal, ``.ci/run`` from a clean clone of 3eb7299 with an empty HOME, passed in 56 minutes, run at low priority beside the record and release runs.
