@@ -2,7 +2,7 @@
 
 Qujing-SLH is the SLH-DSA (FIPS 205) signature engine of our HSM chip: one flat ASAP7 hard macro, `qujing_slh`, for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C), with six SRAM macros. Each command over AXI4-Lite runs one stage of a signature operation (the FORS stage or one hypertree layer, for sign, verify or keygen) for any of the six SHAKE parameter sets. Messages, seeds and signatures enter on a 64-bit AXI4-Stream on the west edge and results leave on the east edge. WOTS+ chains, FORS leaves and Merkle nodes run on a Keccak-f[1600] round unit in a loop; PRF calls on the secret seeds run on a first-order masked Keccak core.
 
-**Release 1.1.** Release 1.1 has the function, limits, clocks and outline of release 1.0, with clock gates on every register bank that holds its value and on each SRAM clock, a region sizing that keeps the plan's order, and a third of release 1.0's hold buffers. Run R11, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a63edae with an empty build folder, gave SIGNOFF OPEN: 29 checks passed, frozen, antenna, levels and record were not applicable, and the mutants' all draw stands open at 80% in tb/pending (below). Every own check passed. The release run at a6574ba, `signoff run --release` in the same checkout, passed 30 checks, record 19 of 19 among them, and failed only the mutants' all draw, since a release run takes no open item (runs/release.rst). runs/r11_signoff.rst has R11's figures against F3. Power on the workload fell from 77.6 to 48.7 mW.
+**Release 1.1.** Release 1.1 has the function, limits, clocks and outline of release 1.0, with clock gates on every register bank that holds its value and on each SRAM clock, a region sizing that keeps the plan's order, and 3,673 hold buffers against release 1.0's 6,445. Run R11, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a63edae with an empty build folder, gave SIGNOFF OPEN: 29 checks passed, frozen, antenna, levels and record were not applicable, and the mutants' all draw stands open at 80% in tb/pending (below). Every own check passed. The release run at a6574ba, `signoff run --release` in the same checkout, passed 30 checks, record 19 of 19 among them, and failed only the mutants' all draw, since a release run takes no open item (runs/release.rst). runs/r11_signoff.rst has R11's figures against F3. Power on the workload fell from 77.6 to 48.7 mW.
 
 **Release 1.0** is commit 7e54dc8, signed off by run F3 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of aeccc45: SIGNOFF PASS, 30 checks) and by the release run at 2d9e9d6 (SIGNOFF PASS, 31 checks). It rebuilds from its own commit with `make signoff` (runs/f3_signoff.rst). Chip integration starts from doc/integration.rst and `make handoff`.
 
