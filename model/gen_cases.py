@@ -382,9 +382,52 @@ def sign_stall_128f():
     return case
 
 
+# The node to sign and the node to check are lost at a core reset, and the
+# bench runs these two cases right after one. Layer d-1 and tree 0 sign under
+# PK.root, so the VERIFY_LAYER of the zero node's signature is valid.
+RESET_NODE_INDICES = (21, 0, 5)
+
+
+def reset_node_signature():
+    p = by_short_name("128f")
+    scheme = SlhDsa(p)
+    key = Key(p, 1009)
+    layer, tree, leaf = RESET_NODE_INDICES
+    assert layer == p.d - 1 and tree == 0
+    adrs = scheme.layer_adrs(layer, tree)
+    sig = scheme.xmss_sign(bytes(p.n), key.sk_seed, leaf, key.pk_seed, adrs)
+    assert scheme.xmss_pk_from_sig(leaf, sig, bytes(p.n), key.pk_seed, adrs) == key.pk_root
+    return key, sig
+
+
+def sign_reset_128f():
+    key, sig = reset_node_signature()
+    p = key.p
+    case = Case("sign_reset_128f")
+    case.segment(key.load_segment())
+    case.command(eng.LOAD_KEY, p.code)
+    assert case.engine.node == b""
+    result = case.command(eng.SIGN_LAYER, p.code, write=RESET_NODE_INDICES, check_indices=True)
+    assert result.output_bytes() == sig
+    return case
+
+
+def verify_reset_128f():
+    key, sig = reset_node_signature()
+    p = key.p
+    case = Case("verify_reset_128f")
+    case.segment(key.pk)
+    case.command(eng.LOAD_PUBLIC, p.code)
+    case.segment(sig)
+    result = case.command(eng.VERIFY_LAYER, p.code, write=RESET_NODE_INDICES, check_verify=True,
+                          check_indices=True)
+    assert result.output == [(eng.STATUS_VALID, True)]
+    return case
+
+
 CASES = [keygen_128f, keygen_256f, sign_128f, sign_256s, verify_stages, verify_full_128s, verify_long_128f,
          verify_empty_128f, errors,
-         sign_stall_128f]
+         sign_stall_128f, sign_reset_128f, verify_reset_128f]
 
 
 def build_case(job):

@@ -1546,6 +1546,22 @@ module qujing_slh_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'd3);
   endtask
 
+  // STATE LOST AT A CORE RESET
+  // The sign run leaves a layer root as the node to sign and the verify run
+  // leaves one as the node to check. A layer command after a core reset must
+  // work on a zero node, whatever the command before the reset left there.
+  task automatic sign_layer_after_core_reset();
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    wait_release(1'b1);
+    run_case("sign_reset_128f");
+  endtask
+
+  task automatic verify_layer_after_core_reset();
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    wait_release(1'b1);
+    run_case("verify_reset_128f");
+  endtask
+
   // RESETS RUN (DR-4, DR-6)
   task automatic resets_from_random_start();
     random_start();
@@ -2070,6 +2086,7 @@ module qujing_slh_tb;
     wait (run_started);
     if (test_name == "sign") begin
       test_sign();
+      sign_layer_after_core_reset();
       run_finished = 1'b1;
     end
   end
@@ -2078,6 +2095,7 @@ module qujing_slh_tb;
     wait (run_started);
     if (test_name == "verify") begin
       test_verify();
+      verify_layer_after_core_reset();
       run_finished = 1'b1;
     end
   end
