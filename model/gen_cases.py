@@ -425,9 +425,31 @@ def verify_reset_128f():
     return case
 
 
+# A LOAD_KEY at 128f clears every seed word and fills the low two words of
+# each value. SIGN_FORS at 256f then takes all four, so words 2 and 3 of
+# SK.prf must be zero in R. The bench checks R and the first items and ends
+# the command with a core reset.
+def key_across_sets():
+    p = by_short_name("128f")
+    wide = by_short_name("256f")
+    case = Case("key_across_sets")
+    key = Key(p, 6002)
+    case.segment(key.load_segment())
+    case.command(eng.LOAD_KEY, p.code)
+    opt_rand = random.Random(6003).randbytes(wide.n)
+    message = pure_message(b"key across sets")
+    case.segment(opt_rand)
+    case.segment(message)
+    case.segment(message)
+    result = case.command(eng.SIGN_FORS, wide.code, check_indices=True)
+    sk_prf = key.sk_prf + bytes(wide.n - p.n)
+    assert result.output_bytes()[:wide.n] == SlhDsa(wide).prf_msg(sk_prf, opt_rand, message)
+    return case
+
+
 CASES = [keygen_128f, keygen_256f, sign_128f, sign_256s, verify_stages, verify_full_128s, verify_long_128f,
          verify_empty_128f, errors,
-         sign_stall_128f, sign_reset_128f, verify_reset_128f]
+         sign_stall_128f, sign_reset_128f, verify_reset_128f, key_across_sets]
 
 
 def build_case(job):

@@ -1562,6 +1562,33 @@ module qujing_slh_tb;
     run_case("verify_reset_128f");
   endtask
 
+  // KEY OF ANOTHER SET
+  // A key loaded at 128f leaves the upper words of every seed zero, and a
+  // SIGN_FORS at 256f reads all four words of SK.prf into R. The whole FORS
+  // stage at 256f takes about two million cycles, so a core reset ends it
+  // once R has been checked.
+  localparam int     WIDE_R_BEATS = 4;        // R at n = 32
+  localparam longint WIDE_R_WAIT = 20000;     // core cycles
+
+  task automatic key_across_sets();
+    longint start;
+    prepare_case("key_across_sets");
+    run_words(0, {1'b0, OP_SIGN_FORS});
+    issue_command(case_stop);
+    start = edge_count;
+    while (output_checked < WIDE_R_BEATS && edge_count - start < WIDE_R_WAIT) begin
+      @(posedge clk_core);
+    end
+    if (output_checked < WIDE_R_BEATS) begin
+      fail($sformatf("SIGN_FORS at 256f on a 128f key: %0d beats of R after %0d cycles", output_checked,
+                     WIDE_R_WAIT));
+    end
+    $display("SIGN_FORS at 256f on a 128f key: %0d beats checked %0d cycles after the command", output_checked,
+             edge_count - command_accept_edge);
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    complete_command("SIGN_FORS at 256f on a 128f key ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
+  endtask
+
   // RESETS RUN (DR-4, DR-6)
   task automatic resets_from_random_start();
     random_start();
@@ -2112,6 +2139,7 @@ module qujing_slh_tb;
     wait (run_started);
     if (test_name == "errors") begin
       test_errors();
+      key_across_sets();
       run_finished = 1'b1;
     end
   end
