@@ -376,9 +376,9 @@ def sign_stall_128f():
         case.segment(message)
         case.segment(message)
         case.command(eng.SIGN_FORS, p.code, check_indices=True)
-    # The bench aims the secret of leaf 0 of trees 5 to 13 at a root write in
-    # node buffer 0. An odd tree that signs leaf 0 keeps it in buffer 1.
-    assert all(case.engine.fors_indices[tree] != 0 for tree in range(5, 14, 2))
+    # The bench aims the secret of leaf 0 of odd trees from 9 on at a root
+    # write in node buffer 0. An odd tree that signs leaf 0 keeps it in buffer 1.
+    assert all(case.engine.fors_indices[tree] != 0 for tree in range(9, p.k, 2))
     return case
 
 

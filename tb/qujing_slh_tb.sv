@@ -1945,55 +1945,108 @@ module qujing_slh_tb;
   // tree's SIG_FORS items in the second wait for beats that the bench takes.
   // The leaf secrets of tree j + 2 start when tree j is pushed, so at odd j
   // the release of its last item aims the leaf 0 secret of tree j + 2 at the
-  // root of tree j + 1, which the ring writes to the same node buffer, from
-  // two cycles early to two cycles late. Even trees are released later, so
-  // that the next tree starts on an idle ring. A core reset ends the command
-  // once tree 13 has been checked.
-  // The cycle counts were measured on the RTL with one round unit.
-  localparam longint STALL_FIRST = 38646;  // from the command to the release of tree 3
-  localparam longint STALL_TREE = 7756;    // leaf 0 secret of a tree to its root write
-  localparam longint STALL_APART = 200;    // extra wait after an even tree
+  // root of tree j + 1, which the ring writes to the same node buffer. Even
+  // trees are released later, so that the next tree starts on an idle ring.
+  // Releases are spaced by the tree period that the output port shows while
+  // the first SIGN_FORS runs freely, and the aim steps through a window of
+  // offsets, one for each odd tree. A core reset ends the second command once
+  // the tree two after the last release has been checked.
   localparam int     STALL_TREE_BEATS = 14;
-  localparam int     STALL_LAST_RELEASE = 11;
-  localparam int     STALL_LAST_CHECKED = 13;
+  localparam int     STALL_TIMED_TREES = 3;     // trees of the first SIGN_FORS timed at the port
+  localparam int     STALL_FIRST_HELD = 6;
+  localparam int     STALL_FIRST_CREDIT = 8;
+  localparam longint STALL_MARGIN = 500;        // core cycles
+  localparam longint STALL_APART = 200;         // core cycles
+  localparam int     STALL_LOWEST = -3;         // first offset of the window
+  localparam int     STALL_PAIRS = 10;
+
+  // With one round unit a tree's root is written 76 cycles after the first
+  // leaf secret of the next tree when the masked core runs freely: the last
+  // leaf's F and six H on the ring outlast one masked permutation by that much.
+  // The port cannot show this, so the window is centred on it.
+  localparam longint STALL_CLIMB = 76;
+
+  task automatic stall_wait_beat(input longint count, output longint taken_edge);
+    while (output_taken < count) @(posedge clk_core);
+    taken_edge = edge_count;
+  endtask
 
   task automatic test_stall();
-    longint start;
+    longint base;
+    longint first_start;
+    longint second_start;
+    longint timed [STALL_TIMED_TREES];
+    longint released [40];
+    longint period;
+    longint tree_time;
     longint release_edge;
+    longint taken_before;
+    longint first_beats;
     longint checked_beats;
+    longint last_edge;
+    int last_release;
     int offset;
-    output_mode = OUTPUT_HELD;
+
+    // First SIGN_FORS: R and the first trees leave as they come
     prepare_case("sign_stall_128f");
     run_words(0, {1'b0, OP_SIGN_FORS});
-    issue_command(case_stop);
-    finish_command(case_stop);
-
-    // The first SIGN_FORS, then R and trees 0 to 13 of the second
-    checked_beats = longint'(case_words[command_positions[case_stop]][87:64]) + 2 +
-                    STALL_TREE_BEATS * (STALL_LAST_CHECKED + 1);
-
-    // An item is pushed only while the buffers hold at most 508 beats. R and
-    // trees 0 to 2 bring them to 508, so 10 beats taken now let tree 3 push
-    // all but its last item.
-    issue_command(case_stop + 1);
-    start = command_accept_edge;
-    output_credit = STALL_TREE_BEATS - 4;
+    base = output_taken;
+    output_credit = 2 + STALL_TREE_BEATS * STALL_TIMED_TREES;
     output_mode = OUTPUT_COUNTED;
+    issue_command(case_stop);
+    first_start = command_accept_edge;
+    fork
+      finish_command(case_stop);
+      for (int tree = 0; tree < STALL_TIMED_TREES; tree++) begin
+        stall_wait_beat(base + 3 + STALL_TREE_BEATS * tree, timed[tree]);
+      end
+    join
+    for (int tree = 0; tree < STALL_TIMED_TREES; tree++) begin
+      $display("output stall: tree %0d of the first SIGN_FORS left %0d cycles after the command", tree,
+               timed[tree] - first_start);
+    end
+    period = (timed[STALL_TIMED_TREES - 1] - timed[0]) / (STALL_TIMED_TREES - 1);
+    tree_time = period + STALL_CLIMB;
+    $display("output stall: tree period %0d cycles at the port, %0d from a first secret to its root", period,
+             tree_time);
 
-    for (int tree = 3; tree <= STALL_LAST_RELEASE; tree++) begin
-      offset = (tree - 7) / 2;
-      if (tree == 3) begin
-        release_edge = start + STALL_FIRST + offset;
-      end else begin
-        release_edge += STALL_TREE + ((tree % 2 == 1) ? offset : STALL_APART);
+    // The first SIGN_FORS leaves 420 beats in the buffers, and an item is
+    // pushed only while they hold at most 508. R and trees 0 to 5 of the
+    // second bring them to 506 and tree 6 pushes two items, so 8 beats taken
+    // now let tree 6 push all but its last item.
+    first_beats = longint'(case_words[command_positions[case_stop]][87:64]);
+    last_release = STALL_FIRST_HELD + 2 * STALL_PAIRS - 1;
+    checked_beats = first_beats + 2 + STALL_TREE_BEATS * (last_release + 3);
+    issue_command(case_stop + 1);
+    second_start = command_accept_edge;
+    output_credit = STALL_FIRST_CREDIT;
+
+    // Tree 6 goes once the masked core has finished tree 7, so that tree 8
+    // starts from its release. Its time is predicted from the first command.
+    release_edge = second_start + timed[0] - first_start + period * (STALL_FIRST_HELD + 1) + STALL_MARGIN;
+    for (int tree = STALL_FIRST_HELD; tree <= last_release; tree++) begin
+      offset = STALL_LOWEST + (tree - STALL_FIRST_HELD - 1) / 2;
+      if (tree > STALL_FIRST_HELD) begin
+        release_edge += tree_time + ((tree % 2 == 1) ? offset : STALL_APART);
       end
       while (edge_count < release_edge) @(posedge clk_core);
-      $display("output stall: tree %0d released %0d cycles after the command%s", tree, edge_count - start,
-               (tree % 2 == 1) ? $sformatf(", aimed %0d cycles from the root write", offset) : "");
+      taken_before = output_taken;
       output_credit += STALL_TREE_BEATS;
+      stall_wait_beat(taken_before + 1, released[tree]);
+      if (tree % 2 == 1) begin
+        $display("output stall: tree %0d released %0d cycles after the command, %0d after tree %0d at the port, %0d cycles from the root write of tree %0d (aimed %0d)",
+                 tree, released[tree] - second_start, released[tree] - released[tree - 1], tree - 1,
+                 released[tree] - released[tree - 1] - tree_time, tree + 1, offset);
+      end else begin
+        $display("output stall: tree %0d released %0d cycles after the command", tree, released[tree] - second_start);
+      end
     end
 
+    // The tree two after the last release started from it, and leaves freely
     output_mode = OUTPUT_READY;
+    stall_wait_beat(base + first_beats + 3 + STALL_TREE_BEATS * (last_release + 2), last_edge);
+    $display("output stall: tree %0d left %0d cycles after the release of tree %0d", last_release + 2,
+             last_edge - released[last_release], last_release);
     while (output_checked < checked_beats) @(posedge clk_core);
     reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
     complete_command("SIGN_FORS with held output ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
@@ -2028,7 +2081,7 @@ module qujing_slh_tb;
       "scan": run_budget = 150000;
       "keygen256": run_budget = 600000;
       "sign256": run_budget = 600000;
-      "stall": run_budget = 450000;
+      "stall": run_budget = 600000;
       default: begin
         $display("unknown run %s", test_name);
         error_count++;
