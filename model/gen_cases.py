@@ -192,6 +192,35 @@ def keygen_256f():
     return case
 
 
+# Each remaining set once, for the check of the tree engines in tests/unit/tree. No bench run takes
+# them, because the 's' sets build trees of up to 512 leaves over millions of cycles.
+def keygen_at(short):
+    p = by_short_name(short)
+    case = Case(f"keygen_{short}")
+    key = Key(p, 1010 + p.code, zero_root=True)
+    case.segment(key.load_segment())
+    case.command(eng.LOAD_KEY, p.code)
+    result = case.command(eng.KEYGEN_LAYER, p.code, write=(p.d - 1, 0, 0), check_indices=True)
+    assert result.output_bytes() == key.pk[p.n:]
+    return case
+
+
+def keygen_128s():
+    return keygen_at("128s")
+
+
+def keygen_192f():
+    return keygen_at("192f")
+
+
+def keygen_192s():
+    return keygen_at("192s")
+
+
+def keygen_256s():
+    return keygen_at("256s")
+
+
 def sign_128f():
     p = by_short_name("128f")
     scheme = SlhDsa(p)
@@ -384,7 +413,7 @@ def sign_stall_128f():
 
 CASES = [keygen_128f, keygen_256f, sign_128f, sign_256s, verify_stages, verify_full_128s, verify_long_128f,
          verify_empty_128f, errors,
-         sign_stall_128f]
+         sign_stall_128f, keygen_128s, keygen_192f, keygen_192s, keygen_256s]
 
 
 def build_case(job):
