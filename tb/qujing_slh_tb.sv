@@ -2018,6 +2018,7 @@ module qujing_slh_tb;
     skew_ns = (period_ps / 4) / 1000.0;
 
     case (test_name)
+      "case": run_budget = 12000000;
       "workload": run_budget = 250000;
       "sign": run_budget = 1500000;
       "verify": run_budget = 800000;
@@ -2057,6 +2058,22 @@ module qujing_slh_tb;
   // Each run sits in a process of its own to keep the compiled code small
   bit run_started = 1'b0;
   bit run_finished = 1'b0;
+
+  // One case by name (+case=NAME), for checks run by hand outside the list
+  // of runs. A KEYGEN_LAYER at 192s takes about 9.6 million cycles.
+  initial begin
+    string name;
+    wait (run_started);
+    if (test_name == "case") begin
+      if (!$value$plusargs("case=%s", name)) begin
+        fail("run case needs +case=NAME");
+      end else begin
+        command_timeout = run_budget;
+        run_case(name);
+      end
+      run_finished = 1'b1;
+    end
+  end
 
   initial begin
     wait (run_started);
