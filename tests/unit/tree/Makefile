@@ -21,5 +21,5 @@ run: $(BUILD)/obj/bench
 $(BUILD)/obj/bench: $(addprefix $(ROOT)/,$(SOURCES)) tree_monitor.sv
 	mkdir -p $(BUILD)
 	cd $(ROOT) && verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module qujing_slh_tb \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  -Itb/models -Mdir $(BUILD)/obj -o bench $(SOURCES) tests/unit/tree/tree_monitor.sv
