@@ -22,7 +22,7 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then r
 
 .PHONY: cases model_test all synth floorplan pdn scan_swap global_place scan_stitch place picture \
   cts eco route route_eco fill final gds handoff abstract signoff \
-  checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci clean FORCE
+  checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad clean FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -145,7 +145,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(HANDOFF)/$(TOP).lef
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own_checks scan_flush check_abstract CHECK_DEF=$(BUILD)/final/$(TOP).def CHECK_DB=$(BUILD)/final/$(TOP).odb || status=1; \
+	$(MAKE) -k own_checks scan_flush check_abstract unit unit_bad CHECK_DEF=$(BUILD)/final/$(TOP).def CHECK_DB=$(BUILD)/final/$(TOP).odb || status=1; \
 	exit $$status
 
 # PICTURE
@@ -208,9 +208,32 @@ equiv_stitch: $(BUILD)/equiv/stitch/report.json
 equiv: equiv_synth equiv_stitch
 
 # CI
-ci: model_test checks equiv check_floorplan check_floorplan_bad
+ci: model_test checks equiv check_floorplan check_floorplan_bad unit_short unit_bad
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def
+
+# UNIT BENCHES
+# Every bench in tests/unit, a line each. CI leaves out the tree engine check,
+# which runs KEYGEN_LAYER at the 's' sets for about ten minutes.
+UNIT_BENCHES = masked periph ring sigver engine tree
+UNIT_SHORT = masked periph ring sigver engine
+
+unit:
+	tests/unit/run.sh $(UNIT_BENCHES)
+
+unit_short:
+	tests/unit/run.sh $(UNIT_SHORT)
+
+# A copy of the checkout whose round unit flips bit 0 of every round constant
+# must fail the ring bench, and the run with it.
+unit_bad:
+	rm -rf $(BUILD)/unit_bad && mkdir -p $(BUILD)/unit_bad
+	git ls-files rtl tb tests/unit tests/cases model design.json | tar -cf - -T - | tar -xf - -C $(BUILD)/unit_bad
+	sed -i 's/chi\[0\] ^ round_constant;/chi[0] ^ round_constant ^ 64'"'"'d1;/' $(BUILD)/unit_bad/rtl/slh_keccak_round.sv
+	grep -q "round_constant ^ 64'd1;" $(BUILD)/unit_bad/rtl/slh_keccak_round.sv
+	! $(BUILD)/unit_bad/tests/unit/run.sh ring > $(BUILD)/unit_bad/run.log
+	cat $(BUILD)/unit_bad/run.log
+	grep -q "^FAIL  ring" $(BUILD)/unit_bad/run.log
 
 # MODEL AND CASES
 cases:
