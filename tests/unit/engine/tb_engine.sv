@@ -103,6 +103,14 @@ module tb_engine;
     clk_ctrl_phase <= ~clk_ctrl_phase;
   end
 
+  // The design registers the phase pin once, so a control clock edge comes at
+  // the core edge after this register reads high.
+  logic phase_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    phase_seen <= clk_ctrl_phase;
+  end
+
   // CASE FILES
   logic [127:0] commands [0:4095];
   logic [75:0]  inputs [0:65535];
@@ -150,34 +158,66 @@ module tb_engine;
   end
 
   // AXI4-LITE MASTER
+  // The master drives and samples a quarter period after a core edge, in the
+  // last core cycle before a control clock edge. The control clock is gated
+  // from the core clock, so a write made at its edge can reach the design at
+  // that same edge.
+  localparam real SKEW_NS = 0.235;
+
+  task automatic ctrl_cycle();
+    do begin
+      @(posedge clk_core);
+      #(SKEW_NS);
+    end while (!phase_seen);
+  endtask
+
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
-    @(posedge dut.clk_ctrl);
-    s_axil_awaddr <= addr;
-    s_axil_awvalid <= 1'b1;
-    s_axil_wdata <= data;
-    s_axil_wstrb <= 4'hF;
-    s_axil_wvalid <= 1'b1;
-    s_axil_bready <= 1'b1;
-    do @(posedge dut.clk_ctrl); while (!(s_axil_awready && s_axil_awvalid));
-    s_axil_awvalid <= 1'b0;
-    while (s_axil_wvalid && !s_axil_wready) @(posedge dut.clk_ctrl);
-    s_axil_wvalid <= 1'b0;
-    while (!s_axil_bvalid) @(posedge dut.clk_ctrl);
-    @(posedge dut.clk_ctrl);
-    s_axil_bready <= 1'b0;
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    ctrl_cycle();
+    s_axil_awaddr = addr;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    do begin
+      address_done = s_axil_awvalid && s_axil_awready;
+      data_done = s_axil_wvalid && s_axil_wready;
+      response_done = s_axil_bvalid && s_axil_bready;
+      if (response_done && (s_axil_bresp !== 2'b00)) begin
+        $display("ERROR write to %h answered %b", addr, s_axil_bresp);
+        errors++;
+      end
+      ctrl_cycle();
+      if (address_done) s_axil_awvalid = 1'b0;
+      if (data_done) s_axil_wvalid = 1'b0;
+    end while (!response_done);
+    s_axil_bready = 1'b0;
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
-    @(posedge dut.clk_ctrl);
-    s_axil_araddr <= addr;
-    s_axil_arvalid <= 1'b1;
-    s_axil_rready <= 1'b1;
-    do @(posedge dut.clk_ctrl); while (!s_axil_arready);
-    s_axil_arvalid <= 1'b0;
-    while (!s_axil_rvalid) @(posedge dut.clk_ctrl);
-    data = s_axil_rdata;
-    @(posedge dut.clk_ctrl);
-    s_axil_rready <= 1'b0;
+    bit address_done;
+    bit response_done;
+    ctrl_cycle();
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    do begin
+      address_done = s_axil_arvalid && s_axil_arready;
+      response_done = s_axil_rvalid && s_axil_rready;
+      if (response_done) begin
+        data = s_axil_rdata;
+        if (s_axil_rresp !== 2'b00) begin
+          $display("ERROR read of %h answered %b", addr, s_axil_rresp);
+          errors++;
+        end
+      end
+      ctrl_cycle();
+      if (address_done) s_axil_arvalid = 1'b0;
+    end while (!response_done);
+    s_axil_rready = 1'b0;
   endtask
 
   // COMMANDS
@@ -217,7 +257,10 @@ module tb_engine;
       end
       start_cycle = cycle;
       reg_write(ADDR_COMMAND, {25'd0, command[122:120], command[127:124]});
-      while (!irq) @(posedge clk_core);
+      while (!irq) begin
+        @(posedge clk_core);
+        #(SKEW_NS);
+      end
       reg_read(ADDR_STATUS, status);
       reg_read(ADDR_CYCLES, cycles);
       reg_write(ADDR_IRQ_STATUS, 32'd3);
