@@ -220,11 +220,52 @@ module tb_engine;
     s_axil_rready = 1'b0;
   endtask
 
+  // WATCHDOG
+  longint cycle_limit = 0;
+
+  always @(posedge clk_core) begin
+    if (cycle_limit != 0 && cycle >= cycle_limit) begin
+      $display("FAIL %s did not finish in %0d core cycles (%0d output beats of %0d)", case_path, cycle_limit,
+               output_next, output_count);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // The model's estimate of a case is its line in index.txt, by default the
+  // one beside the case files.
+  function automatic longint case_estimate(input string path, input string index_path);
+    string  name;
+    string  entry;
+    longint estimate;
+    int     slash;
+    int     file;
+    slash = -1;
+    for (int position = 0; position < path.len(); position++) begin
+      if (path[position] == "/") slash = position;
+    end
+    name = path.substr(slash + 1, path.len() - 1);
+    if (index_path == "") begin
+      index_path = (slash < 0) ? "index.txt" : {path.substr(0, slash), "index.txt"};
+    end
+    file = $fopen(index_path, "r");
+    if (file == 0) return -1;
+    while ($fscanf(file, "%s %d", entry, estimate) == 2) begin
+      if (entry == name) begin
+        $fclose(file);
+        return estimate;
+      end
+    end
+    $fclose(file);
+    return -1;
+  endfunction
+
   // COMMANDS
   initial begin
     logic [31:0] value;
     int          command_total;
     int          index;
+    string       index_path;
+    longint      estimate;
     if (!$value$plusargs("case=%s", case_path)) begin
       case_path = "tests/cases/keygen_128f";
     end
@@ -234,6 +275,16 @@ module tb_engine;
     command_total = int'(commands[0]);
     input_count = int'(inputs[0]);
     output_count = int'(outputs[0]);
+
+    if (!$value$plusargs("index=%s", index_path)) begin
+      index_path = "";
+    end
+    estimate = case_estimate(case_path, index_path);
+    if (estimate < 0) begin
+      $display("FAIL %s has no cycle estimate in index.txt", case_path);
+      $fatal(1, "no cycle estimate");
+    end
+    cycle_limit = 4 * estimate + 100000;
 
     repeat (12) @(posedge clk_core);
     rst_core_n <= 1'b1;
@@ -307,6 +358,7 @@ module tb_engine;
       $display("PASS %s", case_path);
     end else begin
       $display("FAIL %s with %0d errors", case_path, errors);
+      $fatal(1, "%0d errors", errors);
     end
     $finish;
   end
