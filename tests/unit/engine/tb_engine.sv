@@ -103,6 +103,14 @@ module tb_engine;
     clk_ctrl_phase <= ~clk_ctrl_phase;
   end
 
+  // The design registers the phase pin once, so a control clock edge comes at
+  // the core edge after this register reads high.
+  logic phase_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    phase_seen <= clk_ctrl_phase;
+  end
+
   // CASE FILES
   logic [127:0] commands [0:4095];
   logic [75:0]  inputs [0:65535];
@@ -150,41 +158,114 @@ module tb_engine;
   end
 
   // AXI4-LITE MASTER
+  // The master drives and samples a quarter period after a core edge, in the
+  // last core cycle before a control clock edge. The control clock is gated
+  // from the core clock, so a write made at its edge can reach the design at
+  // that same edge.
+  localparam real SKEW_NS = 0.235;
+
+  task automatic ctrl_cycle();
+    do begin
+      @(posedge clk_core);
+      #(SKEW_NS);
+    end while (!phase_seen);
+  endtask
+
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
-    @(posedge dut.clk_ctrl);
-    s_axil_awaddr <= addr;
-    s_axil_awvalid <= 1'b1;
-    s_axil_wdata <= data;
-    s_axil_wstrb <= 4'hF;
-    s_axil_wvalid <= 1'b1;
-    s_axil_bready <= 1'b1;
-    do @(posedge dut.clk_ctrl); while (!(s_axil_awready && s_axil_awvalid));
-    s_axil_awvalid <= 1'b0;
-    while (s_axil_wvalid && !s_axil_wready) @(posedge dut.clk_ctrl);
-    s_axil_wvalid <= 1'b0;
-    while (!s_axil_bvalid) @(posedge dut.clk_ctrl);
-    @(posedge dut.clk_ctrl);
-    s_axil_bready <= 1'b0;
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    ctrl_cycle();
+    s_axil_awaddr = addr;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    do begin
+      address_done = s_axil_awvalid && s_axil_awready;
+      data_done = s_axil_wvalid && s_axil_wready;
+      response_done = s_axil_bvalid && s_axil_bready;
+      if (response_done && (s_axil_bresp !== 2'b00)) begin
+        $display("ERROR write to %h answered %b", addr, s_axil_bresp);
+        errors++;
+      end
+      ctrl_cycle();
+      if (address_done) s_axil_awvalid = 1'b0;
+      if (data_done) s_axil_wvalid = 1'b0;
+    end while (!response_done);
+    s_axil_bready = 1'b0;
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
-    @(posedge dut.clk_ctrl);
-    s_axil_araddr <= addr;
-    s_axil_arvalid <= 1'b1;
-    s_axil_rready <= 1'b1;
-    do @(posedge dut.clk_ctrl); while (!s_axil_arready);
-    s_axil_arvalid <= 1'b0;
-    while (!s_axil_rvalid) @(posedge dut.clk_ctrl);
-    data = s_axil_rdata;
-    @(posedge dut.clk_ctrl);
-    s_axil_rready <= 1'b0;
+    bit address_done;
+    bit response_done;
+    ctrl_cycle();
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    do begin
+      address_done = s_axil_arvalid && s_axil_arready;
+      response_done = s_axil_rvalid && s_axil_rready;
+      if (response_done) begin
+        data = s_axil_rdata;
+        if (s_axil_rresp !== 2'b00) begin
+          $display("ERROR read of %h answered %b", addr, s_axil_rresp);
+          errors++;
+        end
+      end
+      ctrl_cycle();
+      if (address_done) s_axil_arvalid = 1'b0;
+    end while (!response_done);
+    s_axil_rready = 1'b0;
   endtask
+
+  // WATCHDOG
+  longint cycle_limit = 0;
+
+  always @(posedge clk_core) begin
+    if (cycle_limit != 0 && cycle >= cycle_limit) begin
+      $display("FAIL %s did not finish in %0d core cycles (%0d output beats of %0d)", case_path, cycle_limit,
+               output_next, output_count);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // The model's estimate of a case is its line in index.txt, by default the
+  // one beside the case files.
+  function automatic longint case_estimate(input string path, input string index_path);
+    string  name;
+    string  entry;
+    longint estimate;
+    int     slash;
+    int     file;
+    slash = -1;
+    for (int position = 0; position < path.len(); position++) begin
+      if (path[position] == "/") slash = position;
+    end
+    name = path.substr(slash + 1, path.len() - 1);
+    if (index_path == "") begin
+      index_path = (slash < 0) ? "index.txt" : {path.substr(0, slash), "index.txt"};
+    end
+    file = $fopen(index_path, "r");
+    if (file == 0) return -1;
+    while ($fscanf(file, "%s %d", entry, estimate) == 2) begin
+      if (entry == name) begin
+        $fclose(file);
+        return estimate;
+      end
+    end
+    $fclose(file);
+    return -1;
+  endfunction
 
   // COMMANDS
   initial begin
     logic [31:0] value;
     int          command_total;
     int          index;
+    string       index_path;
+    longint      estimate;
     if (!$value$plusargs("case=%s", case_path)) begin
       case_path = "tests/cases/keygen_128f";
     end
@@ -194,6 +275,16 @@ module tb_engine;
     command_total = int'(commands[0]);
     input_count = int'(inputs[0]);
     output_count = int'(outputs[0]);
+
+    if (!$value$plusargs("index=%s", index_path)) begin
+      index_path = "";
+    end
+    estimate = case_estimate(case_path, index_path);
+    if (estimate < 0) begin
+      $display("FAIL %s has no cycle estimate in index.txt", case_path);
+      $fatal(1, "no cycle estimate");
+    end
+    cycle_limit = 4 * estimate + 100000;
 
     repeat (12) @(posedge clk_core);
     rst_core_n <= 1'b1;
@@ -217,7 +308,10 @@ module tb_engine;
       end
       start_cycle = cycle;
       reg_write(ADDR_COMMAND, {25'd0, command[122:120], command[127:124]});
-      while (!irq) @(posedge clk_core);
+      while (!irq) begin
+        @(posedge clk_core);
+        #(SKEW_NS);
+      end
       reg_read(ADDR_STATUS, status);
       reg_read(ADDR_CYCLES, cycles);
       reg_write(ADDR_IRQ_STATUS, 32'd3);
@@ -264,6 +358,7 @@ module tb_engine;
       $display("PASS %s", case_path);
     end else begin
       $display("FAIL %s with %0d errors", case_path, errors);
+      $fatal(1, "%0d errors", errors);
     end
     $finish;
   end
