@@ -79,8 +79,7 @@
       "+test=clocks +seed=11",
       "+test=scan +seed=5",
       "+test=keygen256",
-      "+test=sign256",
-      "+test=stall"
+      "+test=sign256"
     ]
   },
   "spec": "doc/interface.rst",

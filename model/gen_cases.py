@@ -236,19 +236,33 @@ def sign_128f():
             break
     assert 0 in sig.layer_digits(scheme, 0) and sig.leaves == [0, 2]
 
+    # The bench aims the secret of leaf 0 of odd trees from 3 on at a root
+    # write in node buffer 0. An odd tree that signs leaf 0 keeps it in buffer 1.
+    for count in range(1000):
+        held = pure_message(b"held output %d" % count)
+        r = scheme.prf_msg(key.sk_prf, key.pk_seed, held)
+        md, _, _ = scheme.split_digest(scheme.h_msg(r, key.pk_seed, key.pk_root, held))
+        if all(index != 0 for index in scheme.fors_indices(md)[3::2]):
+            break
+
     case.segment(key.load_segment())
     case.command(eng.LOAD_KEY, p.code)
     case.segment(key.pk_seed)
     case.segment(sig.message)
     case.segment(sig.message)
     case.command(eng.SIGN_FORS, p.code, check_indices=True)
-    for _ in range(2):
-        case.command(eng.SIGN_LAYER, p.code, check_indices=True)
+    case.command(eng.SIGN_LAYER, p.code, check_indices=True)
 
-    expected = sig.r + sig.fors + b"".join(sig.layers)
+    expected = sig.r + sig.fors + sig.layers[0]
     produced = b"".join(data.to_bytes(8, "little") for data, _ in case.output)
     assert produced == expected
     assert produced == scheme.sign_internal(sig.message, key.sk)[:len(expected)]
+
+    case.segment(key.pk_seed)
+    case.segment(held)
+    case.segment(held)
+    case.command(eng.SIGN_FORS, p.code, check_indices=True)
+    assert all(case.engine.fors_indices[tree] != 0 for tree in range(3, p.k, 2))
     return case
 
 
@@ -393,24 +407,6 @@ def errors():
     return case
 
 
-def sign_stall_128f():
-    p = by_short_name("128f")
-    case = Case("sign_stall_128f")
-    key = Key(p, 1008)
-    case.segment(key.load_segment())
-    case.command(eng.LOAD_KEY, p.code)
-    for text in (b"fill", b"held output"):
-        message = pure_message(text)
-        case.segment(key.pk_seed)
-        case.segment(message)
-        case.segment(message)
-        case.command(eng.SIGN_FORS, p.code, check_indices=True)
-    # The bench aims the secret of leaf 0 of odd trees from 9 on at a root
-    # write in node buffer 0. An odd tree that signs leaf 0 keeps it in buffer 1.
-    assert all(case.engine.fors_indices[tree] != 0 for tree in range(9, p.k, 2))
-    return case
-
-
 # The node to sign and the node to check are lost at a core reset, and the
 # bench runs these two cases right after one. Layer d-1 and tree 0 sign under
 # PK.root, so the VERIFY_LAYER of the zero node's signature is valid.
@@ -477,9 +473,8 @@ def key_across_sets():
 
 
 CASES = [keygen_128f, keygen_256f, sign_128f, sign_256s, verify_stages, verify_full_128s, verify_long_128f,
-         verify_empty_128f, errors,
-         sign_stall_128f, sign_reset_128f, verify_reset_128f, key_across_sets, keygen_128s, keygen_192f,
-         keygen_192s, keygen_256s]
+         verify_empty_128f, errors, sign_reset_128f, verify_reset_128f, key_across_sets, keygen_128s,
+         keygen_192f, keygen_192s, keygen_256s]
 
 
 def build_case(job):

@@ -999,7 +999,6 @@ module qujing_slh_tb;
   // COMMANDS
   longint command_accept_edge = 0;
   longint command_cycles = 0;
-  bit     hold_output_in_fors = 1'b0;
   bit     case_waits_outputs = 1'b1;
   longint last_keygen_cycles = 0;
   longint command_timeout = 600000;
@@ -1017,9 +1016,6 @@ module qujing_slh_tb;
       reg_write(ADDR_TREE_LO, word[31:0]);
       reg_write(ADDR_TREE_HI, word[63:32]);
       reg_write(ADDR_LEAF, {16'd0, word[111:96]});
-    end
-    if (hold_output_in_fors) begin
-      output_mode = (word[127:124] == OP_SIGN_FORS) ? OUTPUT_HELD : OUTPUT_RANDOM;
     end
     write_command(word[127:124], word[122:120]);
   endtask
@@ -1358,37 +1354,145 @@ module qujing_slh_tb;
   endtask
 
   // SIGN RUN (DR-2, DR-3)
-  // SIGN_FORS starts after a core reset with the entropy port silent and
-  // must wait. Entropy then arrives slowly until the PRNG is seeded. The
-  // output is held back for the whole FORS stage and drained at random while
-  // the layers run, so the output buffers fill up.
+  // The first SIGN_FORS starts after a core reset with the entropy port
+  // silent and must wait. Entropy then arrives slowly until the PRNG is
+  // seeded. R and the first trees leave as they come, which times the tree
+  // period at the port, and the rest stays in the output buffers with the
+  // layer 0 signature of the SIGN_LAYER after it.
+  //
+  // The buffers then hold 496 beats, and an item is pushed only while they
+  // hold at most 508, so R and all but the last item of tree 0 of the second
+  // SIGN_FORS go in and every later tree waits for beats that the bench
+  // takes. The leaf secrets of tree j + 2 start when tree j is pushed, so at
+  // odd j the release of its last item aims the leaf 0 secret of tree j + 2
+  // at the root of tree j + 1, which the ring writes to the same node buffer.
+  // Even trees are released later, so that the next tree starts on an idle
+  // ring. Releases are spaced by the measured tree period, and the aim steps
+  // through a window of offsets, one for each odd tree. A core reset ends the
+  // second command once the tree two after the last release has been checked.
+  localparam int     SIGN_ABSENT_WAIT = 3000;   // core cycles
+  localparam int     STALL_TREE_BEATS = 14;
+  localparam int     STALL_TIMED_TREES = 3;     // trees of the first SIGN_FORS timed at the port
+  localparam longint STALL_MARGIN = 500;        // core cycles
+  localparam longint STALL_APART = 200;         // core cycles
+  localparam int     STALL_LOWEST = 0;          // first offset of the window
+  localparam int     STALL_PAIRS = 7;
+
+  // With one round unit a tree's root is written 76 cycles after the first
+  // leaf secret of the next tree when the masked core runs freely: the last
+  // leaf's F and six H on the ring outlast one masked permutation by that much.
+  // The port cannot show this, so the window is centred on it.
+  localparam longint STALL_CLIMB = 76;
+
+  task automatic stall_wait_beat(input longint count, output longint taken_edge);
+    while (output_taken < count) @(posedge clk_core);
+    taken_edge = edge_count;
+  endtask
+
   task automatic test_sign();
     logic [31:0] status;
     longint entropy_first;
+    longint base;
+    longint seeded_edge;
+    longint second_start;
+    longint timed [STALL_TIMED_TREES];
+    longint released [2 * STALL_PAIRS];
+    longint period;
+    longint tree_time;
+    longint release_edge;
+    longint taken_before;
+    longint held_beats;
+    longint checked_beats;
+    longint last_edge;
+    int fors_index;
+    int last_release;
+    int offset;
+
+    // First SIGN_FORS without entropy
     entropy_mode = ENTROPY_ABSENT;
     reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
     wait_release(1'b1);
     entropy_first = entropy_taken;
-    hold_output_in_fors = 1'b1;
     prepare_case("sign_128f");
     run_words(0, {1'b0, OP_SIGN_FORS});
-    issue_command(case_stop);
-    wait_edges(3000);
+    fors_index = case_stop;
+    base = output_taken;
+    output_credit = 2 + STALL_TREE_BEATS * STALL_TIMED_TREES;
+    output_mode = OUTPUT_COUNTED;
+    issue_command(fors_index);
+    wait_edges(SIGN_ABSENT_WAIT);
     read_status(status);
     if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_SEEDED] !== 1'b0 || irq !== 1'b0) begin
       fail($sformatf("SIGN_FORS without entropy: STATUS is %h, expected BUSY high and SEEDED low", status));
     end
     entropy_mode = ENTROPY_SLOW;
     wait_status(STATUS_SEEDED, 1'b1, 2000, "reseed from a slow entropy port");
+    seeded_edge = edge_count;
     entropy_mode = ENTROPY_ALWAYS;
-    finish_command(case_stop);
-    run_words(case_stop + 1, RUN_TO_END);
-    hold_output_in_fors = 1'b0;
-    output_mode = OUTPUT_READY;
+
+    // R and the first trees leave as they come
+    fork
+      finish_command(fors_index);
+      for (int tree = 0; tree < STALL_TIMED_TREES; tree++) begin
+        stall_wait_beat(base + 3 + STALL_TREE_BEATS * tree, timed[tree]);
+      end
+    join
+    for (int tree = 0; tree < STALL_TIMED_TREES; tree++) begin
+      $display("output stall: tree %0d of the first SIGN_FORS left %0d cycles after SEEDED was read", tree,
+               timed[tree] - seeded_edge);
+    end
+    period = (timed[STALL_TIMED_TREES - 1] - timed[0]) / (STALL_TIMED_TREES - 1);
+    tree_time = period + STALL_CLIMB;
+    $display("output stall: tree period %0d cycles at the port, %0d from a first secret to its root", period,
+             tree_time);
+
+    // Layer 0 signs the FORS key and its signature stays in the buffers
+    issue_command(fors_index + 1);
+    finish_command(fors_index + 1);
 
     // Reseeds over SIGN_FORS (k trees of 2^a leaves and one PRF_msg block)
-    // and two SIGN_LAYER commands at 128f (2^h' leaves of len chains each)
-    check_entropy_beats("sign run", entropy_first, 33 * 64 + 1 + 2 * 8 * 35);
+    // and one SIGN_LAYER at 128f (2^h' leaves of len chains each)
+    check_entropy_beats("sign run", entropy_first, 33 * 64 + 1 + 8 * 35);
+
+    // Second SIGN_FORS against full buffers
+    held_beats = longint'(case_words[command_positions[fors_index]][87:64])
+               + longint'(case_words[command_positions[fors_index + 1]][87:64]);
+    last_release = 2 * STALL_PAIRS - 1;
+    checked_beats = held_beats + 2 + STALL_TREE_BEATS * (last_release + 3);
+    issue_command(fors_index + 2);
+    second_start = command_accept_edge;
+
+    // Tree 0 goes once the masked core has finished tree 1, so that tree 2
+    // starts from its release. Its time is predicted from the first command.
+    release_edge = second_start + timed[0] - seeded_edge + period + STALL_MARGIN;
+    for (int tree = 0; tree <= last_release; tree++) begin
+      offset = STALL_LOWEST + (tree - 1) / 2;
+      if (tree > 0) begin
+        release_edge += tree_time + ((tree % 2 == 1) ? offset : STALL_APART);
+      end
+      while (edge_count < release_edge) @(posedge clk_core);
+      taken_before = output_taken;
+      output_credit += STALL_TREE_BEATS;
+      stall_wait_beat(taken_before + 1, released[tree]);
+      if (tree % 2 == 1) begin
+        $display("output stall: tree %0d released %0d cycles after the command, %0d after tree %0d at the port, %0d cycles from the root write of tree %0d (aimed %0d)",
+                 tree, released[tree] - second_start, released[tree] - released[tree - 1], tree - 1,
+                 released[tree] - released[tree - 1] - tree_time, tree + 1, offset);
+      end else begin
+        $display("output stall: tree %0d released %0d cycles after the command", tree, released[tree] - second_start);
+      end
+    end
+
+    // The tree two after the last release started from it and leaves freely,
+    // and the rest is drained at random
+    output_mode = OUTPUT_READY;
+    stall_wait_beat(base + held_beats + 3 + STALL_TREE_BEATS * (last_release + 2), last_edge);
+    $display("output stall: tree %0d left %0d cycles after the release of tree %0d", last_release + 2,
+             last_edge - released[last_release], last_release);
+    output_mode = OUTPUT_RANDOM;
+    while (output_checked < checked_beats) @(posedge clk_core);
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    complete_command("SIGN_FORS against full output buffers ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
   endtask
 
   // VERIFY RUN (DR-1)
@@ -1983,118 +2087,6 @@ module qujing_slh_tb;
     run_case("keygen_256f");
   endtask
 
-  // OUTPUT STALL RUN
-  // The first SIGN_FORS of the case stays in the output buffers, so each
-  // tree's SIG_FORS items in the second wait for beats that the bench takes.
-  // The leaf secrets of tree j + 2 start when tree j is pushed, so at odd j
-  // the release of its last item aims the leaf 0 secret of tree j + 2 at the
-  // root of tree j + 1, which the ring writes to the same node buffer. Even
-  // trees are released later, so that the next tree starts on an idle ring.
-  // Releases are spaced by the tree period that the output port shows while
-  // the first SIGN_FORS runs freely, and the aim steps through a window of
-  // offsets, one for each odd tree. A core reset ends the second command once
-  // the tree two after the last release has been checked.
-  localparam int     STALL_TREE_BEATS = 14;
-  localparam int     STALL_TIMED_TREES = 3;     // trees of the first SIGN_FORS timed at the port
-  localparam int     STALL_FIRST_HELD = 6;
-  localparam int     STALL_FIRST_CREDIT = 8;
-  localparam longint STALL_MARGIN = 500;        // core cycles
-  localparam longint STALL_APART = 200;         // core cycles
-  localparam int     STALL_LOWEST = -3;         // first offset of the window
-  localparam int     STALL_PAIRS = 10;
-
-  // With one round unit a tree's root is written 76 cycles after the first
-  // leaf secret of the next tree when the masked core runs freely: the last
-  // leaf's F and six H on the ring outlast one masked permutation by that much.
-  // The port cannot show this, so the window is centred on it.
-  localparam longint STALL_CLIMB = 76;
-
-  task automatic stall_wait_beat(input longint count, output longint taken_edge);
-    while (output_taken < count) @(posedge clk_core);
-    taken_edge = edge_count;
-  endtask
-
-  task automatic test_stall();
-    longint base;
-    longint first_start;
-    longint second_start;
-    longint timed [STALL_TIMED_TREES];
-    longint released [40];
-    longint period;
-    longint tree_time;
-    longint release_edge;
-    longint taken_before;
-    longint first_beats;
-    longint checked_beats;
-    longint last_edge;
-    int last_release;
-    int offset;
-
-    // First SIGN_FORS: R and the first trees leave as they come
-    prepare_case("sign_stall_128f");
-    run_words(0, {1'b0, OP_SIGN_FORS});
-    base = output_taken;
-    output_credit = 2 + STALL_TREE_BEATS * STALL_TIMED_TREES;
-    output_mode = OUTPUT_COUNTED;
-    issue_command(case_stop);
-    first_start = command_accept_edge;
-    fork
-      finish_command(case_stop);
-      for (int tree = 0; tree < STALL_TIMED_TREES; tree++) begin
-        stall_wait_beat(base + 3 + STALL_TREE_BEATS * tree, timed[tree]);
-      end
-    join
-    for (int tree = 0; tree < STALL_TIMED_TREES; tree++) begin
-      $display("output stall: tree %0d of the first SIGN_FORS left %0d cycles after the command", tree,
-               timed[tree] - first_start);
-    end
-    period = (timed[STALL_TIMED_TREES - 1] - timed[0]) / (STALL_TIMED_TREES - 1);
-    tree_time = period + STALL_CLIMB;
-    $display("output stall: tree period %0d cycles at the port, %0d from a first secret to its root", period,
-             tree_time);
-
-    // The first SIGN_FORS leaves 420 beats in the buffers, and an item is
-    // pushed only while they hold at most 508. R and trees 0 to 5 of the
-    // second bring them to 506 and tree 6 pushes two items, so 8 beats taken
-    // now let tree 6 push all but its last item.
-    first_beats = longint'(case_words[command_positions[case_stop]][87:64]);
-    last_release = STALL_FIRST_HELD + 2 * STALL_PAIRS - 1;
-    checked_beats = first_beats + 2 + STALL_TREE_BEATS * (last_release + 3);
-    issue_command(case_stop + 1);
-    second_start = command_accept_edge;
-    output_credit = STALL_FIRST_CREDIT;
-
-    // Tree 6 goes once the masked core has finished tree 7, so that tree 8
-    // starts from its release. Its time is predicted from the first command.
-    release_edge = second_start + timed[0] - first_start + period * (STALL_FIRST_HELD + 1) + STALL_MARGIN;
-    for (int tree = STALL_FIRST_HELD; tree <= last_release; tree++) begin
-      offset = STALL_LOWEST + (tree - STALL_FIRST_HELD - 1) / 2;
-      if (tree > STALL_FIRST_HELD) begin
-        release_edge += tree_time + ((tree % 2 == 1) ? offset : STALL_APART);
-      end
-      while (edge_count < release_edge) @(posedge clk_core);
-      taken_before = output_taken;
-      output_credit += STALL_TREE_BEATS;
-      stall_wait_beat(taken_before + 1, released[tree]);
-      if (tree % 2 == 1) begin
-        $display("output stall: tree %0d released %0d cycles after the command, %0d after tree %0d at the port, %0d cycles from the root write of tree %0d (aimed %0d)",
-                 tree, released[tree] - second_start, released[tree] - released[tree - 1], tree - 1,
-                 released[tree] - released[tree - 1] - tree_time, tree + 1, offset);
-      end else begin
-        $display("output stall: tree %0d released %0d cycles after the command", tree, released[tree] - second_start);
-      end
-    end
-
-    // The tree two after the last release started from it, and leaves freely
-    output_mode = OUTPUT_READY;
-    stall_wait_beat(base + first_beats + 3 + STALL_TREE_BEATS * (last_release + 2), last_edge);
-    $display("output stall: tree %0d left %0d cycles after the release of tree %0d", last_release + 2,
-             last_edge - released[last_release], last_release);
-    while (output_checked < checked_beats) @(posedge clk_core);
-    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
-    complete_command("SIGN_FORS with held output ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
-  endtask
-
   // RUN SELECTION
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -2116,7 +2108,7 @@ module qujing_slh_tb;
     case (test_name)
       "case": run_budget = 12000000;
       "workload": run_budget = 250000;
-      "sign": run_budget = 1500000;
+      "sign": run_budget = 900000;
       "verify": run_budget = 800000;
       "stream": run_budget = 400000;
       "errors": run_budget = 300000;
@@ -2125,7 +2117,6 @@ module qujing_slh_tb;
       "scan": run_budget = 150000;
       "keygen256": run_budget = 600000;
       "sign256": run_budget = 600000;
-      "stall": run_budget = 600000;
       default: begin
         $display("unknown run %s", test_name);
         error_count++;
@@ -2250,14 +2241,6 @@ module qujing_slh_tb;
     wait (run_started);
     if (test_name == "sign256") begin
       test_sign256();
-      run_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "stall") begin
-      test_stall();
       run_finished = 1'b1;
     end
   end

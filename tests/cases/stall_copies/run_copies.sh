@@ -1,6 +1,7 @@
 #!/bin/bash
-# Runs test=stall on each timing copy of the RTL, with and without the
-# masked-result mutant, and prints a line per copy.
+# Runs the stall part of the bench on each timing copy of the RTL, with and
+# without the masked-result mutant, and prints a line per copy. The bench of
+# release 1.1 has it in test=stall, the current bench in test=sign.
 set -u
 
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
@@ -12,9 +13,13 @@ copies=${COPIES:-"none sign_start secret_late output_item tree_node"}
 
 mkdir -p "$work"
 
+run_of() {
+  if [ "$1" = old ]; then echo stall; else echo sign; fi
+}
+
 # SCRATCH TREE
 # A copy of the working tree with the copy's patch, the mutant if asked,
-# and a design.json that keeps only the stall run.
+# and a design.json that keeps only the run with the stall part.
 make_tree() {
   local tree=$1 copy=$2 mutant=$3 bench=$4
   rm -rf "$tree"
@@ -26,14 +31,16 @@ make_tree() {
   if [ "$mutant" = yes ]; then
     patch -s -p1 -d "$tree" < "$here/masked_buffer_mutant.patch" || return 1
   fi
+  # The bench of release 1.1 reads the cases of its own commit
   if [ "$bench" = old ]; then
     git -C "$root" show "$old_commit:tb/qujing_slh_tb.sv" > "$tree/tb/qujing_slh_tb.sv"
+    git -C "$root" archive "$old_commit" tests/cases | tar -x -C "$tree"
   fi
-  python3 - "$tree/design.json" <<'PY'
+  python3 - "$tree/design.json" "$(run_of "$bench")" <<'PY'
 import json, sys
-path = sys.argv[1]
+path, run = sys.argv[1:3]
 design = json.load(open(path))
-design["bench"]["plusargs"] = ["+test=stall"]
+design["bench"]["plusargs"] = ["+test=" + run]
 json.dump(design, open(path, "w"), indent=2)
 PY
 }
@@ -46,7 +53,7 @@ run_one() {
   make_tree "$tree" "$copy" "$mutant" "$bench" || { echo "$name PATCH_FAILED" > "$work/$name.result"; return; }
   (cd "$tree" && signoff run signoff/qujing_slh.toml --only design,bench --out build/signoff/stall > "$work/$name.log" 2>&1)
   local log
-  log=$(ls "$tree"/build/signoff/stall/bench/run.test=stall.log 2>/dev/null)
+  log=$(ls "$tree"/build/signoff/stall/bench/run.test=$(run_of "$bench").log 2>/dev/null)
   if [ -n "$log" ] && grep -q "^BENCH PASS" "$log"; then
     echo "$name PASS" > "$work/$name.result"
   elif [ -n "$log" ] && grep -q "^BENCH FAIL" "$log"; then
