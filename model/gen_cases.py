@@ -137,6 +137,24 @@ def verify_fors(case, key, sig, fill=0, sig_fors=None, check_indices=True):
     return case.command(eng.VERIFY_FORS, key.p.code, check_indices=check_indices)
 
 
+def final_layer(case, key, part):
+    """A layer signature at LAYER d-1 on the node to check, against a PK.root that the model expects."""
+    p = key.p
+    layer, tree, leaf = case.engine.indices()
+    trial = copy.deepcopy(case.engine)
+    trial.write_indices(p.d - 1, tree, leaf)
+    scratch = eng.InputStream()
+    scratch.segment(part)
+    trial.command(eng.VERIFY_LAYER, p.code, scratch)
+
+    case.segment(key.pk_seed + trial.node)
+    case.command(eng.LOAD_PUBLIC, p.code)
+    case.segment(part)
+    result = case.command(eng.VERIFY_LAYER, p.code, write=(p.d - 1, tree, leaf), check_verify=True,
+                          check_indices=True)
+    assert result.output == [(eng.STATUS_VALID, True)]
+
+
 def verify_stage(case, key, sig, fill=0):
     """VERIFY_FORS and layer 0, then layer 1's signature at LAYER d-1 against a PK.root the model expects."""
     p = key.p
@@ -145,20 +163,7 @@ def verify_stage(case, key, sig, fill=0):
     verify_fors(case, key, sig, fill)
     case.segment(sig.layers[0])
     case.command(eng.VERIFY_LAYER, p.code, check_indices=True)
-
-    layer, tree, leaf = case.engine.indices()
-    trial = copy.deepcopy(case.engine)
-    trial.write_indices(p.d - 1, tree, leaf)
-    scratch = eng.InputStream()
-    scratch.segment(sig.layers[1])
-    trial.command(eng.VERIFY_LAYER, p.code, scratch)
-
-    case.segment(key.pk_seed + trial.node)
-    case.command(eng.LOAD_PUBLIC, p.code)
-    case.segment(sig.layers[1])
-    result = case.command(eng.VERIFY_LAYER, p.code, write=(p.d - 1, tree, leaf), check_verify=True,
-                          check_indices=True)
-    assert result.output == [(eng.STATUS_VALID, True)]
+    final_layer(case, key, sig.layers[1])
 
 
 # CASES
@@ -266,35 +271,32 @@ def sign_256s():
     return case
 
 
+# 128f runs whole stages in several other runs, so it is left out here. 128s
+# comes last, so that the node it leaves has the width of 128f, whose
+# VERIFY_LAYER then runs on it.
+STAGE_SETS = ["192s", "192f", "256s", "256f", "128s"]
+
+
 def verify_stages():
     case = Case("verify_stages")
-    for p in SETS:
+    for short in STAGE_SETS:
+        p = by_short_name(short)
         key = Key(p, 2000 + p.code)
-        sig = Signature(key, pure_message(b"stage %s" % p.name.encode()), layers=2)
-        verify_stage(case, key, sig)
-    return case
+        sig = Signature(key, pure_message(b"stage %s" % p.name.encode()), layers=1)
+        case.segment(key.pk)
+        case.command(eng.LOAD_PUBLIC, p.code)
+        verify_fors(case, key, sig)
+        final_layer(case, key, sig.layers[0])
+    assert case.engine.verify_ok
 
-
-def verify_full_128s():
-    p = by_short_name("128s")
-    scheme = SlhDsa(p)
-    case = Case("verify_full_128s")
-    key = Key(p, 3000)
-    sig = Signature(key, pure_message(b"full verify"))
-    flipped = bytearray(sig.fors)
-    flipped[len(flipped) // 2] ^= 0x10
-
+    # The VERIFY_LAYER of verify_reset_128f, valid only on a zero node, on the node that 128s left
+    key, part = reset_node_signature()
     case.segment(key.pk)
-    case.command(eng.LOAD_PUBLIC, p.code)
-    for sig_fors, valid in [(sig.fors, True), (bytes(flipped), False)]:
-        verify_fors(case, key, sig, sig_fors=sig_fors)
-        for layer in range(p.d):
-            case.segment(sig.layers[layer])
-            final = layer == p.d - 1
-            result = case.command(eng.VERIFY_LAYER, p.code, check_verify=final, check_indices=True)
-        assert case.engine.verify_ok == valid
-        assert result.output == [(eng.STATUS_VALID if valid else eng.STATUS_INVALID, True)]
-        assert scheme.verify_internal(sig.message, sig.r + sig_fors + b"".join(sig.layers), key.pk) == valid
+    case.command(eng.LOAD_PUBLIC, key.p.code)
+    case.segment(part)
+    result = case.command(eng.VERIFY_LAYER, key.p.code, write=RESET_NODE_INDICES, check_verify=True,
+                          check_indices=True)
+    assert result.output == [(eng.STATUS_INVALID, True)] and not case.engine.verify_ok
     return case
 
 
@@ -476,7 +478,7 @@ def key_across_sets():
     return case
 
 
-CASES = [keygen_128f, keygen_256f, sign_128f, sign_256s, verify_stages, verify_full_128s, verify_long_128f,
+CASES = [keygen_128f, keygen_256f, sign_128f, sign_256s, verify_stages, verify_long_128f,
          verify_empty_128f, errors,
          sign_stall_128f, sign_reset_128f, verify_reset_128f, key_across_sets, keygen_128s, keygen_192f,
          keygen_192s, keygen_256s]

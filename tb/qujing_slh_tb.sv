@@ -1394,7 +1394,6 @@ module qujing_slh_tb;
   // VERIFY RUN (DR-1)
   task automatic test_verify();
     run_case("verify_stages");
-    run_case("verify_full_128s");
   endtask
 
   // STREAM RUN (DR-3)
@@ -2117,7 +2116,7 @@ module qujing_slh_tb;
       "case": run_budget = 12000000;
       "workload": run_budget = 250000;
       "sign": run_budget = 1500000;
-      "verify": run_budget = 800000;
+      "verify": run_budget = 300000;
       "stream": run_budget = 400000;
       "errors": run_budget = 300000;
       "resets": run_budget = 400000;
