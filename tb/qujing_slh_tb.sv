@@ -1954,10 +1954,13 @@ module qujing_slh_tb;
 
   // 256-BIT SET RUNS
   // A SIGN_LAYER at 256s builds a tree of 256 leaves over millions of cycles.
-  // It is ended by a core reset once a tree of 16 leaves (the 256f height,
-  // about 393,000 cycles with one round unit) would have been pushed, and
-  // every beat that leaves before then must be the model's.
-  localparam longint SIGN_256S_WAIT = 450000;   // core cycles
+  // It is ended by a core reset once a tree of 16 leaves (the 256f height)
+  // would have been pushed, and every beat that leaves before then must be
+  // the model's. With one round unit such a tree ends 393,700 cycles after
+  // the command. No 256s command shows the sign controller's tree height
+  // sooner, and SIGN_FORS puts out only R before its first tree of 16,384
+  // leaves is done.
+  localparam longint SIGN_256S_WAIT = 405000;   // core cycles
 
   task automatic test_sign256();
     longint start;
@@ -2123,7 +2126,7 @@ module qujing_slh_tb;
       "clocks": run_budget = 150000;
       "scan": run_budget = 150000;
       "keygen256": run_budget = 600000;
-      "sign256": run_budget = 600000;
+      "sign256": run_budget = 500000;
       "stall": run_budget = 600000;
       default: begin
         $display("unknown run %s", test_name);
