@@ -78,7 +78,6 @@
       "+test=resets +seed=7",
       "+test=clocks +seed=11",
       "+test=scan +seed=5",
-      "+test=keygen256",
       "+test=sign256",
       "+test=stall"
     ]

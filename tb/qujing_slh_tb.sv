@@ -1952,7 +1952,7 @@ module qujing_slh_tb;
     scan_noise = 1'b0;
   endtask
 
-  // 256-BIT SET RUNS
+  // 256S SIGN RUN
   // A SIGN_LAYER at 256s builds a tree of 256 leaves over millions of cycles.
   // It is ended by a core reset once a tree of 16 leaves (the 256f height)
   // would have been pushed, and every beat that leaves before then must be
@@ -1978,11 +1978,6 @@ module qujing_slh_tb;
       reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
       complete_command("SIGN_LAYER at 256s ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
     end
-  endtask
-
-  // The root of a 256f tree sits at a height no other set uses
-  task automatic test_keygen256();
-    run_case("keygen_256f");
   endtask
 
   // OUTPUT STALL RUN
@@ -2125,7 +2120,6 @@ module qujing_slh_tb;
       "resets": run_budget = 400000;
       "clocks": run_budget = 150000;
       "scan": run_budget = 150000;
-      "keygen256": run_budget = 600000;
       "sign256": run_budget = 500000;
       "stall": run_budget = 600000;
       default: begin
@@ -2236,14 +2230,6 @@ module qujing_slh_tb;
     wait (run_started);
     if (test_name == "scan") begin
       test_scan();
-      run_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "keygen256") begin
-      test_keygen256();
       run_finished = 1'b1;
     end
   end

@@ -3,7 +3,7 @@ BUILD := $(ROOT)/build/tree
 SOURCES := $(shell cd $(ROOT) && python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
 # The bench runs that build a tree, then a KEYGEN_LAYER at each set that no run takes
-RUNS ?= test=workload test=sign test=keygen256 test=sign256 \
+RUNS ?= test=workload test=sign test=sign256 test=case,case=keygen_256f \
   test=case,case=keygen_128s test=case,case=keygen_192f test=case,case=keygen_192s test=case,case=keygen_256s
 
 .PHONY: run
