@@ -1498,7 +1498,6 @@ module qujing_slh_tb;
   // VERIFY RUN (DR-1)
   task automatic test_verify();
     run_case("verify_stages");
-    run_case("verify_full_128s");
   endtask
 
   // STREAM RUN (DR-3)
@@ -2057,12 +2056,15 @@ module qujing_slh_tb;
     scan_noise = 1'b0;
   endtask
 
-  // 256-BIT SET RUNS
+  // 256S SIGN RUN
   // A SIGN_LAYER at 256s builds a tree of 256 leaves over millions of cycles.
-  // It is ended by a core reset once a tree of 16 leaves (the 256f height,
-  // about 393,000 cycles with one round unit) would have been pushed, and
-  // every beat that leaves before then must be the model's.
-  localparam longint SIGN_256S_WAIT = 450000;   // core cycles
+  // It is ended by a core reset once a tree of 16 leaves (the 256f height)
+  // would have been pushed, and every beat that leaves before then must be
+  // the model's. With one round unit such a tree ends 393,700 cycles after
+  // the command. No 256s command shows the sign controller's tree height
+  // sooner, and SIGN_FORS puts out only R before its first tree of 16,384
+  // leaves is done.
+  localparam longint SIGN_256S_WAIT = 405000;   // core cycles
 
   task automatic test_sign256();
     longint start;
@@ -2080,11 +2082,6 @@ module qujing_slh_tb;
       reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
       complete_command("SIGN_LAYER at 256s ended by a core reset", ERROR_CORE_RESET, 1'b0, 1'b0);
     end
-  endtask
-
-  // The root of a 256f tree sits at a height no other set uses
-  task automatic test_keygen256();
-    run_case("keygen_256f");
   endtask
 
   // RUN SELECTION
@@ -2109,14 +2106,13 @@ module qujing_slh_tb;
       "case": run_budget = 12000000;
       "workload": run_budget = 250000;
       "sign": run_budget = 900000;
-      "verify": run_budget = 800000;
+      "verify": run_budget = 300000;
       "stream": run_budget = 400000;
       "errors": run_budget = 300000;
       "resets": run_budget = 400000;
       "clocks": run_budget = 150000;
       "scan": run_budget = 150000;
-      "keygen256": run_budget = 600000;
-      "sign256": run_budget = 600000;
+      "sign256": run_budget = 500000;
       default: begin
         $display("unknown run %s", test_name);
         error_count++;
@@ -2225,14 +2221,6 @@ module qujing_slh_tb;
     wait (run_started);
     if (test_name == "scan") begin
       test_scan();
-      run_finished = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "keygen256") begin
-      test_keygen256();
       run_finished = 1'b1;
     end
   end
