@@ -255,6 +255,18 @@ Cycle budgets
 
 The testbench's workload run measures the WOTS+ figure at the ports: a KEYGEN_LAYER for SLH-DSA-SHAKE-128f computes eight WOTS+ public keys and their tree, and the run prints ``FIGURE wots_pk_cycles N`` (command cycles over eight) and ``FIGURE round_units R``, and fails itself when N exceeds 660 x 24 / R, so the bound also holds on the netlists.
 
+Leaf schedule
+~~~~~~~~~~~~~
+
+A leaf that reaches the tree engine while it is still climbing waits in the engine's pending register. With one round unit and a pool of four chains this never happens, at any set:
+
+- The PRF calls of leaf X start only once the T compression of leaf X-2 has ended. The pool serves its lowest ready entry and refills a freed entry at once, so leaves finish in pairs (2p, 2p+1) whose compressions run back to back.
+- An even leaf is a left child, so its climb lasts one cycle, and the odd leaf lands one compression later (140, 260 and 428 cycles at n = 16, 24 and 32).
+- The next even leaf needs len PRF calls and len x 15 F steps, at least 25,173 cycles after the odd leaf's climb, which takes at most 384.
+- No port moves this schedule. The layer commands take no input and push only after the root, and reseeds after the first do not stall the masked core.
+
+A pending leaf would also be even, and the engine reads its index only through bit 0. The pending register is therefore unused. The tree engine check (``make unit``, tests/unit/tree) binds a monitor into every tree engine and fails a run when a leaf lands during a climb. It runs the bench's tree runs and a KEYGEN_LAYER at every other set and prints the smallest margin per engine. A scratch copy whose PRF gate was held one leaf late fired it.
+
 Clocking
 --------
 
