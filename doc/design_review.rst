@@ -181,3 +181,38 @@ Found in closure
      - high
      - Both internal resets are held for eight core cycles after scan mode ends, by stages kept out of the chains. The first fix (5a1109e) counted its six stages beside the synchronizers rather than after them, so the reset lasted six cycles; the periph unit bench measured it, and 16d00de made it eight.
      - Scan flush script on the stitched netlist (STATUS idle, unseeded and without a key after exit), run with seeds 1 to 5; the periph unit bench (``make seeds`` in tests/unit/periph) checks the exit reset's length.
+
+Test review of release 1.1
+--------------------------
+
+A review of release 1.1's bench and unit benches found four faults in the tests. None changes the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TR-1
+     - The interface gives a SIGN_LAYER or VERIFY_LAYER after a core reset a zero node, and a LOAD_KEY at one set leaves the upper seed bytes zero for a command at another, but no run checked either, so a node register that kept its value through reset (mutant 8) and an SK.prf word written by the wrong beats (mutant 109) passed.
+     - medium
+     - The sign and verify runs reset the core and run a SIGN_LAYER and a VERIFY_LAYER on the zero node; the errors run signs at 256f with a key loaded at 128f.
+     - ``sign``, ``verify`` and ``errors`` runs (runs/mutants.rst, M7).
+   * - TR-2
+     - The stall run released the output at cycle numbers measured on one RTL. A tree engine that offered each H job one cycle later moved the arbiter's collision out of the window, and the run still passed.
+     - medium
+     - The run times the tree period at the output port and spaces its releases by it, sweeping the aim over offsets 0 to +6.
+     - ``sign`` run; tests/cases/stall_copies runs four timing copies of the RTL with and without the masked-result mutant.
+   * - TR-3
+     - The unit benches were run by hand. The periph bench had hidden its failures, the case harness in tests/unit/engine hung at its second AXI4-Lite write since the control clock was gated, and the sigver bench exits 0 whatever it finds.
+     - medium
+     - ``make unit`` runs every unit bench and judges each by exit status and its own pass line; the case harness takes its control clock edges from the phase pin and has a watchdog.
+     - ``make unit`` in make signoff, ``make unit_short`` in CI, ``make unit_bad`` (a flipped round constant bit fails the ring bench).
+   * - TR-4
+     - The bench's runs took 2.34 million core cycles in release 1.1 and 2.56 million with the new steps, far over the 40 seconds that keep the gate-level and mutant runs short.
+     - low
+     - The stall run joined the sign run, the verify run keeps one final VERIFY_LAYER per set, the 256f keygen run went and the 256s sign run waits only as long as mutant 24 needs: 1.49 million cycles in nine runs.
+     - Still over 40 s (66 s by sign-off's count on an idle machine); listed in the README.

@@ -93,7 +93,6 @@ module tb_engine;
   );
 
   // CLOCKS
-  // The phase pin is high in the core cycle before each control clock edge.
   longint cycle = 0;
 
   always #0.4705 clk_core = ~clk_core;
@@ -317,7 +316,7 @@ module tb_engine;
       reg_write(ADDR_IRQ_STATUS, 32'd3);
       $display("command %0d opcode %0d set %0d: error %0d, %0d core cycles (%0d at the bench)", index - 1,
                command[127:124], command[122:120], status[11:8], cycles, cycle - start_cycle);
-      if (command[127:124] == 4'd3) begin
+      if (command[127:124] == 4'd3 && status[11:8] == 4'd0) begin
         $display("FIGURE keygen_cycles %0d", cycles);
         $display("FIGURE wots_pk_cycles %0d", (cycles + 7) / 8);
       end

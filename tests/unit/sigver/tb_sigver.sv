@@ -667,6 +667,7 @@ module tb_sigver;
     end
     $fclose(file);
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "sigver bench failed");
     $finish;
   end
 

@@ -80,9 +80,9 @@ Closed for release 1.1: the power and cell area goals, utilization under 48%, se
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `slh_pkg.sv` holds ROUND_UNITS |
-| tb/ | the self-checking top-level testbench and the macro and cell models it reads (locked), and tb/pending, the list of open items |
+| tb/ | the self-checking top-level testbench and the macro and cell models it reads, and tb/pending, the list of open items |
 | model/ | the bit-exact SLH-DSA model and the command-level engine model, which writes tests/cases/ |
-| tests/ | generated bench vectors (tests/cases), the planted faults (tests/cases/faults), unit benches, the scan flush bench |
+| tests/ | generated bench vectors (tests/cases), the planted faults (tests/cases/faults), the stall run's timing copies (tests/cases/stall_copies), unit benches (tests/unit), the scan flush bench |
 | constraints/ | SDC by mode (`func.sdc`, `shift.sdc`), each made of the hand-off files by clock (`clocks_MODE.sdc`) and interface (`ports_MODE.sdc`) and the block's own drivers, loads and derates (`block.sdc`) |
 | abstract/ | the committed LEF and the four Liberty models of the signed-off layout, written by `make handoff` |
 | flow/ | one Tcl script per layout stage, and the flow settings |
@@ -98,10 +98,11 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), the t
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow through global placement and stitching with its constraint, macro and supply checks, the floorplan and scan check, equivalence of the netlists to the RTL, `signoff run --only lock,design,bench,coverage,mutants` (coverage: 90% of lines and branches) and `signoff run --early` on the placed DEF |
+| `make ci` | the test command: the flow through global placement and stitching with its constraint, macro and supply checks, the floorplan and scan check, equivalence of the netlists to the RTL, the unit benches but the tree engine check (`make unit_short`, `make unit_bad`), `signoff run --only lock,design,bench,coverage,mutants` (coverage: 90% of lines and branches) and `signoff run --early` on the placed DEF |
 | `make place` | synthesis to detailed placement, with a database after each stage |
 | `make gds` | on to the clock tree, routing, the hold ECO on the extracted routes, fill and GDS |
-| `make signoff` | rebuild to GDS and the hand-off views, then run the whole sign-off, the own checks, the scan flush and the acceptance read of the abstract; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | rebuild to GDS and the hand-off views, then run the whole sign-off, the own checks, the scan flush, the acceptance read of the abstract and every unit bench; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make unit` | every unit bench in tests/unit (masked core, periph, ring, sign and verify controllers, block assembly and case harness, tree engine check), a line each; `make unit_short` leaves out the ten-minute tree engine check, and `make unit_bad` shows the ring bench and the run failing on a copy with a flipped round constant bit |
 | `make handoff` | GDS, LEF, Liberty for each mode at SS and FF, netlist, SPEF at SS and FF and an SDC for each mode, in build/handoff |
 | `make abstract` | copy the LEF and the Liberty models from build/handoff to abstract/ |
 | `make check_abstract` | the acceptance read of the abstract; `make check_abstract_bad` shows it fail on a moved pin and a dropped arc |
