@@ -184,3 +184,51 @@ Survivors of the all draw:
 Control survivors: 90 (``pushed_trees != roots_done`` stuck at 1 in the FORS treehash's push path enable), 105 (above) and 109 (the word select ``word_q == 2'(position)`` stuck at 1 in the enable of PK.root's last word in the seed store). 90 and 109 have not been analysed. The mutants row of tb/pending carries the all draw's 80%.
 
 The new control draw holds no mutant of the arbiter's masked-result register, so it no longer shows whether the stall run still reaches its collision after the gating. We made the M5 mutant by hand in a scratch copy of the gated RTL (``masked_buffer_q`` loading 1 in rtl/slh_arbiter.sv) and ran ``signoff run --only design,bench``: 13 of 14 runs passed, and ``test=stall`` failed in the second SIGN_FORS with output beats 602 and 603 wrong (``cadaffb6a4d71d74`` for ``2d41c3a02861dfcf``). The gating moved no cycle, so the release times still aim the collision.
+
+M7: release 1.1.1, new tests for the survivors of M6
+----------------------------------------------------
+
+The testbench was opened for this release while the RTL stayed as in release 1.1, so the checker draws the same mutants as in M6. Each survivor was tried by hand on a scratch copy of the RTL with the one change, through the bench runs, and the unchanged RTL was run beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - verdict
+   * - 8 (all)
+     - the sign controller's node register keeps its value through a core reset
+     - caught by the sign run. The interface gives a zero node after a core reset, so the run resets the core after ``sign_128f``, whose last SIGN_LAYER left the layer-1 root, and signs ``sign_reset_128f`` on the zero node. With the mutant, output beat 0 is ``0671deeec2d0684b`` for ``30bfabdfb88e8fb7``. A SIGN_LAYER writes its output only after the whole tree, so the step costs 102,592 cycles. The verify run does the same for the node to check (``verify_reset_128f``), and a scratch copy whose node to check ignores the reset reads an invalid status beat there
+   * - 13 (all), 105 (control)
+     - the tree engine's pending index, bit 9 inverted; its pending enable stuck at 0
+     - no port can show them. The pending register is never loaded (the plan's Leaf schedule), and a pending leaf would be even, whose index the engine reads only through bit 0. A scratch copy whose PRF gate was held one leaf late reached the pending register twice per SIGN_LAYER: the bench passed with mutant 13 and failed with 105 only from an all-ones start. The tree engine check in ``make unit`` fails if a leaf ever lands during a climb
+   * - 16 (all)
+     - the output queue pops on tready alone
+     - free under the interface. The pop differs only while the internal core reset is asserted. A waiting beat with tready high in the first reset cycle shifts the head entries, which changes ``m_axis_tdata`` and ``m_axis_tlast`` while ``m_axis_tvalid`` is low, and every entry is reloaded before tvalid rises. A scratch stimulus showed tdata differing for 44 cycles, all with tvalid low. The interface fixes tvalid low in a core reset and leaves tdata and tlast free while tvalid is low
+   * - 17 (all)
+     - a PRNG state bit stuck at 0
+     - no port can show it. It changes only mask values, and the masked permutation's result is the XOR of its shares, which does not depend on them. The seeded flag and the reseed handshake do not read the PRNG state
+   * - 22 (all)
+     - bit 8 of the input ready compare's sum inverted
+     - equivalent. The sum is at most 513, so ``< 512`` depends on bit 9 alone. The checker's proof did not finish within its time
+   * - 26 (all)
+     - a read of the output stream buffer also writes
+     - no port can show it. The read returns the old word (the macro model reads before it writes), and the queue reads an address again only after a new pair has been written there
+   * - 90 (control)
+     - the FORS push path register also loads between pushes
+     - no port can show it. The extra loads come in idle cycles and are overwritten in the cycle where a push starts, and the register reaches only the push's buffer select, which the arbiter reads only with the push valid
+   * - 109 (control)
+     - word 3 of SK.prf share 1 loads on every word of the share (M6 read ``g_value[3]`` as PK.root)
+     - caught by the errors run. A key loaded at 128f leaves the upper bytes of every seed zero, so a SIGN_FORS at 256f computes R over a 32-byte SK.prf whose upper half is zero (``key_across_sets``). With the mutant, R's four beats are wrong
+
+For each survivor left standing, a second copy of the design with the mutant ran beside the real one on the same inputs over all runs of the bench, and no output differed in any cycle.
+
+The bench was then cut to 1.49 million cycles (runs/bench_111.rst), and every mutant that only a changed run had caught was made again by hand and caught on the new bench. ``signoff run --only design,gatesim,mutants`` on that bench (842a982, 1,558 s on a loaded machine) drew the same sample as M6:
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 1376 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+  PASS  gatesim      18 of 18 items passed, 1558 s
+
+The control draw caught 18 of 20 (90%), with 90 and 105 left. The all draw cannot reach its bar of 26 on this RTL: of its five survivors, 22 is equivalent but its proof did not finish, 13 sits in a register that is never loaded, and 16, 17 and 26 change nothing that the interface fixes at a port. The row stays in tb/pending.
