@@ -210,3 +210,15 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - router 0; deck 0
      - 14,045
      - r11_signoff.rst
+   * - R111
+     - 747ef7b, clean checkout, --record
+     - 1
+     - GDS, whole sign-off: SIGNOFF OPEN (mutants' all draw open at 25 of 30), own checks and unit benches pass; DEF equal to R11's
+     - 75,696 at synthesis
+     - +34.9 func SS (sign-off)
+     - 0
+     - +10.7 FF (sign-off)
+     - not read
+     - router 0; deck 0
+     - 14,045
+     - r111_signoff.rst, bench_111.rst
