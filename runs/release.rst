@@ -44,3 +44,27 @@ Release 1.1 was judged the same way, in a clean checkout with an empty build fol
 Every other check passed in both runs, and the release run's figures equal the record. The equivalence check notes in both runs that 18 of its 50,372 compare points (bits of ``u_sign.u_wots.checksum_q`` and others) rest on 20,000 random cycles rather than a proof.
 
 A CI rehearsal, ``.ci/run`` from a clean clone of 3eb7299 with an empty HOME, passed in 56 minutes, run at low priority beside the record and release runs.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 was judged the same way, in a clean checkout of 747ef7b with an empty build folder:
+
+- ``make handoff``, then ``make signoff SIGNOFF_FLAGS=--record`` (run R111, 55 minutes of sign-off): SIGNOFF OPEN, 29 checks passed, with the mutants' all draw open in tb/pending at 83.3% (25 of 30). Every own check and every unit bench passed. The recorded figures equal R11's, so runs/signoff.csv did not change, and the final DEF equals R11's byte for byte.
+- ``signoff run signoff/qujing_slh.toml --release --out build/signoff/release`` in the same checkout, on the build of the first step, in 51 minutes:
+
+::
+
+  SIGNOFF FAIL qujing_slh (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, levels
+  figures: bench_cycles=1.0231e+05 bench_wots_pk_cycles=12789 bench_round_units=1 synth_cells=75696
+    die_area_um2=50581 core_area_um2=47870 cell_area_um2=14045 wire_length_um=1.1929e+06
+    power_mw=48.696 period_ns=0.941 setup_slack_ns=0.034944 hold_slack_ns=0.010724
+    timed_endpoints=83206 exceptions=5 excepted_endpoints=20 max_delays_ns=0.941 wots_pk_slots=532.88
+  record: 19 of 19 items passed
+  faults: 3 of 3 items passed, 210 s
+  rebuilt: 5 of 5 items passed
+  mutants: all 83.333 % (at least 85), 25 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+
+A release run takes no open item, so the mutants' all draw fails it, and release 1.1.1 is not signed off on that item. Every other check passed, the release run's figures equal the record, and the bench's runs took 71 s by sign-off's count.
+
+@CI_LINE@

@@ -2,15 +2,17 @@
 
 Qujing-SLH is the SLH-DSA (FIPS 205) signature engine of our HSM chip: one flat ASAP7 hard macro, `qujing_slh`, for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C), with six SRAM macros. Each command over AXI4-Lite runs one stage of a signature operation (the FORS stage or one hypertree layer, for sign, verify or keygen) for any of the six SHAKE parameter sets. Messages, seeds and signatures enter on a 64-bit AXI4-Stream on the west edge and results leave on the east edge. WOTS+ chains, FORS leaves and Merkle nodes run on a Keccak-f[1600] round unit in a loop; PRF calls on the secret seeds run on a first-order masked Keccak core.
 
-**Release 1.1.** Release 1.1 has the function, limits, clocks and outline of release 1.0, with clock gates on every register bank that holds its value and on each SRAM clock, a region sizing that keeps the plan's order, and 3,673 hold buffers against release 1.0's 6,445. Run R11, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a63edae with an empty build folder, gave SIGNOFF OPEN: 29 checks passed, frozen, antenna, levels and record were not applicable, and the mutants' all draw stands open at 80% in tb/pending (below). Every own check passed. The release run at a6574ba, `signoff run --release` in the same checkout, passed 30 checks, record 19 of 19 among them, and failed only the mutants' all draw, since a release run takes no open item (runs/release.rst). runs/r11_signoff.rst has R11's figures against F3. Power on the workload fell from 77.6 to 48.7 mW.
+**Release 1.1.1.** Release 1.1.1 is release 1.1's layout with a reworked testbench, judged at 747ef7b; the commits after it add only run records and documents. The RTL, constraints, flow and layout are those of release 1.1, and the final DEF of its record run is byte for byte the DEF of R11. The bench answers the mutant survivors of release 1.1 with new steps (a SIGN_LAYER and a VERIFY_LAYER on the zero node after a core reset, a key loaded at 128f used at 256f), aims its stall part from what the ports show, and runs in 1.49 million core cycles in place of 2.34 million (runs/bench_111.rst). `make unit` runs every unit bench in sign-off, and all but the tree engine check in CI. Run R111, `make handoff` and then `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of 747ef7b with an empty build folder, gave SIGNOFF OPEN: 29 checks passed, frozen, antenna, levels and record were not applicable, and the mutants' all draw stands open at 83.3% (25 of 30) in tb/pending. Every own check and every unit bench passed, and the figures equal R11's (runs/r111_signoff.rst). The release run in the same checkout, `signoff run --release`, passed 30 checks, record 19 of 19 among them, and failed only the mutants' all draw, since a release run takes no open item (runs/release.rst). Release 1.1.1 is therefore not signed off on the mutants' all draw, whose bar of 26 of 30 this RTL cannot reach (runs/mutants.rst, M7), and release 1.0 stays the last release signed off in full.
+
+**Release 1.1** is commit 9f996dd, judged by run R11 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a63edae: SIGNOFF OPEN, 29 checks passed, the mutants' all draw at 80%) and by the release run at a6574ba (30 passed, mutants failed). It rebuilds from its own commit. runs/r11_signoff.rst has its figures against F3: power on the workload fell from 77.6 to 48.7 mW.
 
 **Release 1.0** is commit 7e54dc8, signed off by run F3 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of aeccc45: SIGNOFF PASS, 30 checks) and by the release run at 2d9e9d6 (SIGNOFF PASS, 31 checks). It rebuilds from its own commit with `make signoff` (runs/f3_signoff.rst). Chip integration starts from doc/integration.rst and `make handoff`.
 
-![floorplan of release 1.1 (run R11): macros, cells coloured by region, pin sides](runs/r11_floorplan.png)
+![floorplan of releases 1.1 and 1.1.1 (runs R11 and R111, one DEF): macros, cells coloured by region, pin sides](runs/r11_floorplan.png)
 
 ## Targets and results
 
-Runs are listed in runs/runs.rst. The figures are R11's (a63edae), from sign-off unless an own check is named, with F3's in brackets where release 1.1 set a goal.
+Runs are listed in runs/runs.rst. The figures are R111's (747ef7b), from sign-off unless an own check is named; its layout is R11's, and F3's figures stand in brackets where release 1.1 set a goal.
 
 | target | specification | measured |
 |---|---|---|
@@ -26,7 +28,7 @@ Runs are listed in runs/runs.rst. The figures are R11's (a63edae), from sign-off
 | SLVT share | at most 28% of cells | 3.6% (own check) |
 | round-unit stage balance | within 100 ps | one unit (R = 1), nothing to compare (own check) |
 | register loads in the ring and dispatch | at most 64 | worst 56 (own check) |
-| mutants | 85% of 30, 70% of 20 in control | 80.0% (24 of 30), open, and 85.0% (17 of 20) |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), open, and 90.0% (18 of 20) [R11 80.0% and 85.0%] |
 | static IR drop | at most 3% per rail | 1.06% VDD, 1.10% VSS |
 | DRC, LVS | clean | DRC deck clean, router 0; LVS clean (SRAMs as black boxes) |
 
@@ -58,14 +60,27 @@ The RTL (rtl/, with ROUND_UNITS = 1) is frozen at commit 5d0b947. Its netlist ha
 
 ## Closed and open
 
-Closed for release 1.1: the power and cell area goals, utilization under 48%, setup and hold over their bounds in both modes, the unchanged WOTS+ count, every own check, the planted faults, the rebuilt abstract and its acceptance read, the units held to their regions by the floorplan check, the scan chain order among the hand-off views, and the four-state start of the keygen assertions. Open items stand in tb/pending, which holds one row, the mutants' all draw.
+Closed for release 1.1.1:
+
+- Survivor 8 of the all draw and survivor 109 of the control draw are caught by new steps of the sign and errors runs (runs/mutants.rst, M7).
+- Survivors 13 and 105, the tree engine's pending register, are shown never to be reached: the plan's Leaf schedule gives the reason, and the tree engine check in `make unit` fails a run if a leaf ever lands during a climb.
+- The stall part of the sign run takes the tree period from the output port, and four timing copies of the RTL in tests/cases/stall_copies still fail with the masked-result mutant and pass without it.
+- `make unit` runs every unit bench with a line each and is part of `make signoff`; the case harness in tests/unit/engine runs again, and the sigver bench exits nonzero when a case fails.
+
+Closed for release 1.1: the power and cell area goals, utilization under 48%, setup and hold over their bounds in both modes, the unchanged WOTS+ count, every own check, the planted faults, the rebuilt abstract and its acceptance read, the units held to their regions by the floorplan check, the scan chain order among the hand-off views, and the four-state start of the keygen assertions.
+
+Open items stand in tb/pending, which holds one row, the mutants' all draw. Left for a later release: the hold buffers into the SRAMs, the output formatter beside NB1's pins, and capture coverage of the bank load enables (below).
 
 ### Known weaknesses
 
-- The mutants' all draw is 80% (24 of 30) against a bar of 85%. The gated RTL changed the draw, and two new survivors are not seen at the ports by any run of the testbench, which is locked for this release: the reset term of the sign controller's node gate (the node is always written before it is signed) and a high bit of the tree engine's pending index, whose case no run reaches (runs/mutants.rst, M6). The four survivors of release 1.0 remain.
-- Every new gate opens on `scan_mode`, as the existing ones do, so a capture cycle loads every bank and a stuck-at fault on a bank's load enable cannot be caught by scan patterns (doc/design_review.rst, GR-3).
-- The hold buffers into the SRAMs grew from 1,936 to 2,358, because each gated macro is clocked through its gate and a buffer behind it; the other classes fell from 4,509 to 1,315 (runs/r11_hold_buffers.rst).
-- The stall run reaches the arbiter's collision cycle with release times measured on the RTL. A hand-made mutant of the arbiter's masked-result register still fails it on the gated RTL, but a timing change in SIGN_FORS, the masked core or the output port would move the collision out of its window.
+- The mutants' all draw is 83.3% (25 of 30) against a bar of 85% (26 of 30). Its survivors cannot be caught at the ports on this RTL: 22 is equivalent but its proof does not finish in the checker's time, 13 sits in the tree engine's pending register, which is never loaded, and 16, 17 and 26 change only mask values, a stream buffer word that is never read again, or m_axis_tdata and m_axis_tlast while m_axis_tvalid is low, which the interface leaves free (runs/mutants.rst, M7).
+- The tree engine's pending register is unused on this RTL. The argument in the plan rests on the leaf schedule as measured, not on a formal proof, and the check that watches it (tests/unit/tree, 10 to 17 minutes) runs in `make signoff` but not in CI.
+- The bench's runs took 66 s by sign-off's count on an idle machine (67 s in R111 and 71 s in the release run), over the 40 s that keep the gate-level and mutant runs short; release 1.1's bench took 2.34 million cycles against 1.49 million now (runs/bench_111.rst).
+- The bench no longer verifies a 128s signature through all seven layers, runs no VERIFY_LAYER below LAYER d-1 except at 128f, no KEYGEN_LAYER at n = 32 (only the tree engine check does), and no SIGN_LAYER on another SIGN_LAYER's root (runs/bench_111.rst).
+- The 256s sign run waits 405,000 cycles, 2.9% over the point where a SIGN_LAYER with 256f's tree height ends on this RTL, so a slower SIGN_LAYER would let that mutant pass unseen.
+- The stall part aims with the tree period from the port, but the 76 cycles by which a root trails the next tree's first secret are an RTL figure that no port shows. Its window of 0 to +6 covers a climb up to 6 cycles longer; a change outside it passes without reaching the collision, and the run's log shows it only as a longer tree time.
+- Every gate opens on `scan_mode`, as the existing ones do, so a capture cycle loads every bank and a stuck-at fault on a bank's load enable cannot be caught by scan patterns (doc/design_review.rst, GR-3).
+- The hold buffers into the SRAMs grew from 1,936 to 2,358 in release 1.1, because each gated macro is clocked through its gate and a buffer behind it; the other classes fell from 4,509 to 1,315 (runs/r11_hold_buffers.rst).
 - The output formatter keeps a third of its cells beside NB1's pins, west of the east region. The floorplan check judges only units of more than 3,000 cells.
 - The SRAMs are black boxes with typical-only timing views, so paths through them, their power and the IR drop around them are estimates.
 - The timing models carry no OCV or SRAM derates, which the chip must apply, and their writer drops the bound on the reset inputs into the synchronizers, so those arcs are stricter than the block's constraints. Every model arc refers to clk_core, so the AXI4-Lite pins appear as single-cycle paths (doc/integration.rst).
@@ -73,7 +88,7 @@ Closed for release 1.1: the power and cell area goals, utilization under 48%, se
 - Sign-off's equivalence check rests 18 of its 50,372 compare points (bits of the sign controller's WOTS+ checksum register and others) on 20,000 random cycles rather than a proof.
 - Hold has 10.7 ps of margin at FF. A chip's flat timing can read hold inside a block a few picoseconds worse than the block alone.
 - The hand-off SDCs count the port budgets from the mean clock arrival, through a -reference_pin on an internal register's clock pin.
-- The unit benches in tests/unit are run by hand, not by CI or sign-off. The periph bench (`make seeds` in tests/unit/periph) had hidden its failures since 5a1109e and found the six-cycle scan exit reset once it reported them.
+- The model's cycle estimates in tests/cases/index.txt for the keygen cases at the 's' sets are about half the measured counts.
 
 ## Layout of the repository
 
