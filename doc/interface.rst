@@ -398,7 +398,7 @@ Command outcomes
    * - input stream pauses
      - the engine waits; a pause inside an H_msg block holds the ring
 
-A LOAD_KEY or LOAD_PUBLIC clears every seed and KEY_LOADED as it starts. One that ends with FORMAT leaves KEY_LOADED low, every seed word that a beat of the short segment reached holds that beat's ``tdata``, and every other seed word is zero, so firmware must load again. A word of SK.seed or SK.prf is never written to PK.seed or PK.root.
+A LOAD_KEY or LOAD_PUBLIC clears every seed and KEY_LOADED as it starts. One that ends with FORMAT leaves KEY_LOADED low, every seed word that a beat of the short segment reached holds that beat's ``tdata``, and every other seed word is zero, so firmware must load again. A word of SK.seed or SK.prf is never written to PK.seed or PK.root. A load fills n bytes of each seed, so a key loaded at one set and used by a command at a set with a larger n has zero bytes above the loaded ones.
 
 When a command has several faults, the error is BAD_OPCODE, then BAD_SET, then NO_KEY. A refused command takes no input beat and gives no output. A command that ends with FORMAT changes no LAYER, TREE, LEAF or node state.
 
