@@ -67,4 +67,4 @@ Release 1.1.1 was judged the same way, in a clean checkout of 747ef7b with an em
 
 A release run takes no open item, so the mutants' all draw fails it, and release 1.1.1 is not signed off on that item. Every other check passed, the release run's figures equal the record, and the bench's runs took 71 s by sign-off's count.
 
-@CI_LINE@
+A CI rehearsal, ``.ci/run`` from a clean clone of 02733d3 with an empty HOME, passed in 55 minutes, run at low priority beside the release run. It ran the unit benches but the tree engine check (5 of 5) and saw ``make unit_bad`` fail the ring bench, and its mutant check gave the same 25 of 30.
