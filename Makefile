@@ -22,7 +22,8 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then r
 
 .PHONY: cases model_test all synth floorplan pdn scan_swap global_place scan_stitch place picture \
   cts eco route route_eco fill final gds handoff abstract signoff \
-  checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad clean FORCE
+  checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad clean FORCE \
+  capture_rtl capture_synth capture capture_final signoff_base
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -100,6 +101,69 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds.py
 
 gds: $(BUILD)/final/$(TOP).gds
 
+# RELEASE 1.2: SCAN CAPTURE ECO
+# Release 1.1.1 above stays frozen, and make still rebuilds its database in
+# build/final. The change is a patch on a copy of the RTL and a script on
+# that routed database, with a sign-off configuration of its own.
+CAPTURE_PATCH := eco/scan_capture.patch
+CAPTURE_RTL := $(BUILD)/capture_rtl
+CAPTURE_SYNTH := $(BUILD)/capture_synth
+CAPTURE := $(BUILD)/capture
+CAPTURE_FINAL := $(BUILD)/capture_final
+CAPTURE_FILES = $(subst rtl/,$(CAPTURE_RTL)/rtl/,$(RTL_FILES))
+
+$(CAPTURE_RTL)/inputs.sha256: FORCE
+	@$(call stamp,$(RTL_FILES) $(CAPTURE_PATCH) design.json)
+
+# The copy's design description names the patched files and keeps the bench.
+$(CAPTURE_RTL)/design.json: $(CAPTURE_RTL)/inputs.sha256
+	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl
+	cp $(RTL_FILES) $(@D)/rtl/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(@D) < $(CAPTURE_PATCH)
+	python3 -c "import json, sys; d = json.load(open('design.json')); \
+	  d['files'] = [f.replace('rtl/', '$(CAPTURE_RTL)/rtl/', 1) if f.startswith('rtl/') else f for f in d['files']]; \
+	  json.dump(d, open('$@', 'w'), indent=2)"
+
+capture_rtl: $(CAPTURE_RTL)/design.json
+
+$(CAPTURE_SYNTH)/inputs.sha256: $(CAPTURE_RTL)/design.json FORCE
+	@$(call stamp,$(CAPTURE_FILES) tools/synth.tcl $(CONSTRAINTS) flow/settings.mk)
+
+# The patched RTL synthesized alone, which equivalence compares with the
+# netlist of the ECO.
+$(CAPTURE_SYNTH)/$(TOP).v: $(CAPTURE_SYNTH)/inputs.sha256
+	rm -rf $(@D)/stages
+	SYNTH_DIR=$(@D) SYNTH_FILES="$(CAPTURE_FILES)" $(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	tail -1 $(@D)/cells_by_unit.txt
+
+capture_synth: $(CAPTURE_SYNTH)/$(TOP).v
+
+# Each bank gate's test pin moves to the scan enable net nearest to it, and
+# the touched nets are routed again. No cell is added, removed or moved.
+$(CAPTURE)/inputs.sha256: $(BUILD)/final/$(TOP).def FORCE
+	@$(call stamp,$(BUILD)/final/$(TOP).def flow/capture.tcl $(FLOW_COMMON))
+
+$(CAPTURE)/capture.def: $(CAPTURE)/inputs.sha256
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/final/$(TOP).odb $(LAYOUT) flow/capture.tcl > $(@D)/capture.log 2>&1 \
+	  || { tail -30 $(@D)/capture.log; exit 1; }
+	grep "^capture eco:" $(@D)/capture.log
+
+capture: $(CAPTURE)/capture.def
+
+$(CAPTURE_FINAL)/inputs.sha256: $(CAPTURE)/capture.def FORCE
+	@$(call stamp,$(CAPTURE)/capture.def flow/final.tcl $(FLOW_COMMON))
+
+$(CAPTURE_FINAL)/$(TOP).def: $(CAPTURE_FINAL)/inputs.sha256
+	for corner in $(CORNERS); do \
+	  STAGE_DIR=$(@D) INPUT_DB=$(CAPTURE)/capture.odb CORNER=$$corner $(LAYOUT) flow/final.tcl > $(@D)/final_$$corner.log 2>&1 \
+	    || { tail -30 $(@D)/final_$$corner.log; exit 1; }; \
+	done
+
+$(CAPTURE_FINAL)/$(TOP).gds: $(CAPTURE_FINAL)/$(TOP).def flow/gds.py
+	DEF=$< GDS=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+capture_final: $(CAPTURE_FINAL)/$(TOP).gds capture_synth
+
 # HAND-OFF
 # The views come from the signed-off database and the hand-off constraints,
 # each mode and corner in a run of its own: with several corners loaded, the
@@ -111,18 +175,18 @@ HANDOFF_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(TOP)_$(m
 HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(CORNERS),$(TOP)_$(corner).spef) \
   $(foreach mode,$(MODES),$(TOP)_$(mode).sdc) $(HANDOFF_MODELS) $(TOP)_scan_chains.txt
 
-$(HANDOFF)/inputs.sha256: $(BUILD)/final/$(TOP).gds FORCE
-	@$(call stamp,$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds $(BUILD)/scan_stitch/chains.txt flow/abstract.tcl $(FLOW_COMMON))
+$(HANDOFF)/inputs.sha256: $(CAPTURE_FINAL)/$(TOP).gds FORCE
+	@$(call stamp,$(CAPTURE_FINAL)/$(TOP).odb $(CAPTURE_FINAL)/$(TOP).gds $(BUILD)/scan_stitch/chains.txt flow/abstract.tcl $(FLOW_COMMON))
 
 $(HANDOFF)/$(TOP).lef: $(HANDOFF)/inputs.sha256
 	rm -f $(addprefix $(@D)/,$(HANDOFF_VIEWS))
 	for corner in $(CORNERS); do for mode in $(MODES); do \
-	  HANDOFF_DIR=$(@D) INPUT_DB=$(BUILD)/final/$(TOP).odb CORNER=$$corner MODE=$$mode $(LAYOUT) flow/abstract.tcl \
+	  HANDOFF_DIR=$(@D) INPUT_DB=$(CAPTURE_FINAL)/$(TOP).odb CORNER=$$corner MODE=$$mode $(LAYOUT) flow/abstract.tcl \
 	    > $(@D)/abstract_$${mode}_$$corner.log 2>&1 || { tail -30 $(@D)/abstract_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	sed -i -e '1i # Generated by make handoff.' -e '1{/generated-by:/d}' $@ $(foreach mode,$(MODES),$(@D)/$(TOP)_$(mode).sdc)
 	sed -i -e '1i /* Generated by make handoff. */' -e '1{/generated-by:/d}' $(addprefix $(@D)/,$(HANDOFF_MODELS))
-	cp $(BUILD)/final/$(TOP).gds $(@D)/
+	cp $(CAPTURE_FINAL)/$(TOP).gds $(@D)/
 	cp $(BUILD)/scan_stitch/chains.txt $(@D)/$(TOP)_scan_chains.txt
 
 handoff: $(HANDOFF)/$(TOP).lef
