@@ -302,10 +302,10 @@ Release 1.0 gates only the ring, the masked core and the PRNG (33 gates). Every 
 - A register bank is a group of flops that load under one condition. Every bank of 8 bits or more whose value holds for whole cycles gets a gate of its own (``slh_clock_gate``) in place of its feedback multiplexer. Narrower registers, and registers that load in most cycles, stay on the free clock.
 - The gate's enable is exactly the select of the feedback multiplexer that it replaces: every load, every clear (a LOAD_KEY clears the seed shares, for example) and, for a bank with a synchronous reset, the reset (``load | clear | ~rst_n``). Every reset cycle then still loads the reset value, and the data input is the reset value, the cleared value or the new value.
 - The enable is computed in the cycle before the edge that it passes, from flops of clk_core, exactly as the load condition was. No gate adds a cycle or moves one, so the WOTS+ count of 12,789 cycles stays as it is.
-- The test enable of every gate is ``test_mode`` (``scan_mode``), so in scan mode, during the wipe, shift and capture, every flop is clocked in every cycle, as behind the existing gates.
-- The register file on clk_ctrl is not gated, nor is the clock and reset unit (``u_clocks``), whose wipe counter and scan flags must see every edge.
+- The test enable of every bank's gate is the internal scan enable (``scan_enable_int`` of ``u_clocks``, the net that every scan flop's SE pin takes), from release 1.2 on. It is high through the wipe and while shifting, so every flop is then clocked in every cycle, and low in a capture cycle, so a bank then loads only when its own enable is high and a scan pattern can test the enable and the logic in front of it. Release 1.1 tied it to ``test_mode`` (``scan_mode``), which clocked every bank in capture as well (GR-3).
+- The register file on clk_ctrl is not gated, nor is the clock and reset unit (``u_clocks``), whose wipe counter and scan flags must see every edge. The control clock's own gate (``u_clocks/u_ctrl_clock``) keeps ``scan_mode`` on its test enable, so clk_ctrl runs at the core rate in every scan cycle, capture included, and the register file captures with the rest of the chains.
 
-Each SRAM wrapper puts a gate in front of its macro's clock pin. Its enable is the wrapper's access enable (a read or a write in this cycle), and its test enable is ``test_mode``, so in scan mode the macro is clocked as before while the wrapper blocks every access. A macro then gets a clock edge only at the end of a cycle with an access, and its read data stays as the last read left it until the next access. Every reader takes the read data in the cycle after the read, which is the only cycle in which it was defined before, so no reader changes. The SRAM views are typical only and charge their clock power per clock edge, so the saving is an estimate.
+Each SRAM wrapper puts a gate in front of its macro's clock pin. Its enable is the wrapper's access enable (a read or a write in this cycle), and its test enable is ``test_mode``, so in scan mode the macro is clocked as before while the wrapper blocks every access. These six gates stay on ``test_mode`` in release 1.2. The macros are neither scanned nor accessed in scan mode (chip enable and write enable are forced low and the read data to zero), so what the gate does in capture cannot be observed, and a gate held open keeps the macro's clock the same in shift and capture. A macro then gets a clock edge only at the end of a cycle with an access, and its read data stays as the last read left it until the next access. Every reader takes the read data in the cycle after the read, which is the only cycle in which it was defined before, so no reader changes. The SRAM views are typical only and charge their clock power per clock edge, so the saving is an estimate.
 
 After synthesis the block has 181 gates. Three that the RTL gives verify's WOTS+ engine drive registers that nothing reads, and synthesis sweeps them with the registers.
 
@@ -357,7 +357,7 @@ Each reset port passes a two-stage synchronizer on clk_core, for assertion as we
 Scan
 ----
 
-Scan must not read out or plant secrets. When scan_mode rises, a wipe counter (non-scan) forces the scan enable of every scan flop high and the chain inputs low for 4,096 core cycles, longer than any chain, while scan_out is held low. Every scan flop, and so every secret and every piece of control state, then holds a fixed pattern that does not depend on what it held (alternating, since each scan flop inverts), and a non-scan flag records the wipe. Only then does scan_en control shifting and scan_out show the chains, and the scan enable of every flop stays scan_mode AND scan_en AND the flag, so scan_en does nothing in functional mode. The SRAM wrappers block access and force their outputs to zero while scan_mode is high, so a capture cycle cannot read a stored seed share. Leaving scan mode asserts both internal resets, which also clears the PRNG's seeded flag, so a planted PRNG state is never used without fresh entropy. In scan mode the reset synchronizers are bypassed from their ports and every clock gate opens through its test enable.
+Scan must not read out or plant secrets. When scan_mode rises, a wipe counter (non-scan) forces the scan enable of every scan flop high and the chain inputs low for 4,096 core cycles, longer than any chain, while scan_out is held low. Every scan flop, and so every secret and every piece of control state, then holds a fixed pattern that does not depend on what it held (alternating, since each scan flop inverts), and a non-scan flag records the wipe. Only then does scan_en control shifting and scan_out show the chains, and the scan enable of every flop stays scan_mode AND scan_en AND the flag, so scan_en does nothing in functional mode. The SRAM wrappers block access and force their outputs to zero while scan_mode is high, so a capture cycle cannot read a stored seed share. Leaving scan mode asserts both internal resets, which also clears the PRNG's seeded flag, so a planted PRNG state is never used without fresh entropy. In scan mode the reset synchronizers are bypassed from their ports. Every bank's clock gate opens through its test enable while the scan enable is high, which covers the whole wipe, so every secret is shifted out of its flops whatever the gates' own enables. In a capture cycle the banks' gates follow their enables, and the control clock gate, the SRAM gates and every ungated flop are clocked. The wipe counter and the scan flags are in ``u_clocks``, which has no gated bank, so the wipe cannot restart in the middle of a test (GR-4).
 
 The chains are stitched in the layout, 16 of them, clock gate by clock gate with each gate's flops in the order of a Hilbert curve over the die, so that a link rarely joins two branches of the tree, and avoid the synchronizers' first stages and the scan-security registers.
 
