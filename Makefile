@@ -199,18 +199,23 @@ abstract: $(HANDOFF)/$(TOP).lef
 	cp $(addprefix $(HANDOFF)/,$(TOP).lef $(HANDOFF_MODELS)) abstract/
 
 # SIGN-OFF
-# The whole sign-off, then the own checks on the final layout, the scan flush
-# and the read of the hand-off abstract, which CI leaves out for time. Every
-# part runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv. The hand-off views are built first, because sign-off
-# compares abstract/ with them.
+# The ECO's whole sign-off, then the own checks on its final layout, the scan
+# flush, the capture test and the read of the hand-off abstract, which CI
+# leaves out for time. Every part runs, and the target fails if any of them
+# failed. SIGNOFF_FLAGS=--record renews the ECO's rows of runs/signoff.csv.
+# The hand-off views are built first, because sign-off compares abstract/
+# with them. signoff_base runs release 1.1.1's own configuration.
 SIGNOFF_FLAGS ?=
 
-signoff: $(HANDOFF)/$(TOP).lef
+signoff: $(HANDOFF)/$(TOP).lef $(CAPTURE_SYNTH)/$(TOP).v
 	status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own_checks scan_flush check_abstract unit unit_bad CHECK_DEF=$(BUILD)/final/$(TOP).def CHECK_DB=$(BUILD)/final/$(TOP).odb || status=1; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own_checks scan_flush scan_flush_final check_abstract unit unit_bad \
+	  CHECK_DEF=$(CAPTURE_FINAL)/$(TOP).def CHECK_DB=$(CAPTURE_FINAL)/$(TOP).odb || status=1; \
 	exit $$status
+
+signoff_base: $(HANDOFF)/$(TOP).lef
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/base
 
 # PICTURE
 $(BUILD)/place/placed.png: $(BUILD)/place/place.def flow/picture.tcl
@@ -272,8 +277,9 @@ equiv_stitch: $(BUILD)/equiv/stitch/report.json
 equiv: equiv_synth equiv_stitch
 
 # CI
-ci: model_test checks equiv check_floorplan check_floorplan_bad unit_short unit_bad
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+# The release's RTL is the patched copy, so the bench and mutants judge it.
+ci: model_test checks equiv check_floorplan check_floorplan_bad unit_short unit_bad capture_rtl
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def
 
 # UNIT BENCHES

@@ -189,7 +189,16 @@ Percentages are of the clock period, 941 ps for clk_core and 1,882 ps for clk_ct
 Scan
 ----
 
-The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched in the layout clock gate by clock gate, each gate's flops in the order of a curve over the die. Their lengths are listed under Figures. Shift runs on ``clk_core`` with ``scan_mode`` high, at the 10 ns period that shift mode was closed at, and ``scan_en`` reaches the scan flops through a buffer tree. While ``scan_mode`` is high, the clock gates are open, so ``clk_ctrl`` runs at the core rate. The SRAMs are neither read nor written and their outputs read as zero, so a capture cycle through an SRAM sees zero.
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched in the layout clock gate by clock gate, each gate's flops in the order of a curve over the die. Their lengths are listed under Figures. Shift runs on ``clk_core`` with ``scan_mode`` high, at the 10 ns period that shift mode was closed at, and ``scan_en`` reaches the scan flops through a buffer tree. While ``scan_mode`` is high, the control clock gate is open, so ``clk_ctrl`` runs at the core rate. The SRAMs are neither read nor written and their outputs read as zero, so a capture cycle through an SRAM sees zero.
+
+From release 1.2 the register banks' clock gates follow the scan enable, not ``scan_mode``, and this matters to the test program:
+
+- Through the wipe and while ``scan_en`` is high, every bank's gate is open and every scan flop shifts in every cycle.
+- In a capture cycle (``scan_en`` low) a bank behind a gate loads its D input only if the gate's functional enable is high, and otherwise keeps the value that was shifted in. Flops on no gate, the register file on ``clk_ctrl`` and the SRAM gates' macros are clocked in every capture cycle.
+- The pattern generator must therefore model each gate as an enable of its bank, from the routed netlist. A stuck-at fault on a bank's enable, or in the logic in front of it, can then be caught. In release 1.1.1 and earlier every bank loaded in capture and such faults could not be seen.
+- ``scan_en`` now reaches the bank gates' test pins through the same buffer tree as the scan flops' enables, and the shift models time it against the rising shift clock edge as before.
+
+The capture test on the final netlist shows both behaviours (runs/r12_eco.rst).
 
 Entering scan mode wipes the chains before anything can be shifted out or in:
 

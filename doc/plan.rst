@@ -361,6 +361,8 @@ Scan must not read out or plant secrets. When scan_mode rises, a wipe counter (n
 
 The chains are stitched in the layout, 16 of them, clock gate by clock gate with each gate's flops in the order of a Hilbert curve over the die, so that a link rarely joins two branches of the tree, and avoid the synchronizers' first stages and the scan-security registers.
 
+Release 1.2 makes the change to the bank gates as an ECO on release 1.1.1's routed database (flow/capture.tcl). Each of the 174 bank gates' test pins leaves its ``scan_mode`` net and joins the scan enable net that has a scan flop nearest to it, at most 3.7 um away, and only the 98 nets whose pins changed are routed again. No cell is added, moved or removed. Three buffers of the ``scan_mode`` tree fed bank gates alone (``load_slew14715``, ``load_slew14717`` and ``rebuffer563``). They keep their places and their inputs, their output nets are removed, and they drive nothing. They switch only when ``scan_mode`` does, draw leakage only, and can serve a later metal change as spare buffers.
+
 Size
 ----
 

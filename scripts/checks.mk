@@ -25,10 +25,13 @@ own_checks_bad: check_reset_outputs_bad check_utilization_bad check_threshold_ba
 
 
 # UNKNOWN CONTROL OUTPUTS
-# Two seeds release the resets in both phases of the control clock.
-$(CHECK_DIR)/reset/files.f: design.json
+# Two seeds release the resets in both phases of the control clock. The
+# release's RTL is the patched copy.
+CHECK_DESIGN ?= $(CAPTURE_RTL)/design.json
+
+$(CHECK_DIR)/reset/files.f: $(CHECK_DESIGN) FORCE
 	@mkdir -p $(@D)
-	python3 -c "import json; d = json.load(open('design.json')); \
+	python3 -c "import json; d = json.load(open('$(CHECK_DESIGN)')); \
 	  print('\n'.join(d['files'] + [f for f in d['bench']['files'] if f.startswith('tb/models/')]))" > $@
 	echo scripts/reset_outputs_tb.sv >> $@
 
@@ -132,9 +135,9 @@ scan_flush_bad: $(FLUSH_NETLIST) $(FLUSH_CHAINS)
 # models are read at the block's own clock slew limit on every clock and data
 # pin, and at the output load of its constraints.
 ABSTRACT_CHECK = python3 scripts/check_abstract.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  --site-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --def $(BUILD)/final/$(TOP).def \
+  --site-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --def $(CAPTURE_FINAL)/$(TOP).def \
   $(foreach mode,$(MODES),--sdc $(mode)=$(HANDOFF)/$(TOP)_$(mode).sdc) --block-sdc constraints/block.sdc \
-  --config signoff/$(TOP).toml --transition $(strip $(CTS_MAX_SLEW)) --layout-command "$(CHECK_LAYOUT)"
+  --config signoff/$(TOP)_eco.toml --transition $(strip $(CTS_MAX_SLEW)) --layout-command "$(CHECK_LAYOUT)"
 
 # $(call abstract_models,FOLDER)
 abstract_models = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),--model $(mode)_$(corner)=$(1)/$(TOP)_$(mode)_$(corner).lib))
