@@ -106,6 +106,8 @@ check_clock_slew_bad:
 	@grep "^clock slew:" $(CHECK_DIR)/clock_slew_bad.log
 
 # SCAN FLUSH
+# FLUSH_NETLIST can also name a final netlist. The generated cell models
+# delay every flop output, so the clock tree does not race in the run.
 FLUSH_NETLIST ?= $(BUILD)/scan_stitch/$(TOP).v
 FLUSH_CHAINS ?= $(BUILD)/scan_stitch/chains.txt
 

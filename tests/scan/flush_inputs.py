@@ -14,10 +14,12 @@ MODEL_FILES = [
 ]
 SECRETS = ["sk_seed_share0", "sk_seed_share1", "sk_prf_share0", "sk_prf_share1"]
 SECRET_BITS = 256
+FLOP_DELAY = "0.01"
+PREFIX = "scan flush inputs"
 
 
 def fail(message):
-    print(f"scan flush inputs: error: {message}")
+    print(f"{PREFIX}: error: {message}")
     sys.exit(1)
 
 
@@ -50,6 +52,15 @@ def read_chains(path):
 # The kit has behavioural models of its RVT cells only. The LVT and SLVT
 # cells share their logic, so each copy takes the RVT text under the other
 # name. The primitives are guarded, so the second copy defines none again.
+# A final netlist has its clock tree, and in a zero-delay run a simulator
+# may let a flop behind more buffers see data that a flop nearer the root
+# changed at the same edge. Every edge-triggered flop therefore drives its
+# output 10 ps late (one step of the kit's timescale), after every clock pin
+# has seen the edge. Latches and clock gates keep zero delay.
+def delay_flop(match):
+    return re.sub(r"^(\s*)buf \((QN?), ", rf"\1buf #({FLOP_DELAY}) (\2, ", match.group(0), flags=re.M)
+
+
 def write_models(model_dir, out_dir):
     text = []
     for name in MODEL_FILES:
@@ -59,6 +70,9 @@ def write_models(model_dir, out_dir):
         except OSError as error:
             fail(f"cannot read {path}: {error.strerror}")
     text = "\n".join(text)
+    text, flops = re.subn(r"^module (?:DFF|SDF)\w*.*?^endmodule", delay_flop, text, flags=re.M | re.S)
+    if text.count(f"buf #({FLOP_DELAY})") != flops:
+        fail(f"found {flops} flop models and delayed the output of {text.count(f'buf #({FLOP_DELAY})')}")
     paths = []
     for threshold in ("L", "SL"):
         path = os.path.join(out_dir, f"cells_{threshold}.v")
