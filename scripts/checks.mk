@@ -132,6 +132,28 @@ scan_flush_bad: $(FLUSH_NETLIST) $(FLUSH_CHAINS)
 	  > $(CHECK_DIR)/scan_bad/flush.log 2>&1
 	@grep "scan flush:" $(CHECK_DIR)/scan_bad/flush.log
 
+# SCAN CAPTURE
+# The bench runs on a final netlist. It shifts random patterns into every
+# chain, gives one capture cycle and shifts the result out. A bank flop must
+# load in capture exactly when its own gate's enable is high, and every other
+# flop must load.
+CAPTURE_NETLIST ?= $(BUILD)/capture_final/$(TOP).v
+CAPTURE_PATTERNS ?= 48
+
+.PHONY: scan_capture
+
+# $(call scan_capture_inputs,NETLIST,FOLDER)
+scan_capture_inputs = python3 tests/scan/capture_inputs.py --chains $(FLUSH_CHAINS) --netlist $(1) \
+  --models $(PLATFORM_DIR)/verilog/stdcell --memories $(CHECK_MEMORIES) --bench tests/scan/capture_tb.sv \
+  --patterns $(CAPTURE_PATTERNS) --out $(2)
+
+scan_capture: $(CAPTURE_NETLIST) $(FLUSH_CHAINS)
+	$(call scan_capture_inputs,$(CAPTURE_NETLIST),$(CHECK_DIR)/capture)
+	$(call check_netlist_simulation,$(CHECK_DIR)/capture/files.f,capture_tb,1) > $(CHECK_DIR)/capture/capture.log 2>&1 \
+	  || { grep "^scan capture:" $(CHECK_DIR)/capture/capture.log | head -40; tail -3 $(CHECK_DIR)/capture/capture.log; \
+	  exit 1; }
+	@grep "^scan capture:" $(CHECK_DIR)/capture/capture.log
+
 # HAND-OFF ABSTRACT
 # Chip integration's first read of the LEF and the four timing models. The
 # models are read at the block's own clock slew limit on every clock and data
