@@ -140,7 +140,7 @@ scan_flush_bad: $(FLUSH_NETLIST) $(FLUSH_CHAINS)
 CAPTURE_NETLIST ?= $(BUILD)/capture_final/$(TOP).v
 CAPTURE_PATTERNS ?= 48
 
-.PHONY: scan_capture
+.PHONY: scan_capture scan_capture_base scan_capture_bad
 
 # $(call scan_capture_inputs,NETLIST,FOLDER)
 scan_capture_inputs = python3 tests/scan/capture_inputs.py --chains $(FLUSH_CHAINS) --netlist $(1) \
@@ -153,6 +153,37 @@ scan_capture: $(CAPTURE_NETLIST) $(FLUSH_CHAINS)
 	  || { grep "^scan capture:" $(CHECK_DIR)/capture/capture.log | head -40; tail -3 $(CHECK_DIR)/capture/capture.log; \
 	  exit 1; }
 	@grep "^scan capture:" $(CHECK_DIR)/capture/capture.log
+
+# Release 1.1.1 gives every bank gate scan_mode on its test enable, so every
+# bank loads in capture whatever its enable. The bench must fail there with
+# its report that every bank loaded.
+scan_capture_base: $(BUILD)/final/$(TOP).v $(FLUSH_CHAINS)
+	$(call scan_capture_inputs,$<,$(CHECK_DIR)/capture_base)
+	! $(call check_netlist_simulation,$(CHECK_DIR)/capture_base/files.f,capture_tb,1) \
+	  > $(CHECK_DIR)/capture_base/capture.log 2>&1
+	@grep "scan capture:" $(CHECK_DIR)/capture_base/capture.log | grep -v "scan capture: fault,"
+	@grep -q "^scan capture: every bank loaded in capture whatever its enable," $(CHECK_DIR)/capture_base/capture.log
+
+# One seed store word's gate taken back to the scan_mode net of the control
+# clock gate must fail, and the faults must name that gate alone.
+CAPTURE_BAD_GATE ?= u_seeds.g_value[0].g_word[0].u_word_gate.u_icg
+CAPTURE_BAD_PATTERN = $(subst [,\[,$(subst ],\],$(subst .,\.,$(CAPTURE_BAD_GATE))))
+
+scan_capture_bad: $(CAPTURE_NETLIST) $(FLUSH_CHAINS)
+	@mkdir -p $(CHECK_DIR)/capture_bad
+	net=$$(sed -n '/^ ICGx2_ASAP7_75t_[A-Z]* \\u_clocks\.u_ctrl_clock\.u_icg /,/;$$/s/^ *\.SE(\([^)]*\)).*/\1/p' $<); \
+	  test -n "$$net" && \
+	  sed '/^ ICGx2_ASAP7_75t_[A-Z]* \\$(CAPTURE_BAD_PATTERN) /,/;$$/s/\.SE([^)]*)/.SE('"$$net"')/' $< \
+	    > $(CHECK_DIR)/capture_bad/$(TOP).v
+	$(call scan_capture_inputs,$(CHECK_DIR)/capture_bad/$(TOP).v,$(CHECK_DIR)/capture_bad) \
+	  > $(CHECK_DIR)/capture_bad/inputs.log || { cat $(CHECK_DIR)/capture_bad/inputs.log; exit 1; }
+	grep "test enable on scan_mode: 8 gates (1 bank" $(CHECK_DIR)/capture_bad/inputs.log
+	! $(call check_netlist_simulation,$(CHECK_DIR)/capture_bad/files.f,capture_tb,1) \
+	  > $(CHECK_DIR)/capture_bad/capture.log 2>&1
+	@grep "scan capture: \(fault\|FAIL\)" $(CHECK_DIR)/capture_bad/capture.log
+	@grep -F "scan capture: fault, gate $(CAPTURE_BAD_GATE) loaded" $(CHECK_DIR)/capture_bad/capture.log \
+	  | grep -q "with its enable low"
+	@! grep "^scan capture: fault" $(CHECK_DIR)/capture_bad/capture.log | grep -v -F "gate $(CAPTURE_BAD_GATE) "
 
 # HAND-OFF ABSTRACT
 # Chip integration's first read of the LEF and the four timing models. The
