@@ -94,6 +94,8 @@ $(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha256
 
 final: $(BUILD)/final/$(TOP).def
 
+$(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).def
+
 # GDS
 # The cells stay instances of the kit's layouts, merged by KLayout.
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds.py
@@ -159,6 +161,8 @@ $(CAPTURE_FINAL)/$(TOP).def: $(CAPTURE_FINAL)/inputs.sha256
 	    || { tail -30 $(@D)/final_$$corner.log; exit 1; }; \
 	done
 
+$(CAPTURE_FINAL)/$(TOP).v: $(CAPTURE_FINAL)/$(TOP).def
+
 $(CAPTURE_FINAL)/$(TOP).gds: $(CAPTURE_FINAL)/$(TOP).def flow/gds.py
 	DEF=$< GDS=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
@@ -210,7 +214,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(HANDOFF)/$(TOP).lef $(CAPTURE_SYNTH)/$(TOP).v
 	status=0; \
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own_checks scan_flush scan_flush_final check_abstract unit unit_bad \
+	$(MAKE) -k own_checks scan_flush scan_flush_final scan_capture scan_capture_base scan_capture_bad \
+	  scan_capture_wipe_bad check_abstract unit unit_bad \
 	  CHECK_DEF=$(CAPTURE_FINAL)/$(TOP).def CHECK_DB=$(CAPTURE_FINAL)/$(TOP).odb || status=1; \
 	exit $$status
 

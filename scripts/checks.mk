@@ -21,7 +21,7 @@ CHECK_MEMORIES := tb/models/fakeram7_256x256.v tb/models/fakeram_256x64.v
 
 own_checks: check_reset_outputs check_utilization check_threshold check_loads check_stage_balance check_clock_slew
 own_checks_bad: check_reset_outputs_bad check_utilization_bad check_threshold_bad check_loads_bad \
-  check_stage_balance_bad check_clock_slew_bad scan_flush_bad
+  check_stage_balance_bad check_clock_slew_bad scan_flush_bad scan_capture_bad scan_capture_wipe_bad
 
 
 # UNKNOWN CONTROL OUTPUTS
@@ -132,6 +132,13 @@ scan_flush_bad: $(FLUSH_NETLIST) $(FLUSH_CHAINS)
 	  > $(CHECK_DIR)/scan_bad/flush.log 2>&1
 	@grep "scan flush:" $(CHECK_DIR)/scan_bad/flush.log
 
+# The same bench on the ECO's final netlist, with its clock tree.
+scan_flush_final: $(CAPTURE_FINAL)/$(TOP).v $(FLUSH_CHAINS)
+	$(call scan_flush_inputs,$<,$(CHECK_DIR)/scan_final)
+	$(call check_netlist_simulation,$(CHECK_DIR)/scan_final/files.f,scan_flush_tb,1) > $(CHECK_DIR)/scan_final/flush.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/scan_final/flush.log; exit 1; }
+	@grep "^scan flush:" $(CHECK_DIR)/scan_final/flush.log
+
 # SCAN CAPTURE
 # The bench runs on a final netlist. It shifts random patterns into every
 # chain, gives one capture cycle and shifts the result out. A bank flop must
@@ -140,7 +147,7 @@ scan_flush_bad: $(FLUSH_NETLIST) $(FLUSH_CHAINS)
 CAPTURE_NETLIST ?= $(BUILD)/capture_final/$(TOP).v
 CAPTURE_PATTERNS ?= 48
 
-.PHONY: scan_capture scan_capture_base scan_capture_bad
+.PHONY: scan_flush_final scan_capture scan_capture_base scan_capture_bad scan_capture_wipe_bad
 
 # $(call scan_capture_inputs,NETLIST,FOLDER)
 scan_capture_inputs = python3 tests/scan/capture_inputs.py --chains $(FLUSH_CHAINS) --netlist $(1) \
@@ -184,6 +191,21 @@ scan_capture_bad: $(CAPTURE_NETLIST) $(FLUSH_CHAINS)
 	@grep -F "scan capture: fault, gate $(CAPTURE_BAD_GATE) loaded" $(CHECK_DIR)/capture_bad/capture.log \
 	  | grep -q "with its enable low"
 	@! grep "^scan capture: fault" $(CHECK_DIR)/capture_bad/capture.log | grep -v -F "gate $(CAPTURE_BAD_GATE) "
+
+# Every bank gate's test pin taken to the scan_en pin itself opens the gates
+# in shift and follows the enables in capture, but leaves them shut through
+# a wipe with scan_en low. The bench must find unwiped flops.
+scan_capture_wipe_bad: $(CAPTURE_NETLIST) $(FLUSH_CHAINS)
+	@mkdir -p $(CHECK_DIR)/capture_wipe_bad
+	awk '/^ ICGx2_ASAP7_75t_/ { bank = ($$2 !~ /u_clocks\.u_ctrl_clock\.u_icg|u_(nb|in|out)[01]\.u_gate\.u_icg/) } \
+	  bank && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(scan_en)"); moved++ } /;$$/ { bank = 0 } { print } \
+	  END { if (moved != 174) { print "moved " moved " gates" > "/dev/stderr"; exit 1 } }' $< > $(CHECK_DIR)/capture_wipe_bad/$(TOP).v
+	$(call scan_capture_inputs,$(CHECK_DIR)/capture_wipe_bad/$(TOP).v,$(CHECK_DIR)/capture_wipe_bad) \
+	  > $(CHECK_DIR)/capture_wipe_bad/inputs.log || { cat $(CHECK_DIR)/capture_wipe_bad/inputs.log; exit 1; }
+	grep "test enable on other: 174 gates (174 bank" $(CHECK_DIR)/capture_wipe_bad/inputs.log
+	! $(call check_netlist_simulation,$(CHECK_DIR)/capture_wipe_bad/files.f,capture_tb,1) \
+	  > $(CHECK_DIR)/capture_wipe_bad/capture.log 2>&1
+	grep "scan capture: FAIL, [0-9]* flops not at the wipe value" $(CHECK_DIR)/capture_wipe_bad/capture.log
 
 # HAND-OFF ABSTRACT
 # Chip integration's first read of the LEF and the four timing models. The

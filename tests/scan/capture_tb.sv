@@ -235,6 +235,7 @@ module capture_tb;
   int control_loaded;
   int control_closed;
   int banks_always_closed;
+  int unwiped;
 
   initial begin
     // Both reset ports stay high from here on. In scan mode the internal
@@ -246,10 +247,31 @@ module capture_tb;
     repeat (8) @(negedge clk_core);
 
     // WIPE
+    // scan_en stays low until the last cycles of the wipe, so a bank whose
+    // gate opened on scan_en alone would keep what it held. Each scan flop
+    // inverts, so a wiped chain holds QN high at odd positions from the head.
     scan_mode = 1'b1;
-    scan_en = 1'b1;
-    repeat (WIPE_CYCLES) @(negedge clk_core);
-    $display("scan capture: %0d-cycle wipe done, %0d patterns of %0d shifts", WIPE_CYCLES, PATTERNS, MAX_LENGTH);
+    for (int cycle = 0; cycle < WIPE_CYCLES; cycle++) begin
+      @(negedge clk_core);
+      scan_en = cycle > WIPE_CYCLES - 8;
+    end
+    read_flops(before_state, before_data);
+    unwiped = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int k = 1; k <= CHAIN_LENGTH[c]; k++) begin
+        if (before_state[CHAIN_START[c] + k - 1] !== 1'(k % 2)) begin
+          if (unwiped < 8) note($sformatf("chain %0d position %0d holds %b after the wipe", c, k,
+                                          before_state[CHAIN_START[c] + k - 1]));
+          unwiped++;
+        end
+      end
+    end
+    if (unwiped > 0) begin
+      $fatal(1, "scan capture: FAIL, %0d flops not at the wipe value after a wipe with scan_en low", unwiped);
+    end
+    $display("scan capture: %0d-cycle wipe with scan_en low until its last 7 cycles left every flop at the wipe value",
+             WIPE_CYCLES);
+    $display("scan capture: %0d patterns of %0d shifts", PATTERNS, MAX_LENGTH);
 
     // PATTERNS
     // The shift-in of each pattern is the shift-out of the one before, and
