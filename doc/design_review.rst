@@ -164,6 +164,36 @@ The clock gating plan of release 1.1 (the plan's Clock gating section) was revie
      - The text was out of date: the exit reset lasts eight cycles since CL-1. The interface now says so and asks for ``clk_ctrl_phase`` to toggle through it, as through any reset. The plan's sum for the eight-cycle reset length was also corrected.
      - Scan flush (STATUS after exit). A phase pin held low through scan exit is not run.
 
+Scan capture review
+-------------------
+
+The change of release 1.2 (the bank gates' test enable moved from ``scan_mode`` to the internal scan enable) was reviewed from the plan and the patch alone. The cases worked through were scan entry and the wipe, the last wipe cycle into the first shift, shift, a capture cycle with each kind of bank, the register file on the control clock, the SRAM wrappers, scan exit and its reset, functional mode with ``scan_en`` toggling, the resets from their ports in scan mode, the new SE paths in both timing modes and the wipe counter. The review found no fault in the logic: releases 1.1 and 1.2 differ only where ``scan_mode`` and the wipe flag are high and ``scan_en`` is low, which is the capture cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SC-1
+     - Three buffers of the ``scan_mode`` tree fed bank gates alone. After the ECO they keep their inputs and drive nothing, so they no longer serve the function.
+     - low
+     - None. Removing them would make the change more than a change in metal. They switch only with ``scan_mode``, draw leakage only, and are listed in the plan as spares for a later metal change.
+     - Sign-off's structure check (an undriven net or an unread input would fail it) and LVS on the ECO's layout.
+   * - SC-2
+     - Inside the twelve units, the input named ``test_mode`` now carries the scan enable. A use of it other than a gate's test pin would see zero in capture, as the SRAM wrappers' access block would have done.
+     - low
+     - None in the RTL. Inside every unit ``test_mode`` reaches only ``slh_clock_gate`` test pins and the test inputs of submodules that do the same, and the only SRAM wrappers in a unit, those of the stream ports, take ``sram_test_mode`` (``scan_mode``). The port keeps its name so that the patch stays small. The plan says what it carries.
+     - The capture test (every bank held or loaded as its enable says, and the SRAM gates open); a search of ``test_mode`` in rtl/ when the patch was written.
+   * - SC-3
+     - No test holds ``scan_en`` low through the whole wipe. A gate test enable of ``scan_mode & scan_en & flag`` would leave every idle bank unclocked through the wipe, and the seed shares would be shifted out afterwards. The scan flush toggles ``scan_en`` at random through the wipe, which clocks such banks in about half the cycles and can still clear them.
+     - medium
+     - No design change, since the patch's expression holds the gates open through the wipe. The capture test enters scan mode with ``scan_en`` low through the wipe and checks every flop at its wiped value before the first pattern.
+     - The capture test on the ECO netlist, and its planted input with the moved gates' test pins tied low.
+
 Found in closure
 ----------------
 
