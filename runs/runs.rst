@@ -222,3 +222,15 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - router 0; deck 0
      - 14,045
      - r111_signoff.rst, bench_111.rst
+   * - R12a
+     - 3bdab0c, ECO on R111's database, patience 10
+     - 1
+     - ECO and GDS, whole sign-off of the ECO's configuration: SIGNOFF FAIL (mutants' all draw 25 of 30, record not yet written); frozen 6 of 6, 0 cells added or moved, 472 nets rerouted
+     - 75,259 at synthesis (patched RTL)
+     - +34.9 func SS (sign-off)
+     - 0
+     - +10.6 FF (sign-off)
+     - not read
+     - router 0; deck 0
+     - 14,045
+     - r12_eco.rst, mutants.rst (M8)
