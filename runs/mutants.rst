@@ -232,3 +232,18 @@ The bench was then cut to 1.49 million cycles (runs/bench_111.rst), and every mu
   PASS  gatesim      18 of 18 items passed, 1558 s
 
 The control draw caught 18 of 20 (90%), with 90 and 105 left. The all draw cannot reach its bar of 26 on this RTL: of its five survivors, 22 is equivalent but its proof did not finish, 13 sits in a register that is never loaded, and 16, 17 and 26 change nothing that the interface fixes at a port. The row stays in tb/pending.
+
+M8: release 1.2, the patched RTL and a larger patience
+------------------------------------------------------
+
+Release 1.2's RTL is the patched copy in build/capture_rtl. The patch adds one output to the clock and reset unit, one input to each stream port and rewires the units' test enables. The checker draws from each expression's own text, and the draw came out the same as in M6 and M7: the same 30 and 20 mutants, with 7 proved equivalent and 4 and 9 set aside. Mutant 9 is a bank gate's test pin stuck at 1, which now shows in a capture cycle, and the checker still sets it aside by its rule for a pin that [[inserted]] holds at 0.
+
+Survivor 22 is equivalent by reading: for any 10-bit sum x, ``(x ^ 256) < 512`` holds exactly when ``x < 512``, so inverting bit 8 never changes the compare. Sign-off replaces a mutant whose proof shows that it changes no output. Its proof ran out of time at ``patience = 3`` in M7. We ran the whole sign-off once with ``patience = 10`` (R12a, runs/r12_eco.rst). The check took about 46 minutes, from 22:20 to 23:06, against 2,550 s (42.5 minutes) in R111, on a machine loaded by other simulations. The verdicts were those of M7:
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 2846 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+          note: survivor 22 (all): .../build/capture_rtl/rtl/slh_stream_in.sv:44: bit 8 of 'beats_next + 10'(tready_q)' inverted, in the logic of u_stream_in.tready_q (Yosys's $add, pin Y, bit 8 of 10)
+
+The proof did not decide 22. Each mutant's proof is a command in ``mutants/proofs/proofN.log.cmd``, and it runs under ``prlimit --cpu=20`` at patience 10 exactly as at patience 3. The proof of 22 was stopped at that limit with an empty log, and so were those of 13, 16, 17, 26, 90 and 105. ``signoff help`` says that patience multiplies every tool's time-out, and that is not so for this proof. No larger value can therefore decide 22. The committed configuration keeps ``patience = 3``, and CI's mutant check stays as long as before. The row in tb/pending starts with ``tool:`` for this reason.
