@@ -236,7 +236,7 @@ The control draw caught 18 of 20 (90%), with 90 and 105 left. The all draw canno
 M8: release 1.2, the patched RTL and a larger patience
 ------------------------------------------------------
 
-Release 1.2's RTL is the patched copy in build/capture_rtl. The patch adds one output to the clock and reset unit, one input to each stream port and rewires the units' test enables. The checker draws from each expression's own text, and the draw came out the same as in M6 and M7: the same 30 and 20 mutants, with 7 proved equivalent and 4 and 9 set aside. Mutant 9 is a bank gate's test pin stuck at 1, which now shows in a capture cycle, and the checker still sets it aside by its rule for a pin that [[inserted]] holds at 0.
+Release 1.2's RTL is the patched copy in build/capture_rtl. The patch adds one output to the clock and reset unit, one input to each stream port and rewires the units' test enables. The checker draws from each expression's own text, and the draw came out the same as in M6 and M7: the same 30 and 20 mutants, with mutant 7 proved equivalent and mutants 4 and 9 set aside. Mutant 9 is a bank gate's test pin stuck at 1, which now shows in a capture cycle, and the checker still sets it aside by its rule for a pin that [[inserted]] holds at 0.
 
 Survivor 22 is equivalent by reading: for any 10-bit sum x, ``(x ^ 256) < 512`` holds exactly when ``x < 512``, so inverting bit 8 never changes the compare. Sign-off replaces a mutant whose proof shows that it changes no output. Its proof ran out of time at ``patience = 3`` in M7. We ran the whole sign-off once with ``patience = 10`` (R12a, runs/r12_eco.rst). The check took about 46 minutes, from 22:20 to 23:06, against 2,550 s (42.5 minutes) in R111, on a machine loaded by other simulations. The verdicts were those of M7:
 
