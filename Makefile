@@ -324,3 +324,25 @@ clean:
 	  $(BUILD)/handoff $(BUILD)/check $(BUILD)/equiv
 
 include scripts/checks.mk
+
+# MUTANT PROOFS
+# Survivor 22 of the sign-off's draw over all modules goes onto a copy of
+# rtl/, and the input stream port built from that copy must equal the
+# unchanged RTL. The same change on bit 9 must fail, at the port ready.
+SURVIVOR22_PATCH ?= tests/mutants/survivor22.patch
+SURVIVOR22 ?= $(BUILD)/survivor22
+
+.PHONY: survivor22_proof survivor22_proof_bad
+
+survivor22_proof:
+	rm -rf $(SURVIVOR22) && mkdir -p $(SURVIVOR22)/mutant
+	cp -r rtl $(SURVIVOR22)/mutant/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(SURVIVOR22)/mutant < $(SURVIVOR22_PATCH)
+	$(call module_proof,$(SURVIVOR22)/proof,slh_stream_in,clk,$(RTL_FILES),$(addprefix $(SURVIVOR22)/mutant/,$(RTL_FILES)),survivor 22)
+
+survivor22_proof_bad:
+	mkdir -p $(BUILD)
+	! $(MAKE) --no-print-directory survivor22_proof SURVIVOR22_PATCH=tests/mutants/survivor22_bit9.patch \
+	  SURVIVOR22=$(BUILD)/survivor22_bit9 > $(BUILD)/survivor22_bit9.log 2>&1
+	grep "^survivor 22:" $(BUILD)/survivor22_bit9.log
+	grep -q "^survivor 22: not equivalent at s_axis_tready, next state of tready_q differs" $(BUILD)/survivor22_bit9.log
