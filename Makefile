@@ -215,7 +215,7 @@ signoff: $(HANDOFF)/$(TOP).lef $(CAPTURE_SYNTH)/$(TOP).v
 	status=0; \
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own_checks scan_flush scan_flush_final scan_capture scan_capture_base scan_capture_bad \
-	  scan_capture_wipe_bad check_abstract unit unit_bad \
+	  scan_capture_wipe_bad survivor22_proof survivor22_proof_bad check_abstract unit unit_bad \
 	  CHECK_DEF=$(CAPTURE_FINAL)/$(TOP).def CHECK_DB=$(CAPTURE_FINAL)/$(TOP).odb || status=1; \
 	exit $$status
 
@@ -283,7 +283,8 @@ equiv: equiv_synth equiv_stitch
 
 # CI
 # The release's RTL is the patched copy, so the bench and mutants judge it.
-ci: model_test checks equiv check_floorplan check_floorplan_bad unit_short unit_bad capture_rtl
+ci: model_test checks equiv check_floorplan check_floorplan_bad unit_short unit_bad capture_rtl \
+  survivor22_proof survivor22_proof_bad
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def
 
@@ -327,18 +328,19 @@ include scripts/checks.mk
 
 # MUTANT PROOFS
 # Survivor 22 of the sign-off's draw over all modules goes onto a copy of
-# rtl/, and the input stream port built from that copy must equal the
-# unchanged RTL. The same change on bit 9 must fail, at the port ready.
+# the release's RTL, and the input stream port built from that copy must
+# equal the unchanged RTL. The same change on bit 9 must fail, at the port
+# ready.
 SURVIVOR22_PATCH ?= tests/mutants/survivor22.patch
 SURVIVOR22 ?= $(BUILD)/survivor22
 
 .PHONY: survivor22_proof survivor22_proof_bad
 
-survivor22_proof:
+survivor22_proof: $(CAPTURE_RTL)/design.json
 	rm -rf $(SURVIVOR22) && mkdir -p $(SURVIVOR22)/mutant
-	cp -r rtl $(SURVIVOR22)/mutant/
+	cp -r $(CAPTURE_RTL)/rtl $(SURVIVOR22)/mutant/
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(SURVIVOR22)/mutant < $(SURVIVOR22_PATCH)
-	$(call module_proof,$(SURVIVOR22)/proof,slh_stream_in,clk,$(RTL_FILES),$(addprefix $(SURVIVOR22)/mutant/,$(RTL_FILES)),survivor 22)
+	$(call module_proof,$(SURVIVOR22)/proof,slh_stream_in,clk,$(CAPTURE_FILES),$(addprefix $(SURVIVOR22)/mutant/,$(RTL_FILES)),survivor 22)
 
 survivor22_proof_bad:
 	mkdir -p $(BUILD)
