@@ -247,3 +247,17 @@ Survivor 22 is equivalent by reading: for any 10-bit sum x, ``(x ^ 256) < 512`` 
           note: survivor 22 (all): .../build/capture_rtl/rtl/slh_stream_in.sv:44: bit 8 of 'beats_next + 10'(tready_q)' inverted, in the logic of u_stream_in.tready_q (Yosys's $add, pin Y, bit 8 of 10)
 
 The proof did not decide 22. Each mutant's proof is a command in ``mutants/proofs/proofN.log.cmd``, and it runs under ``prlimit --cpu=20`` at patience 10 exactly as at patience 3. The proof of 22 was stopped at that limit with an empty log, and so were those of 13, 16, 17, 26, 90 and 105. ``signoff help`` says that patience multiplies every tool's time-out, and that is not so for this proof. No larger value can therefore decide 22. The committed configuration keeps ``patience = 3``, and CI's mutant check stays as long as before. The row in tb/pending starts with ``tool:`` for this reason.
+
+Since sign-off's proof cannot decide 22, a proof of our own stands in for it (``make survivor22_proof``, in ``make signoff`` and CI). tests/mutants/survivor22.patch makes the mutant as sign-off words it, on a copy of the release's RTL. The input stream port is synthesized alone from that copy and proved equal, register by register, to its own sources and then to the unchanged RTL, with the two fakeram_256x64 macros compared at their pins:
+
+::
+
+  survivor 22: equivalent, full proof of 258 of 258 compare points, 578 registers paired, 1.2 s
+
+The same change on bit 9 (``make survivor22_proof_bad``) fails as it must:
+
+::
+
+  survivor 22: not equivalent at s_axis_tready, next state of tready_q differs, 258 compare points
+
+Synthesis folds the mutant away (the mutant's netlist is the unchanged one), which is why the netlist is also proved equal to the mutated sources. The proof covers the port alone, built with the clock period and none of the top's constraints. It shows that the mutant changes no register of ``slh_stream_in`` and so no output of the block, not that sign-off would replace the mutant. The all draw therefore stays at 25 of 30 in sign-off's count, and the row in tb/pending says so.
