@@ -236,7 +236,11 @@ $(BUILD)/final/floorplan.png: $(BUILD)/final/$(TOP).def flow/floorplan_picture.t
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(VIEWER) flow/floorplan_picture.tcl > $(BUILD)/final/floorplan_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/floorplan_picture.log; exit 1; }
 
-picture: $(BUILD)/place/placed.png $(BUILD)/final/routed.png $(BUILD)/final/floorplan.png
+$(CAPTURE_FINAL)/routed.png: $(CAPTURE_FINAL)/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl > $(CAPTURE_FINAL)/picture.log 2>&1 \
+	  || { tail -20 $(CAPTURE_FINAL)/picture.log; exit 1; }
+
+picture: $(BUILD)/place/placed.png $(BUILD)/final/routed.png $(BUILD)/final/floorplan.png $(CAPTURE_FINAL)/routed.png
 
 # CHECKS
 # The flow through global placement and stitching must leave no endpoint
