@@ -16,3 +16,20 @@ qujing_slh,synth_cells,75696
 qujing_slh,timed_endpoints,83206
 qujing_slh,wire_length_um,1.19293e+06
 qujing_slh,wots_pk_slots,532.875
+qujing_slh_eco,bench_cycles,102310
+qujing_slh_eco,bench_round_units,1
+qujing_slh_eco,bench_wots_pk_cycles,12789
+qujing_slh_eco,cell_area_um2,14045
+qujing_slh_eco,core_area_um2,47870.4
+qujing_slh_eco,die_area_um2,50581.1
+qujing_slh_eco,excepted_endpoints,20
+qujing_slh_eco,exceptions,5
+qujing_slh_eco,hold_slack_ns,0.010587
+qujing_slh_eco,max_delays_ns,0.941
+qujing_slh_eco,period_ns,0.941
+qujing_slh_eco,power_mw,48.6947
+qujing_slh_eco,setup_slack_ns,0.034912
+qujing_slh_eco,synth_cells,75259
+qujing_slh_eco,timed_endpoints,83380
+qujing_slh_eco,wire_length_um,1.19195e+06
+qujing_slh_eco,wots_pk_slots,532.875
