@@ -237,7 +237,7 @@ In the models every arc refers to ``clk_core``, because ``clk_ctrl`` is made ins
 Figures
 -------
 
-Each figure is from sign-off run R11 (the record run of release 1.1 at a63edae, die 318.06 x 159.03 um; runs/r11_signoff.rst). A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power.
+Each figure is from sign-off run R12, the record run of release 1.2 at b23610a (the ECO on release 1.1.1's layout, die 318.06 x 159.03 um; runs/r12_eco.rst). A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power.
 
 .. list-table::
    :header-rows: 1
@@ -249,19 +249,19 @@ Each figure is from sign-off run R11 (the record run of release 1.1 at a63edae, 
      - +34.9 ps (``u_sign.node_to_sign`` to ``u_sign.u_wots.checksum_q``)
      - measured
    * - setup slack, functional, TT and FF
-     - +170.7 ps and +227.8 ps (``rst_ctrl_n`` into its synchronizer)
+     - +170.6 ps and +227.9 ps (``rst_ctrl_n`` into its synchronizer)
      - measured
    * - hold slack, functional and shift
-     - +27.2 ps at SS (a scan link in ``u_verify``), +10.7 ps at FF (``u_arbiter.load_data_q`` into NB1's write data)
+     - +27.2 ps at SS (a scan link in ``u_verify``), +10.6 ps at FF (``u_arbiter.load_data_q`` into NB1's write data)
      - measured
    * - setup slack, shift, SS
-     - +6.95 ns to registers, +5.60 ns to outputs
+     - +6.83 ns to registers (``scan_en`` to a bank gate's test pin), +5.60 ns to outputs
      - measured
    * - mean clock arrival at the port registers (clk_core)
      - 313 ps at SS, 234 ps at TT, 189 ps at FF
      - measured
    * - port register skew, SS
-     - at most 10.9 ps on clk_core (limit 47.1 ps), 2.5 ps on clk_ctrl (limit 94.1 ps)
+     - at most 10.8 ps on clk_core (limit 47.1 ps), 2.5 ps on clk_ctrl (limit 94.1 ps)
      - measured
    * - worst slew and capacitance, SS
      - 0.210 ns (limit 0.32 ns), 8.9 fF (limit 23.0 fF), no port without a buffer

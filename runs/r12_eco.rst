@@ -78,6 +78,24 @@ The frozen figures are cells_added, cells_removed, cells_resized and cells_moved
      - clean
      - clean
 
+Record run (R12)
+----------------
+
+Run R12 was made in a clean checkout of b23610a with an empty build folder, on 8 threads: ``make handoff`` (5 minutes: release 1.1.1's flow, the ECO and the views), then ``make signoff SIGNOFF_FLAGS=--record`` (67 minutes: 48 for sign-off, then the own checks and every unit bench). The rebuilt release 1.1.1 DEF equals R111's byte for byte (SHA-256 ``3e3d2a53...``), the ECO's final DEF equals R12a's (``e5b5991c...``), and the hand-off LEF and four timing models equal abstract/. Sign-off gave SIGNOFF OPEN, with the figures of R12a, and wrote the ECO's rows of runs/signoff.csv:
+
+::
+
+  PASS  frozen       6 of 6 items passed, 632 s
+  PASS  gatesim      18 of 18 items passed, 2163 s
+  OPEN  mutants      1 of 2 items passed, 2414 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 200 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN qujing_slh_eco (not signed off): 30 passed; open: mutants; not applicable: antenna, levels, record
+
+The own checks that followed all passed: the four-state start on the patched RTL, utilization 47.2%, SLVT share, register loads, stage balance, clock-path slew, the scan flush on the stitched and on the final netlist, the capture test with its base and planted runs, survivor 22's proof and its failing twin, the acceptance read of the abstract, and the unit benches (masked 42 s, periph 20 s, ring 24 s, sigver 33 s, engine 80 s, tree 719 s with no leaf landing in a climb). ``make unit_bad`` failed the ring bench as it must.
+
 Capture test
 ------------
 

@@ -234,3 +234,15 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - router 0; deck 0
      - 14,045
      - r12_eco.rst, mutants.rst (M8)
+   * - R12
+     - b23610a, clean checkout, --record
+     - 1
+     - release 1.1.1 rebuilt (DEF equal to R111's), ECO, GDS, whole sign-off of the ECO: SIGNOFF OPEN (mutants' all draw open at 25 of 30), own checks, capture test and unit benches pass
+     - 75,259 at synthesis (patched RTL)
+     - +34.9 func SS (sign-off)
+     - 0
+     - +10.6 FF (sign-off)
+     - not read
+     - router 0; deck 0
+     - 14,045
+     - r12_eco.rst
