@@ -68,3 +68,28 @@ Release 1.1.1 was judged the same way, in a clean checkout of 747ef7b with an em
 A release run takes no open item, so the mutants' all draw fails it, and release 1.1.1 is not signed off on that item. Every other check passed, the release run's figures equal the record, and the bench's runs took 71 s by sign-off's count.
 
 A CI rehearsal, ``.ci/run`` from a clean clone of 02733d3 with an empty HOME, passed in 55 minutes, run at low priority beside the release run. It ran the unit benches but the tree engine check (5 of 5) and saw ``make unit_bad`` fail the ring bench, and its mutant check gave the same 25 of 30.
+
+Release 1.2
+-----------
+
+Release 1.2, the scan capture ECO on release 1.1.1's database, was judged with its own configuration in a clean checkout of b23610a with an empty build folder:
+
+- ``make handoff``, then ``make signoff SIGNOFF_FLAGS=--record`` (run R12, 67 minutes). The first rebuilt release 1.1.1's database, with its final DEF equal to R111's byte for byte, applied the ECO and built the views. The second gave SIGNOFF OPEN on signoff/qujing_slh_eco.toml, 30 checks passed, with the mutants' all draw open in tb/pending at 83.3% (25 of 30), and every own check and every unit bench passed (runs/r12_eco.rst). runs/signoff.csv took the ECO's rows and was committed as 0c20b17 and pulled into the checkout.
+- ``signoff run signoff/qujing_slh_eco.toml --release --out build/signoff/release`` at 0c20b17, in the same checkout, on the build of the first step, in 67 minutes:
+
+::
+
+  SIGNOFF FAIL qujing_slh_eco (not signed off): 31 passed; failed: mutants; not applicable: antenna, levels
+  figures: bench_cycles=1.0231e+05 bench_wots_pk_cycles=12789 bench_round_units=1 synth_cells=75259
+    die_area_um2=50581 core_area_um2=47870 cell_area_um2=14045 wire_length_um=1.1919e+06
+    power_mw=48.695 period_ns=0.941 setup_slack_ns=0.034912 hold_slack_ns=0.010587
+    timed_endpoints=83380 exceptions=5 excepted_endpoints=20 max_delays_ns=0.941 wots_pk_slots=532.88
+  record: 19 of 19 items passed
+  faults: 3 of 3 items passed, 216 s
+  rebuilt: 5 of 5 items passed
+  frozen: 6 of 6 items passed
+  mutants: all 83.333 % (at least 85), 25 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+
+A release run takes no open item, so the mutants' all draw fails it, and release 1.2 is not signed off on that item. Every other check passed, the frozen check among them, and the release run's figures equal the record.
+
+A CI rehearsal, ``.ci/run`` from a clean clone of 0c20b17 with an empty HOME, passed in 61 minutes, run at low priority beside the release run. Its mutant check, on the ECO's configuration and the patched RTL, gave the same 25 of 30 and took 2,685 s.
