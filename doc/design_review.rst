@@ -141,8 +141,8 @@ The clock gating plan of release 1.1 (the plan's Clock gating section) was revie
    * - GR-3
      - Every gate opens on ``test_mode``, so in a capture cycle every bank loads, and a stuck-at-0 fault on a bank's load enable cannot be caught by scan patterns.
      - medium
-     - None in this release. The new gates open in scan mode exactly as the existing ones do, which the release asks for. The loss of capture coverage on the load enables is listed in the README.
-     - Not covered: the project runs no pattern generation.
+     - None in release 1.1, whose new gates opened in scan mode as the existing ones did. Release 1.2 gives the bank gates the internal scan enable on their test pins, as an ECO on release 1.1.1's database (see Scan capture review below).
+     - The capture test on the final netlists (runs/r12_eco.rst). The project runs no pattern generation of its own.
    * - GR-4
      - The wipe counter, if gated and held open by ``test_mode``, would run past 4,096 and start the wipe again in the middle of a test.
      - medium
