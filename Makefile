@@ -219,7 +219,7 @@ signoff: $(HANDOFF)/$(TOP).lef $(CAPTURE_SYNTH)/$(TOP).v
 	  CHECK_DEF=$(CAPTURE_FINAL)/$(TOP).def CHECK_DB=$(CAPTURE_FINAL)/$(TOP).odb || status=1; \
 	exit $$status
 
-signoff_base: $(HANDOFF)/$(TOP).lef
+signoff_base: $(HANDOFF)/$(TOP).lef $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/base
 
 # PICTURE
