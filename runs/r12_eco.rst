@@ -137,3 +137,8 @@ What was not shown, and what failed on the way
 - The unit benches (``make unit``) run on rtl/, release 1.1.1's units. The patch changes only the ports that carry the scan test enables, and the unit benches hold them low.
 - The first planted copy for the wipe moved 149 gates, not 174, because the ring lanes' gates share the name ``u_gate`` with the SRAM gates. The copy now names the SRAM wrappers and checks the count.
 - R12a's mutant check ran beside the capture test's development, on a machine with a load of about 16 on 15 cores.
+
+Release 1.1.1's configuration
+-----------------------------
+
+Release 1.1.1's own configuration still runs on the rebuilt database. ``make signoff_base`` in the same checkout (at 0542a85, 55 minutes) gave SIGNOFF OPEN, with 30 checks passed and record 19 of 19, so its figures still equal R111's. Frozen, antenna and levels were not applicable, and only the mutants' all draw is open, on its own row in tb/pending. The first try of that target stopped at DRC and LVS, because the ECO's hand-off no longer builds release 1.1.1's GDS. The target now builds the GDS first.

@@ -4,7 +4,7 @@ Qujing-SLH is the SLH-DSA (FIPS 205) signature engine of our HSM chip: one flat 
 
 **Release 1.2** is an ECO on release 1.1.1's routed database: the register banks' clock gates take the internal scan enable on their test pins in place of `scan_mode`, so that in a capture cycle each bank loads only when its own enable is high and scan patterns can reach the bank load enables (doc/design_review.rst, GR-3). Release 1.1.1 stays frozen and make rebuilds it; the change is the patch eco/scan_capture.patch on a copy of the RTL and the script flow/capture.tcl on the routed database, judged by its own configuration, signoff/qujing_slh_eco.toml, with a frozen table. The script moves 174 gates' test pins onto the nearest scan enable nets and routes the touched nets again; no cell is added, removed or moved. Setup moved by 0.03 ps, hold by 0.14 ps and power by 0.002 mW against release 1.1.1, and the cell area not at all (runs/r12_eco.rst). A capture test on the final netlist shows the banks following their enables, and every bank loading on release 1.1.1's netlist. Run R12, `make handoff` and then `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of b23610a with an empty build folder, rebuilt release 1.1.1's final DEF byte for byte, applied the ECO and gave SIGNOFF OPEN: 30 checks passed, antenna, levels and record were not applicable, and the mutants' all draw stands open at 83.3% (25 of 30) in tb/pending. Every own check and every unit bench passed (runs/r12_eco.rst). The release run in the same checkout, `signoff run signoff/qujing_slh_eco.toml --release`, passed 31 checks, frozen, record 19 of 19 and faults 3 of 3 among them, and failed only the mutants' all draw, since a release run takes no open item (runs/release.rst). Release 1.2 is therefore not signed off on the mutants' all draw. Its five survivors are those of release 1.1.1. Survivor 22 changes no output, as an own proof shows, but sign-off's proof that would replace it stops at a CPU limit that its patience setting does not raise, and no run has shown a replacement caught (runs/mutants.rst, M8). Release 1.0 stays the last release signed off in full.
 
-**Release 1.1.1** is release 1.1's layout with a reworked testbench, judged at 747ef7b by run R111 (`make handoff`, then `make signoff SIGNOFF_FLAGS=--record` in a clean checkout: SIGNOFF OPEN, 29 checks passed, the mutants' all draw open at 25 of 30) and by the release run in the same checkout (30 passed, mutants failed). It rebuilds from its own commit, and its configuration, signoff/qujing_slh.toml, still runs (`make signoff_base`). runs/r111_signoff.rst has its record.
+**Release 1.1.1** is release 1.1's layout with a reworked testbench, judged at 747ef7b by run R111 (`make handoff`, then `make signoff SIGNOFF_FLAGS=--record` in a clean checkout: SIGNOFF OPEN, 29 checks passed, the mutants' all draw open at 25 of 30) and by the release run in the same checkout (30 passed, mutants failed). It rebuilds from its own commit, and its configuration, signoff/qujing_slh.toml, still runs: `make signoff_base` on the rebuilt database gave SIGNOFF OPEN with 30 passed and record 19 of 19 (runs/r12_eco.rst). runs/r111_signoff.rst has its record.
 
 **Release 1.1** is commit 9f996dd, judged by run R11 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a63edae: SIGNOFF OPEN, 29 checks passed, the mutants' all draw at 80%) and by the release run at a6574ba (30 passed, mutants failed). It rebuilds from its own commit. runs/r11_signoff.rst has its figures against F3: power on the workload fell from 77.6 to 48.7 mW.
 
