@@ -39,7 +39,7 @@ set_design_rules -same_polarity
 
 set_dont_touch [get_cells -hierarchical {*u_scan_enable_buf *u_scan_in_gate *u_scan_out_gate}]
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $::env(SDC_DIR)/func.sdc
 
 # SYNTHESIS
 synthesize -effort medium -stages $out/stages
