@@ -26,8 +26,8 @@ read_spef $spef
 # Only the clocks and port budgets are read. The top brings its own drivers,
 # loads and derates, and a driver here would be counted into every arc.
 set ::clock_tree_built 1
-read_sdc constraints/clocks_$mode.sdc
-read_sdc constraints/ports_$mode.sdc
+read_sdc $::env(SDC_DIR)/clocks_$mode.sdc
+read_sdc $::env(SDC_DIR)/ports_$mode.sdc
 set_propagated_clock [all_clocks]
 if {$corner eq "SS"} {
   write_sdc $out/qujing_slh_$mode.sdc

@@ -38,7 +38,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   }]
   namespace eval :: [list namespace import -force ::sta::$query]
 }
-read_sdc constraints/$::env(MODE).sdc
+read_sdc $::env(SDC_DIR)/$::env(MODE).sdc
 source flow/parasitics.tcl
 foreach query $unmatched {
   fail "$::env(MODE).sdc: $query matches nothing"

@@ -2,7 +2,7 @@ set corners {SS FF}
 source flow/setup.tcl
 set out $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 source flow/parasitics.tcl
 
 set block [ord::get_db_block]
@@ -123,7 +123,7 @@ detailed_placement
 # Port delays now count from the mean arrival at the registers, which the
 # constraints find once the tree is marked built.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

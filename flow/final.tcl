@@ -15,7 +15,7 @@ if {$corner eq "SS"} {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 source flow/parasitics.tcl
 set_propagated_clock [all_clocks]
 

@@ -3,7 +3,7 @@ set out $::env(STAGE_DIR)
 
 read_verilog $::env(NETLIST)
 link_design qujing_slh
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -170,7 +170,61 @@ set south_high [expr {$south_middle + 20}]
 set_io_pin_constraint -region bottom:${south_low}-${south_high} \
   -pin_names {clk_core clk_ctrl_phase rst_core_n rst_ctrl_n scan_mode scan_en scan_in* scan_out*}
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# A speed grade takes its pins from release 1.2's hand-off LEF (PIN_LEF), so
+# that it drops into the chip in that block's place: each signal port gets
+# the same layer and rectangle, and every one must be found.
+proc place_pins_from_lef {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin ""
+  set layer ""
+  set supply 0
+  set placed {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    set words [regexp -all -inline {[^\s;]+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set layer ""; set supply 0 }
+      USE { set supply [expr {[lindex $words 1] in {POWER GROUND}}] }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$pin eq "" || $supply} {
+          continue
+        }
+        set bterm [$block findBTerm $pin]
+        if {$bterm eq "NULL" || $layer eq "" || [llength $words] != 5} {
+          puts "floorplan: error: cannot place pin $pin from '[string trim $line]'"
+          exit 1
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        lassign [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus FIRM
+        dict set placed $pin 1
+      }
+      END {
+        if {[lindex $words 1] eq $pin} {
+          set pin ""
+        }
+      }
+    }
+  }
+  close $file
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+      puts "floorplan: error: $path has no pin [$bterm getName]"
+      exit 1
+    }
+  }
+  puts "floorplan: [dict size $placed] pins placed from $path"
+}
+
+if {[info exists ::env(PIN_LEF)]} {
+  place_pins_from_lef $::env(PIN_LEF)
+} else {
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+}
 
 # CHECKPOINT
 puts [format "floorplan: regions west %.1f, ring %.1f, east %.1f um" $west_width $ring_width $east_width]

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set out $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 source flow/parasitics.tcl
 
 # GLOBAL PLACEMENT

@@ -3,7 +3,7 @@ source flow/setup.tcl
 set out $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 source flow/parasitics.tcl
 set_propagated_clock [all_clocks]
 

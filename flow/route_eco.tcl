@@ -4,7 +4,7 @@ source flow/setup.tcl
 set out $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 source flow/parasitics.tcl
 set_propagated_clock [all_clocks]
 

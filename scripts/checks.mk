@@ -91,7 +91,7 @@ check_stage_balance_bad:
 check_clock_slew:
 	@mkdir -p $(CHECK_DIR)
 	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  MODE_SDC=constraints/$$mode.sdc CORNER=$$corner DESIGN=$(CHECK_DB) SPEF=$(CHECK_SPEF) \
+	  MODE_SDC=$(SDC_DIR)/$$mode.sdc CORNER=$$corner DESIGN=$(CHECK_DB) SPEF=$(CHECK_SPEF) \
 	    $(CHECK_LAYOUT) scripts/clock_slew.tcl > $(CHECK_DIR)/clock_slew_$${mode}_$${corner}.log 2>&1 \
 	    || { tail -5 $(CHECK_DIR)/clock_slew_$${mode}_$${corner}.log; exit 1; }; \
 	  grep "^clock slew:" $(CHECK_DIR)/clock_slew_$${mode}_$${corner}.log; \
@@ -100,7 +100,7 @@ check_clock_slew:
 # A 60 ps cap on a design without a clock tree is broken at every clock pin.
 check_clock_slew_bad:
 	@mkdir -p $(CHECK_DIR)
-	printf 'source constraints/func.sdc\nset_max_transition 60 -clock_path [all_clocks]\n' > $(CHECK_DIR)/capped.sdc
+	printf 'source $(SDC_DIR)/func.sdc\nset_max_transition 60 -clock_path [all_clocks]\n' > $(CHECK_DIR)/capped.sdc
 	! MODE_SDC=$(CHECK_DIR)/capped.sdc CORNER=slow DESIGN=$(BUILD)/place/place.odb \
 	  $(CHECK_LAYOUT) scripts/clock_slew.tcl > $(CHECK_DIR)/clock_slew_bad.log 2>&1
 	@grep "^clock slew:" $(CHECK_DIR)/clock_slew_bad.log
@@ -133,7 +133,7 @@ scan_flush_bad: $(FLUSH_NETLIST) $(FLUSH_CHAINS)
 	@grep "scan flush:" $(CHECK_DIR)/scan_bad/flush.log
 
 # The same bench on the ECO's final netlist, with its clock tree.
-scan_flush_final: $(CAPTURE_FINAL)/$(TOP).v $(FLUSH_CHAINS)
+scan_flush_final: $(SIGNED_FINAL)/$(TOP).v $(FLUSH_CHAINS)
 	$(call scan_flush_inputs,$<,$(CHECK_DIR)/scan_final)
 	$(call check_netlist_simulation,$(CHECK_DIR)/scan_final/files.f,scan_flush_tb,1) > $(CHECK_DIR)/scan_final/flush.log 2>&1 \
 	  || { tail -5 $(CHECK_DIR)/scan_final/flush.log; exit 1; }
@@ -144,7 +144,7 @@ scan_flush_final: $(CAPTURE_FINAL)/$(TOP).v $(FLUSH_CHAINS)
 # chain, gives one capture cycle and shifts the result out. A bank flop must
 # load in capture exactly when its own gate's enable is high, and every other
 # flop must load.
-CAPTURE_NETLIST ?= $(BUILD)/capture_final/$(TOP).v
+CAPTURE_NETLIST ?= $(SIGNED_FINAL)/$(TOP).v
 CAPTURE_PATTERNS ?= 48
 
 .PHONY: scan_flush_final scan_capture scan_capture_base scan_capture_bad scan_capture_wipe_bad
@@ -212,9 +212,9 @@ scan_capture_wipe_bad: $(CAPTURE_NETLIST) $(FLUSH_CHAINS)
 # models are read at the block's own clock slew limit on every clock and data
 # pin, and at the output load of its constraints.
 ABSTRACT_CHECK = python3 scripts/check_abstract.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  --site-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --def $(CAPTURE_FINAL)/$(TOP).def \
+  --site-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --def $(SIGNED_FINAL)/$(TOP).def \
   $(foreach mode,$(MODES),--sdc $(mode)=$(HANDOFF)/$(TOP)_$(mode).sdc) --block-sdc constraints/block.sdc \
-  --config signoff/$(TOP)_eco.toml --transition $(strip $(CTS_MAX_SLEW)) --layout-command "$(CHECK_LAYOUT)"
+  --config $(SIGNOFF_CONFIG) --transition $(strip $(CTS_MAX_SLEW)) --layout-command "$(CHECK_LAYOUT)"
 
 # $(call abstract_models,FOLDER)
 abstract_models = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),--model $(mode)_$(corner)=$(1)/$(TOP)_$(mode)_$(corner).lib))

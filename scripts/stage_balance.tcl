@@ -11,7 +11,7 @@ if {[file extension $design] eq ".odb"} {
 } else {
   read_def $design
 }
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 source flow/parasitics.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
