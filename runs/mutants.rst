@@ -231,7 +231,7 @@ The bench was then cut to 1.49 million cycles (runs/bench_111.rst), and every mu
           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
   PASS  gatesim      18 of 18 items passed, 1558 s
 
-The control draw caught 18 of 20 (90%), with 90 and 105 left. The all draw cannot reach its bar of 26 on this RTL: of its five survivors, 22 is equivalent but its proof did not finish, 13 sits in a register that is never loaded, and 16, 17 and 26 change nothing that the interface fixes at a port. The row stays in tb/pending.
+The control draw caught 18 of 20 (90%), with 90 and 105 left. The all draw stays under its bar of 26. No port of this RTL shows 13, 16, 17 or 26 (13 sits in a register that is never loaded, and 16, 17 and 26 change nothing that the interface fixes at a port), and 22 is equivalent, which an own proof shows (M8). The bar would be reached only if sign-off replaced 22 with a mutant that the bench catches, and no run has shown that. The row stays in tb/pending.
 
 M8: release 1.2, the patched RTL and a larger patience
 ------------------------------------------------------
