@@ -1,9 +1,14 @@
-Release run
-===========
+Releases
+========
 
-Release 1.0 was judged from a clean checkout with an empty build folder, in two steps in the same checkout:
+The installed ``signoff`` command is the project's sign-off, and a release is signed off only when it gives SIGNOFF PASS. Each release is judged from a clean checkout with an empty build folder, first by a record run and then by a release run in the same checkout.
 
-- ``make signoff SIGNOFF_FLAGS=--record`` at aeccc45 (run F3, 71 minutes): the flow from synthesis to the hand-off views, the whole sign-off and the own checks. It ended in SIGNOFF PASS with every own check passing, and wrote runs/signoff.csv, which was committed as 2d9e9d6 and pulled into the checkout.
+Release 1.0
+-----------
+
+Release 1.0 is commit 7e54dc8 and the last release signed off in full. It rebuilds from its own commit with ``make signoff`` (runs/f3_signoff.rst), and chip integration starts from doc/integration.rst and ``make handoff``. It was judged in two steps in the same checkout:
+
+- ``make signoff SIGNOFF_FLAGS=--record`` at aeccc45 (run F3, 71 minutes): the flow from synthesis to the hand-off views, the whole sign-off and the own checks. It ended in SIGNOFF PASS with 30 checks passed and every own check passing, and wrote runs/signoff.csv, which was committed as 2d9e9d6 and pulled into the checkout.
 - ``signoff run signoff/qujing_slh.toml --release --out build/signoff/release`` at 2d9e9d6, on the build of the first step, in 75 minutes:
 
 ::
@@ -24,7 +29,7 @@ A CI rehearsal, ``.ci/run`` from a clean clone of eefbd8a with an empty HOME, pa
 Release 1.1
 -----------
 
-Release 1.1 was judged the same way, in a clean checkout with an empty build folder:
+Release 1.1 is commit 9f996dd, the RTL with clock gates on the register banks and the SRAM clocks, laid out anew. It rebuilds from its own commit. runs/r11_signoff.rst has its figures against F3, and power on the workload fell from 77.6 to 48.7 mW. It was judged the same way as release 1.0:
 
 - ``make signoff SIGNOFF_FLAGS=--record`` at a63edae (run R11, 65 minutes): SIGNOFF OPEN, 29 checks passed, with the mutants' all draw open in tb/pending at 80% (24 of 30), and every own check passing. runs/signoff.csv was committed as a6574ba and pulled into the checkout.
 - ``signoff run signoff/qujing_slh.toml --release --out build/signoff/release`` at a6574ba, on the build of the first step, in 50 minutes. A release run takes no open item, so the mutants' all draw fails it:
@@ -48,7 +53,7 @@ A CI rehearsal, ``.ci/run`` from a clean clone of 3eb7299 with an empty HOME, pa
 Release 1.1.1
 -------------
 
-Release 1.1.1 was judged the same way, in a clean checkout of 747ef7b with an empty build folder:
+Release 1.1.1 is commit 4facbe2, release 1.1's layout with a reworked testbench. It rebuilds from its own commit, and runs/r111_signoff.rst has its record. Its configuration, signoff/qujing_slh.toml, still runs on the rebuilt database: ``make signoff_base`` gave SIGNOFF OPEN with 30 checks passed and record 19 of 19 (runs/r12_eco.rst). It was judged in a clean checkout of 747ef7b:
 
 - ``make handoff``, then ``make signoff SIGNOFF_FLAGS=--record`` (run R111, 55 minutes of sign-off): SIGNOFF OPEN, 29 checks passed, with the mutants' all draw open in tb/pending at 83.3% (25 of 30). Every own check and every unit bench passed. The recorded figures equal R11's, so runs/signoff.csv did not change, and the final DEF equals R11's byte for byte.
 - ``signoff run signoff/qujing_slh.toml --release --out build/signoff/release`` in the same checkout, on the build of the first step, in 51 minutes:
@@ -72,9 +77,13 @@ A CI rehearsal, ``.ci/run`` from a clean clone of 02733d3 with an empty HOME, pa
 Release 1.2
 -----------
 
-Release 1.2, the scan capture ECO on release 1.1.1's database, was judged with its own configuration in a clean checkout of b23610a with an empty build folder:
+Release 1.2 is an ECO on release 1.1.1's routed database. The register banks' clock gates take the internal scan enable on their test pins in place of ``scan_mode``, so that in a capture cycle each bank loads only when its own enable is high and scan patterns can reach the bank load enables (doc/design_review.rst, GR-3). Release 1.1.1 stays frozen and make rebuilds it. The change is the patch eco/scan_capture.patch on a copy of the RTL and the script flow/capture.tcl on the routed database, judged by its own configuration, signoff/qujing_slh_eco.toml, with a frozen table.
 
-- ``make handoff``, then ``make signoff SIGNOFF_FLAGS=--record`` (run R12, 67 minutes). The first rebuilt release 1.1.1's database, with its final DEF equal to R111's byte for byte, applied the ECO and built the views. The second gave SIGNOFF OPEN on signoff/qujing_slh_eco.toml, 30 checks passed, with the mutants' all draw open in tb/pending at 83.3% (25 of 30), and every own check and every unit bench passed (runs/r12_eco.rst). runs/signoff.csv took the ECO's rows and was committed as 0c20b17 and pulled into the checkout.
+The script moves 174 gates' test pins onto the nearest scan enable nets and routes the touched nets again. No cell is added, removed or moved. Against release 1.1.1, setup moved by 0.03 ps, hold by 0.14 ps and power by 0.002 mW, and the cell area not at all (runs/r12_eco.rst). A capture test on the final netlist shows the banks following their enables, and every bank loading on release 1.1.1's netlist.
+
+Release 1.2 was judged with its own configuration in a clean checkout of b23610a with an empty build folder:
+
+- ``make handoff``, then ``make signoff SIGNOFF_FLAGS=--record`` (run R12, 67 minutes). The first rebuilt release 1.1.1's database, with its final DEF equal to R111's byte for byte, applied the ECO and built the views. The second gave SIGNOFF OPEN on signoff/qujing_slh_eco.toml: 30 checks passed, antenna, levels and record were not applicable, and the mutants' all draw stands open in tb/pending at 83.3% (25 of 30). Every own check and every unit bench passed (runs/r12_eco.rst). runs/signoff.csv took the ECO's rows and was committed as 0c20b17 and pulled into the checkout.
 - ``signoff run signoff/qujing_slh_eco.toml --release --out build/signoff/release`` at 0c20b17, in the same checkout, on the build of the first step, in 67 minutes:
 
 ::
@@ -90,6 +99,13 @@ Release 1.2, the scan capture ECO on release 1.1.1's database, was judged with i
   frozen: 6 of 6 items passed
   mutants: all 83.333 % (at least 85), 25 of 30 caught; control 90 % (at least 70), 18 of 20 caught
 
-A release run takes no open item, so the mutants' all draw fails it, and release 1.2 is not signed off on that item. Every other check passed, the frozen check among them, and the release run's figures equal the record.
+A release run takes no open item, so the mutants' all draw fails it, and release 1.2 is not signed off on that item. Every other check passed, the frozen check, record 19 of 19 and faults 3 of 3 among them, and the release run's figures equal the record.
+
+The five survivors of the all draw are those of release 1.1.1. Survivor 22 changes no output, as an own proof shows, but sign-off's proof that would replace it stops at a CPU limit that its patience setting does not raise, and no run has shown a replacement caught (runs/mutants.rst, M8). Release 1.0 stays the last release signed off in full.
 
 A CI rehearsal, ``.ci/run`` from a clean clone of 0c20b17 with an empty HOME, passed in 61 minutes, run at low priority beside the release run. Its mutant check, on the ECO's configuration and the patched RTL, gave the same 25 of 30 and took 2,685 s.
+
+Release 1.3: the 1.125 GHz grade
+--------------------------------
+
+Release 1.3 is a second product, the 1.125 GHz speed grade (``clk_core`` at 888 ps) of release 1.2's RTL, laid out anew in the same die, macros, pins, pin order and outline, with its own limits in signoff/qujing_slh_1125.limits.toml.
