@@ -1,7 +1,7 @@
 Qujing-SLH plan
 ===============
 
-Qujing-SLH is the SLH-DSA (FIPS 205) engine of the HSM chip, one flat ASAP7 hard macro (``qujing_slh``) closed at 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C). Each command runs one stage of an operation, and the firmware steps through the layers. What is seen at the ports and registers is in interface.rst; this note covers the inside.
+Qujing-SLH is the SLH-DSA (FIPS 205) engine of the HSM chip, one flat ASAP7 hard macro (``qujing_slh``) closed at 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C). Each command runs one stage of an operation, and the firmware steps through the layers. A second grade at 1.125 GHz lays out the same RTL again (The 1.125 GHz grade). What is seen at the ports and registers is in interface.rst; this note covers the inside.
 
 Units
 -----
@@ -293,6 +293,117 @@ Clocking
 The control clock gate opens when the registered ``clk_ctrl_phase`` is high and the gate was closed in the cycle before. Neither register has a reset, so the control clock runs through every reset and never faster than half rate. The generated clock is declared on the gate's output with clk_core as master, both domains hang on one balanced tree, and the crossings between them are synchronous timed paths without synchronizers. Events from the core to the register file last two core cycles, so exactly one control clock edge takes each.
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode, with 5% OCV early and late on cells and nets. Port delays count from the mean clock arrival at the port registers. Each input is driven by a BUFx2_ASAP7_75t_R and each output carries 5 fF. ``clk_ctrl_phase`` has a budget of 470 ps on clk_core, half the period, since the chip's clock controller drives it from a register beside its divider.
+
+The 1.125 GHz grade
+-------------------
+
+The second speed grade lays out release 1.2's RTL (rtl/ with eco/scan_capture.patch) again with ``clk_core`` at 888 ps, in the same die, macros, pins, pin order and outline. Its constraints are in constraints/1125 and its settings in flow/settings_1125.mk. No cycle count changes, so every operation runs 6% faster and every functional path loses 53 ps. Uncertainty, OCV, the port drivers and loads and the 10 ns shift clock are those of release 1.2. The grade's goals are setup of at least +10 ps at SS, hold of at least +8 ps at FF, at most 70 mW on the workload at TT, at most 14,800 um2 of cells and at most 28% SLVT.
+
+Core paths
+~~~~~~~~~~
+
+A path between two clk_core registers may take the period less the 28 ps of setup uncertainty, and the capturing flop's setup comes off that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - at 941 ps
+     - at 888 ps
+     - how it fits
+   * - register to register, and every crossing between clk_core and clk_ctrl
+     - 913 ps
+     - 860 ps
+     - release 1.2's worst path (``u_sign.node_to_sign`` to ``u_sign.u_wots.checksum_q``) had +34.9 ps, so on the same netlist it would miss by 18.1 ps, and synthesis and repair at 888 ps must find 28.1 ps on it for the +10 ps goal
+   * - ring loop, the last unit through the absorb mux into unit 0
+     - 913 ps
+     - 860 ps
+     - the stage balance check measured 735.9 ps from launch clock to arrival in F3, which leaves 124.1 ps for setup and slack at 888 ps (177.1 ps at 941). The ring's datapath has not changed since
+   * - node read, NB0 or NB1 read data through the absorb mux into unit 0
+     - 673 ps
+     - 620 ps
+     - what remains after the macro's access, 218 ps in its view and 240 ps with the 10% late derate. P3 had +224.6 ps on this path, placed and on ideal clocks, which would be about +171.6 ps at 888 ps
+   * - into a macro (address, enables, write data)
+     - 863 ps
+     - 810 ps
+     - what remains after the macro's setup of 50 ps, before the tree clocks the macro early. At the 80 ps limit 730 ps are left (783 ps at 941)
+
+The loop and the node read therefore still fit with margin, and the path to watch is release 1.2's worst, in the sign controller. Setup into the macros shrinks by the same 53 ps. In the trial of the SRAM clock gate in runs/r11_hold_buffers.rst the tree clocked NB0's macro 61.4 ps early with 43.9 ps of setup into it. At 888 ps that step would leave -9.1 ps, under the 20 ps that a step must keep, so we expect the tree to clock the macros less early and the paths into them to take more hold buffers.
+
+Ports
+~~~~~
+
+Every port budget stays as it is in picoseconds, because the chip's side of each interface keeps its delays. What remains inside the block is the period less the budget and the 28 ps uncertainty, from the pin to the port register for an input and from the port register's clock to the pin for an output. Both count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - budget
+     - inside at 941 ps
+     - inside at 888 ps
+     - share of the period at 888 ps
+   * - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - 380 ps in
+     - 533 ps
+     - 480 ps
+     - 42.8%
+   * - ``s_axis_tready``
+     - 380 ps out
+     - 533 ps
+     - 480 ps
+     - 42.8%
+   * - ``ent_data``, ``ent_valid``
+     - 510 ps in
+     - 403 ps
+     - 350 ps
+     - 57.4%
+   * - ``ent_ready``
+     - 430 ps out
+     - 483 ps
+     - 430 ps
+     - 48.4%
+   * - ``m_axis_tready``
+     - 420 ps in
+     - 493 ps
+     - 440 ps
+     - 47.3%
+   * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``, ``irq``
+     - 470 ps out
+     - 443 ps
+     - 390 ps
+     - 52.9%
+   * - ``clk_ctrl_phase``
+     - 470 ps in
+     - 443 ps
+     - 390 ps
+     - 52.9%
+   * - ``rst_core_n``, ``rst_ctrl_n``
+     - 470 ps in
+     - 443 ps
+     - 390 ps
+     - 52.9%
+   * - ``s_axil_*`` (clk_ctrl)
+     - 850 ps in and out
+     - 1,004 ps
+     - 898 ps
+     - 47.9%
+
+Every port is registered beside its pins, so the entropy inputs, the tightest at 350 ps, carry only the wire to their first flop. ``clk_ctrl_phase`` keeps its 470 ps, which was half the period at 941 ps and is now more than half. The wire from each reset pin to the first stage of its synchronizer is bounded at 888 ps without clock latency (constraints/1125/ports_func.sdc), and its hold check stays cut. The minimum reset of 8 core cycles becomes 7.10 ns.
+
+Control clock
+~~~~~~~~~~~~~
+
+``clk_ctrl`` has a period of 1,776 ps. The gate passes one core pulse, so the control clock is high for half a core period, 444 ps. The crossings between the two domains are timed over one core period, as in the table of core paths. The AXI4-Lite paths keep their 850 ps budgets on clk_ctrl and have 898 ps inside the block. In the chip they take two core periods of 888 ps for setup. A phase one core cycle late would leave 888 - 850 - 28 = 10 ps for about 88 ps of clock-to-output and drive (63 ps at 941), so the phase rule holds as strictly as before.
+
+Vt, clock tree and hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 888 ps maps onto the LVT and SLVT cells as before and picks SLVT where a path needs it, and the flow's repair after placement, after the tree and after routing may use SLVT too. The own SLVT check caps the share at 28% of the cells (release 1.2 used 3.6%).
+
+The clock tree is built as in release 1.2, by the same scripts: one tree from the south edge with a skew bound of 25 ps, the SRAM gates hung on the register tree, and the early clock of each macro limited by the same rules (20 ps of setup kept into the macro, at most 80 ps early, no register leaf more than 5 ps later).
+
+Hold is repaired at each stage with the same margins as release 1.2: 5 ps after the tree in both modes, 25 ps more on the scan_in paths in shift mode, and 12 ps on global routes and again on the extracted routes. A hold check does not depend on the period, so the hold buffers change only where the cells and the tree change. ``make hold_buffers`` counts them by class, and the SRAM class is compared with release 1.1's 2,358.
 
 Clock gating
 ------------
