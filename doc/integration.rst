@@ -17,7 +17,7 @@ Qujing-SLH reaches the chip as one flat ASAP7 hard macro, ``qujing_slh``, closed
    * - ``build/handoff`` (from ``make handoff``)
      - GDS, routed netlist, SPEF at SS and FF, one SDC per mode with the clocks and port budgets, and the scan chain order
 
-What the ports do is specified in interface.rst. Figures that depend on a layout run are kept in the table under Figures and are named by their run.
+What the ports do is specified in interface.rst. Figures that depend on a layout run are kept in the table under Figures and are named by their run. A second grade at 888 ps (1.125 GHz) has its own views and differs as given under Speed grades.
 
 Outline
 -------
@@ -234,63 +234,138 @@ In the models every arc refers to ``clk_core``, because ``clk_ctrl`` is made ins
 - The AXI4-Lite pins appear as single-cycle paths on ``clk_core``. In the chip they have two core periods, in the phase that ``clk_ctrl_phase`` sets. The chip's constraints must give the ``s_axil_*`` paths two core periods for setup and keep their hold check where a single-cycle path has it.
 - The reset pins appear with setup and hold against ``clk_core``. The bound and the cut hold check into the synchronizers are not carried into the models, so these arcs are stricter than the constraints that the block was closed with.
 
+Speed grades
+------------
+
+One RTL is delivered in two grades. Release 1.2 is closed at 941 ps (1.0625 GHz), and release 1.3 lays the same RTL out again at 888 ps (1.125 GHz). The sections above describe release 1.2. They hold for the 1.125 GHz grade with the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0625 GHz (release 1.2)
+     - 1.125 GHz (release 1.3)
+   * - ``clk_core`` period
+     - 941 ps
+     - 888 ps
+   * - ``clk_ctrl`` period and high time
+     - 1,882 ps, 470.5 ps
+     - 1,776 ps, 444 ps
+   * - AXI4-Lite setup in the chip's constraints
+     - two core periods, 1,882 ps
+     - two core periods, 1,776 ps
+   * - ``clk_ctrl_phase`` budget
+     - 470 ps, half the period
+     - 470 ps, 53% of the period
+   * - the other port budgets as a share of the period
+     - as under Port budgets
+     - ``s_axis_`` 42.8%, ``ent_`` 57.4% in and 48.4% out, ``m_axis_`` 47.3% in and 52.9% out, ``irq`` and the resets 52.9%, ``s_axil_`` 47.9%
+   * - wire from a reset pin to its first synchronizer stage
+     - at most 941 ps
+     - at most 888 ps
+   * - minimum reset length, 8 core cycles
+     - 7.53 ns
+     - 7.10 ns
+   * - left for the master's capture if the phase is one core cycle late
+     - about 63 ps
+     - about 10 ps
+   * - LEF abstract
+     - ``abstract/qujing_slh.lef``
+     - ``abstract/qujing_slh_1125.lef``
+   * - timing models
+     - ``abstract/qujing_slh_{func,shift}_{SS,FF}.lib``
+     - ``abstract/qujing_slh_1125_{func,shift}_{SS,FF}.lib``
+   * - GDS, netlist, SPEF, SDC and scan chain order
+     - ``build/handoff`` (``make handoff``)
+     - ``build/1125/handoff`` (``make grade_handoff``)
+   * - power, IR drop, slack, clock arrival and chain lengths
+     - under Figures
+     - under Figures, not yet measured
+
+Everything else is the same in both grades:
+
+- The die is 318.06 x 159.03 um, with the same core, core origin and six SRAM macros.
+- Every signal pin keeps its side, layer, shape and place, and the pin order is the same, because the grade's pins are copied from ``abstract/qujing_slh.lef``.
+- Signals route on M1 to M7, and the supply pins are on M9.
+- The ports, their budgets in picoseconds, the drivers and loads that the block was closed with, and the clock phase rule do not change.
+- Scan has 16 chains shifting at 10 ns, the same wipe of 4,096 core cycles and the same reset on scan exit.
+- The function and every cycle count are the same, so interface.rst holds for both grades.
+
+The chip must therefore take the LEF, the timing models and the SDC of the grade that it uses, and constrain the AXI4-Lite paths to two periods of that grade's core clock.
+
 Figures
 -------
 
-Each figure is from sign-off run R12, the record run of release 1.2 at b23610a (the ECO on release 1.1.1's layout, die 318.06 x 159.03 um; runs/r12_eco.rst). A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power.
+The 1.0625 GHz figures are from sign-off run R12, the record run of release 1.2 at b23610a (the ECO on release 1.1.1's layout, die 318.06 x 159.03 um; runs/r12_eco.rst). The 1.125 GHz grade's column waits for its record run, and a dash marks a figure not yet measured. A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - 1.0625 GHz (R12)
+     - 1.125 GHz (–)
      - basis
    * - setup slack, functional, SS
      - +34.9 ps (``u_sign.node_to_sign`` to ``u_sign.u_wots.checksum_q``)
+     - –
      - measured
    * - setup slack, functional, TT and FF
      - +170.6 ps and +227.9 ps (``rst_ctrl_n`` into its synchronizer)
+     - –
      - measured
    * - hold slack, functional and shift
      - +27.2 ps at SS (a scan link in ``u_verify``), +10.6 ps at FF (``u_arbiter.load_data_q`` into NB1's write data)
+     - –
      - measured
    * - setup slack, shift, SS
      - +6.83 ns to registers (``scan_en`` to a bank gate's test pin), +5.60 ns to outputs
+     - –
      - measured
    * - mean clock arrival at the port registers (clk_core)
      - 313 ps at SS, 234 ps at TT, 189 ps at FF
+     - –
      - measured
    * - port register skew, SS
      - at most 10.8 ps on clk_core (limit 47.1 ps), 2.5 ps on clk_ctrl (limit 94.1 ps)
+     - –
      - measured
    * - worst slew and capacitance, SS
      - 0.210 ns (limit 0.32 ns), 8.9 fF (limit 23.0 fF), no port without a buffer
+     - –
      - measured
    * - scan chains
      - 15 of 1,029 flops and 1 of 1,028, 16,463 flops
+     - –
      - measured
    * - static IR drop of the block, TT
      - VDD 1.06% (7.44 mV), VSS 1.10% (7.72 mV)
+     - –
      - estimate
    * - IR drop left to the chip's grid
      - VDD 1.94% (13.6 mV), VSS 1.90% (13.3 mV)
+     - –
      - estimate
    * - power on the workload run, TT
      - 48.7 mW
+     - –
      - estimate
    * - of which SRAMs, with the fixed 18.0 mW of the limits
      - 19.1 mW
+     - –
      - estimate
    * - of which cells (clock 6.2, sequential 12.8, combinational 10.7)
      - 29.6 mW
+     - –
      - measured
    * - leakage, included above
      - 0.95 mW
+     - –
      - measured
    * - length of the workload run
      - 103.7 us
+     - –
      - measured
    * - energy of the workload run
      - 5,049 nJ
-     - estimate
+     - –
      - estimate
