@@ -36,7 +36,7 @@ Each release rebuilds from its own commit. runs/release.rst has the record of ea
 
 | release | commit | what it is | verdict and run |
 |---|---|---|---|
-| 1.0 | 7e54dc8 | the first layout at 1.0625 GHz | SIGNOFF PASS, 30 checks (F3 at aeccc45); the release run at 2d9e9d6 gave SIGNOFF PASS, 31 checks |
+| 1.0 | 7e54dc8 | the first release, at 1.0625 GHz | SIGNOFF PASS, 30 checks (F3 at aeccc45); the release run at 2d9e9d6 gave SIGNOFF PASS, 31 checks |
 | 1.1 | 9f996dd | clock gates on the register banks and the SRAM clocks, laid out anew; power from 77.6 to 48.7 mW | SIGNOFF OPEN, 29 passed, all draw 24 of 30 (R11 at a63edae); the release run at a6574ba failed only the mutants |
 | 1.1.1 | 4facbe2 | release 1.1's layout with a reworked testbench | SIGNOFF OPEN, 29 passed, all draw 25 of 30 (R111 at 747ef7b); the release run failed only the mutants |
 | 1.2 | b23610a | an ECO in metal on release 1.1.1's routed database that puts the 174 bank clock gates' test enables on the internal scan enable (eco/scan_capture.patch, signoff/qujing_slh_eco.toml) | SIGNOFF OPEN, 30 passed, all draw 25 of 30 (R12 at b23610a); the release run at 0c20b17 failed only the mutants |
