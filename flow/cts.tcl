@@ -37,6 +37,27 @@ foreach inst [$block getInsts] {
   lappend srams $inst
 }
 
+# SRAM GATES AT THE MACRO
+# The clock gates of the SRAMs that SRAM_GATES_AT_PIN names move beside the
+# macro's clock pin, just outside the halo, before the tree is built. Left
+# where placement put it, a gate 36 um from the pin clocked NB1 35 ps late
+# through its wire alone, and hold into the macro took long buffer chains.
+if {[llength $::env(SRAM_GATES_AT_PIN)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin $sram_clock_pins sram_inst $srams {
+    set gate [$pin getInst]
+    if {$gate eq $sram_inst || [$sram_inst getName] ni $::env(SRAM_GATES_AT_PIN)} continue
+    lassign [[$sram_inst findITerm clk] getAvgXY] found x y
+    set macro [$sram_inst getBBox]
+    set side [expr {$x > ([$macro xMin] + [$macro xMax]) / 2 ? 1 : -1}]
+    set gate_x [expr {$x + $side * round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
+    set gate_y [expr {min($y, [[$block getCoreArea] yMax] - [[$gate getMaster] getHeight])}]
+    $gate setLocation [expr {$side > 0 ? $gate_x : $gate_x - [[$gate getMaster] getWidth]}] $gate_y
+    puts [format "cts: %s moved beside %s" [$gate getName] [$sram_inst getName]]
+  }
+  detailed_placement
+}
+
 # CLOCK TREE
 # The tree is built at the slow corner, the first one loaded.
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SLEW)
@@ -216,9 +237,20 @@ foreach buffer $sram_buffers pin $sram_clock_pins sram $srams {
     estimate_parasitics -placement
     set tried_slack [setup_into $sram $pin]
     set tried_arrival [clock_arrival $sram]
-    if {$tried_arrival >= $arrival || $tried_slack < $::env(SRAM_SETUP_KEEP)
-        || $start - $tried_arrival > $::env(SRAM_MAX_ADVANCE) || [worst_slack -max] < $design_floor
-        || [leaves_slipped $register_leaves $leaf_start]} {
+    set stop ""
+    if {$tried_arrival >= $arrival} {
+      set stop "no earlier"
+    } elseif {$tried_slack < $::env(SRAM_SETUP_KEEP)} {
+      set stop "setup into it"
+    } elseif {$start - $tried_arrival > $::env(SRAM_MAX_ADVANCE)} {
+      set stop "advance"
+    } elseif {[worst_slack -max] < $design_floor} {
+      set stop "design slack"
+    } elseif {[leaves_slipped $register_leaves $leaf_start]} {
+      set stop "leaf slipped"
+    }
+    if {$stop ne ""} {
+      puts "cts: [$sram getName] stops after $steps branches: $stop"
       $input disconnect
       $input connect $from
       $tap setLocation {*}$place

@@ -3,3 +3,7 @@
 # grade reads its own constraints and takes release 1.2's pins.
 export SDC_DIR := constraints/1125
 export PIN_LEF := abstract/qujing_slh.lef
+
+# NB1's clock gate stands beside the macro: placed with its enable logic, it
+# was 36 um from the clock pin, whose wire made NB1 35 ps late.
+export SRAM_GATES_AT_PIN := u_nb1.u_macro
