@@ -1,5 +1,7 @@
-set corners {SS FF}
-set mode $::env(MODE)
+# A pass names its mode, and a fast pass loads the fast corner alone.
+set pass $::env(PASS)
+set mode [lindex [split $pass _] 0]
+set corners [expr {[string match *_fast $pass] ? {FF} : {SS FF}}]
 source flow/setup.tcl
 set out $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
@@ -14,12 +16,15 @@ set block [ord::get_db_block]
 # The routes are extracted once, since the rules do not change with the
 # corner, and each corner reads the result.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/routed_$mode.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/routed_$mode.spef
+write_spef $out/routed_$pass.spef
+proc corner_option {option corner} {
+  expr {[llength $::corners] > 1 ? [list $option $corner] : {}}
 }
 foreach corner $corners {
-  report_check_types -scenes $corner -max_delay -min_delay > $out/before_${mode}_$corner.txt
+  read_spef {*}[corner_option -corner $corner] $out/routed_$pass.spef
+}
+foreach corner $corners {
+  report_check_types {*}[corner_option -scenes $corner] -max_delay -min_delay > $out/before_${pass}_$corner.txt
 }
 
 # HOLD ON THE ROUTED DESIGN
@@ -28,6 +33,9 @@ foreach corner $corners {
 # links that meet it. Only the ends that miss the margin on extracted wires
 # get buffers here. The shift mode runs second, on the functional result,
 # because the functional repair after the tree can shorten shift paths.
+# With both corners loaded, an input's delay counts from the reference
+# register's slow arrival at the fast corner too, and port paths read up to
+# 5 ps better than alone; a fast pass, last, repairs them at FF alone.
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [$inst getLocation]
@@ -54,21 +62,21 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "route eco: $mode, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $out/congestion_$mode.rpt
-detailed_route -output_drc $out/drc_$mode.rpt -verbose 1
-check_antennas -report_file $out/antenna_$mode.txt
+puts "route eco: $pass, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $out/congestion_$pass.rpt
+detailed_route -output_drc $out/drc_$pass.rpt -verbose 1
+check_antennas -report_file $out/antenna_$pass.txt
 check_placement -verbose
 
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner $corners {
-  report_check_types -scenes $corner -max_delay -min_delay > $out/after_${mode}_$corner.txt
+  report_check_types {*}[corner_option -scenes $corner] -max_delay -min_delay > $out/after_${pass}_$corner.txt
 }
 
 # CHECKPOINT
-write_db $out/route_eco_$mode.odb
-if {$mode eq "shift"} {
+write_db $out/route_eco_$pass.odb
+if {$pass eq [lindex $::env(ROUTE_ECO_PASSES) end]} {
   write_db $out/route_eco.odb
   write_def $out/route_eco.def
 }

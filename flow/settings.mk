@@ -36,6 +36,7 @@ export ROUTE_ADJUSTMENT ?= 0.25
 export ROUTE_SETUP_MARGIN ?= 5
 export ROUTE_HOLD_MARGIN ?= 12   # every end, on global routes
 export ECO_HOLD_MARGIN ?= 12     # ends that miss it on extracted routes
+export ROUTE_ECO_PASSES ?= func shift
 
 # FILL
 export FILL_CELLS ?= $(foreach vt,L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

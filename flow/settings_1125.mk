@@ -7,3 +7,7 @@ export PIN_LEF := abstract/qujing_slh.lef
 # NB1's clock gate stands beside the macro: placed with its enable logic, it
 # was 36 um from the clock pin, whose wire made NB1 35 ps late.
 export SRAM_GATES_AT_PIN := u_nb1.u_macro
+
+# Input ports' hold at FF read up to 5 ps better with both corners loaded
+# than alone, where sign-off reads it: a last pass repairs it at FF alone.
+export ROUTE_ECO_PASSES := func shift func_fast
