@@ -36,7 +36,8 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then r
 .PHONY: cases model_test all synth floorplan pdn scan_swap global_place scan_stitch place picture \
   cts eco route route_eco fill final gds handoff abstract signoff \
   checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad clean FORCE \
-  capture_rtl capture_synth capture capture_final signoff_base grade_design check_grade_pins check_grade_pins_bad compare_pins_bad
+  capture_rtl capture_synth capture capture_final signoff_base grade_design check_grade_pins check_grade_pins_bad compare_pins_bad \
+  signoff_1.2 signoff_1125 early
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -78,15 +79,17 @@ $(eval $(call layout_stage,eco,$(BUILD)/cts/cts.def,$(BUILD)/cts/cts.odb))
 $(eval $(call layout_stage,route,$(BUILD)/eco/eco.def,$(BUILD)/eco/eco.odb))
 
 # HOLD ECO ON THE ROUTED DESIGN
-# Functional mode first, then shift mode on its result.
+# One pass after another, each on the result of the one before.
 $(BUILD)/route_eco/inputs.sha256: $(BUILD)/route/route.def FORCE
 	@$(call stamp,$(BUILD)/route/route.def flow/route_eco.tcl $(FLOW_COMMON))
 
 $(BUILD)/route_eco/route_eco.def: $(BUILD)/route_eco/inputs.sha256
-	STAGE_DIR=$(@D) MODE=func INPUT_DB=$(BUILD)/route/route.odb $(LAYOUT) flow/route_eco.tcl > $(@D)/route_eco_func.log 2>&1 \
-	  || { tail -30 $(@D)/route_eco_func.log; exit 1; }
-	STAGE_DIR=$(@D) MODE=shift INPUT_DB=$(@D)/route_eco_func.odb $(LAYOUT) flow/route_eco.tcl > $(@D)/route_eco_shift.log 2>&1 \
-	  || { tail -30 $(@D)/route_eco_shift.log; exit 1; }
+	input=$(BUILD)/route/route.odb; \
+	for pass in $(ROUTE_ECO_PASSES); do \
+	  STAGE_DIR=$(@D) PASS=$$pass INPUT_DB=$$input $(LAYOUT) flow/route_eco.tcl > $(@D)/route_eco_$$pass.log 2>&1 \
+	    || { tail -30 $(@D)/route_eco_$$pass.log; exit 1; }; \
+	  input=$(@D)/route_eco_$$pass.odb; \
+	done
 
 route_eco: $(BUILD)/route_eco/route_eco.def
 
@@ -276,20 +279,38 @@ grade_%: $(GRADE_BUILD)/design.json FORCE
 	$(GRADE_MAKE) $*
 
 # SIGN-OFF
-# The ECO's whole sign-off, then the own checks on its final layout, the scan
-# flush, the capture test and the read of the hand-off abstract, which CI
-# leaves out for time. Every part runs, and the target fails if any of them
-# failed. SIGNOFF_FLAGS=--record renews the ECO's rows of runs/signoff.csv.
-# The hand-off views are built first, because sign-off compares abstract/
-# with them. signoff_base runs release 1.1.1's own configuration.
+# Both grades, one after the other: each configuration's whole sign-off, then
+# the own checks on that grade's final layout, the scan flush and the capture
+# test, and the read of its hand-off abstract, which CI leaves out for time.
+# Every part runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews both grades' rows of runs/signoff.csv. The
+# hand-off views are built first, because sign-off compares abstract/ with
+# them. signoff_base runs release 1.1.1's own configuration.
 SIGNOFF_FLAGS ?=
+GRADE_CHECKS := own_checks scan_flush scan_flush_final scan_capture scan_capture_stitched scan_capture_bad \
+  scan_capture_wipe_bad check_abstract check_grade_pins check_grade_pins_bad check_floorplan hold_buffers
 
-signoff: $(HANDOFF)/$(TOP).lef $(CAPTURE_SYNTH)/$(TOP).v
+signoff:
+	status=0; \
+	$(MAKE) signoff_1.2 || status=1; \
+	$(MAKE) signoff_1125 || status=1; \
+	$(MAKE) unit unit_bad || status=1; \
+	exit $$status
+
+signoff_1.2: $(HANDOFF)/$(TOP).lef $(CAPTURE_SYNTH)/$(TOP).v
 	status=0; \
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own_checks scan_flush scan_flush_final scan_capture scan_capture_base scan_capture_bad \
-	  scan_capture_wipe_bad survivor22_proof survivor22_proof_bad check_abstract unit unit_bad \
+	  scan_capture_wipe_bad survivor22_proof survivor22_proof_bad check_abstract \
 	  CHECK_DEF=$(CAPTURE_FINAL)/$(TOP).def CHECK_DB=$(CAPTURE_FINAL)/$(TOP).odb || status=1; \
+	exit $$status
+
+signoff_1125: $(GRADE_BUILD)/design.json
+	$(GRADE_MAKE) handoff synth
+	status=0; \
+	signoff run signoff/$(TOP)_1125.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(GRADE_MAKE) -k $(GRADE_CHECKS) CHECK_DEF=$(GRADE_BUILD)/final/$(TOP).def \
+	  CHECK_DB=$(GRADE_BUILD)/final/$(TOP).odb || status=1; \
 	exit $$status
 
 signoff_base: $(HANDOFF)/$(TOP).lef $(BUILD)/final/$(TOP).gds
@@ -360,10 +381,19 @@ equiv: equiv_synth equiv_stitch
 
 # CI
 # The release's RTL is the patched copy, so the bench and mutants judge it.
+# Mutants and coverage run once, on the patched RTL that both grades share.
+# The 1.125 GHz grade runs through placement with the same checks, its
+# stitched netlist's equivalence, its lock and its early run.
 ci: model_test checks equiv check_floorplan check_floorplan_bad unit_short unit_bad capture_rtl \
-  survivor22_proof survivor22_proof_bad
+  survivor22_proof survivor22_proof_bad grade_checks grade_equiv grade_check_floorplan
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def
+	signoff run signoff/$(TOP)_1125.toml --only lock --out $(BUILD)/signoff/ci_1125
+	$(GRADE_MAKE) early
+
+# The grade's early run reads its stitched design as a DEF.
+early: $(BUILD)/scan_stitch/scan_stitch.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # UNIT BENCHES
 # Every bench in tests/unit, a line each. CI leaves out the tree engine check,

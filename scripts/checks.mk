@@ -147,7 +147,7 @@ scan_flush_final: $(SIGNED_FINAL)/$(TOP).v $(FLUSH_CHAINS)
 CAPTURE_NETLIST ?= $(SIGNED_FINAL)/$(TOP).v
 CAPTURE_PATTERNS ?= 48
 
-.PHONY: scan_flush_final scan_capture scan_capture_base scan_capture_bad scan_capture_wipe_bad
+.PHONY: scan_flush_final scan_capture scan_capture_stitched scan_capture_base scan_capture_bad scan_capture_wipe_bad
 
 # $(call scan_capture_inputs,NETLIST,FOLDER)
 scan_capture_inputs = python3 tests/scan/capture_inputs.py --chains $(FLUSH_CHAINS) --netlist $(1) \
@@ -160,6 +160,15 @@ scan_capture: $(CAPTURE_NETLIST) $(FLUSH_CHAINS)
 	  || { grep "^scan capture:" $(CHECK_DIR)/capture/capture.log | head -40; tail -3 $(CHECK_DIR)/capture/capture.log; \
 	  exit 1; }
 	@grep "^scan capture:" $(CHECK_DIR)/capture/capture.log
+
+# The same test on the stitched netlist, before the clock tree. Release 1.2's
+# stitched netlist is release 1.1.1's, so this serves a speed grade.
+scan_capture_stitched: $(BUILD)/scan_stitch/$(TOP).v $(FLUSH_CHAINS)
+	$(call scan_capture_inputs,$<,$(CHECK_DIR)/capture_stitched)
+	$(call check_netlist_simulation,$(CHECK_DIR)/capture_stitched/files.f,capture_tb,1) \
+	  > $(CHECK_DIR)/capture_stitched/capture.log 2>&1 \
+	  || { grep "^scan capture:" $(CHECK_DIR)/capture_stitched/capture.log | head -40; exit 1; }
+	@grep "^scan capture:" $(CHECK_DIR)/capture_stitched/capture.log
 
 # Release 1.1.1 gives every bank gate scan_mode on its test enable, so every
 # bank loads in capture whatever its enable. The bench must fail there with
