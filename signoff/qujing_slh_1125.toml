@@ -116,9 +116,22 @@ fails = "bench:run/test=verify"
 committed = "abstract/qujing_slh_1125.lef"
 built = "build/1125/handoff/qujing_slh.lef"
 
+# The grade's files in abstract/ carry its name, so each is paired by hand.
 [[rebuilt]]
-committed = "abstract/qujing_slh_1125_*.lib"
-built = "build/1125/handoff/qujing_slh_*.lib"
+committed = "abstract/qujing_slh_1125_func_SS.lib"
+built = "build/1125/handoff/qujing_slh_func_SS.lib"
+
+[[rebuilt]]
+committed = "abstract/qujing_slh_1125_func_FF.lib"
+built = "build/1125/handoff/qujing_slh_func_FF.lib"
+
+[[rebuilt]]
+committed = "abstract/qujing_slh_1125_shift_SS.lib"
+built = "build/1125/handoff/qujing_slh_shift_SS.lib"
+
+[[rebuilt]]
+committed = "abstract/qujing_slh_1125_shift_FF.lib"
+built = "build/1125/handoff/qujing_slh_shift_FF.lib"
 
 # RELEASE 1.3: THE 1.125 GHZ GRADE
 [[goal]]
