@@ -334,7 +334,7 @@ $(CAPTURE_FINAL)/routed.png: $(CAPTURE_FINAL)/$(TOP).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl > $(CAPTURE_FINAL)/picture.log 2>&1 \
 	  || { tail -20 $(CAPTURE_FINAL)/picture.log; exit 1; }
 
-picture: $(BUILD)/place/placed.png $(BUILD)/final/routed.png $(BUILD)/final/floorplan.png $(CAPTURE_FINAL)/routed.png
+picture: $(BUILD)/place/placed.png $(BUILD)/final/routed.png $(BUILD)/final/floorplan.png $(if $(GRADE),,$(CAPTURE_FINAL)/routed.png)
 
 # CHECKS
 # The flow through global placement and stitching must leave no endpoint
