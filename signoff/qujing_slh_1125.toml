@@ -91,13 +91,15 @@ reason = "in scan mode the synchronizers are bypassed so the tester drives the i
 workload = "test=workload"
 
 # FAULTS
-# The scan fault remakes the grade's synthesis and layout through stitching,
-# because the flush runs on its stitched netlist.
+# The scan fault remakes the patched copy, and the grade's synthesis and
+# layout through stitching, because the flush runs on its stitched netlist.
+# Release 1.2's wipe fault edits the line that the patch's context holds, so
+# the grade's cuts the wipe counter short instead.
 [[fault]]
-patch = "tests/cases/faults/scan_wipe_skipped.patch"
+patch = "tests/cases/faults/scan_wipe_short.patch"
 build = "make capture_rtl grade_scan_stitch"
 command = "make grade_scan_flush"
-says = "after the wipe"
+says = "in wipe cycle"
 needs = ["build/1125/scan_stitch/qujing_slh.v", "build/1125/scan_stitch/chains.txt"]
 
 # The bench faults patch rtl/, so the patched copy is made again.
