@@ -383,12 +383,12 @@ equiv: equiv_synth equiv_stitch
 # The release's RTL is the patched copy, so the bench and mutants judge it.
 # Mutants and coverage run once, on the patched RTL that both grades share.
 # The 1.125 GHz grade runs through placement with the same checks, its
-# stitched netlist's equivalence, its lock and its early run.
+# stitched netlist's equivalence and its early run, which checks its lock
+# too: a run of the lock alone judges nothing where there is no lock.
 ci: model_test checks equiv check_floorplan check_floorplan_bad unit_short unit_bad capture_rtl \
   survivor22_proof survivor22_proof_bad grade_checks grade_equiv grade_check_floorplan
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def
-	signoff run signoff/$(TOP)_1125.toml --only lock --out $(BUILD)/signoff/ci_1125
 	$(GRADE_MAKE) early
 
 # The grade's early run reads its stitched design as a DEF.
