@@ -16,6 +16,23 @@ qujing_slh,synth_cells,75696
 qujing_slh,timed_endpoints,83206
 qujing_slh,wire_length_um,1.19293e+06
 qujing_slh,wots_pk_slots,532.875
+qujing_slh_1125,bench_cycles,102310
+qujing_slh_1125,bench_round_units,1
+qujing_slh_1125,bench_wots_pk_cycles,12789
+qujing_slh_1125,cell_area_um2,14037.8
+qujing_slh_1125,core_area_um2,47870.4
+qujing_slh_1125,die_area_um2,50581.1
+qujing_slh_1125,excepted_endpoints,22
+qujing_slh_1125,exceptions,6
+qujing_slh_1125,hold_slack_ns,0.011043
+qujing_slh_1125,max_delays_ns,0.888
+qujing_slh_1125,period_ns,0.888
+qujing_slh_1125,power_mw,50.1931
+qujing_slh_1125,setup_slack_ns,0.019486
+qujing_slh_1125,synth_cells,75403
+qujing_slh_1125,timed_endpoints,83380
+qujing_slh_1125,wire_length_um,1.21291e+06
+qujing_slh_1125,wots_pk_slots,532.875
 qujing_slh_eco,bench_cycles,102310
 qujing_slh_eco,bench_round_units,1
 qujing_slh_eco,bench_wots_pk_cycles,12789
