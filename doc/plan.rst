@@ -399,11 +399,11 @@ Control clock
 Vt, clock tree and hold
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis at 888 ps maps onto the LVT and SLVT cells as before and picks SLVT where a path needs it, and the flow's repair after placement, after the tree and after routing may use SLVT too. The own SLVT check caps the share at 28% of the cells (release 1.2 used 3.6%).
+Synthesis at 888 ps maps onto the LVT and SLVT cells as before and picks SLVT where a path needs it, and the flow's repair after placement, after the tree and after routing may use SLVT too. The own SLVT check caps the share at 28% of the cells. Release 1.2 used 3.6%, and the grade's layout uses 7.4%.
 
-The clock tree is built as in release 1.2, by the same scripts: one tree from the south edge with a skew bound of 25 ps, the SRAM gates hung on the register tree, and the early clock of each macro limited by the same rules (20 ps of setup kept into the macro, at most 80 ps early, no register leaf more than 5 ps later).
+The clock tree is built by release 1.2's scripts: one tree from the south edge with a skew bound of 25 ps, the SRAM gates hung on the register tree, and the early clock of each macro limited by the same rules (20 ps of setup kept into the macro, at most 80 ps early, no register leaf more than 5 ps later). One setting differs. NB1's clock gate is moved beside the macro's clock pin before the tree is built (``SRAM_GATES_AT_PIN``). Left beside its enable logic, it stood 36 um below the pin, and that wire alone clocked NB1 35 ps late. The other five gates stay where placement puts them, because beside their pins their clocks no longer climbed the tree.
 
-Hold is repaired at each stage with the same margins as release 1.2: 5 ps after the tree in both modes, 25 ps more on the scan_in paths in shift mode, and 12 ps on global routes and again on the extracted routes. A hold check does not depend on the period, so the hold buffers change only where the cells and the tree change. ``make hold_buffers`` counts them by class, and the SRAM class is compared with release 1.1's 2,358.
+Hold is repaired at each stage with release 1.2's margins: 5 ps after the tree in both modes, 25 ps more on the scan_in paths in shift mode, and 12 ps on global routes and again on the extracted routes. The grade adds a last pass of the route ECO at the fast corner alone. With both corners loaded, an input port's delay counts from the reference register's slow arrival at FF too, and the port paths read up to 5 ps better than sign-off reads them. A hold check does not depend on the period, so the hold buffers change only where the cells and the tree change. ``make hold_buffers`` counts them by class (runs/r13_grade.rst).
 
 Clock gating
 ------------

@@ -10,25 +10,25 @@ The installed `signoff` command is the project's sign-off, and a release is sign
 
 Runs are listed in runs/runs.rst. The 1.0625 GHz figures are R12's (b23610a), release 1.2's record run, from sign-off unless an own check is named. R111's (release 1.1.1) stand in brackets where the ECO moved them. A dash marks a figure not yet measured.
 
-| target | specification | 1.0625 GHz (R12) | 1.125 GHz (–) |
+| target | specification | 1.0625 GHz (R12) | 1.125 GHz (R13a) |
 |---|---|---|---|
-| core clock, setup | 941 ps or 888 ps at SS, 5% OCV, 28 ps uncertainty; at least +20 ps at 941 ps (releases 1.1 and 1.2) and +10 ps at 888 ps | +34.9 ps at SS, TNS 0 (routed and extracted) | – |
-| hold | met in both modes at SS and FF, 8 ps uncertainty; at least +8 ps at FF from release 1.1 on | +10.6 ps at FF, +27.2 ps at SS, in func and shift [R111 +10.7 ps] | – |
-| WOTS+ public key, SHAKE-128f | at most 660 x 24 / R = 15,840 cycles (R = 1) | 12,789 cycles in the workload run, on the RTL and both netlists | – |
-| node read to written digest | at most 30 cycles | 26 cycles, held by an RTL assertion in every bench run | – |
-| masked permutation | at most 120 cycles | 120, held by an RTL assertion | – |
-| power | at most 70.0 mW on the workload at TT (a goal) from release 1.1 on | 48.7 mW, of which 19.1 mW in the SRAMs with the limits' fixed 18.0 mW (an estimate) | – |
-| cell area | at most 14,300 um2 at 941 ps and 14,800 um2 at 888 ps (goals) | 14,045 um2 | – |
+| core clock, setup | 941 ps or 888 ps at SS, 5% OCV, 28 ps uncertainty; at least +20 ps at 941 ps (releases 1.1 and 1.2) and +10 ps at 888 ps | +34.9 ps at SS, TNS 0 (routed and extracted) | +19.5 ps at SS, TNS 0 (`m_axis_tready` to the output queue) |
+| hold | met in both modes at SS and FF, 8 ps uncertainty; at least +8 ps at FF from release 1.1 on | +10.6 ps at FF, +27.2 ps at SS, in func and shift [R111 +10.7 ps] | +11.0 ps at FF, +22.5 ps at SS, in func and shift |
+| WOTS+ public key, SHAKE-128f | at most 660 x 24 / R = 15,840 cycles (R = 1) | 12,789 cycles in the workload run, on the RTL and both netlists | 12,789 cycles, the same RTL and bench |
+| node read to written digest | at most 30 cycles | 26 cycles, held by an RTL assertion in every bench run | 26 cycles, the same assertion |
+| masked permutation | at most 120 cycles | 120, held by an RTL assertion | 120, the same assertion |
+| power | at most 70.0 mW on the workload at TT (a goal) from release 1.1 on | 48.7 mW, of which 19.1 mW in the SRAMs with the limits' fixed 18.0 mW (an estimate) | 50.2 mW, of which 19.1 mW in the SRAMs (an estimate) |
+| cell area | at most 14,300 um2 at 941 ps and 14,800 um2 at 888 ps (goals) | 14,045 um2 | 14,038 um2 |
 | ECO in metal | release 1.2: no cell added, removed or moved (goals), placement, base layers, clock tree, pins and outline kept | 0 added, 0 removed, 0 moved; 472 nets rerouted, 98 of them by the script and the rest by the router's repairs | does not apply (laid out anew) |
-| scan capture | from release 1.2 on, a bank loads in capture only when its own gate's enable is high | 174 of 174 bank gates seen holding with the enable low and 151 seen loading with it high over 48 patterns; on release 1.1.1's netlist every bank loads (own capture test) | – |
-| cells | about 50,000 (limit 100,000) | 75,696 synthesized for the layout, R = 1 (75,561 without buffers and ties); 75,259 for the patched RTL alone, which equivalence compares | – |
-| outline | 2:1 at 46% starting utilization; die at most 50,600 um2; under 48% after routing from release 1.1 on | die 318.06 x 159.03 um (2:1, 50,581 um2) around a core of 309.42 x 154.71 um; 47.2% after routing, fill not counted (own check) | same die and core; – after routing |
-| SLVT share | at most 28% of cells | 3.6% (own check) | – |
-| round-unit stage balance | within 100 ps | one unit (R = 1), nothing to compare (own check) | – |
-| register loads in the ring and dispatch | at most 64 | worst 56 (own check) | – |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), open, and 90.0% (18 of 20); survivor 22 proved equivalent by an own proof that sign-off does not count | – |
-| static IR drop | at most 3% per rail | 1.06% VDD, 1.10% VSS | – |
-| DRC, LVS | clean | DRC deck clean, router 0; LVS clean (SRAMs as black boxes) | – |
+| scan capture | from release 1.2 on, a bank loads in capture only when its own gate's enable is high | 174 of 174 bank gates seen holding with the enable low and 151 seen loading with it high over 48 patterns; on release 1.1.1's netlist every bank loads (own capture test) | 174 of 174 bank gates seen holding and 143 seen loading, on the stitched and the final netlist (own capture test) |
+| cells | about 50,000 (limit 100,000) | 75,696 synthesized for the layout, R = 1 (75,561 without buffers and ties); 75,259 for the patched RTL alone, which equivalence compares | 75,403 synthesized at 888 ps |
+| outline | 2:1 at 46% starting utilization; die at most 50,600 um2; under 48% after routing from release 1.1 on | die 318.06 x 159.03 um (2:1, 50,581 um2) around a core of 309.42 x 154.71 um; 47.2% after routing, fill not counted (own check) | the same die and core, pins and pin order copied from release 1.2's LEF (frozen check 4 of 4); 47.2% after routing (own check) |
+| SLVT share | at most 28% of cells | 3.6% (own check) | 7.4% (own check) |
+| round-unit stage balance | within 100 ps | one unit (R = 1), nothing to compare (own check) | one unit, nothing to compare (own check) |
+| register loads in the ring and dispatch | at most 64 | worst 56 (own check) | worst 55 (own check) |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), open, and 90.0% (18 of 20); survivor 22 proved equivalent by an own proof that sign-off does not count | the same RTL and draw: 83.3% (25 of 30), open |
+| static IR drop | at most 3% per rail | 1.06% VDD, 1.10% VSS | 1.10% VDD, 1.10% VSS |
+| DRC, LVS | clean | DRC deck clean, router 0; LVS clean (SRAMs as black boxes) | DRC deck clean, router 0; LVS clean |
 
 ## Releases
 
