@@ -246,3 +246,75 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - router 0; deck 0
      - 14,045
      - r12_eco.rst
+   * - G1
+     - 1ba5590, the 1.125 GHz grade, release 1.2's settings
+     - 1
+     - final database; sign-off's timing groups alone: setup +16.2, hold +11.5 FF
+     - 75,409
+     - +13.8 func SS (flow)
+     - 0
+     - +12.0 FF (flow)
+     - none
+     - router 0
+     - 14,177
+     - r13_grade.rst
+   * - G2
+     - grade, all six SRAM clock gates beside their macros
+     - 1
+     - final database
+     - 75,409
+     - +22.3 func SS (flow)
+     - 0
+     - +12.0 FF (flow)
+     - none
+     - router 0
+     - not read
+     - r13_grade.rst
+   * - G4
+     - grade, NB1's clock gate beside its macro (ebba186)
+     - 1
+     - final database
+     - 75,409
+     - +15.9 func SS (flow)
+     - 0
+     - +9.5 FF (flow)
+     - none
+     - router 0
+     - not read
+     - r13_grade.rst
+   * - G5
+     - grade, route hold ECO margin 15 ps
+     - 1
+     - final database
+     - 75,409
+     - +15.9 func SS (flow)
+     - 0
+     - +10.3 FF (flow)
+     - none
+     - router 0
+     - not read
+     - r13_grade.rst
+   * - G6
+     - 67d426d, grade, margin 12 ps and a last hold pass at FF alone
+     - 1
+     - GDS, hand-off views, own checks all pass
+     - 75,409
+     - +15.9 func SS (flow)
+     - 0
+     - +12.0 FF (flow)
+     - none
+     - router 0
+     - 14,038
+     - r13_grade.rst
+   * - R13a
+     - 5f8366c, G6's build, --record
+     - 1
+     - whole sign-off of the grade's configuration: SIGNOFF FAIL (mutants' all draw 25 of 30, rebuilt could not pair the models, the scan fault's build failed); frozen 4 of 4
+     - 75,403 (sign-off's count)
+     - +19.5 func SS (sign-off)
+     - 0
+     - +11.0 FF (sign-off)
+     - not read
+     - router 0; deck 0
+     - 14,038
+     - r13_grade.rst

@@ -4,11 +4,11 @@ Qujing-SLH is the SLH-DSA (FIPS 205) signature engine of our HSM chip, one flat 
 
 The installed `signoff` command is the project's sign-off, and a release is signed off only when it gives SIGNOFF PASS. Release 1.0 is the last release signed off in full.
 
-<img src="runs/r12_routed.png" width="560" alt="routed layout of release 1.2, die 318.06 x 159.03 um">
+<img src="runs/r13_routed.png" width="560" alt="routed layout of the 1.125 GHz grade, die 318.06 x 159.03 um">
 
 ## Targets and results
 
-Runs are listed in runs/runs.rst. The 1.0625 GHz figures are R12's (b23610a), release 1.2's record run, from sign-off unless an own check is named. R111's (release 1.1.1) stand in brackets where the ECO moved them. A dash marks a figure not yet measured.
+Runs are listed in runs/runs.rst. The 1.0625 GHz figures are R12's (b23610a), release 1.2's record run, and the 1.125 GHz figures R13a's (5f8366c), the grade's first whole run (runs/r13_grade.rst), from sign-off unless an own check is named. R111's (release 1.1.1) stand in brackets where the ECO moved them.
 
 | target | specification | 1.0625 GHz (R12) | 1.125 GHz (R13a) |
 |---|---|---|---|
@@ -44,6 +44,13 @@ Each release rebuilds from its own commit. runs/release.rst has the record of ea
 
 ## Closed and open
 
+Closed for release 1.3, the 1.125 GHz grade:
+
+- The grade meets every locked limit at 888 ps with no RTL change, and its goals: setup +19.5 ps, hold +11.0 ps at FF, 50.2 mW, 14,038 um2 of cells, SLVT 7.4% (runs/r13_grade.rst). Its ports, pins, pin order and outline are release 1.2's (frozen check 4 of 4), and its LEF pins equal release 1.2's (`make grade_check_grade_pins`).
+- The hold buffers into the SRAMs: NB1's clock gate stood 36 um from the macro's clock pin and made it 35 ps late, so the grade places that gate beside the macro. The class fell from 3,101 to 1,641, against 2,358 in release 1.2.
+- Hold at the input ports read 4.75 ps better in the flow than in sign-off, with both corners loaded; the grade's last hold pass runs at FF alone.
+- The output formatter: a third of its cells sit at the node buffers' read ports, in both grades. They are the stage slices and multiplexers that read both node buffers, so the cause is the RTL's structure, not the layout, and the placement stays.
+
 Closed for release 1.2:
 
 - The bank gates follow their enables in a capture cycle (GR-3), by an ECO in metal alone. Sign-off's frozen check keeps placement, base layers, clock tree, pins, pin order and outline (runs/r12_eco.rst).
@@ -59,8 +66,7 @@ Closed earlier:
 Open:
 
 - The mutants' all draw, one row per configuration in tb/pending.
-- The 1.125 GHz grade has no layout figures and no verdict yet. Its sign-off configuration will be signoff/qujing_slh_1125.toml.
-- Left for a later release: the hold buffers into the SRAMs, the output formatter beside NB1's pins, and the timing models whose arcs all refer to clk_core.
+- Left for a later release: the timing models whose arcs all refer to clk_core.
 
 ### Known weaknesses
 
@@ -76,8 +82,11 @@ Open:
 - Inside the units, the input named `test_mode` carries the scan enable from release 1.2 on (SC-2). The patch keeps the name to stay small.
 - The router moved the wires of 374 nets beside the 98 that the ECO rerouted.
 - The unit benches run on rtl/, release 1.1.1's units. The patch changes only the ports that carry the scan test enables.
-- The hold buffers into the SRAMs grew from 1,936 to 2,358 in release 1.1, because each gated macro is clocked through its gate and a buffer behind it. The other classes fell from 4,509 to 1,315 (runs/r11_hold_buffers.rst).
-- The output formatter keeps a third of its cells beside NB1's pins, west of the east region. The floorplan check judges only units of more than 3,000 cells.
+- Release 1.2 keeps 2,358 hold buffers into the SRAMs, since its layout is frozen; the grade's fix (NB1's gate beside the macro) is a flow setting that only the grade uses. Each gated macro is still clocked through its gate and a buffer behind it (runs/r11_hold_buffers.rst).
+- The output formatter keeps a third of its cells at the node buffers' read ports, west of the east region, in both grades. The floorplan check judges only units of more than 3,000 cells.
+- In the grade, the five other SRAM clock gates stay where placement puts them, because beside their macros their clocks no longer climbed the tree (run G2). The early-clock climb takes one branch at a time and stops at the first step that does not help.
+- The grade's worst setup path, +19.5 ps, runs from `m_axis_tready` through three hold buffers into the output queue and OUT1's enable: the port's 420 ps budget, a macro clocked early and the macro's 50 ps hold meet on one path.
+- The grade's scan fault differs from release 1.2's, whose edit falls in the context of the patch in eco/; both cut the wipe, at different lines.
 - The SRAMs are black boxes with typical-only timing views, so paths through them, their power and the IR drop around them are estimates.
 - The timing models carry no OCV or SRAM derates, which the chip must apply. Their writer drops the bound on the reset inputs into the synchronizers, so those arcs are stricter than the block's constraints. Every arc refers to clk_core, so the AXI4-Lite pins appear as single-cycle paths (doc/integration.rst).
 - The scan flush depends on the scan pattern, and `make signoff` runs seed 1.
@@ -128,7 +137,7 @@ The RTL (rtl/, with ROUND_UNITS = 1) is frozen at commit 5d0b947. Its netlist ha
 | abstract/ | the committed LEF and the four Liberty models of each grade, written by `make handoff` and `make grade_handoff` |
 | flow/ | one Tcl script per layout stage, and the flow settings (`settings.mk`, and `settings_1125.mk` for the 1.125 GHz grade, whose pins are copied from abstract/qujing_slh.lef) |
 | scripts/ | own checks of what sign-off does not measure |
-| signoff/ | the sign-off configurations (release 1.1.1's and the ECO's) and the locked limits of each grade |
+| signoff/ | the sign-off configurations (release 1.1.1's, the ECO's and the 1.125 GHz grade's) and the locked limits of each grade |
 | doc/ | the plan (specification, floorplan, clocking, the 1.125 GHz grade's budgets), the interface, the integration notes and the design review |
 | runs/ | the table of runs, a record of each run that decided something, and the release records |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -139,7 +148,7 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), the t
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow through global placement and stitching with its constraint, macro and supply checks, the floorplan and scan check, equivalence of the netlists to the RTL, the unit benches but the tree engine check (`make unit_short`, `make unit_bad`), the patched RTL and survivor 22's proof, `signoff run --only lock,design,bench,coverage,mutants` on the ECO's configuration (coverage: 90% of lines and branches) and `signoff run --early` on the placed DEF |
+| `make ci` | the test command: the flow through global placement and stitching with its constraint, macro and supply checks, the floorplan and scan check, equivalence of the netlists to the RTL, the unit benches but the tree engine check (`make unit_short`, `make unit_bad`), the patched RTL and survivor 22's proof, `signoff run --only lock,design,bench,coverage,mutants` on the ECO's configuration (coverage: 90% of lines and branches; mutants and coverage run once, on the RTL that both grades share) and `signoff run --early` on the placed DEF; then the 1.125 GHz grade through placement with the same constraint, macro and supply checks, equivalence of its netlists, its floorplan and scan check, and its early run, which checks its lock |
 | `make place` | synthesis to detailed placement, with a database after each stage |
 | `make gds` | on to the clock tree, routing, the hold ECO on the extracted routes, fill and GDS |
 | `make signoff` | signs off both grades from their own builds. For 1.0625 GHz it rebuilds release 1.1.1 to GDS, applies the ECO, builds the hand-off views and runs the ECO's whole sign-off, and for 1.125 GHz it builds the grade's layout and views and runs its sign-off. The own checks, the scan flush on the stitched and the final netlist, the capture test and its planted copies, survivor 22's proof, the acceptance read of the abstract and every unit bench follow. `SIGNOFF_FLAGS=--record` renews the rows of runs/signoff.csv |
