@@ -261,3 +261,8 @@ The same change on bit 9 (``make survivor22_proof_bad``) fails as it must:
   survivor 22: not equivalent at s_axis_tready, next state of tready_q differs, 258 compare points
 
 Synthesis folds the mutant away (the mutant's netlist is the unchanged one), which is why the netlist is also proved equal to the mutated sources. The proof covers the port alone, built with the clock period and none of the top's constraints. It shows that the mutant changes no register of ``slh_stream_in`` and so no output of the block, not that sign-off would replace the mutant. The all draw therefore stays at 25 of 30 in sign-off's count, and the row in tb/pending says so.
+
+M9: the 1.125 GHz grade
+-----------------------
+
+The grade's configuration names the same patched RTL as release 1.2's, and R13a drew the same sample: 25 of 30 in the all draw and 18 of 20 in control, with survivors 13, 16, 17, 22 and 26, and 90 and 105 in control. Sign-off 1.6d still runs each mutant's proof under ``prlimit --cpu=20`` (``proofs/proof22.log.cmd``), and the proof of 22 again ended at that limit with an empty log, so the grade's row in tb/pending keeps the ``tool:`` reason. CI runs the mutant check once, on the ECO's configuration, because the two grades share the RTL.
