@@ -105,9 +105,15 @@ fails = "bench:run/test=verify"
 committed = "abstract/qujing_slh.lef"
 built = "build/handoff/qujing_slh.lef"
 
+# The 1.125 GHz grade's models in abstract/ start with the same name, so
+# each mode is matched on its own.
 [[rebuilt]]
-committed = "abstract/qujing_slh_*.lib"
-built = "build/handoff/qujing_slh_*.lib"
+committed = "abstract/qujing_slh_func_*.lib"
+built = "build/handoff/qujing_slh_func_*.lib"
+
+[[rebuilt]]
+committed = "abstract/qujing_slh_shift_*.lib"
+built = "build/handoff/qujing_slh_shift_*.lib"
 
 # RELEASE 1.1
 # Power on the workload at TT and standard-cell area, against F3's 77.6 mW

@@ -116,9 +116,15 @@ fails = "bench:run/test=verify"
 committed = "abstract/qujing_slh.lef"
 built = "build/handoff/qujing_slh.lef"
 
+# The 1.125 GHz grade's models in abstract/ start with the same name, so
+# each mode is matched on its own.
 [[rebuilt]]
-committed = "abstract/qujing_slh_*.lib"
-built = "build/handoff/qujing_slh_*.lib"
+committed = "abstract/qujing_slh_func_*.lib"
+built = "build/handoff/qujing_slh_func_*.lib"
+
+[[rebuilt]]
+committed = "abstract/qujing_slh_shift_*.lib"
+built = "build/handoff/qujing_slh_shift_*.lib"
 
 # RELEASE 1.2
 # The ECO's own targets: release 1.1.1's margins and budgets, and a change
