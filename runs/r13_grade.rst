@@ -184,3 +184,27 @@ Run R13a was the first whole run of the grade's configuration, ``signoff run sig
 Power by class (``make grade_power_breakdown`` on R13a's instance table): flops 13.8 mW, clock tree 5.8, clock gates 0.1, logic 10.7, buffers 0.7, SRAM cells 1.1, against 12.8, 6.0, 10.0 and 1.1 in release 1.1. The flops and logic grow with the clock, and the tree is a little smaller.
 
 Own checks on the grade's final layout (``make signoff_1125`` runs them all): SLVT 7.4% of 87,041 logic cells; register loads worst 55 in the ring and dispatch; stage balance one unit, 717.8 ps from unit 0 back to unit 0; utilization 47.2%; clock-path slew has no limit in the constraints to measure against, as in release 1.2; the four-state reset check passed at both release offsets; the scan flush passed on the stitched and the final netlist; the capture test passed on both, with 174 of 174 bank gates seen holding and 143 seen loading (31 never had their enable high in the 48 patterns), and its two planted copies failed as they must; the floorplan and scan check passed (16 chains of 1,028 and 1,029 flops, the large units at 97.3% to 100% in their regions); the abstract read passed 15 of 15 on the grade's views; the grade's LEF pins equal release 1.2's. All of them ran on G6's build at 5f8366c.
+
+Record and release runs (R13)
+-----------------------------
+
+The release was judged in a clean checkout of bc4a72c with an empty build folder, pulled to 52a9667 before sign-off (a change of the [[rebuilt]] entries of release 1.1.1's and 1.2's configurations and of documents only):
+
+- ``make handoff`` built both grades from the RTL in 13 minutes: release 1.1.1's database, release 1.2's ECO and the grade's layout, and the views of both grades. Release 1.1.1's and 1.2's final DEFs came out equal to R12's byte for byte (SHA-256 3e3d2a53… and e5b5991c…), and the grade's equal to R13a's (ffe86e97…).
+- ``make signoff SIGNOFF_FLAGS=--record`` ran release 1.2's part first: SIGNOFF OPEN on signoff/qujing_slh_eco.toml, 30 passed, the mutants' all draw open at 25 of 30, and runs/signoff.csv unchanged (its figures equal R12's). Every own check of release 1.2 passed, and so did survivor 22's proof and its failing twin. The grade's part then started its sign-off while a release run of release 1.2's configuration was started beside it. Both reached their mutant proofs together, each proof's synthesis took up to 4.8 GB, and the machine's 47 GB ran out: both runs were killed, and a second try beside each other ended the same way. Every own check of the grade passed in that part, and all six unit benches passed, with ``unit_bad`` failing the ring bench as it must.
+- ``signoff run signoff/qujing_slh_1125.toml --release`` then ran alone in the same checkout, in 55 minutes:
+
+::
+
+  PASS  frozen       4 of 4 items passed, 773 s
+  PASS  slack        36 of 36 items passed, 766 s
+  FAIL  mutants      1 of 2 items passed, 2629 s
+  PASS  faults       3 of 3 items passed, 279 s
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... synth_cells=75403 cell_area_um2=14038 power_mw=50.193 period_ns=0.888
+    setup_slack_ns=0.019486 hold_slack_ns=0.011043 ...
+  SIGNOFF FAIL qujing_slh_1125 (not signed off): 31 passed; failed: mutants; not applicable: antenna, levels
+
+A release run takes no open item, so the mutants' all draw fails it. Every other check passed, and record 19 of 19 shows that the clean checkout rebuilt R13a's layout to the same figures. The only failed item is the one that tb/pending lists for the grade, so a run without ``--release`` would leave it open, as R12 does for release 1.2; no such run of the final configuration finished here (see below). The grade is therefore not signed off, on the same single item as release 1.2.
+
+Not run in this checkout: a record run of the grade's configuration that finished (the committed rows are R13a's, which the release run matched), and a release run of release 1.2's configuration (its release run is 0c20b17's, runs/release.rst; its record run here matched R12). The two would have needed another two hours run one after the other.

@@ -108,4 +108,26 @@ A CI rehearsal, ``.ci/run`` from a clean clone of 0c20b17 with an empty HOME, pa
 Release 1.3: the 1.125 GHz grade
 --------------------------------
 
-Release 1.3 is a second product, the 1.125 GHz speed grade (``clk_core`` at 888 ps) of release 1.2's RTL, laid out anew in the same die, macros, pins, pin order and outline, with its own limits in signoff/qujing_slh_1125.limits.toml.
+Release 1.3 is a second product, the 1.125 GHz speed grade (``clk_core`` at 888 ps) of release 1.2's RTL, laid out anew in the same die, macros, pins, pin order and outline, with its own limits in signoff/qujing_slh_1125.limits.toml and its own configuration, signoff/qujing_slh_1125.toml. It needs no RTL change. Release 1.2 stays as it is, and make still rebuilds it (its final DEF and release 1.1.1's are byte for byte those of R12 after the flow's new settings, which only the grade changes).
+
+The grade was judged in a clean checkout of bc4a72c, pulled to 52a9667, with an empty build folder (runs/r13_grade.rst):
+
+- ``make handoff`` (13 minutes) and ``make signoff SIGNOFF_FLAGS=--record``. Release 1.2's part gave SIGNOFF OPEN, 30 passed, with the mutants' all draw open at 25 of 30 and runs/signoff.csv unchanged, and all its own checks passed. The grade's part ran every own check, all passing, but its sign-off was killed when the machine ran out of memory with a second sign-off beside it. The six unit benches passed.
+- ``signoff run signoff/qujing_slh_1125.toml --release``, alone, in 55 minutes:
+
+::
+
+  SIGNOFF FAIL qujing_slh_1125 (not signed off): 31 passed; failed: mutants; not applicable: antenna, levels
+  figures: bench_cycles=1.0231e+05 bench_wots_pk_cycles=12789 bench_round_units=1 synth_cells=75403
+    die_area_um2=50581 core_area_um2=47870 cell_area_um2=14038 wire_length_um=1.2129e+06
+    power_mw=50.193 period_ns=0.888 setup_slack_ns=0.019486 hold_slack_ns=0.011043
+    timed_endpoints=83380 exceptions=6 excepted_endpoints=22 max_delays_ns=0.888 wots_pk_slots=532.88
+  record: 19 of 19 items passed
+  faults: 3 of 3 items passed
+  rebuilt: 5 of 5 items passed
+  frozen: 4 of 4 items passed
+  mutants: all 83.333 % (at least 85), 25 of 30 caught
+
+The grade fails only the mutants' all draw, the same item and survivors as release 1.2 on the same RTL, so it is not signed off. The record check matched the rows that R13a, the grade's first whole run, wrote into runs/signoff.csv. Neither a finished record run of the grade's configuration nor a new release run of release 1.2's was made in this checkout; release 1.2's release run stays the one at 0c20b17 above.
+
+A CI rehearsal, ``.ci/run`` from a clean clone of 19bda7d with an empty HOME, passed in 101 minutes at low priority beside the record run; an earlier one at ac2a1a9 had failed after 58 minutes at a lock run of the grade's configuration that judged nothing, since replaced by the grade's early run.

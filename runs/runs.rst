@@ -318,3 +318,15 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - router 0; deck 0
      - 14,038
      - r13_grade.rst
+   * - R13
+     - bc4a72c pulled to 52a9667, clean checkout, make handoff, make signoff --record, then --release on the grade
+     - 1
+     - both grades rebuilt (release 1.2's DEFs equal R12's, the grade's equal R13a's); release 1.2's part SIGNOFF OPEN (30 passed); the grade's record sign-off killed for memory beside a second run; the grade's release run alone: SIGNOFF FAIL, 31 passed, only the mutants' all draw failed, record 19 of 19; all own checks and unit benches pass
+     - 75,403 (sign-off's count)
+     - +19.5 func SS (sign-off)
+     - 0
+     - +11.0 FF (sign-off)
+     - not read
+     - router 0; deck 0
+     - 14,038
+     - r13_grade.rst, release.rst

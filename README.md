@@ -1,6 +1,6 @@
 # Qujing-SLH
 
-Qujing-SLH is the SLH-DSA (FIPS 205) signature engine of our HSM chip, one flat ASAP7 hard macro (`qujing_slh`) with six SRAM macros, timed at the slow corner (SS, 0.63 V, 100 C). Each command over AXI4-Lite runs one stage of a signature operation (the FORS stage or one hypertree layer, for sign, verify or keygen) for any of the six SHAKE parameter sets. Messages, seeds and signatures enter on a 64-bit AXI4-Stream on the west edge and results leave on the east edge. WOTS+ chains, FORS leaves and Merkle nodes run on a Keccak-f[1600] round unit in a loop, and PRF calls on the secret seeds run on a first-order masked Keccak core. One RTL is laid out in two speed grades with the same die and pins, 1.0625 GHz (941 ps, releases 1.0 to 1.2) and 1.125 GHz (888 ps, release 1.3).
+Qujing-SLH is the SLH-DSA (FIPS 205) signature engine of our HSM chip, one flat ASAP7 hard macro (`qujing_slh`) with six SRAM macros, timed at the slow corner (SS, 0.63 V, 100 C). Each command over AXI4-Lite runs one stage of a signature operation (the FORS stage or one hypertree layer, for sign, verify or keygen) for any of the six SHAKE parameter sets. Messages, seeds and signatures enter on a 64-bit AXI4-Stream on the west edge and results leave on the east edge. WOTS+ chains, FORS leaves and Merkle nodes run on a Keccak-f[1600] round unit in a loop, and PRF calls on the secret seeds run on a first-order masked Keccak core. Release 1.2's RTL is laid out in two speed grades with the same die and pins: 1.0625 GHz (941 ps, the grade of releases 1.0 to 1.2) and 1.125 GHz (888 ps, release 1.3).
 
 The installed `signoff` command is the project's sign-off, and a release is signed off only when it gives SIGNOFF PASS. Release 1.0 is the last release signed off in full.
 
@@ -8,7 +8,7 @@ The installed `signoff` command is the project's sign-off, and a release is sign
 
 ## Targets and results
 
-Runs are listed in runs/runs.rst. The 1.0625 GHz figures are R12's (b23610a), release 1.2's record run, and the 1.125 GHz figures R13a's (5f8366c), the grade's first whole run (runs/r13_grade.rst), from sign-off unless an own check is named. R111's (release 1.1.1) stand in brackets where the ECO moved them.
+Runs are listed in runs/runs.rst. The 1.0625 GHz figures are R12's (b23610a), release 1.2's record run, and the 1.125 GHz figures R13a's (5f8366c), the grade's first whole run, which the release run R13 in a clean checkout matched (record 19 of 19, runs/r13_grade.rst), from sign-off unless an own check is named. R111's (release 1.1.1) stand in brackets where the ECO moved them.
 
 | target | specification | 1.0625 GHz (R12) | 1.125 GHz (R13a) |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Runs are listed in runs/runs.rst. The 1.0625 GHz figures are R12's (b23610a), re
 
 ## Releases
 
-Each release rebuilds from its own commit. runs/release.rst has the record of each, and releases 1.1 to 1.2 stay open on the mutants' all draw (bar 26 of 30).
+Each release rebuilds from its own commit. runs/release.rst has the record of each, and releases 1.1 to 1.3 stay open on the mutants' all draw (bar 26 of 30).
 
 | release | commit | what it is | verdict and run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ Each release rebuilds from its own commit. runs/release.rst has the record of ea
 | 1.1 | 9f996dd | clock gates on the register banks and the SRAM clocks, laid out anew; power from 77.6 to 48.7 mW | SIGNOFF OPEN, 29 passed, all draw 24 of 30 (R11 at a63edae); the release run at a6574ba failed only the mutants |
 | 1.1.1 | 4facbe2 | release 1.1's layout with a reworked testbench | SIGNOFF OPEN, 29 passed, all draw 25 of 30 (R111 at 747ef7b); the release run failed only the mutants |
 | 1.2 | b23610a | an ECO in metal on release 1.1.1's routed database that puts the 174 bank clock gates' test enables on the internal scan enable (eco/scan_capture.patch, signoff/qujing_slh_eco.toml) | SIGNOFF OPEN, 30 passed, all draw 25 of 30 (R12 at b23610a); the release run at 0c20b17 failed only the mutants |
-| 1.3 | – | the 1.125 GHz grade of release 1.2's RTL, laid out anew in the same die, macros, pins, pin order and outline | – |
+| 1.3 | 52a9667 | the 1.125 GHz grade of release 1.2's RTL, laid out anew in the same die, macros, pins, pin order and outline (signoff/qujing_slh_1125.toml) | not signed off: the release run in a clean checkout (R13) gave SIGNOFF FAIL with 31 passed and only the mutants' all draw failed, 25 of 30, the item that tb/pending lists; record 19 of 19 against R13a |
 
 ## Closed and open
 
@@ -69,6 +69,8 @@ Open:
 - Left for a later release: the timing models whose arcs all refer to clk_core.
 
 ### Known weaknesses
+
+- In R13's clean checkout the grade's record sign-off did not finish: it was killed for memory when a second sign-off ran beside it, since each run's mutant proofs take up to 4.8 GB apiece. The grade's committed rows are R13a's, which R13's release run matched. Release 1.2's configuration had its record run there (SIGNOFF OPEN, figures equal R12's) but no new release run; its release run is 0c20b17's.
 
 - The all draw is 83.3% (25 of 30) against a bar of 85% (26 of 30), in R111 and R12 alike, and the patched RTL draws the same sample. Survivor 22 is equivalent by an own proof, but sign-off's proof runs under a 20 s CPU limit that its patience setting does not raise (3 and 10 tried), so sign-off does not replace it (M8). No run has shown whether a replacement would be caught.
 - Survivor 13 sits in the tree engine's pending register, which is never loaded. 16, 17 and 26 change only mask values, a stream buffer word that is never read again, or `m_axis_tdata` and `m_axis_tlast` while `m_axis_tvalid` is low, which the interface leaves free (M7).
