@@ -36,7 +36,7 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then r
 .PHONY: cases model_test all synth floorplan pdn scan_swap global_place scan_stitch place picture \
   cts eco route route_eco fill final gds handoff abstract signoff \
   checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad clean FORCE \
-  capture_rtl capture_synth capture capture_final signoff_base grade_design check_grade_pins check_grade_pins_bad compare_pins_bad \
+  capture_rtl capture_synth capture capture_final signoff_base grade_design r2_rtl check_grade_pins check_grade_pins_bad compare_pins_bad \
   signoff_1.2 signoff_1125 early
 FORCE:
 
@@ -277,6 +277,39 @@ grade_design: $(GRADE_BUILD)/design.json
 
 grade_%: $(GRADE_BUILD)/design.json FORCE
 	$(GRADE_MAKE) $*
+
+# THE TWO-UNIT DERIVATIVE
+# Release 1.2's RTL, the patched copy, with two round units, laid out anew at
+# 941 ps in an outline of its own. A make with GRADE=r2 runs the rules above
+# in build/r2: r2_NAME makes NAME there (r2_final, r2_handoff and so on).
+R2_RTL := $(BUILD)/r2_rtl
+R2_BUILD := $(BUILD)/r2
+R2_FILES = $(subst rtl/,$(R2_RTL)/rtl/,$(RTL_FILES))
+R2_MAKE = $(MAKE) --no-print-directory GRADE=r2 BUILD=$(R2_BUILD) RTL_FILES="$(R2_FILES)" \
+  CHECK_DESIGN=$(R2_BUILD)/design.json
+
+$(R2_RTL)/inputs.sha256: $(CAPTURE_RTL)/design.json FORCE
+	@$(call stamp,$(CAPTURE_FILES) $(CAPTURE_RTL)/design.json)
+
+# The copy differs from the patched RTL in the one sizing parameter.
+$(R2_RTL)/design.json: $(R2_RTL)/inputs.sha256
+	rm -rf $(@D)/rtl && mkdir -p $(@D)
+	cp -r $(CAPTURE_RTL)/rtl $(@D)/rtl
+	sed -i 's/localparam int ROUND_UNITS = 1;/localparam int ROUND_UNITS = 2;/' $(@D)/rtl/slh_pkg.sv
+	grep -q "localparam int ROUND_UNITS = 2;" $(@D)/rtl/slh_pkg.sv
+	python3 -c "import json; d = json.load(open('$(CAPTURE_RTL)/design.json')); \
+	  d['files'] = [f.replace('$(CAPTURE_RTL)/', '$(R2_RTL)/', 1) for f in d['files']]; \
+	  d['flow'] = {'config': 'flow/settings_r2.mk', 'sdc': ['constraints/r2/func.sdc']}; \
+	  json.dump(d, open('$@', 'w'), indent=2)"
+
+r2_rtl: $(R2_RTL)/design.json
+
+$(R2_BUILD)/design.json: $(R2_RTL)/design.json
+	mkdir -p $(@D)
+	cp $< $@
+
+r2_%: $(R2_BUILD)/design.json FORCE
+	$(R2_MAKE) $*
 
 # SIGN-OFF
 # Both grades, one after the other: each configuration's whole sign-off, then

@@ -172,19 +172,93 @@ set_io_pin_constraint -region bottom:${south_low}-${south_high} \
 
 # A speed grade takes its pins from release 1.2's hand-off LEF (PIN_LEF), so
 # that it drops into the chip in that block's place: each signal port gets
-# the same layer and rectangle, and every one must be found.
+# the same layer and rectangle, and every one must be found. With PIN_SCALE,
+# a die of another size keeps each pin's side and order: the position along
+# its edge is scaled by the edge's length and set on the nearest track.
+proc track_lines {layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  return [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+}
+
+proc track_step {layer axis} {
+  set lines [track_lines $layer $axis]
+  return [expr {[lindex $lines 1] - [lindex $lines 0]}]
+}
+
+proc track_near {layer axis value} {
+  set first [lindex [track_lines $layer $axis] 0]
+  set step [track_step $layer $axis]
+  return [expr {$first + round(double($value - $first) / $step) * $step}]
+}
+
+# Pins on an edge are taken in their old order, and a pin whose track would
+# not lie past the one before it moves on by a track, so that pins on two
+# layers a few nanometres apart keep their order.
+proc scale_pins {boxes old_width old_height} {
+  set die [[ord::get_db_block] getDieArea]
+  set width [$die xMax]
+  set height [$die yMax]
+  set sides {}
+  foreach box $boxes {
+    lassign $box pin layer x1 y1 x2 y2
+    if {$x1 == 0 || $x2 == $old_width} {
+      dict lappend sides [expr {$x1 == 0 ? "west" : "east"}] [list [expr {($y1 + $y2) / 2.0}] $box]
+    } else {
+      dict lappend sides [expr {$y1 == 0 ? "south" : "north"}] [list [expr {($x1 + $x2) / 2.0}] $box]
+    }
+  }
+  set scaled {}
+  dict for {side entries} $sides {
+    set last -1
+    foreach entry [lsort -real -index 0 $entries] {
+      lassign [lindex $entry 1] pin layer x1 y1 x2 y2
+      set along [expr {$side in {west east} ? "y" : "x"}]
+      set length [expr {$along eq "y" ? double($height) / $old_height : double($width) / $old_width}]
+      set middle [track_near $layer $along [expr {round([lindex $entry 0] * $length)}]]
+      if {$middle <= $last} {
+        set middle [track_near $layer $along [expr {$last + [track_step $layer $along] / 2 + 1}]]
+        if {$middle <= $last} {
+          set middle [expr {$middle + [track_step $layer $along]}]
+        }
+      }
+      set last $middle
+      if {$along eq "y"} {
+        set half [expr {($y2 - $y1) / 2}]
+        lassign [list [expr {$middle - $half}] [expr {$middle + $half}]] y1 y2
+        if {$side eq "east"} {
+          lassign [list [expr {$x1 + $width - $old_width}] $width] x1 x2
+        }
+      } else {
+        set half [expr {($x2 - $x1) / 2}]
+        lassign [list [expr {$middle - $half}] [expr {$middle + $half}]] x1 x2
+        if {$side eq "north"} {
+          lassign [list [expr {$y1 + $height - $old_height}] $height] y1 y2
+        }
+      }
+      lappend scaled [list $pin $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  return $scaled
+}
+
 proc place_pins_from_lef {path} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
+  set scale [expr {[info exists ::env(PIN_SCALE)] && $::env(PIN_SCALE)}]
   set pin ""
   set layer ""
   set supply 0
   set placed {}
+  set boxes {}
   set file [open $path]
   foreach line [split [read $file] "\n"] {
     set words [regexp -all -inline {[^\s;]+} $line]
     switch -- [lindex $words 0] {
+      SIZE {
+        set old_width [expr {round([lindex $words 1] * $dbu)}]
+        set old_height [expr {round([lindex $words 3] * $dbu)}]
+      }
       PIN { set pin [lindex $words 1]; set layer ""; set supply 0 }
       USE { set supply [expr {[lindex $words 1] in {POWER GROUND}}] }
       LAYER { set layer [lindex $words 1] }
@@ -197,10 +271,7 @@ proc place_pins_from_lef {path} {
           puts "floorplan: error: cannot place pin $pin from '[string trim $line]'"
           exit 1
         }
-        set bpin [odb::dbBPin_create $bterm]
-        lassign [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}] x1 y1 x2 y2
-        odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
-        $bpin setPlacementStatus FIRM
+        lappend boxes [list $pin [$tech findLayer $layer] {*}[lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]]
         dict set placed $pin 1
       }
       END {
@@ -211,6 +282,15 @@ proc place_pins_from_lef {path} {
     }
   }
   close $file
+  if {$scale} {
+    set boxes [scale_pins $boxes $old_width $old_height]
+  }
+  foreach box $boxes {
+    lassign $box pin layer x1 y1 x2 y2
+    set bpin [odb::dbBPin_create [$block findBTerm $pin]]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+  }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
       puts "floorplan: error: $path has no pin [$bterm getName]"

@@ -1,0 +1,1 @@
+source constraints/clocks_func.sdc

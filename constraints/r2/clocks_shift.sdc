@@ -1,0 +1,1 @@
+source constraints/clocks_shift.sdc

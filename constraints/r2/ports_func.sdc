@@ -1,0 +1,1 @@
+source constraints/ports_func.sdc
