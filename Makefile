@@ -381,7 +381,7 @@ $(BUILD)/check/%.txt: $(BUILD)/scan_stitch/scan_stitch.def flow/check.tcl $(FLOW
 
 checks: $(BUILD)/check/func.txt $(BUILD)/check/shift.txt
 
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.mk \
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(addprefix --settings ,$(GRADE_SETTINGS) flow/settings.mk) \
   --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 

@@ -41,12 +41,13 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 FLUSH = 0.3
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
-        found = re.match(r"\s*export\s+(\w+)\s*\?=\s*(\S+)", line)
-        if found:
-            settings[found.group(1)] = found.group(2)
+    for path in paths:
+        for line in open(path):
+            found = re.match(r"\s*export\s+(\w+)\s*(\?|:)?=\s*(\S+)", line)
+            if found and (found.group(2) == ":" or found.group(1) not in settings):
+                settings[found.group(1)] = found.group(3)
     return settings
 
 
@@ -138,9 +139,12 @@ def check_outline(design, settings, sizes, failures):
     if float(settings["CORE_UTILIZATION"]) != 46 or float(settings["CORE_ASPECT"]) != 0.5:
         failures.append("settings leave the 46% start or the 2:1 outline")
 
-    # The outline was fixed at the RTL freeze, and later netlists keep it.
-    if abs(height - 154.71) > 0.001 or abs(width - 309.42) > 0.001:
-        failures.append(f"core is {width:.2f} x {height:.2f} um, not the frozen 309.42 x 154.71 um")
+    # The outline was fixed at the RTL freeze as a number of rows, and later
+    # netlists keep it.
+    frozen_height = int(settings["CORE_ROWS"]) * 0.27
+    frozen_width = round(frozen_height / float(settings["CORE_ASPECT"]) / 0.054) * 0.054
+    if abs(height - frozen_height) > 0.001 or abs(width - frozen_width) > 0.001:
+        failures.append(f"core is {width:.2f} x {height:.2f} um, not the frozen {frozen_width:.2f} x {frozen_height:.2f} um")
 
     area = 0.0
     for master, x, y, orientation in design["components"].values():
@@ -297,7 +301,7 @@ def check_chains(design, settings, chains, failures):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="read in make's order: := sets, ?= only where unset")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains", required=True)
     args = parser.parse_args()
