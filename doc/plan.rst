@@ -1,7 +1,7 @@
 Qujing-SLH plan
 ===============
 
-Qujing-SLH is the SLH-DSA (FIPS 205) engine of the HSM chip, one flat ASAP7 hard macro (``qujing_slh``) closed at 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C). Each command runs one stage of an operation, and the firmware steps through the layers. A second grade at 1.125 GHz lays out the same RTL again (The 1.125 GHz grade). What is seen at the ports and registers is in interface.rst; this note covers the inside.
+Qujing-SLH is the SLH-DSA (FIPS 205) engine of the HSM chip, one flat ASAP7 hard macro (``qujing_slh``) closed at 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C). Each command runs one stage of an operation, and the firmware steps through the layers. A second grade at 1.125 GHz lays out the same RTL again (The 1.125 GHz grade), and a derivative with two round units has an outline of its own (The two-unit derivative). What is seen at the ports and registers is in interface.rst; this note covers the inside.
 
 Units
 -----
@@ -404,6 +404,88 @@ Synthesis at 888 ps maps onto the LVT and SLVT cells as before and picks SLVT wh
 The clock tree is built by release 1.2's scripts: one tree from the south edge with a skew bound of 25 ps, the SRAM gates hung on the register tree, and the early clock of each macro limited by the same rules (20 ps of setup kept into the macro, at most 80 ps early, no register leaf more than 5 ps later). One setting differs. NB1's clock gate is moved beside the macro's clock pin before the tree is built (``SRAM_GATES_AT_PIN``). Left beside its enable logic, it stood 36 um below the pin, and that wire alone clocked NB1 35 ps late. The other five gates stay where placement puts them, because beside their pins their clocks no longer climbed the tree.
 
 Hold is repaired at each stage with release 1.2's margins: 5 ps after the tree in both modes, 25 ps more on the scan_in paths in shift mode, and 12 ps on global routes and again on the extracted routes. The grade adds a last pass of the route ECO at the fast corner alone. With both corners loaded, an input port's delay counts from the reference register's slow arrival at FF too, and the port paths read up to 5 ps better than sign-off reads them. A hold check does not depend on the period, so the hold buffers change only where the cells and the tree change. ``make hold_buffers`` counts them by class (runs/r13_grade.rst).
+
+The two-unit derivative
+-----------------------
+
+The derivative is release 1.2's RTL (rtl/ with eco/scan_capture.patch) with ``ROUND_UNITS`` set to 2, laid out anew at 941 ps in an outline of its own. Make builds the copy in build/r2_rtl and changes nothing else, so every unit but the ring is the single-unit block's. Its constraints are constraints/r2, its settings flow/settings_r2.mk, and ``make r2_NAME`` runs stage NAME in build/r2. The clocks, uncertainties, port budgets, resets and scan are release 1.2's. Two hashes are in flight, so the WOTS+ bound halves to 660 x 24 / 2 = 7,920 cycles. The bench measured 6,554 cycles at R = 2 on the RTL.
+
+Ring of two units
+~~~~~~~~~~~~~~~~~
+
+Unit 0 takes the input mux, which chooses the state from unit 1 (the loop), a fresh padded block, or the state from unit 1 XOR the next absorb block. Unit 1 is the last unit. Its round output feeds the loop and the digest and message-digest registers, which load only when a job ends. A job enters unit 0 when ``issue_next`` was high a cycle before, and ``issue_next`` now depends on ring flops alone (units 0 and 1 and the hold register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - from
+     - to
+     - logic
+   * - unit 0 stage
+     - unit 0's state register
+     - unit 1's state register
+     - one round
+   * - loop stage
+     - unit 1's state register
+     - unit 0's state register
+     - one round, the loop wire and the input mux
+   * - node read
+     - NB0 or NB1 read data
+     - unit 0's state register
+     - the input mux (fresh select)
+   * - digest capture
+     - unit 1's state register
+     - digest and message-digest registers
+     - one round
+
+The loop stage cannot take a register. It carries the input mux on top of a round, about 86 ps in the plan's estimate, so the 100 ps stage balance leaves the loop wire little room. In release 1.2 the loop of one unit onto itself measured 731 to 736 ps from launch clock to arrival (F1 to F3). The two stages must stay within 100 ps of each other at SS, measured on the final database by ``make check_stage_balance`` (scripts/stage_balance.tcl walks the ring from unit 0 and reports each stage and the spread).
+
+Hold and stall reach both units. The hold register closes every unit's gates and those of the slot tags and the digest capture. Unit 0's gates open on ``start_valid`` or the registered continue bit, and unit 1's on a registered enable of its own (unit 0's valid and not hold, a cycle ahead). Each enable drives its unit's 26 gates, so the second unit adds one register and 26 loads. The fresh select is copied per quarter lane (100 copies of 16 bits) and the absorb select per half lane, and they reach unit 0's mux only. The own check of register loads holds every register in the ring, the arbiter and the address unit to 64 loads.
+
+Budgets at 941 ps
+~~~~~~~~~~~~~~~~~
+
+Release 1.2's budgets hold (Core paths, first column): 913 ps from register to register and for the loop, 673 ps from the node buffers' read data to unit 0, and 863 ps into a macro. The only new path is the loop between two units. Its wire runs from unit 1's round output back to unit 0's mux, so unit 1 must stand beside unit 0, not beyond it.
+
+Outline
+~~~~~~~
+
+The derivative's RTL was frozen at its first synthesis (84,391 cells, against release 1.2's 75,259 and the 91,543 of the first two-unit synthesis, P1, before the clock gating and the later RTL changes). The outline follows the single-unit block's rule:
+
+- cells after synthesis, with each of the 18,109 flops grown to its scan twin: 14,231.3 um2;
+- macros: 8,395.0 um2, as before;
+- core area (14,231.3 + 8,395.0) / 0.46 = 49,187.6 um2, so a height of sqrt(49,187.6 / 2) = 156.83 um, rounded up to 581 rows as 156.87 um, and a width of 313.74 um (5,810 sites);
+- the start utilization is then 22,626.3 / 49,216.4 = 45.97%;
+- 2.16 um above and below give a die height of 161.19 um, and the die is twice as wide, 322.38 um, with 4.32 um (80 sites) at the west and east;
+- the die is 322.38 x 161.19 um, 51,964.4 um2. The configuration's goal is ``die_area_um2`` at most 51,965.
+
+The floorplan stage takes 581 rows (``CORE_ROWS``) and prints ``core 313.74 x 156.87 um, die 322.38 x 161.19 um, start 46.0%``. The die is 2.7% larger than the single-unit block's. The second unit adds 8,732 cells and 1,625 flops to the ring, but only 1,438 um2 of scan cells over release 1.2's netlist (12,793.5 um2), since most of a round is small XOR gates.
+
+Floorplan
+~~~~~~~~~
+
+The macros stand as in release 1.2: the input buffers at the west corners with their pins facing the core, the output buffers at the east corners facing west, and the node buffers flush with the north edge facing each other across the ring region (NB0 mirrored, NB1 unmirrored). The west region holds the input buffers' logic, the masked core (south-west, beside the seed store and the entropy port), the seed store, the register file and the three controllers (north-west), as the plan draws them. The ring region holds the ring and its dispatch (the arbiter and the address unit), and the east region the output formatter. The free width is shared out by cell area as before, the controllers now counted west (``RING_UNITS``):
+
+- free width 313.74 - 2 x 16.72 - 2 x 33.25 = 213.80 um;
+- east 20.0 um (two channels), west 114.0 um and ring 79.8 um.
+
+At one unit the controllers counted into the ring region, which kept the plan's order. At two, the ring alone fills its region, and counted that way the masked core spread 25% of its cells under NB0 and east of it. Counted west, the ring spread 14% of its cells past NB1's centre line at the placement density of 0.62, and 6.7% at 0.70, which the derivative uses (``PLACE_DENSITY``). Unit 0 and unit 1 sit side by side in the ring region, so the loop stays inside it, and the digest registers sit beside unit 1. The controllers and the address unit join the west region and the ring region. In every trial the placer put them across NB0's column, between the seeds and masked core that they read and the ring that they feed, so the floorplan check reports their shares without judging them (``REGION_FREE_UNITS``). It holds the masked core to the west region and the ring to its region, each with 90% of its cells.
+
+Pins stand on release 1.2's sides and in its order, on the same layers. The floorplan reads release 1.2's LEF and moves each pin along its edge by the ratio of the edge lengths (1.0136 on every edge, since both dies are 2:1), to the nearest track of its layer. A pin that would not lie past the one before it on its edge moves on by a track, because pins on M5 and M7 stand as close as 4 nm.
+
+Clock tree and SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by release 1.2's scripts, with two changes that come from the released layouts' hold buffers. Release 1.2 took 2,358 hold buffers into the SRAMs and the grade 1,641, because the macros were clocked late against the registers that launch into them while the macros hold their inputs 50 ps past the edge.
+
+- NB1's clock gate stands beside the macro's clock pin before the tree is built, as in the grade (``SRAM_GATES_AT_PIN``).
+- Each SRAM's clock climbs the tree after a first setup repair (``SRAM_CLIMB_AFTER_REPAIR``). In the first derivative layout the climb ran before repair, and NB0 kept its place because the node address path from the sign controller had only 1.7 ps of setup into it, a path that repair then brought to +47 ps. That layout took 2,526 SRAM hold buffers.
+
+Clock-path transition
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's constraints cap the transition on every clock path at 80 ps in both modes (``set_max_transition -clock_path``). The tree builder aims at 50 ps at its sinks at SS. The clock gates' outputs, the gates' own buffers and the macros' clock pins (25 fF each) come above that, and on the grade's final layout 7 of 20,173 tree pins were over 80 ps at SS, the worst 114.2 ps at OUT0's clock pin, while 95 were over 60 ps. Sign-off holds the clock pins to 60 ps at TT. A cap of 80 ps at SS is 8.5% of the period, leaves 30 ps over the tree's target for the gates and macros, and keeps the TT slews well under sign-off's 60 ps. The tree is built to meet it at SS: after the climb, each driver whose loads are over 70 ps (``CLOCK_SLEW_TARGET``, 10 ps under the cap for the routed wires) is sized up one step at a time. ``make check_clock_slew`` then reads every pin of the tree at SS and FF in both modes on the final layout and fails where one is over.
 
 Clock gating
 ------------

@@ -212,6 +212,14 @@ proc leaves_slipped {leaves before} {
   return 0
 }
 
+# With SRAM_CLIMB_AFTER_REPAIR the setup paths are repaired first, so a
+# deep path into a macro that repair can mend does not hold its clock back.
+if {[info exists ::env(SRAM_CLIMB_AFTER_REPAIR)] && $::env(SRAM_CLIMB_AFTER_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set design_floor [expr {min([worst_slack -max], $::env(SRAM_SETUP_KEEP)) - $::env(SRAM_LEAF_SLIP)}]
 set leaf_start [leaf_arrivals $register_leaves]
 foreach buffer $sram_buffers pin $sram_clock_pins sram $srams {
@@ -277,6 +285,61 @@ foreach buffer $sram_buffers pin $sram_clock_pins sram $srams {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# CLOCK-PATH TRANSITION
+# Where CLOCK_SLEW_TARGET is set, each driver in the tree whose loads see a
+# slower transition at the slow corner is sized up a step at a time. The
+# SRAM gates' buffers drive a long wire and a macro clock pin, and were the
+# only pins that the tree left over the derivative's cap.
+if {[info exists ::env(CLOCK_SLEW_TARGET)] && $::env(CLOCK_SLEW_TARGET) ne ""} {
+  set ladders {
+    {BUFx2 BUFx3 BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  }
+  for {set round 1} {$round <= 6} {incr round} {
+    set frontier {}
+    foreach clock [all_clocks] {
+      lappend frontier {*}[get_property $clock sources]
+    }
+    set seen {}
+    set slow_drivers {}
+    while {[llength $frontier]} {
+      set frontier [lassign $frontier source]
+      set name [get_property $source full_name]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      foreach net [get_nets -quiet -of_objects $source] {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+          set cell [get_cells -of_objects $load]
+          if {[regexp {^(BUF|HB|INV|CKINV|ICG|MUX)} [get_property $cell ref_name]]} {
+            lappend frontier {*}[get_pins -of_objects $cell -filter "direction==output"]
+          }
+          set driver_cell [get_cells -quiet -of_objects $source]
+          if {[llength $driver_cell] && [get_property $load slew_max] > $::env(CLOCK_SLEW_TARGET)} {
+            dict set slow_drivers [get_property $driver_cell full_name] 1
+          }
+        }
+      }
+    }
+    set resized 0
+    foreach name [dict keys $slow_drivers] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      regexp {^([A-Za-z0-9]+)_(ASAP7_75t_\w+)$} $master -> kind flavour
+      foreach ladder $ladders {
+        set step [lsearch -exact $ladder $kind]
+        if {$step >= 0 && $step < [llength $ladder] - 1} {
+          replace_cell $name [lindex $ladder [expr {$step + 1}]]_$flavour
+          incr resized
+        }
+      }
+    }
+    puts "cts: clock-path transition round $round, [dict size $slow_drivers] drivers over $::env(CLOCK_SLEW_TARGET) ps, $resized sized up"
+    if {!$resized} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 
 foreach corner $corners {
   report_check_types -scenes $corner -max_delay -min_delay > $out/before_repair_$corner.txt

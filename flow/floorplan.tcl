@@ -77,8 +77,12 @@ puts [format "floorplan: cells %.1f um2, %d flops, scan %.1f um2, macros %.1f um
 # with its dispatch and the controllers, NB1, the output formatter and the
 # output buffers. The free width is shared by the cell area of the units that
 # sit in each region. The controllers feed the ring and the address unit in
-# every cycle of a job, so they share its region.
+# every cycle of a job, so at one round unit they share its region. RING_UNITS
+# names the ring region's units where a product differs.
 set ring_units {u_ring u_arbiter u_addr u_sign u_verify u_keygen}
+if {[info exists ::env(RING_UNITS)]} {
+  set ring_units $::env(RING_UNITS)
+}
 set east_units {u_stream_out}
 set ring_area 0.0
 set east_area 0.0
@@ -97,6 +101,11 @@ set in_width [microns [[[dict get $macros u_in0] getMaster] getWidth]]
 set nb_width [microns [[[dict get $macros u_nb0] getMaster] getWidth]]
 set out_width [microns [[[dict get $macros u_out0] getMaster] getWidth]]
 set free_width [expr {$core_width - 2 * $in_width - 2 * $nb_width}]
+# RING_DENSITY gives the ring region's placed density against the west's,
+# where a product's ring needs more room for its wiring than its cell area.
+if {[info exists ::env(RING_DENSITY)]} {
+  set ring_area [expr {$ring_area / $::env(RING_DENSITY)}]
+}
 set total_area [expr {$ring_area + $east_area + $west_area}]
 set channel $::env(MACRO_CHANNEL)
 set east_width [expr {max(2 * $channel, $free_width * $east_area / $total_area)}]

@@ -5,9 +5,24 @@ export SDC_DIR := constraints/r2
 # FLOORPLAN
 export CORE_ROWS := 581
 
+# With two units the ring fills its region, and the controllers sit west of
+# NB0 over the masked core, as the plan draws them. The controllers and the
+# address unit join the two regions and are placed by timing.
+export RING_UNITS := u_ring u_arbiter u_addr
+export REGION_FREE_UNITS := u_addr u_sign u_verify u_keygen
+
 # Pins keep release 1.2's sides and order, spread over the new edges.
 export PIN_LEF := abstract/qujing_slh.lef
 export PIN_SCALE := 1
+
+# PLACEMENT
+# At 0.62 the ring spread 14% of its cells past NB1's centre line.
+export PLACE_DENSITY := 0.70
+
+# CLOCK TREE
+export SRAM_GATES_AT_PIN := u_nb1.u_macro
+export SRAM_CLIMB_AFTER_REPAIR := 1
+export CLOCK_SLEW_TARGET := 70   # ps, under the constraints' 80 ps cap
 
 # ROUTING
 export ROUTE_ECO_PASSES := func shift func_fast

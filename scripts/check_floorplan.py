@@ -45,9 +45,9 @@ def read_settings(paths):
     settings = {}
     for path in paths:
         for line in open(path):
-            found = re.match(r"\s*export\s+(\w+)\s*(\?|:)?=\s*(\S+)", line)
+            found = re.match(r"\s*export\s+(\w+)\s*(\?|:)?=\s*([^#]*)", line)
             if found and (found.group(2) == ":" or found.group(1) not in settings):
-                settings[found.group(1)] = found.group(3)
+                settings[found.group(1)] = found.group(3).strip()
     return settings
 
 
@@ -201,7 +201,7 @@ def check_macros(design, settings, sizes, core, failures):
         failures.append(f"{len(intruders)} cells in all lie in macro halos")
 
 
-def check_regions(design, sizes, failures):
+def check_regions(design, settings, sizes, failures):
     # The borders between the regions run down the node buffers' centre
     # lines, so the cells under a buffer count to the side that they are on.
     centres = {}
@@ -211,21 +211,29 @@ def check_regions(design, sizes, failures):
     if "u_nb0" not in centres or "u_nb1" not in centres:
         failures.append("the node buffers are missing, so the regions are unknown")
         return
+    # A product that names its ring region's units keeps the others west.
+    unit_regions = dict(UNIT_REGIONS)
+    if "RING_UNITS" in settings:
+        ring_units = settings["RING_UNITS"].split()
+        unit_regions.update({unit: "ring" if unit in ring_units else "west"
+                             for unit, region in UNIT_REGIONS.items() if region == "ring"})
+    free_units = settings.get("REGION_FREE_UNITS", "").split()
     counts = {}
     for name, (master, x, y, orientation) in design["components"].items():
         unit = name.split(".")[0]
-        if unit not in UNIT_REGIONS or master.startswith("fakeram"):
+        if unit not in unit_regions or master.startswith("fakeram"):
             continue
         middle = x + sizes[master][0] / 2
         region = "west" if middle < centres["u_nb0"] else "ring" if middle < centres["u_nb1"] else "east"
         inside, total = counts.get(unit, (0, 0))
-        counts[unit] = (inside + (region == UNIT_REGIONS[unit]), total + 1)
-    for unit, region in UNIT_REGIONS.items():
+        counts[unit] = (inside + (region == unit_regions[unit]), total + 1)
+    for unit, region in unit_regions.items():
         inside, total = counts.get(unit, (0, 0))
         share = inside / total if total else 0.0
-        judged = total > REGION_UNIT_CELLS
+        judged = total > REGION_UNIT_CELLS and unit not in free_units
+        note = " (not judged, placed between two regions)" if unit in free_units else " (not judged, small unit)"
         print(f"check_floorplan: {unit} {total} cells, {100 * share:.1f}% in the {region} region"
-              + ("" if judged else " (not judged, small unit)"))
+              + ("" if judged else note))
         if judged and share < REGION_SHARE:
             failures.append(f"{unit} has {100 * share:.1f}% of its cells in the {region} region, under {100 * REGION_SHARE:.0f}%")
 
@@ -313,7 +321,7 @@ def main():
 
     core = check_outline(design, settings, sizes, failures)
     check_macros(design, settings, sizes, core, failures)
-    check_regions(design, sizes, failures)
+    check_regions(design, settings, sizes, failures)
     check_pins(design, failures)
     check_layers(design, settings, failures)
     check_chains(design, settings, read_chains(args.chains), failures)
