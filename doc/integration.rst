@@ -19,6 +19,8 @@ Qujing-SLH reaches the chip as one flat ASAP7 hard macro, ``qujing_slh``, closed
 
 What the ports do is specified in interface.rst. Figures that depend on a layout run are kept in the table under Figures and are named by their run. A second grade at 888 ps (1.125 GHz) has its own views and differs as given under Speed grades.
 
+``make abstract`` copies the LEF and the Liberty models from build/handoff to abstract/. Sign-off's rebuilt check holds abstract/ to the views that a run builds. ``make check_abstract`` reads them as an integrator would: size and ratio, pin sides and reach, layers above M7, arcs and port budgets in each model, and a placed top-level read in the layout tool and the timer. ``make check_abstract_bad`` shows it fail on a moved pin and a dropped arc.
+
 Outline
 -------
 
@@ -186,6 +188,8 @@ The block was closed with the budgets below, each counted from the mean clock ar
 
 Percentages are of the clock period, 941 ps for clk_core and 1,882 ps for clk_ctrl. The wire from each reset pin to the first stage of its synchronizer is bounded at 941 ps without clock latency, and its hold check is cut. ``scan_in`` has no timed path in functional mode, because the scan enables are held off there. ``scan_mode`` is a static input, low in functional operation.
 
+The hand-off SDCs count the port budgets from that mean clock arrival through a ``-reference_pin`` on an internal register's clock pin.
+
 Scan
 ----
 
@@ -199,6 +203,8 @@ From release 1.2 the register banks' clock gates follow the scan enable, not ``s
 - ``scan_en`` now reaches the bank gates' test pins through the same buffer tree as the scan flops' enables, and the shift models time it against the rising shift clock edge as before.
 
 The capture test on the final netlist shows both behaviours (runs/r12_eco.rst).
+
+We generate no scan patterns. The capture test runs without delays on random patterns, and 23 of the 174 bank gates had their enable low in all 48 of them, so those were seen holding but never loading. The netlist carries two traces of the ECO that a pattern generator will meet. Three buffers of the ``scan_mode`` tree drive nothing (SC-1 in doc/design_review.rst), and inside the units the input named ``test_mode`` carries the scan enable (SC-2).
 
 Entering scan mode wipes the chains before anything can be shifted out or in:
 
@@ -293,10 +299,14 @@ Everything else is the same in both grades:
 
 The chip must therefore take the LEF, the timing models and the SDC of the grade that it uses, and constrain the AXI4-Lite paths to two periods of that grade's core clock.
 
+The grade's worst setup path, +19.5 ps at SS, runs from ``m_axis_tready`` through three hold buffers into the output queue and OUT1's enable. The port's 420 ps budget, a macro clocked early and the macro's 50 ps hold meet on this one path, so that pin fails first if the chip takes more than its budget.
+
 Figures
 -------
 
-The 1.0625 GHz figures are from sign-off run R12, the record run of release 1.2 at b23610a (the ECO on release 1.1.1's layout, die 318.06 x 159.03 um; runs/r12_eco.rst). The 1.125 GHz figures are from R13a, the grade's first whole run (runs/r13_grade.rst). A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power.
+The 1.0625 GHz figures are from sign-off run R12, the record run of release 1.2 at b23610a (the ECO on release 1.1.1's layout, die 318.06 x 159.03 um; runs/r12_eco.rst). The 1.125 GHz figures are from R13a, the grade's first whole run (runs/r13_grade.rst). A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power. DRC is clean in both grades, and LVS is clean with the SRAMs as black boxes.
+
+Hold at FF has 10.6 ps of margin at 1.0625 GHz and 11.0 ps at 1.125 GHz. A chip's flat timing can read hold inside a block a few picoseconds worse than the block alone.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +379,42 @@ The 1.0625 GHz figures are from sign-off run R12, the record run of release 1.2 
      - 5,049 nJ
      - 4,911 nJ
      - estimate
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - rtl/
+     - SystemVerilog, one module per file; ``slh_pkg.sv`` holds ROUND_UNITS
+   * - eco/
+     - release 1.2's RTL change, a patch that make applies to a copy of rtl/
+   * - tb/
+     - the self-checking top-level testbench and the macro and cell models it reads, and tb/pending, the list of open items
+   * - model/
+     - the bit-exact SLH-DSA model and the command-level engine model, which writes tests/cases/
+   * - tests/
+     - generated bench vectors (tests/cases), the planted faults (tests/cases/faults), the stall run's timing copies (tests/cases/stall_copies), unit benches (tests/unit), the scan flush and capture benches (tests/scan), survivor 22 as a patch (tests/mutants)
+   * - constraints/
+     - SDC by mode (``func.sdc``, ``shift.sdc``), each made of the hand-off files by clock (``clocks_MODE.sdc``) and interface (``ports_MODE.sdc``) and the block's own drivers, loads and derates (``block.sdc``)
+   * - constraints/1125/
+     - the 1.125 GHz grade's functional constraints: ``func.sdc``, ``clocks_func.sdc`` at 888 ps, and ``ports_func.sdc``, which sources constraints/ports_func.sdc and bounds the reset first stages at 888 ps
+   * - constraints/r2/
+     - the two-unit derivative's constraints, which add a transition limit on the clock paths
+   * - abstract/
+     - the committed LEF and the four Liberty models of each grade, written by ``make handoff`` and ``make grade_handoff``
+   * - flow/
+     - one Tcl script per layout stage, and the flow settings (``settings.mk``, ``settings_1125.mk`` for the 1.125 GHz grade, whose pins are copied from abstract/qujing_slh.lef, and ``settings_r2.mk`` for the derivative)
+   * - scripts/
+     - own checks of what sign-off does not measure
+   * - signoff/
+     - the sign-off configurations (release 1.1.1's, the ECO's, the 1.125 GHz grade's and the derivative's) and the locked limits of each product
+   * - doc/
+     - the plan (specification, floorplan, clocking, the 1.125 GHz grade's budgets), the interface, these notes and the design review
+   * - runs/
+     - the table of runs, a record of each run that decided something, and the release records
+   * - tools/
+     - everything that names the synthesis, layout, simulation and equivalence tools, with their versions

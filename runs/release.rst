@@ -50,6 +50,8 @@ Every other check passed in both runs, and the release run's figures equal the r
 
 A CI rehearsal, ``.ci/run`` from a clean clone of 3eb7299 with an empty HOME, passed in 56 minutes, run at low priority beside the record and release runs.
 
+Release 1.1 closed the power and cell area goals, utilization under 48% after routing, the units held to their regions, and the scan chain order among the hand-off views.
+
 Release 1.1.1
 -------------
 
@@ -73,6 +75,22 @@ Release 1.1.1 is commit 4facbe2, release 1.1's layout with a reworked testbench.
 A release run takes no open item, so the mutants' all draw fails it, and release 1.1.1 is not signed off on that item. Every other check passed, the release run's figures equal the record, and the bench's runs took 71 s by sign-off's count.
 
 A CI rehearsal, ``.ci/run`` from a clean clone of 02733d3 with an empty HOME, passed in 55 minutes, run at low priority beside the release run. It ran the unit benches but the tree engine check (5 of 5) and saw ``make unit_bad`` fail the ring bench, and its mutant check gave the same 25 of 30.
+
+Release 1.1.1 closed the following (runs/mutants.rst, M7):
+
+- Survivors 8 and 109 of the earlier draw are caught by new bench steps.
+- The tree engine's pending register is shown never to be reached.
+- The stall part of the bench is aimed from the ports.
+- ``make unit`` runs every unit bench, a line each.
+
+The reworked bench left these weaknesses:
+
+- Survivor 13 sits in the tree engine's pending register, which is never loaded. Survivors 16, 17 and 26 change only mask values, a stream buffer word that is never read again, or ``m_axis_tdata`` and ``m_axis_tlast`` while ``m_axis_tvalid`` is low, which the interface leaves free (M7).
+- That the pending register is unused rests on the leaf schedule as measured, not on a formal proof. Its check (tests/unit/tree, 10 to 17 minutes) runs in ``make signoff`` but not in CI.
+- The bench's runs took 66 s by sign-off's count on an idle machine (67 s in R111, 71 s in the release run), over the 40 s that keep the gate-level and mutant runs short. Release 1.1's bench took 2.34 million cycles against 1.49 million now (runs/bench_111.rst).
+- The bench no longer verifies a 128s signature through all seven layers. It runs no VERIFY_LAYER below LAYER d-1 except at 128f, no KEYGEN_LAYER at n = 32 (only the tree engine check does), and no SIGN_LAYER on another SIGN_LAYER's root.
+- The 256s sign run waits 405,000 cycles, 2.9% over the end of a SIGN_LAYER with 256f's tree height on this RTL, so a slower SIGN_LAYER would let that mutant pass unseen.
+- The stall part aims with the tree period from the port, but the 76 cycles by which a root trails the next tree's first secret are an RTL figure that no port shows. Its window of 0 to +6 covers a climb up to 6 cycles longer. A change outside it passes without reaching the collision and shows in the log only as a longer tree time.
 
 Release 1.2
 -----------
@@ -105,6 +123,51 @@ The five survivors of the all draw are those of release 1.1.1. Survivor 22 chang
 
 A CI rehearsal, ``.ci/run`` from a clean clone of 0c20b17 with an empty HOME, passed in 61 minutes, run at low priority beside the release run. Its mutant check, on the ECO's configuration and the patched RTL, gave the same 25 of 30 and took 2,685 s.
 
+R12's figures beyond the log above (runs/r12_eco.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R12
+   * - setup at SS
+     - +34.9 ps, TNS 0, routed and extracted
+   * - hold
+     - +10.6 ps at FF and +27.2 ps at SS, in func and shift (R111 +10.7 ps at FF)
+   * - WOTS+ public key, SHAKE-128f
+     - 12,789 cycles in the workload run, on the RTL and both netlists
+   * - cells
+     - 75,696 synthesized for the layout (75,561 without buffers and ties), 75,259 for the patched RTL alone, which equivalence compares
+   * - ECO in metal
+     - 0 cells added, removed or moved; 472 nets rerouted, 98 of them by the script and the rest by the router's repairs
+   * - scan capture (own check)
+     - 174 of 174 bank gates seen holding with the enable low and 151 seen loading with it high over 48 patterns; on release 1.1.1's netlist every bank loads
+   * - outline
+     - die 318.06 x 159.03 um (50,581 um2) around a core of 309.42 x 154.71 um; 47.2% after routing, fill not counted (own check)
+   * - SLVT share, register loads in the ring and dispatch (own checks)
+     - 3.6%, worst 56
+   * - mutants
+     - all draw 83.3% (25 of 30), open; control 90.0% (18 of 20)
+   * - DRC, LVS
+     - DRC deck clean and router 0; LVS clean with the SRAMs as black boxes
+
+Release 1.2 closed the following:
+
+- The bank gates follow their enables in a capture cycle (GR-3), by an ECO in metal alone. Sign-off's frozen check keeps placement, base layers, clock tree, pins, pin order and outline.
+- ``make scan_capture`` passes on the ECO's netlist and shows every bank loading on release 1.1.1's. A copy with one gate back on ``scan_mode`` and a copy whose gates stay shut through the wipe both fail. The scan flush passes on the final netlist with its clock tree, and the planted wipe fault is still caught.
+- The design review of the change (SC-1 to SC-3 in doc/design_review.rst) found no logic fault. Its test gap, a wipe with ``scan_en`` low, is part of the capture test.
+- Survivor 22 of the all draw is proved equivalent by an own proof (``make survivor22_proof``, runs/mutants.rst M8).
+
+Its weaknesses:
+
+- The all draw is 83.3% (25 of 30) against a bar of 85% (26 of 30), in R111 and R12 alike, and the patched RTL draws the same sample. Sign-off's proof of survivor 22 runs under a 20 s CPU limit that its patience setting does not raise (3 and 10 tried), so sign-off does not replace it (M8). No run has shown whether a replacement would be caught.
+- In the capture test, 23 of the 174 bank gates had their enable low in all 48 random patterns, so they are shown holding but never loading. The capture runs are zero-delay (doc/integration.rst, Scan).
+- Three buffers of the ``scan_mode`` tree drive nothing after the ECO (SC-1), because removing them would make the change more than a change in metal. Inside the units, the input named ``test_mode`` carries the scan enable (SC-2), a name that the patch keeps to stay small.
+- The router moved the wires of 374 nets beside the 98 that the ECO rerouted.
+- The unit benches run on rtl/, release 1.1.1's units. The patch changes only the ports that carry the scan test enables.
+- Release 1.2 keeps 2,358 hold buffers into the SRAMs, since its layout is frozen. The grade's fix (NB1's gate beside the macro) is a flow setting that only the grade uses. Each gated macro is still clocked through its gate and a buffer behind it (runs/r11_hold_buffers.rst).
+- Hold has 10.6 ps of margin at FF, which a chip's flat timing can read a few picoseconds smaller (doc/integration.rst, Figures).
+
 Release 1.3: the 1.125 GHz grade
 --------------------------------
 
@@ -131,3 +194,89 @@ The grade was judged in a clean checkout of bc4a72c, pulled to 52a9667, with an 
 The grade fails only the mutants' all draw, the same item and survivors as release 1.2 on the same RTL, so it is not signed off. The record check matched the rows that R13a, the grade's first whole run, wrote into runs/signoff.csv. Neither a finished record run of the grade's configuration nor a new release run of release 1.2's was made in this checkout; release 1.2's release run stays the one at 0c20b17 above.
 
 A CI rehearsal, ``.ci/run`` from a clean clone of 19bda7d with an empty HOME, passed in 101 minutes at low priority beside the record run; an earlier one at ac2a1a9 had failed after 58 minutes at a lock run of the grade's configuration that judged nothing, since replaced by the grade's early run.
+
+R13a's figures beyond the log above (runs/r13_grade.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R13a
+   * - setup at SS
+     - +19.5 ps, TNS 0 (``m_axis_tready`` to the output queue)
+   * - hold
+     - +11.0 ps at FF and +22.5 ps at SS, in func and shift
+   * - WOTS+ public key, SHAKE-128f
+     - 12,789 cycles, with release 1.2's RTL and bench
+   * - cells
+     - 75,403 synthesized at 888 ps
+   * - scan capture (own check)
+     - 174 of 174 bank gates seen holding and 143 seen loading, on the stitched and the final netlist
+   * - outline
+     - release 1.2's die and core, with pins and pin order copied from its LEF (frozen check 4 of 4); 47.2% after routing (own check)
+   * - SLVT share, register loads in the ring and dispatch (own checks)
+     - 7.4%, worst 55
+   * - DRC, LVS
+     - DRC deck clean and router 0; LVS clean
+
+Release 1.3 closed the following:
+
+- The grade meets every locked limit at 888 ps with no RTL change, and its goals: setup +19.5 ps, hold +11.0 ps at FF, 50.2 mW, 14,038 um2 of cells, SLVT 7.4%. Its LEF pins equal release 1.2's (``make grade_check_grade_pins``).
+- The hold buffers into the SRAMs: NB1's clock gate stood 36 um from the macro's clock pin and made it 35 ps late, so the grade places that gate beside the macro. The class fell from 3,101 to 1,641, against 2,358 in release 1.2.
+- Hold at the input ports read 4.75 ps better in the flow than in sign-off, with both corners loaded, so the grade's last hold pass runs at FF alone.
+- A third of the output formatter's cells sit at the node buffers' read ports, in both grades. They are the stage slices and multiplexers that read both node buffers, so the cause is the RTL's structure, not the layout, and the placement stays.
+
+Its weaknesses:
+
+- The grade's record sign-off in R13's clean checkout did not finish. It was killed for memory when a second sign-off ran beside it, since each run's mutant proofs take up to 4.8 GB apiece. The grade's committed rows are R13a's, which R13's release run matched.
+- The output formatter's cells at the node buffers' read ports lie west of the east region. The floorplan check judges only units of more than 3,000 cells.
+- The five other SRAM clock gates stay where placement puts them, because beside their macros their clocks no longer climbed the tree (run G2). The early-clock climb takes one branch at a time and stops at the first step that does not help.
+- The worst setup path, +19.5 ps, runs from ``m_axis_tready`` through three hold buffers into the output queue and OUT1's enable. The port's 420 ps budget, a macro clocked early and the macro's 50 ps hold meet on this one path.
+- The grade's scan fault differs from release 1.2's, whose edit falls in the context of the patch in eco/. Both cut the wipe, at different lines.
+
+Weaknesses of every release
+---------------------------
+
+- The scan flush depends on the scan pattern, and ``make signoff`` runs seed 1.
+- The model's cycle estimates in tests/cases/index.txt for the keygen cases at the 's' sets are about half the measured counts.
+- The equivalence check rests 18 of its 50,372 compare points on random cycles (release 1.1 above).
+- The SRAMs' typical-only views and the timing models' omissions are given in doc/integration.rst.
+
+RTL changes after the freeze
+----------------------------
+
+The RTL (rtl/, with ROUND_UNITS = 1) is frozen at commit 5d0b947. Its netlist has 85,021 cells, and the outline that it gives at 46% starting utilization is a core of 309.42 x 154.71 um, which the changes below keep. The die around it is 318.06 x 159.03 um, exactly 2:1 (doc/plan.rst). Later RTL changes need a reason from a report, a review or a failing test, and are listed here with it. The 1.125 GHz grade changes no RTL, and the two-unit derivative is a copy of release 1.2's RTL that differs only in ROUND_UNITS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 176549a
+     - the seed store reads the beat's tkeep; a load whose last needed beat keeps fewer than eight bytes ends with FORMAT and leaves KEY_LOADED low
+     - a review found that the store counted beats only; the errors case of e6a2a17 failed on the frozen RTL (runs/tkeep_case.rst) and passes with the change
+   * - 5a1109e
+     - scan exit holds both internal resets six core cycles longer (eight in all), so the register file is reset at a control clock edge before the core domain leaves reset
+     - the scan flush on the first netlist of the 2:1 die (c3f92d7) read BUSY after scan exit: the core left reset after two cycles and took a command request that the register file still held from the scan pattern (runs/f3_signoff.rst)
+   * - 7240da9, 068b7fc, ecf2ceb
+     - release 1.1: the WOTS+ and tree engines, the sign, verify and keygen controllers and the FORS units load their register banks through clock gates in place of feedback multiplexers
+     - sign-off's power report of F3: 7,371 enable registers clocked every cycle took 9.8 mW (runs/f3_power.rst); the plan's Clock gating section
+   * - c4e7d46, 434c652, f32905f
+     - release 1.1: the same for the command unit, the arbiter and the address unit
+     - as above
+   * - 417edca, 94b131c, 9a054da
+     - release 1.1: the same for the entropy port, the seed store (one gate per 64-bit word) and the stream ports
+     - as above
+   * - 8a1c0d2
+     - release 1.1: each SRAM wrapper gates its macro's clock on the access enable
+     - each SRAM view charged 2.86 mW of clock power whether accessed or not (runs/f3_power.rst)
+   * - 0cc9647
+     - the keygen assertions wait for the first reset (no netlist change)
+     - a four-state run of the bench from an unknown start exited 1 after BENCH PASS
+   * - 16d00de
+     - the scan exit reset lasts eight core cycles, as specified
+     - 5a1109e's stages counted beside the synchronizers, so the reset lasted six; the periph unit bench measured it
+   * - 3bdab0c
+     - release 1.2, as a patch in eco/ and an ECO on the routed database: the bank gates' test enable is the internal scan enable; the control clock gate and the SRAM gates stay on ``scan_mode``
+     - GR-3: with every gate open in capture, scan patterns could not test the bank load enables
