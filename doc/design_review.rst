@@ -246,3 +246,50 @@ A review of release 1.1's bench and unit benches found four faults in the tests.
      - low
      - The stall run joined the sign run, the verify run keeps one final VERIFY_LAYER per set, the 256f keygen run went and the 256s sign run waits only as long as mutant 24 needs: 1.49 million cycles in nine runs.
      - Still over 40 s (66 s by sign-off's count on an idle machine); listed in the README.
+
+Two-unit derivative review
+--------------------------
+
+The plan's section on the derivative (The two-unit derivative) was reviewed from the specification and that section alone, before the derivative's layout was judged. The cases worked through were the outline's arithmetic, a hold with the second unit empty and mid-hash, two jobs that end a cycle apart, the loop and the stage balance, the node read into unit 0, the clock-path cap and the SRAM clocks, the register loads and the WOTS+ bound. Two rows changed the flow or the checks, and four turned out to hold on the RTL or the repository, which the reviewer did not see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR2-1
+     - An H_msg whose next block is late holds the ring with unit 0 empty. If the continue bit and unit 1's enable were decided from unit 0's slot, the held slot in unit 1 would be dropped at release.
+     - high (as read)
+     - None needed. Both are decided from the slot that sits in the last unit next cycle, which a hold keeps in place (``next_valid``, ``next_round`` and the rest read the held slot), so at R = 2 the held slot is in unit 1 and unit 0's bubble or job waits with it.
+     - The ring unit bench at R = 2 (``make unit``, ring): 17 jobs and 15 hold cycles with 0 errors, including a three-block job held with singles in flight and a two-block job alone in the ring. The bench's sign and verify runs pass at R = 2.
+   * - DR2-2
+     - Only the loop stage carries the input mux, about 86 ps in the plan, so the 100 ps stage balance leaves 14 ps for the loop wire and for the loads that only unit 1's output drives (the loop and the digest taps).
+     - medium
+     - The balance is measured, not estimated: the first derivative layout gave 742.7 ps for unit 0's stage and 773.0 ps for the loop stage, a spread of 30.2 ps, because the mux costs less than the plan's estimate and the digest taps hang on the round output after its last gate.
+     - ``make check_stage_balance`` on the final database at SS, both stages with their figures (runs/r14_derivative.rst).
+   * - DR2-3
+     - The clock-slew repair sized drivers only, but the grade's worst pin (OUT0's clock pin, 114.2 ps at SS) is at the end of a long wire, which a stronger driver does not shorten. The claim that 80 ps at SS keeps TT under sign-off's 60 ps rested on no measured ratio.
+     - medium
+     - A load further than 30 um from its driver gets a repeater half way along the wire, and a nearer one a stronger driver, after the tree and again on global routes (flow/clock_transition.tcl). The TT figure is sign-off's own clock check.
+     - ``make check_clock_slew`` at SS and FF in both modes on the final layout, and sign-off's clock check at TT (runs/r14_derivative.rst).
+   * - DR2-4
+     - Two jobs can end a cycle apart at R = 2. If an output-bound digest were drained from the single digest register over several 64-bit writes, the second capture would overwrite the first.
+     - medium (as read)
+     - None needed. A digest is written to a node buffer in the cycle that ``done_valid`` is high, through the port that its job reserved, and the output stream reads only the node buffers, so the digest register is never drained over several cycles.
+     - The bench's sign runs at R = 2, byte for byte against the model (``signoff run --only design,bench`` on the derivative's configuration, 12 runs).
+   * - DR2-5
+     - The derivative's pins are read from release 1.2's LEF, a hand-off view, so a clean checkout would need release 1.2's whole flow before the derivative's floorplan.
+     - low (as read)
+     - None needed. abstract/qujing_slh.lef is committed, and sign-off's rebuilt check holds it equal to the view that release 1.2's flow builds.
+     - ``signoff run signoff/qujing_slh_eco.toml`` (rebuilt) and the derivative's pin order check (``make r2_check_pin_order``).
+   * - DR2-6
+     - 84,391 - 75,259 = 9,132 cells, but the plan gave 8,732 cells for the second unit, so 400 cells were not accounted for, against "every unit but the ring is the single-unit block's".
+     - low
+     - The plan gives the split: the ring gains 8,732 cells, and synthesis moves 400 more across the flat netlist (the arbiter 132, the node buffer wrappers 301, the masked core and the controllers fewer). Only the ring and the register file's R field change in the RTL.
+     - Per-unit counts of release 1.2's and the derivative's synthesis (cells_by_unit.txt), runs/r14_derivative.rst.
+
+The reviewer recomputed and found these to hold: the outline (581 rows, 45.97% start, die 322.38 x 161.19 um and 51,964.4 um2), the region widths (213.80 = 20.0 + 114.0 + 79.8 um), the WOTS+ estimate (about 6,490 cycles against the bench's 6,554 and the bound of 7,920), the PRF supply (4,200 cycles under the chain time), the node read to written digest in 27 to 28 cycles, and the hold register's loads within the 64-load limit.

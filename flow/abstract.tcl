@@ -34,4 +34,6 @@ if {$corner eq "SS"} {
 }
 
 # TIMING VIEW
-write_timing_model -library_name qujing_slh_${mode}_$corner $out/qujing_slh_${mode}_$corner.lib
+# The library takes the product's name, so a chip flow that reads the models
+# of two products can tell them apart. The cell stays qujing_slh.
+write_timing_model -library_name $::env(LIBRARY_NAME)_${mode}_$corner $out/qujing_slh_${mode}_$corner.lib

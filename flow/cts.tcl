@@ -159,7 +159,8 @@ estimate_parasitics -placement
 # the climb and stands beside the driver of the branch that it taps, so the
 # wire to the macro hangs on the tap buffer: hung on the branches, it made 420
 # of the 568 port registers later than sign-off allows around the mean. A
-# step is taken back unless it clocks the macro earlier, if any register leaf
+# step is taken back unless it clocks the macro earlier (or one of the next
+# SRAM_CLIMB_LOOKAHEAD steps does), if any register leaf
 # comes later by more than SRAM_LEAF_SLIP, or if the worst setup slack of the
 # design falls by more than that below where it stood (or below
 # SRAM_SETUP_KEEP, if lower).
@@ -233,11 +234,19 @@ foreach buffer $sram_buffers pin $sram_clock_pins sram $srams {
   set tap [$block findInst [get_property $tap full_name]]
   set input [$tap findITerm A]
   set steps 0
+  set pending 0
+  set kept_net [$input getNet]
+  set kept_place [$tap getLocation]
   while {1} {
     set source [driver [$input getNet]]
-    if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
-    set from [$input getNet]
-    set place [$tap getLocation]
+    if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+      if {$pending} {
+        $input disconnect
+        $input connect $kept_net
+        $tap setLocation {*}$kept_place
+      }
+      break
+    }
     set above [[[$source getInst] findITerm A] getNet]
     $input disconnect
     $input connect $above
@@ -246,6 +255,10 @@ foreach buffer $sram_buffers pin $sram_clock_pins sram $srams {
     set tried_slack [setup_into $sram $pin]
     set tried_arrival [clock_arrival $sram]
     set stop ""
+    if {$tried_arrival >= $arrival && $pending < $::env(SRAM_CLIMB_LOOKAHEAD)} {
+      incr pending
+      continue
+    }
     if {$tried_arrival >= $arrival} {
       set stop "no earlier"
     } elseif {$tried_slack < $::env(SRAM_SETUP_KEEP)} {
@@ -260,13 +273,16 @@ foreach buffer $sram_buffers pin $sram_clock_pins sram $srams {
     if {$stop ne ""} {
       puts "cts: [$sram getName] stops after $steps branches: $stop"
       $input disconnect
-      $input connect $from
-      $tap setLocation {*}$place
+      $input connect $kept_net
+      $tap setLocation {*}$kept_place
       break
     }
     set slack $tried_slack
     set arrival $tried_arrival
-    incr steps
+    incr steps [expr {$pending + 1}]
+    set pending 0
+    set kept_net [$input getNet]
+    set kept_place [$tap getLocation]
   }
 
   # Without a step the tap buffer only adds delay, so it goes again.
@@ -287,58 +303,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # CLOCK-PATH TRANSITION
-# Where CLOCK_SLEW_TARGET is set, each driver in the tree whose loads see a
-# slower transition at the slow corner is sized up a step at a time. The
-# SRAM gates' buffers drive a long wire and a macro clock pin, and were the
-# only pins that the tree left over the derivative's cap.
+# The SRAM clocks cross long wires to the macros' clock pins, and were the
+# only pins left over the derivative's cap.
 if {[info exists ::env(CLOCK_SLEW_TARGET)] && $::env(CLOCK_SLEW_TARGET) ne ""} {
-  set ladders {
-    {BUFx2 BUFx3 BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}
-    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-  }
-  for {set round 1} {$round <= 6} {incr round} {
-    set frontier {}
-    foreach clock [all_clocks] {
-      lappend frontier {*}[get_property $clock sources]
-    }
-    set seen {}
-    set slow_drivers {}
-    while {[llength $frontier]} {
-      set frontier [lassign $frontier source]
-      set name [get_property $source full_name]
-      if {[dict exists $seen $name]} continue
-      dict set seen $name 1
-      foreach net [get_nets -quiet -of_objects $source] {
-        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-          set cell [get_cells -of_objects $load]
-          if {[regexp {^(BUF|HB|INV|CKINV|ICG|MUX)} [get_property $cell ref_name]]} {
-            lappend frontier {*}[get_pins -of_objects $cell -filter "direction==output"]
-          }
-          set driver_cell [get_cells -quiet -of_objects $source]
-          if {[llength $driver_cell] && [get_property $load slew_max] > $::env(CLOCK_SLEW_TARGET)} {
-            dict set slow_drivers [get_property $driver_cell full_name] 1
-          }
-        }
-      }
-    }
-    set resized 0
-    foreach name [dict keys $slow_drivers] {
-      set inst [$block findInst $name]
-      set master [[$inst getMaster] getName]
-      regexp {^([A-Za-z0-9]+)_(ASAP7_75t_\w+)$} $master -> kind flavour
-      foreach ladder $ladders {
-        set step [lsearch -exact $ladder $kind]
-        if {$step >= 0 && $step < [llength $ladder] - 1} {
-          replace_cell $name [lindex $ladder [expr {$step + 1}]]_$flavour
-          incr resized
-        }
-      }
-    }
-    puts "cts: clock-path transition round $round, [dict size $slow_drivers] drivers over $::env(CLOCK_SLEW_TARGET) ps, $resized sized up"
-    if {!$resized} break
-    detailed_placement
-    estimate_parasitics -placement
-  }
+  source flow/clock_transition.tcl
+  mend_clock_transition placement
 }
 
 foreach corner $corners {

@@ -9,3 +9,11 @@ set_wire_rc -clock -layer M5
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* ICG*}
+
+# A product may free the kit's hold delay cells, which the pattern above bars
+# with the other narrow cells.
+if {[info exists ::env(HOLD_DELAY_CELLS)] && [string trim $::env(HOLD_DELAY_CELLS)] ne ""} {
+  foreach cell $::env(HOLD_DELAY_CELLS) {
+    unset_dont_use [get_lib_cells [list */${cell}_ASAP7_75t_L */${cell}_ASAP7_75t_SL]]
+  }
+}

@@ -29,6 +29,7 @@ export SHIFT_HOLD_MARGIN ?= 25   # scan_in alone, on top of the above
 export SRAM_SETUP_KEEP ?= 20
 export SRAM_MAX_ADVANCE ?= 80
 export SRAM_LEAF_SLIP ?= 5
+export SRAM_CLIMB_LOOKAHEAD ?= 0   # steps tried past one that is no earlier
 export SRAM_GATES_AT_PIN ?=       # SRAMs whose clock gate stands beside the macro
 
 # ROUTING

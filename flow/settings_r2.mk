@@ -22,7 +22,16 @@ export PLACE_DENSITY := 0.70
 # CLOCK TREE
 export SRAM_GATES_AT_PIN := u_nb1.u_macro
 export SRAM_CLIMB_AFTER_REPAIR := 1
-export CLOCK_SLEW_TARGET := 70   # ps, under the constraints' 80 ps cap
+export SRAM_CLIMB_LOOKAHEAD := 2
+# Placement's wire estimate read the trunk's slowest pin 58 ps, which 80.5 ps
+# after extraction, so the tree aims well under the constraints' 80 ps cap.
+export CLOCK_SLEW_TARGET := 56        # ps
+export CLOCK_REPEATER_DISTANCE := 30  # um
+
+# HOLD
+# Hold into the SRAMs took 2,785 buffers of BUFx2 in the first derivative
+# layout. A delay cell gives several times the delay for its area.
+export HOLD_DELAY_CELLS := HB1xp67 HB2xp67 HB3xp67 HB4xp67
 
 # ROUTING
 export ROUTE_ECO_PASSES := func shift func_fast

@@ -600,6 +600,7 @@ def main():
     parser.add_argument("--transition", type=float, required=True, help="ps at the clock and data pins")
     parser.add_argument("--layout-command", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--library", help="the product's library name before MODE_CORNER (default: the LEF's cell)")
     arguments = parser.parse_args()
     arguments.models = dict(item.split("=", 1) for item in arguments.model)
     arguments.sdcs = dict(item.split("=", 1) for item in arguments.sdc)
@@ -625,9 +626,10 @@ def main():
             if mode not in arguments.sdcs:
                 raise Unparsed(f"no hand-off SDC for mode {mode}")
             library = read_liberty(path)
-            if library.arguments[0] != f"{lef['name']}_{label}":
+            expected = f"{arguments.library or lef['name']}_{label}"
+            if library.arguments[0] != expected:
                 passed.append(report(f"name {label}", f"library {library.arguments[0]}",
-                                     [f"{path} names its library {library.arguments[0]}, not {lef['name']}_{label}"]))
+                                     [f"{path} names its library {library.arguments[0]}, not {expected}"]))
             sdc = read_sdc(arguments.sdcs[mode])
             arcs_pass, endpoints = check_arcs(label, library, lef, sdc, unread, constant)
             passed.append(arcs_pass)

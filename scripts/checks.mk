@@ -91,7 +91,8 @@ check_stage_balance_bad:
 check_clock_slew:
 	@mkdir -p $(CHECK_DIR)
 	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  MODE_SDC=$(SDC_DIR)/$$mode.sdc CORNER=$$corner DESIGN=$(CHECK_DB) SPEF=$(CHECK_SPEF) \
+	  spef=$$(echo "$(CHECK_SPEF)" | sed "s/_SS\.spef$$/_$$(echo $$corner | sed 's/slow/SS/; s/fast/FF/').spef/"); \
+	  MODE_SDC=$(SDC_DIR)/$$mode.sdc CORNER=$$corner DESIGN=$(CHECK_DB) SPEF=$$spef \
 	    $(CHECK_LAYOUT) scripts/clock_slew.tcl > $(CHECK_DIR)/clock_slew_$${mode}_$${corner}.log 2>&1 \
 	    || { tail -5 $(CHECK_DIR)/clock_slew_$${mode}_$${corner}.log; exit 1; }; \
 	  grep "^clock slew:" $(CHECK_DIR)/clock_slew_$${mode}_$${corner}.log; \
@@ -223,7 +224,8 @@ scan_capture_wipe_bad: $(CAPTURE_NETLIST) $(FLUSH_CHAINS)
 ABSTRACT_CHECK = python3 scripts/check_abstract.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   --site-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --def $(SIGNED_FINAL)/$(TOP).def \
   $(foreach mode,$(MODES),--sdc $(mode)=$(HANDOFF)/$(TOP)_$(mode).sdc) --block-sdc constraints/block.sdc \
-  --config $(SIGNOFF_CONFIG) --transition $(strip $(CTS_MAX_SLEW)) --layout-command "$(CHECK_LAYOUT)"
+  --config $(SIGNOFF_CONFIG) --transition $(strip $(CTS_MAX_SLEW)) --layout-command "$(CHECK_LAYOUT)" \
+  --library $(ABSTRACT_NAME)
 
 # $(call abstract_models,FOLDER)
 abstract_models = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),--model $(mode)_$(corner)=$(1)/$(TOP)_$(mode)_$(corner).lib))
