@@ -28,7 +28,7 @@ set classes {
 
 # NETLIST WALKS
 proc is_hold_buffer {inst} {
-  return [expr {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+  return [expr {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}]
 }
 
 proc is_buffer {inst} {
