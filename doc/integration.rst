@@ -301,6 +301,49 @@ The chip must therefore take the LEF, the timing models and the SDC of the grade
 
 The grade's worst setup path, +19.5 ps at SS, runs from ``m_axis_tready`` through three hold buffers into the output queue and OUT1's enable. The port's 420 ps budget, a macro clocked early and the macro's 50 ps hold meet on this one path, so that pin fails first if the chip takes more than its budget.
 
+Two-unit derivative
+-------------------
+
+Release 1.4 is a third product of the same RTL: two round units in the ring (``ROUND_UNITS`` = 2), laid out anew at 941 ps (1.0625 GHz) in an outline of its own. It computes the same results with the same commands, but two hashes are in flight at once, so the WOTS+ public key of SLH-DSA-SHAKE-128f takes 6,554 cycles against 12,789 in the single-unit block, and the CONFIG register's round-unit field, bits [1:0], reads 2 (interface.rst). Firmware that reads the field can use both products without change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - single-unit block (releases 1.2 and 1.3)
+     - two-unit derivative (release 1.4)
+   * - die
+     - 318.06 x 159.03 um, core origin (4.32, 2.16)
+     - 322.38 x 161.19 um, core 313.74 x 156.87 um at origin (4.32, 2.16)
+   * - pins
+     - as under Pins
+     - release 1.2's pins on the same sides, layers and in the same order, each moved along its edge by 322.38 / 318.06 = 161.19 / 159.03 (1.0136) to the nearest track
+   * - WOTS+ 128f key
+     - 12,789 cycles (bound 15,840)
+     - 6,554 cycles (bound 7,920)
+   * - LEF abstract
+     - ``abstract/qujing_slh.lef``, ``abstract/qujing_slh_1125.lef``
+     - ``abstract/qujing_slh_r2.lef``
+   * - timing models
+     - ``abstract/qujing_slh_{func,shift}_{SS,FF}.lib``, ``abstract/qujing_slh_1125_*.lib``
+     - ``abstract/qujing_slh_r2_{func,shift}_{SS,FF}.lib``
+   * - GDS, netlist, SPEF, SDC and scan chain order
+     - ``build/handoff``, ``build/1125/handoff``
+     - ``build/r2/handoff`` (``make r2_handoff``)
+   * - clock-path transition in the hand-off SDC
+     - none
+     - 80 ps on every clock path, both modes
+   * - scan chains
+     - 16 of about 1,029 flops
+     - 16 of 1,130 and 1,131 flops
+   * - power, IR drop, slack and clock arrival
+     - under Figures
+     - under Figures
+
+The ports, their budgets, the clocks, the resets and their minimum length, the scan and wipe behaviour, the supply pins on M9 and the routing layers are the single-unit block's.
+
+Every product's cell is named ``qujing_slh``, as its netlist's top module is, so a chip takes exactly one product's LEF, timing models, netlist and SDC. Each timing model's library carries the product's name (``qujing_slh_func_SS``, ``qujing_slh_1125_func_SS``, ``qujing_slh_r2_func_SS``), and the derivative's LEF gives its own SIZE, so a flow that reads the wrong set shows it in the library names and in the outline. A chip that places the derivative in a slot planned for the single-unit block must widen the slot by 4.32 um and raise it by 2.16 um, and route to the moved pins.
+
 Figures
 -------
 

@@ -223,10 +223,11 @@ scan_capture_wipe_bad: $(CAPTURE_NETLIST) $(FLUSH_CHAINS)
 	@mkdir -p $(CHECK_DIR)/capture_wipe_bad
 	awk '/^ ICGx2_ASAP7_75t_/ { bank = ($$2 !~ /u_clocks\.u_ctrl_clock\.u_icg|u_(nb|in|out)[01]\.u_gate\.u_icg/) } \
 	  bank && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(scan_en)"); moved++ } /;$$/ { bank = 0 } { print } \
-	  END { if (moved != 174) { print "moved " moved " gates" > "/dev/stderr"; exit 1 } }' $< > $(CHECK_DIR)/capture_wipe_bad/$(TOP).v
+	  END { if (!moved) exit 1; print moved > "$(CHECK_DIR)/capture_wipe_bad/moved.txt" }' $< > $(CHECK_DIR)/capture_wipe_bad/$(TOP).v
 	$(call scan_capture_inputs,$(CHECK_DIR)/capture_wipe_bad/$(TOP).v,$(CHECK_DIR)/capture_wipe_bad) \
 	  > $(CHECK_DIR)/capture_wipe_bad/inputs.log || { cat $(CHECK_DIR)/capture_wipe_bad/inputs.log; exit 1; }
-	grep "test enable on other: 174 gates (174 bank" $(CHECK_DIR)/capture_wipe_bad/inputs.log
+	moved=$$(cat $(CHECK_DIR)/capture_wipe_bad/moved.txt); \
+	  grep "test enable on other: $$moved gates ($$moved bank" $(CHECK_DIR)/capture_wipe_bad/inputs.log
 	! $(call check_netlist_simulation,$(CHECK_DIR)/capture_wipe_bad/files.f,capture_tb,1) \
 	  > $(CHECK_DIR)/capture_wipe_bad/capture.log 2>&1
 	grep "scan capture: FAIL, [0-9]* flops not at the wipe value" $(CHECK_DIR)/capture_wipe_bad/capture.log
