@@ -147,4 +147,4 @@ The output formatter keeps 67.8% of its cells in the east region, as in the rele
 Utilization
 -----------
 
-The own check holds utilization after routing under 48%, 2 points over the 46% start. The derivative's outline was fixed at exactly 46.0% of its first netlist, while the single-unit block's was fixed on a netlist 800 um2 larger than the one it now carries (44.3% start). The layout adds 1,398 um2 to the scan netlist, 2.8 points: repair buffers 639 um2 (7,469 cells, 8,308 of them placed by the timing-driven global placement), the clock tree 290, rebuilt logic 192 and hold cells 157. Release 1.2 added 1,252 um2 in the same way. Three attempts lowered it from 49.6% to 49.1% (the hold delay cells, kept), then nothing (area recovery) and 48.95% (placement without the timing-driven mode, at the cost of rebuilt logic). The miss stands in signoff/pending as ``qujing_slh_r2/utilization``.
+The own check holds utilization after routing under 48%, 2 points over the 46% start. The derivative's outline was fixed at exactly 46.0% of its first netlist, while the single-unit block's was fixed on a netlist 800 um2 larger than the one it now carries (44.3% start). The layout adds 1,398 um2 to the scan netlist, 2.8 points: repair buffers 639 um2 (7,469 cells, 8,308 of them placed by the timing-driven global placement), the clock tree 290, rebuilt logic 192 and hold cells 157. Release 1.2 added 1,252 um2 in the same way. Three attempts lowered it from 49.6% to 49.1% (the hold delay cells, kept), then nothing (area recovery) and 48.95% (placement without the timing-driven mode, at the cost of rebuilt logic). The miss stands in tb/pending as ``qujing_slh_r2/utilization``.

@@ -44,17 +44,17 @@ check_reset_outputs_bad: $(CHECK_DIR)/reset/files.f
 	! $(call check_simulation,$<,reset_outputs_tb,1,+skip_reset)
 
 # OPEN ITEMS
-# A check that fails stays open where signoff/pending lists it under the
+# A check that fails stays open where tb/pending lists it under the
 # product's name and the check's (qujing_slh_r2/utilization), and a listed
 # check that passes fails until its row is removed.
 # $(call own_check,CHECK,COMMAND)
 own_key = $(ABSTRACT_NAME)/$(1)
 own_check = if $(2); then \
-	  if grep -q "^$(call own_key,$(1)) " signoff/pending 2>/dev/null; then \
-	    echo "$(1): passes, so signoff/pending must drop $(call own_key,$(1))"; exit 1; fi; \
+	  if grep -q "^$(call own_key,$(1)) " tb/pending 2>/dev/null; then \
+	    echo "$(1): passes, so tb/pending must drop $(call own_key,$(1))"; exit 1; fi; \
 	else \
-	  grep -q "^$(call own_key,$(1)) " signoff/pending 2>/dev/null || exit 1; \
-	  echo "$(1): open, listed in signoff/pending as $(call own_key,$(1))"; \
+	  grep -q "^$(call own_key,$(1)) " tb/pending 2>/dev/null || exit 1; \
+	  echo "$(1): open, listed in tb/pending as $(call own_key,$(1))"; \
 	fi
 
 # UTILIZATION
