@@ -6,7 +6,7 @@ The derivative is release 1.2's RTL (rtl/ with eco/scan_capture.patch) with ``RO
 First synthesis
 ---------------
 
-The first synthesis of the copy gave 84,391 cells, which froze the outline. The plan had 22,000 cells for the ring at two units against 26,826 here, and the first two-unit synthesis of the project (P1, before clock gating and the later RTL changes) had 91,543 cells. Against release 1.2's synthesis the ring gains 8,732 cells and 1,625 flops, the arbiter 132 and the node buffer wrappers 301, and the other units move by a few tens of cells each.
+The first synthesis of the copy gave 84,391 cells, which froze the outline. The plan had 22,000 cells for the ring at two units against 26,826 here, and the first two-unit synthesis of the project (P1, before clock gating and the later RTL changes) had 91,543 cells. Against release 1.2's synthesis as make rebuilds it now (75,265 cells; R12 recorded 75,259) the ring gains 8,732 cells and 1,625 flops, the arbiter 132 and the node buffer wrappers 301, and the other units move by a few tens of cells each.
 
 .. list-table::
    :header-rows: 1
