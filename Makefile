@@ -31,7 +31,9 @@ FLOW_COMMON := flow/setup.tcl flow/parasitics.tcl flow/settings.mk $(CONSTRAINTS
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its inputs change, so a stage
 # runs again when the content before it changed, whatever the file dates say.
-stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Each recipe writes a temporary file of its own, so makes that run side by
+# side can check the same stamp.
+stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: cases model_test all synth floorplan pdn scan_swap global_place scan_stitch place picture \
   cts eco route route_eco fill final gds handoff abstract signoff \
