@@ -39,7 +39,7 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then
   cts eco route route_eco fill final gds handoff abstract signoff \
   checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad clean FORCE \
   capture_rtl capture_synth capture capture_final signoff_base grade_design r2_rtl check_grade_pins check_grade_pins_bad compare_pins_bad \
-  signoff_1.2 signoff_1125 signoff_r2 check_pin_order check_pin_order_bad early
+  signoff_1.2 signoff_1125 signoff_r2 check_pin_order check_pin_order_bad early early_base ci_part
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -450,19 +450,60 @@ equiv: equiv_synth equiv_stitch
 
 # CI
 # The release's RTL is the patched copy, so the bench and mutants judge it.
-# Mutants and coverage run once, on the patched RTL that both grades share.
-# The 1.125 GHz grade runs through placement with the same checks, its
-# stitched netlist's equivalence and its early run, which checks its lock
-# too: a run of the lock alone judges nothing where there is no lock.
-ci: model_test checks equiv check_floorplan check_floorplan_bad unit_short unit_bad capture_rtl \
-  survivor22_proof survivor22_proof_bad grade_checks grade_equiv grade_check_floorplan
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def
-	$(GRADE_MAKE) early
+# Mutants and coverage run once, on the patched RTL that every product
+# shares. Each layout product runs through placement with the same checks,
+# its netlists' equivalence, its floorplan and scan check and its early run,
+# which checks its lock too: a run of the lock alone judges nothing where
+# there is no lock.
+#
+# The parts run side by side, each in a make of its own that runs its targets
+# one after another and logs to build/ci. Thread counts are pinned to share
+# 15 cores: the mutant check takes 6, each early run 3 and the rest 4 or
+# fewer. The mutant check bounds the total, so it starts first and its bench
+# and coverage run apart from it.
+CI_LOGS := $(BUILD)/ci
+CI_FLAGS := FLOW_THREADS=4 SYNTH_THREADS=4 EARLY_JOBS=3
+CI_PARTS := mutants bench model unit main grade
 
-# The grade's early run reads its stitched design as a DEF.
+ci_mutants = signoff run signoff/$(TOP)_eco.toml --only mutants -j 6 --out $(BUILD)/signoff/ci_mutants
+ci_bench = signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage -j 2 --out $(BUILD)/signoff/ci
+ci_model = $(MAKE) model_test
+ci_unit = $(MAKE) -k unit_short unit_bad survivor22_proof survivor22_proof_bad
+ci_main = $(MAKE) -k checks equiv check_floorplan check_floorplan_bad early_base
+ci_grade = $(MAKE) -k grade_checks grade_equiv grade_check_floorplan grade_early
+
+# The copies of the RTL are made first, since every part reads them. A part
+# that does not pass prints its log's last lines at the end.
+ci: $(GRADE_BUILD)/design.json
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	for part in $(CI_PARTS); do $(MAKE) -j1 --no-print-directory $(CI_FLAGS) ci_part CI_PART=$$part & done; wait; \
+	failed=0; \
+	for part in $(CI_PARTS); do \
+	  grep -q '^PASS' $(CI_LOGS)/$$part.result 2>/dev/null && continue; \
+	  failed=$$((failed + 1)); echo "--- last lines of $(CI_LOGS)/$$part.log"; tail -40 $(CI_LOGS)/$$part.log; \
+	done; \
+	echo "ci: $(words $(CI_PARTS)) parts side by side in $$(( $$(date +%s) - start )) s"; \
+	echo "ci: $$(( $(words $(CI_PARTS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci_part:
+	@start=$$(date +%s); \
+	{ $(ci_$(CI_PART)); } > $(CI_LOGS)/$(CI_PART).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	printf '%s  %-9s %5d s\n' $$result $(CI_PART) $$seconds | tee $(CI_LOGS)/$(CI_PART).result
+
+# The grade's early run reads its stitched design as a DEF. Release 1.2's
+# stitched design is release 1.1.1's, which its own configuration judges.
+EARLY_JOBS ?=
+EARLY_FLAGS = $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
+
 early: $(BUILD)/scan_stitch/scan_stitch.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early $(EARLY_FLAGS)
+
+early_base: $(BUILD)/scan_stitch/scan_stitch.def
+	signoff run signoff/$(TOP).toml --early $< $(EARLY_FLAGS)
 
 # UNIT BENCHES
 # Every bench in tests/unit, a line each. CI leaves out the tree engine check,
