@@ -463,7 +463,7 @@ equiv: equiv_synth equiv_stitch
 # and coverage run apart from it.
 CI_LOGS := $(BUILD)/ci
 CI_FLAGS := FLOW_THREADS=4 SYNTH_THREADS=4 EARLY_JOBS=3
-CI_PARTS := mutants bench model unit main grade
+CI_PARTS := mutants bench model unit main grade r2
 
 ci_mutants = signoff run signoff/$(TOP)_eco.toml --only mutants -j 6 --out $(BUILD)/signoff/ci_mutants
 ci_bench = signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage -j 2 --out $(BUILD)/signoff/ci
@@ -471,10 +471,11 @@ ci_model = $(MAKE) model_test
 ci_unit = $(MAKE) -k unit_short unit_bad survivor22_proof survivor22_proof_bad
 ci_main = $(MAKE) -k checks equiv check_floorplan check_floorplan_bad early_base
 ci_grade = $(MAKE) -k grade_checks grade_equiv grade_check_floorplan grade_early
+ci_r2 = $(MAKE) -k r2_checks r2_equiv r2_check_floorplan r2_early
 
 # The copies of the RTL are made first, since every part reads them. A part
 # that does not pass prints its log's last lines at the end.
-ci: $(GRADE_BUILD)/design.json
+ci: $(GRADE_BUILD)/design.json $(R2_BUILD)/design.json
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); \
 	for part in $(CI_PARTS); do $(MAKE) -j1 --no-print-directory $(CI_FLAGS) ci_part CI_PART=$$part & done; wait; \
@@ -494,8 +495,9 @@ ci_part:
 	if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
 	printf '%s  %-9s %5d s\n' $$result $(CI_PART) $$seconds | tee $(CI_LOGS)/$(CI_PART).result
 
-# The grade's early run reads its stitched design as a DEF. Release 1.2's
-# stitched design is release 1.1.1's, which its own configuration judges.
+# The grade's and the derivative's early runs read their stitched design as a
+# DEF. Release 1.2's stitched design is release 1.1.1's, which its own
+# configuration judges.
 EARLY_JOBS ?=
 EARLY_FLAGS = $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
 
