@@ -39,7 +39,7 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then
   cts eco route route_eco fill final gds handoff abstract signoff \
   checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad clean FORCE \
   capture_rtl capture_synth capture capture_final signoff_base grade_design r2_rtl check_grade_pins check_grade_pins_bad compare_pins_bad \
-  signoff_1.2 signoff_1125 signoff_r2 check_pin_order check_pin_order_bad early early_base ci_part
+  signoff_1.2 signoff_1125 signoff_r2 check_pin_order check_pin_order_bad early early_base
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -450,50 +450,68 @@ equiv: equiv_synth equiv_stitch
 
 # CI
 # The release's RTL is the patched copy, so the bench and mutants judge it.
-# Mutants and coverage run once, on the patched RTL that every product
-# shares. Each layout product runs through placement with the same checks,
-# its netlists' equivalence, its floorplan and scan check and its early run,
-# which checks its lock too: a run of the lock alone judges nothing where
-# there is no lock.
+# Mutants and coverage run once, on the patched RTL that both grades share;
+# the derivative's copy differs in ROUND_UNITS alone. Each layout product runs
+# through placement with the same checks, its netlists' equivalence, its
+# floorplan and scan check and its early run, which checks its lock too: a
+# run of the lock alone judges nothing where there is no lock.
 #
-# The parts run side by side, each in a make of its own that runs its targets
-# one after another and logs to build/ci. Thread counts are pinned to share
-# 15 cores: the mutant check takes 6, each early run 3 and the rest 4 or
-# fewer. The mutant check bounds the total, so it starts first and its bench
-# and coverage run apart from it.
+# The parts run side by side and each logs to build/ci. A product's flow runs
+# first, then its early run beside its netlist part (equivalence, placement
+# and the floorplan and scan check). Thread counts are pinned to share 15
+# cores: 6 for the mutant check, 3 for each early run and 4 or fewer for the
+# rest. The mutant check and the early runs bound the total, so the parts
+# with time to spare run niced, and the mutant check runs apart from the
+# lock, design, bench and coverage checks.
 CI_LOGS := $(BUILD)/ci
-CI_FLAGS := FLOW_THREADS=4 SYNTH_THREADS=4 EARLY_JOBS=3
-CI_PARTS := mutants bench model unit main grade r2
+CI_PRODUCTS := main grade r2
+CI_PARTS := mutants bench model unit $(foreach product,$(CI_PRODUCTS),$(product)_flow $(product)_early $(product)_netlist)
+CI_MAKE = $(MAKE) -k --no-print-directory FLOW_THREADS=4 SYNTH_THREADS=4 EARLY_JOBS=3
 
 ci_mutants = signoff run signoff/$(TOP)_eco.toml --only mutants -j 6 --out $(BUILD)/signoff/ci_mutants
-ci_bench = signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage -j 2 --out $(BUILD)/signoff/ci
-ci_model = $(MAKE) model_test
-ci_unit = $(MAKE) -k unit_short unit_bad survivor22_proof survivor22_proof_bad
-ci_main = $(MAKE) -k checks equiv check_floorplan check_floorplan_bad early_base
-ci_grade = $(MAKE) -k grade_checks grade_equiv grade_check_floorplan grade_early
-ci_r2 = $(MAKE) -k r2_checks r2_equiv r2_check_floorplan r2_early
+ci_bench = nice signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage -j 2 --out $(BUILD)/signoff/ci
+ci_model = nice $(CI_MAKE) model_test
+ci_unit = nice $(CI_MAKE) unit_short unit_bad survivor22_proof survivor22_proof_bad
+ci_main_flow = $(CI_MAKE) checks
+ci_main_early = $(CI_MAKE) early_base
+ci_main_netlist = nice $(CI_MAKE) equiv check_floorplan check_floorplan_bad
+ci_grade_flow = $(CI_MAKE) grade_checks
+ci_grade_early = $(CI_MAKE) grade_early
+ci_grade_netlist = nice $(CI_MAKE) grade_equiv grade_check_floorplan
+ci_r2_flow = $(CI_MAKE) r2_checks
+ci_r2_early = $(CI_MAKE) r2_early
+ci_r2_netlist = nice $(CI_MAKE) r2_equiv r2_check_floorplan
 
 # The copies of the RTL are made first, since every part reads them. A part
-# that does not pass prints its log's last lines at the end.
+# that failed, or did not run because its flow failed, prints its log's last
+# lines at the end.
 ci: $(GRADE_BUILD)/design.json $(R2_BUILD)/design.json
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); \
-	for part in $(CI_PARTS); do $(MAKE) -j1 --no-print-directory $(CI_FLAGS) ci_part CI_PART=$$part & done; wait; \
+	$(MAKE) -j -k --no-print-directory $(addprefix ci_part_,$(CI_PARTS)); \
 	failed=0; \
 	for part in $(CI_PARTS); do \
 	  grep -q '^PASS' $(CI_LOGS)/$$part.result 2>/dev/null && continue; \
-	  failed=$$((failed + 1)); echo "--- last lines of $(CI_LOGS)/$$part.log"; tail -40 $(CI_LOGS)/$$part.log; \
+	  failed=$$((failed + 1)); \
+	  if [ -f $(CI_LOGS)/$$part.result ]; then echo "--- last lines of $(CI_LOGS)/$$part.log"; tail -40 $(CI_LOGS)/$$part.log; \
+	  else echo "--- $$part did not run"; fi; \
 	done; \
 	echo "ci: $(words $(CI_PARTS)) parts side by side in $$(( $$(date +%s) - start )) s"; \
 	echo "ci: $$(( $(words $(CI_PARTS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci_part:
+$(foreach product,$(CI_PRODUCTS),$(eval ci_part_$(product)_early ci_part_$(product)_netlist: ci_part_$(product)_flow))
+
+# A part's command starts with an empty MAKEFLAGS, so that the -j above reaches
+# neither its make, whose product targets must run one after another, nor the
+# builds inside its tools.
+$(addprefix ci_part_,$(CI_PARTS)): ci_part_%:
 	@start=$$(date +%s); \
-	{ $(ci_$(CI_PART)); } > $(CI_LOGS)/$(CI_PART).log 2>&1; status=$$?; \
+	{ MAKEFLAGS= $(ci_$*); } > $(CI_LOGS)/$*.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
-	printf '%s  %-9s %5d s\n' $$result $(CI_PART) $$seconds | tee $(CI_LOGS)/$(CI_PART).result
+	printf '%s  %-13s %5d s\n' $$result $* $$seconds | tee $(CI_LOGS)/$*.result; \
+	exit $$status
 
 # The grade's and the derivative's early runs read their stitched design as a
 # DEF. Release 1.2's stitched design is release 1.1.1's, which its own
