@@ -330,3 +330,5 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - router 0; deck 0
      - 14,038
      - r13_grade.rst, release.rst
+
+CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C3, on 86e2561, passed in 16.3 minutes with its 13 parts side by side, against 101 minutes for the serial CI at 19bda7d.
