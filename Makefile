@@ -451,7 +451,8 @@ equiv: equiv_synth equiv_stitch
 # CI
 # The release's RTL is the patched copy, so the bench and mutants judge it.
 # Mutants and coverage run once, on the patched RTL that both grades share;
-# the derivative's copy differs in ROUND_UNITS alone. Each layout product runs
+# the derivative's copy differs in ROUND_UNITS alone, and the bench runs on it
+# too, since its WOTS+ run holds the bound at two units. Each layout product runs
 # through placement with the same checks, its netlists' equivalence, its
 # floorplan and scan check and its early run, which checks its lock too: a
 # run of the lock alone judges nothing where there is no lock.
@@ -465,11 +466,12 @@ equiv: equiv_synth equiv_stitch
 # lock, design, bench and coverage checks.
 CI_LOGS := $(BUILD)/ci
 CI_PRODUCTS := main grade r2
-CI_PARTS := mutants bench model unit $(foreach product,$(CI_PRODUCTS),$(product)_flow $(product)_early $(product)_netlist)
+CI_PARTS := mutants bench r2_bench model unit $(foreach product,$(CI_PRODUCTS),$(product)_flow $(product)_early $(product)_netlist)
 CI_MAKE = $(MAKE) -k --no-print-directory FLOW_THREADS=4 SYNTH_THREADS=4 EARLY_JOBS=3
 
 ci_mutants = signoff run signoff/$(TOP)_eco.toml --only mutants -j 6 --out $(BUILD)/signoff/ci_mutants
 ci_bench = nice signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage -j 2 --out $(BUILD)/signoff/ci
+ci_r2_bench = nice signoff run signoff/$(TOP)_r2.toml --only design,bench -j 2 --out $(BUILD)/signoff/ci_r2
 ci_model = nice $(CI_MAKE) model_test
 ci_unit = nice $(CI_MAKE) unit_short unit_bad survivor22_proof survivor22_proof_bad
 ci_main_flow = $(CI_MAKE) checks

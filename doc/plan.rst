@@ -480,12 +480,15 @@ Clock tree and SRAM clocks
 The tree is built by release 1.2's scripts, with two changes that come from the released layouts' hold buffers. Release 1.2 took 2,358 hold buffers into the SRAMs and the grade 1,641, because the macros were clocked late against the registers that launch into them while the macros hold their inputs 50 ps past the edge.
 
 - NB1's clock gate stands beside the macro's clock pin before the tree is built, as in the grade (``SRAM_GATES_AT_PIN``).
-- Each SRAM's clock climbs the tree after a first setup repair (``SRAM_CLIMB_AFTER_REPAIR``). In the first derivative layout the climb ran before repair, and NB0 kept its place because the node address path from the sign controller had only 1.7 ps of setup into it, a path that repair then brought to +47 ps. That layout took 2,526 SRAM hold buffers.
+- Each SRAM's clock climbs the tree after a first setup repair (``SRAM_CLIMB_AFTER_REPAIR``), and a step that is no earlier may be followed by two more before the climb stops (``SRAM_CLIMB_LOOKAHEAD``). In the first derivative layout the climb ran before repair, and NB0 kept its place because the node address path from the sign controller had only 1.7 ps of setup into it, a path that repair then brought to +47 ps. That layout took 2,526 SRAM hold buffers.
+- Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67, ``HOLD_DELAY_CELLS``) as well as buffers, since a delay cell gives several times a buffer's delay for its area.
+
+Placement runs without the timing-driven mode (``GLOBAL_PLACE_TIMING``). Before the tree that mode buffered 8,308 nets at the derivative's size, which took 2.5 mW on the workload and most of the layout's growth over the scan netlist; the repair after placement adds about 5,000 buffers where the paths need them.
 
 Clock-path transition
 ~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's constraints cap the transition on every clock path at 80 ps in both modes (``set_max_transition -clock_path``). The tree builder aims at 50 ps at its sinks at SS. The clock gates' outputs, the gates' own buffers and the macros' clock pins (25 fF each) come above that, and on the grade's final layout 7 of 20,173 tree pins were over 80 ps at SS, the worst 114.2 ps at OUT0's clock pin, while 95 were over 60 ps. Sign-off holds the clock pins to 60 ps at TT. A cap of 80 ps at SS is 8.5% of the period, leaves 30 ps over the tree's target for the gates and macros, and keeps the TT slews well under sign-off's 60 ps. The tree is built to meet it at SS: after the climb, each driver whose loads are over 70 ps (``CLOCK_SLEW_TARGET``, 10 ps under the cap for the routed wires) is sized up one step at a time. ``make check_clock_slew`` then reads every pin of the tree at SS and FF in both modes on the final layout and fails where one is over.
+The derivative's constraints cap the transition on every clock path at 80 ps in both modes (``set_max_transition -clock_path``). The tree builder is given 60 ps at the registers' clock pins (``CTS_MAX_SLEW``, of which it aims at four fifths, 48 ps). The clock gates' outputs, the gates' own buffers and the macros' clock pins (25 fF each) come above that, and on the grade's final layout 7 of 20,173 tree pins were over 80 ps at SS, the worst 114.2 ps at OUT0's clock pin, while 95 were over 60 ps. Sign-off holds the clock pins to 60 ps at TT. A cap of 80 ps at SS is 8.5% of the period and leaves 20 ps over the registers' limit for the gates, their buffers and the macros. The tree is built to meet it at SS: after the climb, every load over 56 ps on placement's wire estimate (``CLOCK_SLEW_TARGET``) is mended, by a repeater half way along its wire where it is more than 30 um from its driver and by a stronger driver otherwise. Placement's estimate read the trunk's slowest pin at 58.1 ps where extraction read 80.5 ps, which sets the 24 ps between the target and the cap. ``make check_clock_slew`` then reads every pin of the tree at SS and FF in both modes on the final layout and fails where one is over.
 
 Clock gating
 ------------

@@ -5,7 +5,13 @@ read_sdc $::env(SDC_DIR)/func.sdc
 source flow/parasitics.tcl
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# A product may place without the timing-driven mode, whose repair buffers
+# every net that it reads as slow before the tree and the real repair.
+if {[info exists ::env(GLOBAL_PLACE_TIMING)] && !$::env(GLOBAL_PLACE_TIMING)} {
+  global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+} else {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+}
 
 # CHECKPOINT
 write_db $out/global_place.odb

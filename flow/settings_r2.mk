@@ -19,7 +19,15 @@ export PIN_SCALE := 1
 # At 0.62 the ring spread 14% of its cells past NB1's centre line.
 export PLACE_DENSITY := 0.70
 
+# The timing-driven mode buffered 8,308 nets before the tree, which took
+# 2.5 mW on the workload and 2.8 points of utilization with the rest of the
+# layout's growth. Placement's own repair adds 4,974.
+export GLOBAL_PLACE_TIMING := 0
+
 # CLOCK TREE
+# The registers' clock pins may take 60 ps (the tree aims at 48), which
+# lightens the tree that two busy units clock every cycle.
+export CTS_MAX_SLEW := 60
 export SRAM_GATES_AT_PIN := u_nb1.u_macro
 export SRAM_CLIMB_AFTER_REPAIR := 1
 export SRAM_CLIMB_LOOKAHEAD := 2

@@ -78,11 +78,11 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenR
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow through placement and stitching with its checks and equivalence, `unit_short`, `unit_bad`, survivor 22's proof, sign-off's lock, design, bench, coverage and mutant checks and an early run, then the grade through placement with the same checks |
+| `make ci` | the test command: 14 parts side by side (runs/ci.rst), each product's flow through placement and stitching with its checks, equivalence and early run, the bench on both RTL copies, the mutant check, the model test, `unit_short`, `unit_bad` and survivor 22's proof |
 | `make gds` | release 1.1.1's layout (`make place` stops after placement) |
 | `make capture_final` | release 1.2: the patched RTL, the ECO and GDS |
 | `make grade_NAME`, `make r2_NAME` | stage NAME of the grade in build/1125 or of the derivative in build/r2 (`make r2_rtl` makes its RTL) |
-| `make signoff` | release 1.2's and the grade's sign-off, own checks and unit benches; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | every product's sign-off (release 1.2, the grade, the derivative), own checks and unit benches; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make signoff_base` | release 1.1.1's sign-off |
 | `make handoff`, `make abstract` | the hand-off views in build/handoff, and their LEF and Liberty copied to abstract/ |
 | `make check_abstract`, `make scan_capture`, `make unit` | the abstract's acceptance read, the capture test and every unit bench, each with `_bad` copies that must fail |
