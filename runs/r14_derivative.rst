@@ -82,7 +82,7 @@ Each run started from synthesis at 941 ps and changed what the run before it sho
      - +12.0
      - 2,030 (1,003)
      - 49.1%
-     - kept: worst clock pin 71.4 ps, every own check passes but utilization
+     - worst clock pin 71.4 ps; its record run R14a failed the power goal (70.232 mW, limit 70.0), below
    * - D4a
      - D4 with area recovery (``repair_timing -recover_power 100``) after the tree's setup repair
      - –
@@ -96,55 +96,99 @@ Each run started from synthesis at 941 ps and changed what the run before it sho
      - +12.1
      - 1,986
      - 48.95%
-     - 2,372 fewer repair buffers but 123 um2 more rebuilt logic; dropped
+     - 2,372 fewer repair buffers, 123 um2 more rebuilt logic; 68.8 mW on sign-off's power check (70.2 mW for D4)
+   * - D5
+     - D4b with the tree given 60 ps at the registers' clock pins (50 before)
+     - +30.8
+     - +12.1
+     - 2,409 (1,120)
+     - 48.8%
+     - kept: 68.1 mW on sign-off's power check, worst clock pin 72.6 ps, every own check passes but utilization
 
 Floorplan
 ---------
 
 At one unit the controllers counted into the ring region, and the placer kept the plan's order. D1 did the same at two units, and the masked core spread 25% of its cells under NB0 and east of it, because the ring alone now fills its region. Counting the controllers west, as the plan draws them, the ring spread 14% of its cells past NB1's centre line at a density of 0.62. Four placements (P-a to P-d) varied the ring's share of the width and the density. A wider ring region pushed the masked core east (85.0% and 79.6% west), and only a density of 0.70 with the area split kept both large units in their regions, with the same setup at placement (+44.9 ps). The controllers and the address unit sat across NB0's column in every run, between the seeds and the masked core that they read and the ring that they feed, so the check reports their shares without judging them. The picture, runs/r14_floorplan.png, colours the units by region.
 
-SRAM clocks and hold
---------------------
+Power
+-----
 
-D1 took 2,526 hold buffers into the SRAMs. NB0 could not be clocked earlier, because the node address path from the sign controller had 1.7 ps of setup into it when the climb ran, before any repair, and repair brought that path to +47 ps. D2 climbed after a first setup repair, but NB0's and NB1's first steps were no earlier, since the tap buffer moved to the upper branch's driver and its wire to the macro grew as much as the branch saved. D3 let the climb try two more steps past one that is no earlier, and NB0 came 46.1 ps and NB1 26.1 ps earlier. The SRAM class still grew to 2,785, of BUFx2 cells. D4 freed the kit's delay cells for hold repair, which give several times a buffer's delay for their area: the SRAM class fell to 1,003 cells (NB0 287, NB1 278, the input buffers 221, the output buffers 213) and all hold cells to 2,030, against release 1.2's 2,358 and the grade's 1,641 into the SRAMs.
+D4's record run (R14a, in the working tree at aa57e86 with D4's build) passed every layout, timing, deck and function check but failed one goal: 70.232 mW on the workload at TT against 70.0 mW. Sign-off's per-instance report gave the cells 50.9 mW and the SRAMs 19.3 mW (18.0 mW fixed by the limits). Two units clock twice the ring state every cycle of the workload, so against release 1.2 (R12, 29.6 mW in cells) the flops rose from 12.7 to 21.8 mW, the logic from 9.5 to 17.6 mW and the clock buffers from 6.1 to 8.7 mW. The 7,143 repair buffers took 2.5 mW, and 8,308 of them had been placed by the timing-driven global placement before the tree. Placing without that mode (D4b) left 4,770 and gave 68.752 mW on sign-off's power check alone. The clock buffers came next: with 60 ps allowed at the registers' clock pins in place of 50 (D5), the tree has 1,803 buffers in place of 1,970 and takes 8.0 mW, and the power check gave 68.056 mW. Flow setup at SS rose to +30.8 ps, since the lighter tree clocks the registers with less skew between its branches.
 
 .. list-table::
    :header-rows: 1
 
-   * - SRAM
+   * - mW on the workload at TT
+     - D4 (R14a)
+     - D4b
+     - D5
+   * - flops
+     - 21.78
+     - 19.20
+     - 19.19
+   * - logic
+     - 17.62
+     - 19.93
+     - 19.80
+   * - clock buffers and gates
+     - 8.92
+     - 8.78
+     - 8.23
+   * - repair buffers
+     - 2.52
+     - 1.45
+     - 1.40
+   * - SRAM instances, hold cells
+     - 1.39
+     - 1.39
+     - 1.44
+   * - sign-off's power_mw (with the SRAMs' fixed 18.0 mW)
+     - 70.232
+     - 68.752
+     - 68.056
+
+SRAM clocks and hold
+--------------------
+
+D1 took 2,526 hold buffers into the SRAMs. NB0 could not be clocked earlier, because the node address path from the sign controller had 1.7 ps of setup into it when the climb ran, before any repair, and repair brought that path to +47 ps. D2 climbed after a first setup repair, but NB0's and NB1's first steps were no earlier, since the tap buffer moved to the upper branch's driver and its wire to the macro grew as much as the branch saved. D3 let the climb try two more steps past one that is no earlier, and NB0 came 46.1 ps and NB1 26.1 ps earlier. The SRAM class still grew to 2,785, of BUFx2 cells. D4 freed the kit's delay cells for hold repair, which give several times a buffer's delay for their area, and the SRAM class fell to 1,003 cells. D5's tree moved the clocks again: NB0's first step up now leaves under 20 ps of setup into it, so it stays with the registers around it and takes 551 of D5's 1,120 SRAM hold cells (NB1 165, the output buffers 215, the input buffers 148). All hold cells come to 2,409, against release 1.2's 2,358 and the grade's 1,641 into the SRAMs alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM (D5)
      - earlier (ps)
      - branches
      - stop
    * - NB0
-     - 43.2
-     - 3
-     - setup into it (32.2 ps left)
+     - 0
+     - 0
+     - setup into it (27.5 ps, the next step under 20)
    * - NB1
-     - 27.5
+     - 38.0
      - 2
-     - setup into it (20.6 ps left)
+     - setup into it (33.6 ps left)
    * - IN0, IN1
-     - 72.9, 70.9
-     - 4
+     - 61.1, 47.8
+     - 2, 3
      - the 80 ps advance
    * - OUT0, OUT1
-     - 66.9, 29.0
-     - 3, 2
-     - the advance, setup into it
+     - 75.7, 0
+     - 4, 0
+     - the advance; a register leaf slipped
 
 Clock-path transition
 ---------------------
 
-The constraints cap every clock path at 80 ps. The tree builder aims at 50 ps at the registers, and D1 left 8 pins over 80 ps at SS, all on the SRAM clocks (the gates' buffers and the macros' pins, 104.4 ps at worst), where long wires run to the macros. Sizing drivers did not mend them (D2), so a slow load more than 30 um from its driver gets a repeater half way along the wire (D3). Placement's wire estimate then read the trunk's slowest pin at 58.1 ps, which extraction read at 80.5 ps. D4 aims at 56 ps after the tree: 16 loads were mended in four rounds, and the final layout's worst pin is 71.4 ps at SS (NB1's gate buffer) and 47.0 ps at FF, in both modes.
+The constraints cap every clock path at 80 ps. D1 left 8 pins over 80 ps at SS, all on the SRAM clocks (the gates' buffers and the macros' pins, 104.4 ps at worst), where long wires run to the macros. Sizing drivers did not mend them (D2), so a slow load more than 30 um from its driver gets a repeater half way along the wire (D3). Placement's wire estimate then read the trunk's slowest pin at 58.1 ps, which extraction read at 80.5 ps. From D4 on the mending aims at 56 ps after the tree: in D5, 32 loads were mended in four rounds, and the final layout's worst pin is 72.6 ps at SS (OUT1's gate buffer) and 46.4 ps at FF, in both modes.
 
 Stage balance, loads and the output formatter
 ---------------------------------------------
 
-The looped stage carries the input mux and is the slower one, by 30 to 60 ps in every run, against the 86 ps that the plan estimated for the mux. In D4 unit 0's stage takes 744.5 ps and the loop 776.1 ps, a spread of 31.5 ps (limit 100 ps). The register loads in the ring, the arbiter and the address unit are at most 49 (``u_ring.fresh_lane_q[31]``), because the entry selects are copied per quarter lane in the RTL.
+The looped stage carries the input mux and is the slower one, by 30 to 60 ps in every run, against the 86 ps that the plan estimated for the mux. In D5 unit 0's stage takes 745.1 ps and the loop 792.3 ps, a spread of 47.2 ps (limit 100 ps). The register loads in the ring, the arbiter and the address unit are at most 49 (``u_ring.fresh_lane_q[31]``), because the entry selects are copied per quarter lane in the RTL.
 
-The output formatter keeps 67.8% of its cells in the east region, as in the released layouts. The rest are its stage slices and their 2-to-1 multiplexers at the node buffers' read ports: 496 cells on NB0's side and 286 on NB1's (the grade's final layout gives 367 and 418 by the same count). The cause is the formatter's structure in the RTL, which reads both node buffers into one stage, so the derivative keeps it.
+The output formatter keeps 64.5% of its cells in the east region, about as in the released layouts. The rest are its stage slices and their 2-to-1 multiplexers at the node buffers' read ports: 579 cells on NB0's side and 282 on NB1's (the grade's final layout gives 367 and 418 by the same count). The cause is the formatter's structure in the RTL, which reads both node buffers into one stage, so the derivative keeps it.
 
 Utilization
 -----------
 
-The own check holds utilization after routing under 48%, 2 points over the 46% start. The derivative's outline was fixed at exactly 46.0% of its first netlist, while the single-unit block's was fixed on a netlist 800 um2 larger than the one it now carries (44.3% start). The layout adds 1,398 um2 to the scan netlist, 2.8 points: repair buffers 639 um2 (7,469 cells, 8,308 of them placed by the timing-driven global placement), the clock tree 290, rebuilt logic 192 and hold cells 157. Release 1.2 added 1,252 um2 in the same way. Three attempts lowered it from 49.6% to 49.1% (the hold delay cells, kept), then nothing (area recovery) and 48.95% (placement without the timing-driven mode, at the cost of rebuilt logic). The miss stands in tb/pending as ``qujing_slh_r2/utilization``.
+The own check holds utilization after routing under 48%, 2 points over the 46% start. The derivative's outline was fixed at exactly 46.0% of its first netlist, while the single-unit block's was fixed on a netlist 811 um2 larger than the one it now carries (44.3% start). D5's layout adds 1,224 um2 to the scan netlist, 2.5 points: repair buffers 478 um2, rebuilt logic 424, the clock tree 257 and hold cells 183. Release 1.2 added 1,252 um2 in the same way. Three attempts lowered D3's 49.6%: the hold delay cells to 49.1% (D4, kept), area recovery after the tree changed no cell (D4a), and placement without the timing-driven mode to 48.95% (D4b, kept for power), and D5's lighter tree gives 48.8%. The miss stands in tb/pending as ``qujing_slh_r2/utilization``.
