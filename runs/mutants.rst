@@ -266,3 +266,8 @@ M9: the 1.125 GHz grade
 -----------------------
 
 The grade's configuration names the same patched RTL as release 1.2's, and R13a drew the same sample: 25 of 30 in the all draw and 18 of 20 in control, with survivors 13, 16, 17, 22 and 26, and 90 and 105 in control. Sign-off 1.6d still runs each mutant's proof under ``prlimit --cpu=20`` (``proofs/proof22.log.cmd``), and the proof of 22 again ended at that limit with an empty log, so the grade's row in tb/pending keeps the ``tool:`` reason. CI runs the mutant check once, on the ECO's configuration, because the two grades share the RTL.
+
+M10: the two-unit derivative
+----------------------------
+
+The derivative's configuration names the two-unit copy in build/r2_rtl, which differs from release 1.2's RTL in ``ROUND_UNITS`` alone. Its first mutant check (``signoff run signoff/qujing_slh_r2.toml --only lock,design,bench,coverage,mutants``, 633 s, at 1fb7fcc's copy) drew the same sample as M8 and M9: 25 of 30 in the all draw and 18 of 20 in control, with survivors 13, 16, 17, 22 and 26, and 90 and 105 in control, one mutant proved equivalent and mutants 4 and 9 set aside. No survivor is new, so none needed a hand trial beyond M7's. The two-unit bench takes 43 to 58 s by sign-off's count, against 62 to 69 s at one unit, since each hash makes 12 passes of the ring in place of 24. The proof of survivor 22 again ended at sign-off's 20 s CPU limit with an empty log (``proofs/proof22.log.cmd``), so the derivative's row in tb/pending starts with ``tool:``, as the other products' do.

@@ -331,4 +331,53 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - 14,038
      - r13_grade.rst, release.rst
 
+   * - D1
+     - 1fb7fcc, derivative, release 1.2's settings in its 581-row outline
+     - 2
+     - final database, own checks
+     - 100,230 logic cells
+     - +28.1 func SS (flow)
+     - 0
+     - +12.1 FF (flow)
+     - none
+     - router 0
+     - not read
+     - r14_derivative.rst
+   * - D3
+     - 00e4ec0, derivative, controllers west, density 0.70, SRAM climb after repair with two steps ahead, clock loads mended
+     - 2
+     - final database, own checks
+     - 99,791 logic cells
+     - +25.5 func SS (flow)
+     - 0
+     - +12.1 FF (flow)
+     - none
+     - router 0
+     - 15,854
+     - r14_derivative.rst
+   * - D4
+     - aa57e86, derivative, clock target 56 ps after the tree, hold delay cells
+     - 2
+     - GDS, hand-off views, own checks; record run R14a: SIGNOFF FAIL, 28 passed, power goal 70.232 mW over 70.0, mutants open
+     - 84,385 (sign-off's count)
+     - +21.9 func SS (sign-off)
+     - 0
+     - +11.3 FF (sign-off)
+     - none
+     - router 0; deck 0
+     - 15,630
+     - r14_derivative.rst
+   * - D5
+     - 6937837, derivative, placement without the timing-driven mode, 60 ps at the registers' clock pins
+     - 2
+     - GDS, hand-off views, own checks all pass but utilization (48.8%, in tb/pending); power 68.056 mW on sign-off's power check
+     - 95,179 logic cells
+     - +30.8 func SS (flow)
+     - 0
+     - +12.1 FF (flow)
+     - none
+     - router 0
+     - 15,455
+     - r14_derivative.rst
+
 CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C3, on 86e2561, passed in 16.3 minutes with its 13 parts side by side, against 101 minutes for the serial CI at 19bda7d.
