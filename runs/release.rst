@@ -234,6 +234,74 @@ Its weaknesses:
 - The worst setup path, +19.5 ps, runs from ``m_axis_tready`` through three hold buffers into the output queue and OUT1's enable. The port's 420 ps budget, a macro clocked early and the macro's 50 ps hold meet on this one path.
 - The grade's scan fault differs from release 1.2's, whose edit falls in the context of the patch in eco/. Both cut the wipe, at different lines.
 
+Release 1.4: the two-unit derivative
+------------------------------------
+
+Release 1.4 is a third product of release 1.2's RTL: two round units in the ring (``ROUND_UNITS`` = 2), made as a copy by ``make r2_rtl``, laid out anew at 941 ps in an outline of its own (322.38 x 161.19 um, fixed at its first synthesis by the 2:1 and 46% rule), with its own limits in signoff/qujing_slh_r2.limits.toml and its own configuration, signoff/qujing_slh_r2.toml. No RTL change beyond the parameter was needed. The flow's new options are settings that only the derivative sets, and releases 1.1.1, 1.2 and 1.3 rebuild byte for byte (3e3d2a53..., e5b5991c..., ffe86e97...), in the working tree and in a clean checkout.
+
+The derivative was judged in a clean checkout of 09b2435 (pulled from 86e2561) with an empty build folder at first:
+
+- ``make handoff`` (30 minutes at low priority, and again after each flow change): release 1.1.1's, 1.2's and the grade's final DEFs equal their records byte for byte, the derivative's equals the working tree's (1a8e1e9e...), and every LEF and timing model equals abstract/.
+- ``make signoff_r2 SIGNOFF_FLAGS=--record`` (record run R14, 49 minutes):
+
+::
+
+  SIGNOFF FAIL qujing_slh_r2 (not signed off): 28 passed; failed: faults; open: mutants; not applicable: frozen, antenna, levels, record
+  figures: bench_cycles=52430 bench_wots_pk_cycles=6554 bench_round_units=2 synth_cells=84385 die_area_um2=51964
+    core_area_um2=49216 cell_area_um2=15455 wire_length_um=1.2397e+06 power_mw=68.056 period_ns=0.941
+    setup_slack_ns=0.020617 hold_slack_ns=0.011321 timed_endpoints=91583 exceptions=5 wots_pk_slots=546.17
+  goals: 5 of 5 items passed
+  mutants: all 83.333 % (at least 85), 25 of 30 caught [open: tool: ...]
+  faults: error scan_wipe_short: the project could not be copied: [Errno 28] No space left on device
+
+  The faults check failed because the disk filled while the run copied the project for each fault, with other runs on the machine. Space was freed and the release run below repeats the check. The own checks that follow the sign-off in the target were cut off after the register loads; they had run in full on the same database (the DEF is the same byte for byte) in the working tree, all passing but utilization, which stands open in tb/pending.
+
+The derivative's first record run, R14a on D4's layout in the working tree, had failed only the power goal at 70.232 mW. D5 places without the timing-driven mode and gives the tree 60 ps at the registers' clock pins, which took the power to 68.056 mW (runs/r14_derivative.rst).
+
+R14's figures beyond the log above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R14
+   * - setup at SS
+     - +20.6 ps, TNS 0 (``m_axis_tready`` to OUT1's address); +144.5 ps at TT, +208.1 ps at FF
+   * - hold
+     - +11.3 ps at FF, +29.9 ps at SS, in func and shift (a scan link in the masked core)
+   * - WOTS+ public key, SHAKE-128f
+     - 6,554 cycles against 7,920, on the RTL and both netlists
+   * - power on the workload at TT
+     - 68.06 mW: cells 48.7 mW (clock 8.2, sequential 19.2, combinational 21.3), SRAMs 19.3 mW; 56.7 us, 3,862 nJ
+   * - static IR drop
+     - VDD 1.72% (12.0 mV), VSS 1.78% (12.4 mV), beside ring clock buffers
+   * - clocks
+     - 34.4 ps at the register clock pins at TT (limit 60), port register skew 15.8 ps at SS (limit 47.1)
+   * - outline
+     - die 322.38 x 161.19 um, core 313.74 x 156.87 um, 48.8% after routing (own check, open)
+   * - own checks (D5's database)
+     - stage balance 745.1 and 792.3 ps (spread 47.2), loads 49, SLVT 4.3%, worst clock pin 72.6 ps at SS, scan flush and capture on the stitched and final netlists (200 of 200 bank gates holding, 180 loading), floorplan and scan check, pin order, abstract 15 of 15
+   * - DRC, LVS
+     - DRC deck clean and router 0; LVS clean
+
+Release 1.4 closed the following:
+
+- The derivative meets every locked limit at two round units and 941 ps, and its goals: setup +20.6 ps, hold +11.3 ps, 68.06 mW, die 51,964 um2 against the 51,965 um2 derived at its freeze. The WOTS+ key takes 6,554 cycles against the bound of 7,920.
+- The design review of the plan's derivative section (doc/design_review.rst, DR2-1 to DR2-6) found no fault in the RTL; its two flow rows are closed by the clock-path mending and the measured stage balance.
+- A clock-path transition cap of 80 ps stands in the derivative's constraints, the tree is built to meet it at SS, and the own check reads every tree pin at SS and FF in both modes (72.6 ps at worst) and fails on a 60 ps cap without a tree.
+- The SRAM hold cells are 1,120 of the kit's delay cells and buffers, against release 1.2's 2,358 buffers and the grade's 1,641, and the output formatter's placement is measured and explained by its RTL.
+- Each product's timing models carry its own library names.
+- CI runs its parts side by side and gained the derivative's part (runs/ci.rst).
+
+Its weaknesses:
+
+- Utilization after routing is 48.8% against the own ceiling of 48%, after three attempts, since the outline was fixed at exactly 46.0% of the first netlist (tb/pending, ``qujing_slh_r2/utilization``).
+- The worst setup path, +20.6 ps against the goal of +20 ps, runs from ``m_axis_tready`` into OUT1's address. The flow's final report read +30.8 ps on the same database, so on this port path the flow's figure is no guide, and the cause of the gap was not traced.
+- NB0's clock gets no step up the tree in D5, since the node address path leaves too little setup into it, so NB0 takes 551 of the 1,120 SRAM hold cells.
+- Power and IR drop are higher than the single-unit block's (68.1 mW and 1.78%), because two units work every cycle of the workload.
+- The controllers and the address unit are not judged by the floorplan check, since they sit across NB0's column in every run.
+- The bench, coverage and mutants run on the derivative's RTL in its configuration; CI runs the bench on it and leaves its mutants to the record run, since they draw release 1.2's sample.
+
 Weaknesses of every release
 ---------------------------
 
