@@ -105,6 +105,35 @@ Each run started from synthesis at 941 ps and changed what the run before it sho
      - 48.8%
      - kept: 68.1 mW on sign-off's power check, worst clock pin 72.6 ps, every own check passes but utilization
 
+Worst paths
+-----------
+
+The ring's own paths never bound the derivative. At D5's placement, on ideal clocks, the loop from unit 1 into unit 0 had +107.1 ps (772.9 ps of arrival), the node read from the node buffers into unit 0 +160.4 ps and the digest capture beside unit 1 +102.9 ps. The worst paths lay elsewhere, by cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - worst at placement (D5)
+     - what closed it
+   * - WOTS+ checksum registers in the sign and verify controllers, a sum over the chain digits
+     - +35.8 ps (``u_sign.u_wots.checksum_q[7]``)
+     - sizing after the tree and on global routes; not in the final worst list
+   * - the output queue's sequence registers behind ``m_axis_tready``
+     - +64.5 ps (``u_stream_out.u_queue.head_seq_q[7]``)
+     - sizing; the port path into OUT1's address stays the worst in sign-off (+20.6 ps), as in the grade
+   * - node buffer addresses from the controllers (the climb's limit for NB0 and NB1)
+     - +65.2 ps (NB1's ``addr_in[1]``)
+     - the climb stops where a step would leave under 20 ps of setup into the macro
+   * - the masked core's share slots
+     - +67.3 ps
+     - met at every stage
+   * - reset pins into their synchronizers (bound at 941 ps)
+     - +194.3 ps
+     - met; +32.4 ps on global routes before repair, the layout's tightest bound path
+
+On global routes, before their repair, the worst setup path had +17.7 ps and the worst hold path at SS -15.8 ps; after the repair setup had +30.1 ps. The route ECO's passes then took hold to +12.1 ps at FF on extracted wires.
+
 Floorplan
 ---------
 
