@@ -1,4 +1,4 @@
-CI side by side (C1 to C3)
+CI side by side (C1 to C4)
 ==========================
 
 ``make ci`` used to run every part after the last, and its rehearsal at 19bda7d took 101 minutes beside a record run, 49 of them in the one sign-off run that held the mutant check. The specification asks for 20 minutes, and 45 on an idle machine of 15 cores and 47 GB is the ceiling. We measured each part alone, split the work into parts that share nothing but the copies of the RTL, and let them run side by side at pinned thread counts.
@@ -160,14 +160,35 @@ The mutant check gave the same draw and verdict as release 1.2's record (``OPEN 
 
 All three ran beside other work on the machine, the serial one beside a record run.
 
+C4 ran on 04f423b, after the derivative's bench joined CI as its own part (``r2_bench``, ``signoff run`` on the derivative's configuration with ``--only design,bench`` at -j 2), from a clean clone with an empty HOME at low priority. No other heavy run was on the machine. All 14 parts passed in 932 s, and ``.ci/run`` took 15:34 of wall clock, with 5.4 GB in its largest process:
+
+::
+
+  PASS  grade_flow       79 s
+  PASS  main_flow        83 s
+  PASS  r2_flow          55 s
+  PASS  model           149 s
+  PASS  r2_bench        263 s
+  PASS  grade_netlist   495 s
+  PASS  main_netlist    488 s
+  PASS  r2_netlist      523 s
+  PASS  bench           594 s
+  PASS  unit            627 s
+  PASS  grade_early     839 s
+  PASS  main_early      846 s
+  PASS  mutants         859 s
+  PASS  r2_early        877 s
+  ci: 14 parts side by side in 932 s
+  ci: 14 passed, 0 failed
+
 What bounds CI
 --------------
 
-In C3 the derivative's early run ended last, 974 s in. Its six timing runs shared saturated cores for the first 9 minutes, and its two audits then took about 5 minutes on one core each, since they wait for all six timing runs. The mutant check ended at 839 s, and the release 1.2 and grade early runs at 886 and 861 s. The early runs and the mutant check are now within 2 minutes of each other, so a faster CI needs both to shrink. On an idle machine we expect an early run at 3 cores to take about 10 minutes after its flow (two rounds of timing runs and the audits, as measured alone), which would leave the mutant check, about 14 minutes at 6 cores, as the bound.
+In C3 and C4 the derivative's early run ended last, 974 s and 932 s in. Its six timing runs shared saturated cores for the first 9 minutes, and its two audits then took about 5 minutes on one core each, since they wait for all six timing runs. The mutant check ended at 839 s, and the release 1.2 and grade early runs at 886 and 861 s. The early runs and the mutant check are now within 2 minutes of each other, so a faster CI needs both to shrink. On an idle machine we expect an early run at 3 cores to take about 10 minutes after its flow (two rounds of timing runs and the audits, as measured alone), which would leave the mutant check, about 14 minutes at 6 cores, as the bound.
 
 Not checked
 -----------
 
 - The lock. The rehearsal clones had no copy of the locked files beside them, so every lock check read N/A. CI has that copy, and the locked files equal the repository's but tb/pending, which the locked ``*`` row allows.
-- The idle-machine figure. Every rehearsal ran beside other layout and sign-off runs (C3: load 4.7 at the start, 24 to 30 at its busiest), and no idle window came up, so the 16.3 minutes of C3 is a figure under load.
-- The bench, coverage and mutants run on release 1.2's RTL alone, with one round unit. The derivative's copy differs only in ROUND_UNITS, and CI checks it by its flow, its equivalence and its early run.
+- C1 to C3 ran beside other layout and sign-off runs (C3: load 4.7 at the start, 24 to 30 at its busiest). C4 had the machine to itself but for document edits, so its 15.6 minutes are the idle figure, within the 20-minute aim.
+- Coverage and mutants run on release 1.2's RTL alone, with one round unit. The derivative's copy differs only in ROUND_UNITS; from C4 on CI runs the bench on it too, and its record run drew release 1.2's mutant sample (runs/mutants.rst, M10).

@@ -380,4 +380,4 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - 15,455
      - r14_derivative.rst
 
-CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C3, on 86e2561, passed in 16.3 minutes with its 13 parts side by side, against 101 minutes for the serial CI at 19bda7d.
+CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C4, on 04f423b, passed in 15.6 minutes with its 14 parts side by side on an otherwise idle machine, against 101 minutes for the serial CI at 19bda7d.
