@@ -220,4 +220,4 @@ The output formatter keeps 64.5% of its cells in the east region, about as in th
 Utilization
 -----------
 
-The own check holds utilization after routing under 48%, 2 points over the 46% start. The derivative's outline was fixed at exactly 46.0% of its first netlist, while the single-unit block's was fixed on a netlist 811 um2 larger than the one it now carries (44.3% start). D5's layout adds 1,224 um2 to the scan netlist, 2.5 points: repair buffers 478 um2, rebuilt logic 424, the clock tree 257 and hold cells 183. Release 1.2 added 1,252 um2 in the same way. Three attempts lowered D3's 49.6%: the hold delay cells to 49.1% (D4, kept), area recovery after the tree changed no cell (D4a), and placement without the timing-driven mode to 48.95% (D4b, kept for power), and D5's lighter tree gives 48.8%. The miss stands in tb/pending as ``qujing_slh_r2/utilization``.
+The own check holds utilization after routing under 48%, 2 points over the 46% start. The derivative's outline was fixed at exactly 46.0% of its first netlist, while the single-unit block's was fixed on a netlist 811 um2 larger than the one it now carries (44.3% start). Sign-off counts 15,455 um2 of cells in D5, against release 1.2's 14,045 um2. D5's layout adds 1,224 um2 to the scan netlist, 2.5 points: repair buffers 478 um2, rebuilt logic 424, the clock tree 257 and hold cells 183. Release 1.2 added 1,252 um2 in the same way. Three attempts lowered D3's 49.6%: the hold delay cells to 49.1% (D4, kept), area recovery after the tree changed no cell (D4a), and placement without the timing-driven mode to 48.95% (D4b, kept for power), and D5's lighter tree gives 48.8%. The miss stands in tb/pending as ``qujing_slh_r2/utilization``.
