@@ -101,11 +101,6 @@ set in_width [microns [[[dict get $macros u_in0] getMaster] getWidth]]
 set nb_width [microns [[[dict get $macros u_nb0] getMaster] getWidth]]
 set out_width [microns [[[dict get $macros u_out0] getMaster] getWidth]]
 set free_width [expr {$core_width - 2 * $in_width - 2 * $nb_width}]
-# RING_DENSITY gives the ring region's placed density against the west's,
-# where a product's ring needs more room for its wiring than its cell area.
-if {[info exists ::env(RING_DENSITY)]} {
-  set ring_area [expr {$ring_area / $::env(RING_DENSITY)}]
-}
 set total_area [expr {$ring_area + $east_area + $west_area}]
 set channel $::env(MACRO_CHANNEL)
 set east_width [expr {max(2 * $channel, $free_width * $east_area / $total_area)}]
