@@ -221,3 +221,26 @@ Utilization
 -----------
 
 The own check holds utilization after routing under 48%, 2 points over the 46% start. The derivative's outline was fixed at exactly 46.0% of its first netlist, while the single-unit block's was fixed on a netlist 811 um2 larger than the one it now carries (44.3% start). Sign-off counts 15,455 um2 of cells in D5, against release 1.2's 14,045 um2. D5's layout adds 1,224 um2 to the scan netlist, 2.5 points: repair buffers 478 um2, rebuilt logic 424, the clock tree 257 and hold cells 183. Release 1.2 added 1,252 um2 in the same way. Three attempts lowered D3's 49.6%: the hold delay cells to 49.1% (D4, kept), area recovery after the tree changed no cell (D4a), and placement without the timing-driven mode to 48.95% (D4b, kept for power), and D5's lighter tree gives 48.8%. The miss stands in tb/pending as ``qujing_slh_r2/utilization``.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - where
+     - verdict
+   * - R14a, record, D4
+     - working tree at aa57e86
+     - SIGNOFF FAIL, 28 passed; power goal 70.232 mW over 70.0; mutants open
+   * - R14, record, D5
+     - clean checkout of 09b2435
+     - SIGNOFF FAIL, 28 passed; faults could not copy the project (disk full beside other runs); mutants open; 17 figures written to runs/signoff.csv
+   * - release run, D5
+     - the same checkout at a1fb459
+     - SIGNOFF FAIL, 30 passed, only the mutants' all draw failed; goals 5 of 5, faults 3 of 3, record 19 of 19, rebuilt 5 of 5
+
+R14's worst setup path is a port path, ``m_axis_tready`` to OUT1's address, at +20.6 ps against the goal of +20 ps, while the flow's final report read +30.8 ps on the same database; the gap was not traced. Hold is +11.3 ps at FF on a scan link in the masked core. Sign-off reads 34.4 ps at the register clock pins at TT (limit 60), IR drop of 1.72% on VDD and 1.78% on VSS, and 68.06 mW on the workload of 56.7 us.
+
+Not run: a ``make signoff`` of every product one after another in this checkout. Release 1.2's and the grade's configurations were not run again; their layouts and views rebuild byte for byte here, and their last runs stay R12 and R13.

@@ -256,6 +256,21 @@ The derivative was judged in a clean checkout of 09b2435 (pulled from 86e2561) w
 
   The faults check failed because the disk filled while the run copied the project for each fault, with other runs on the machine. Space was freed and the release run below repeats the check. The own checks that follow the sign-off in the target were cut off after the register loads; they had run in full on the same database (the DEF is the same byte for byte) in the working tree, all passing but utilization, which stands open in tb/pending.
 
+- ``signoff run signoff/qujing_slh_r2.toml --release`` in the same checkout, pulled to a1fb459 (documents only since 09b2435), alone on the machine (51 minutes):
+
+::
+
+  SIGNOFF FAIL qujing_slh_r2 (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, levels
+  goals: 5 of 5 items passed
+  faults: 3 of 3 items passed
+  record: 19 of 19 items passed
+  rebuilt: 5 of 5 items passed
+  mutants: all 83.333 % (at least 85), 25 of 30 caught
+
+A release run takes no open item, so the mutants' all draw fails it, and the derivative is not signed off on that item. Every other check passed, the faults that R14 could not copy among them, and the release run's figures equal R14's record.
+
+A CI rehearsal, ``.ci/run`` from a clean clone of 04f423b with an empty HOME, passed 14 of 14 parts in 15.6 minutes with the machine otherwise idle (runs/ci.rst, C4).
+
 The derivative's first record run, R14a on D4's layout in the working tree, had failed only the power goal at 70.232 mW. D5 places without the timing-driven mode and gives the tree 60 ps at the registers' clock pins, which took the power to 68.056 mW (runs/r14_derivative.rst).
 
 R14's figures beyond the log above:

@@ -379,5 +379,17 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - router 0
      - 15,455
      - r14_derivative.rst
+   * - R14
+     - 09b2435 pulled to a1fb459, clean checkout, make handoff, make signoff_r2 --record, then --release on the derivative
+     - 2
+     - every product rebuilt (release 1.1.1's, 1.2's and the grade's DEFs equal their records); record run: 28 passed, faults not run for want of disk space, mutants open; release run: SIGNOFF FAIL, 30 passed, only the mutants' all draw failed, record 19 of 19, faults 3 of 3
+     - 84,385 (sign-off's count)
+     - +20.6 func SS (sign-off)
+     - 0
+     - +11.3 FF (sign-off)
+     - none
+     - router 0; deck 0
+     - 15,455
+     - r14_derivative.rst, release.rst
 
 CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C4, on 04f423b, passed in 15.6 minutes with its 14 parts side by side on an otherwise idle machine, against 101 minutes for the serial CI at 19bda7d.

@@ -44,7 +44,7 @@ Each release rebuilds from its own commit, and releases 1.1 to 1.4 stay open on 
 | 1.1.1 | 4facbe2 | release 1.1's layout with a reworked testbench | SIGNOFF OPEN, all draw 25 of 30 (R111) |
 | 1.2 | b23610a | a metal ECO on 1.1.1 that puts the 174 bank gates' test enables on the internal scan enable (signoff/qujing_slh_eco.toml) | SIGNOFF OPEN, 30 passed, all draw 25 of 30 (R12); the release run failed only the mutants |
 | 1.3 | 52a9667 | the 1.125 GHz grade of release 1.2's RTL in the same die and pins (signoff/qujing_slh_1125.toml) | release run R13: SIGNOFF FAIL, 31 passed, only the all draw failed (25 of 30, in tb/pending) |
-| 1.4 | – | two-unit derivative | – |
+| 1.4 | a1fb459 | two round units at 941 ps in its own 322.38 x 161.19 um outline (signoff/qujing_slh_r2.toml) | record R14 and release run in a clean checkout: SIGNOFF FAIL, 30 passed, only the all draw failed (25 of 30, in tb/pending); utilization 48.8% open |
 
 ## Closed and open
 
