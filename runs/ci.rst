@@ -1,4 +1,4 @@
-CI side by side (C1 to C4)
+CI side by side (C1 to C5)
 ==========================
 
 ``make ci`` used to run every part after the last, and its rehearsal at 19bda7d took 101 minutes beside a record run, 49 of them in the one sign-off run that held the mutant check. The specification asks for 20 minutes, and 45 on an idle machine of 15 cores and 47 GB is the ceiling. We measured each part alone, split the work into parts that share nothing but the copies of the RTL, and let them run side by side at pinned thread counts.
@@ -180,6 +180,8 @@ C4 ran on 04f423b, after the derivative's bench joined CI as its own part (``r2_
   PASS  r2_early        877 s
   ci: 14 parts side by side in 932 s
   ci: 14 passed, 0 failed
+
+C5 ran on ce1c997, the final code of release 1.4, the same way with the machine otherwise idle: 14 of 14 parts passed in 887 s, 14:49 of wall clock for ``.ci/run``. The mutant check took 826 s and the derivative's early run, again the last part, 830 s after its 57 s flow.
 
 What bounds CI
 --------------

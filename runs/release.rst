@@ -269,7 +269,7 @@ The derivative was judged in a clean checkout of 09b2435 (pulled from 86e2561) w
 
 A release run takes no open item, so the mutants' all draw fails it, and the derivative is not signed off on that item. Every other check passed, the faults that R14 could not copy among them, and the release run's figures equal R14's record.
 
-A CI rehearsal, ``.ci/run`` from a clean clone of 04f423b with an empty HOME, passed 14 of 14 parts in 15.6 minutes with the machine otherwise idle (runs/ci.rst, C4).
+CI rehearsals, ``.ci/run`` from clean clones with an empty HOME and the machine otherwise idle, passed 14 of 14 parts in 15.6 minutes at 04f423b (C4) and in 14.8 minutes at ce1c997 (C5), the final code, which only drops a floorplan option that no product sets (runs/ci.rst).
 
 The derivative's first record run, R14a on D4's layout in the working tree, had failed only the power goal at 70.232 mW. D5 places without the timing-driven mode and gives the tree 60 ps at the registers' clock pins, which took the power to 68.056 mW (runs/r14_derivative.rst).
 

@@ -392,4 +392,4 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - 15,455
      - r14_derivative.rst, release.rst
 
-CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C4, on 04f423b, passed in 15.6 minutes with its 14 parts side by side on an otherwise idle machine, against 101 minutes for the serial CI at 19bda7d.
+CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C5, on ce1c997, passed in 14.8 minutes with its 14 parts side by side on an otherwise idle machine, against 101 minutes for the serial CI at 19bda7d.
