@@ -458,7 +458,7 @@ The derivative's RTL was frozen at its first synthesis (84,391 cells, against re
 - core area (14,231.3 + 8,395.0) / 0.46 = 49,187.6 um2, so a height of sqrt(49,187.6 / 2) = 156.83 um, rounded up to 581 rows as 156.87 um, and a width of 313.74 um (5,810 sites);
 - the start utilization is then 22,626.3 / 49,216.4 = 45.97%;
 - 2.16 um above and below give a die height of 161.19 um, and the die is twice as wide, 322.38 um, with 4.32 um (80 sites) at the west and east;
-- the die is 322.38 x 161.19 um, 51,964.4 um2. The configuration's goal is ``die_area_um2`` at most 51,965.
+- the die is 322.38 x 161.19 um, 51,964.4 um2. The locked limits hold it as the goal ``die_area_um2`` at most 51,965.
 
 The floorplan stage takes 581 rows (``CORE_ROWS``) and prints ``core 313.74 x 156.87 um, die 322.38 x 161.19 um, start 46.0%``. The die is 2.7% larger than the single-unit block's. The second unit adds 8,732 cells and 1,625 flops to the ring, but only 1,438 um2 of scan cells over release 1.2's netlist (12,793.5 um2), since most of a round is small XOR gates. Synthesis moves about 400 more cells across the flat netlist (132 in the arbiter, whose logic no longer sees ``issue_next`` depend on ``start_valid``, and 301 in the node buffer wrappers, with fewer in the masked core and the controllers). Only the ring and the register file's R field change in the RTL.
 

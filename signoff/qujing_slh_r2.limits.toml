@@ -82,3 +82,11 @@ load_ff = 5.0
 figure = "wots_pk_slots"
 value = "bench_wots_pk_cycles * bench_round_units / 24"
 max = 660
+
+# OUTLINE
+# The derivative's first synthesis and its macros at 46% starting
+# utilization give 581 rows, a core of 313.74 x 156.87 um; a die twice as
+# wide as it is tall around that core is 322.38 x 161.19 um.
+[[goal]]
+figure = "die_area_um2"
+max = 51965

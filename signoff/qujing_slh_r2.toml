@@ -138,8 +138,5 @@ min = 0.008
 figure = "power_mw"
 max = 70.0
 
-# The outline fixed at the derivative's RTL freeze: 581 rows at 46.0% of
-# the scan netlist and macros, die 322.38 x 161.19 um (doc/plan.rst).
-[[goal]]
-figure = "die_area_um2"
-max = 51965
+# The outline's goal (die area at most 51,965 um2) stands in the locked
+# limits, signoff/qujing_slh_r2.limits.toml.
