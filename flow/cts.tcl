@@ -144,6 +144,9 @@ detailed_placement
 # Port delays now count from the mean arrival at the registers, which the
 # constraints find once the tree is marked built.
 set ::clock_tree_built 1
+if {$::env(SDC_AFTER_PARASITICS)} {
+  estimate_parasitics -placement
+}
 read_sdc $::env(SDC_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

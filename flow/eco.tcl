@@ -3,8 +3,15 @@ source flow/setup.tcl
 set out $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_DIR)/shift.sdc
+set late_sdc $::env(SDC_AFTER_PARASITICS)
+if {!$late_sdc} {
+  read_sdc $::env(SDC_DIR)/shift.sdc
+}
 source flow/parasitics.tcl
+if {$late_sdc} {
+  estimate_parasitics -placement
+  read_sdc $::env(SDC_DIR)/shift.sdc
+}
 set_propagated_clock [all_clocks]
 
 # SHIFT MODE HOLD

@@ -13,16 +13,23 @@ if {$corner eq "SS"} {
   write_verilog $out/qujing_slh.v
 }
 
-# CONSTRAINTS
+# CONSTRAINTS AND PARASITICS
 set ::clock_tree_built 1
-read_sdc $::env(SDC_DIR)/func.sdc
+set late_sdc $::env(SDC_AFTER_PARASITICS)
+if {!$late_sdc} {
+  read_sdc $::env(SDC_DIR)/func.sdc
+}
 source flow/parasitics.tcl
-set_propagated_clock [all_clocks]
-
-# PARASITICS
+if {!$late_sdc} {
+  set_propagated_clock [all_clocks]
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/qujing_slh_$corner.spef
 read_spef $out/qujing_slh_$corner.spef
+if {$late_sdc} {
+  read_sdc $::env(SDC_DIR)/func.sdc
+  set_propagated_clock [all_clocks]
+}
 
 # REPORTS
 report_check_types -max_delay -min_delay > $out/checks_$corner.txt
@@ -32,3 +39,4 @@ set_case_analysis 0 [get_ports scan_mode]
 report_clock_latency > $out/latency_$corner.txt
 report_checks -path_delay max -fields {slew cap fanout} > $out/worst_$corner.txt
 report_checks -path_delay min -fields {slew cap fanout} >> $out/worst_$corner.txt
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end > $out/endpoints_$corner.txt

@@ -3,15 +3,24 @@ source flow/setup.tcl
 set out $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_DIR)/func.sdc
+set late_sdc $::env(SDC_AFTER_PARASITICS)
+if {!$late_sdc} {
+  read_sdc $::env(SDC_DIR)/func.sdc
+}
 source flow/parasitics.tcl
-set_propagated_clock [all_clocks]
+if {!$late_sdc} {
+  set_propagated_clock [all_clocks]
+}
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 global_route -congestion_report_file $out/congestion.rpt
 
 estimate_parasitics -global_routing
+if {$late_sdc} {
+  read_sdc $::env(SDC_DIR)/func.sdc
+  set_propagated_clock [all_clocks]
+}
 foreach corner $corners {
   report_check_types -scenes $corner -max_delay -min_delay > $out/global_route_$corner.txt
 }

@@ -6,9 +6,12 @@ source flow/setup.tcl
 set out $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_DIR)/$mode.sdc
+set late_sdc $::env(SDC_AFTER_PARASITICS)
+if {!$late_sdc} {
+  read_sdc $::env(SDC_DIR)/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
 source flow/parasitics.tcl
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
@@ -22,6 +25,10 @@ proc corner_option {option corner} {
 }
 foreach corner $corners {
   read_spef {*}[corner_option -corner $corner] $out/routed_$pass.spef
+}
+if {$late_sdc} {
+  read_sdc $::env(SDC_DIR)/$mode.sdc
+  set_propagated_clock [all_clocks]
 }
 foreach corner $corners {
   report_check_types {*}[corner_option -scenes $corner] -max_delay -min_delay > $out/before_${pass}_$corner.txt

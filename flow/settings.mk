@@ -32,6 +32,13 @@ export SRAM_LEAF_SLIP ?= 5
 export SRAM_CLIMB_LOOKAHEAD ?= 0   # steps tried past one that is no earlier
 export SRAM_GATES_AT_PIN ?=       # SRAMs whose clock gate stands beside the macro
 
+# PORT REFERENCE
+# With the tree built, the port budgets count from the register whose clock
+# arrives nearest the mean, picked when the constraints are read. Set to 1,
+# every stage after the tree reads them once its wires are estimated or
+# extracted, so the pick sees the latencies that the stage times with.
+export SDC_AFTER_PARASITICS ?= 0
+
 # ROUTING
 export ROUTE_ADJUSTMENT ?= 0.25
 export ROUTE_SETUP_MARGIN ?= 5

@@ -41,5 +41,11 @@ export CLOCK_REPEATER_DISTANCE := 30  # um
 # layout. A delay cell gives several times the delay for its area.
 export HOLD_DELAY_CELLS := HB1xp67 HB2xp67 HB3xp67 HB4xp67
 
+# PORT REFERENCE
+# Read before the wires, the constraints picked a register 33 ps later than
+# the mean at SS, so the flow read the east port paths 12 ps worse than
+# sign-off on the same database (runs/r15_correlation.rst).
+export SDC_AFTER_PARASITICS := 1
+
 # ROUTING
 export ROUTE_ECO_PASSES := func shift func_fast

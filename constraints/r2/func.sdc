@@ -3,6 +3,6 @@
 source constraints/func.sdc
 
 # CLOCK-PATH TRANSITION
-# The tree is built for 50 ps at its sinks. The cap leaves room for the
+# The tree is built for 60 ps at its sinks. The cap leaves room for the
 # gated branches' last buffer and the clock gates' own outputs.
 set_max_transition 80 -clock_path [all_clocks]
