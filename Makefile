@@ -39,7 +39,7 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then
   cts eco route route_eco fill final gds handoff abstract signoff \
   checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad clean FORCE \
   capture_rtl capture_synth capture capture_final signoff_base grade_design r2_rtl check_grade_pins check_grade_pins_bad compare_pins_bad \
-  signoff_1.2 signoff_1125 signoff_r2 check_pin_order check_pin_order_bad early early_base
+  signoff_1.2 signoff_1125 signoff_r2 check_pin_order check_pin_order_bad early early_base check_setup_correlation check_setup_correlation_bad
 FORCE:
 
 .DELETE_ON_ERROR:
@@ -333,6 +333,28 @@ check_pin_order_bad: $(HANDOFF)/$(TOP).lef
 	  > $(BUILD)/check/pin_order_bad/order.log
 	grep "west edge order differs" $(BUILD)/check/pin_order_bad/order.log
 
+# SETUP CORRELATION
+# The flow's final endpoint slacks at SS in func beside sign-off's 20 worst,
+# from the sign-off run just made. The table is a record, and the check fails
+# only where a report can't be read or an endpoint is missing. The bad case
+# drops the worst endpoint from the flow's report.
+SIGNOFF_DIR ?= build/signoff/$(ABSTRACT_NAME)
+
+check_setup_correlation:
+	mkdir -p $(BUILD)/check/correlation
+	python3 scripts/setup_correlation.py --report --flow $(BUILD)/final/endpoints_SS.txt \
+	  --signoff $(SIGNOFF_DIR)/timing/func/SS/sta.tsv > $(BUILD)/check/correlation/setup_SS.txt
+	cat $(BUILD)/check/correlation/setup_SS.txt
+
+check_setup_correlation_bad:
+	mkdir -p $(BUILD)/check/correlation_bad
+	worst=$$(grep -P "^slack\tmax\tsetup\t" $(SIGNOFF_DIR)/timing/func/SS/sta.tsv | sort -t "$$(printf '\t')" -k5,5g \
+	  | head -1 | cut -f6); \
+	grep -vF "$$worst " $(BUILD)/final/endpoints_SS.txt > $(BUILD)/check/correlation_bad/endpoints_SS.txt
+	! python3 scripts/setup_correlation.py --report --flow $(BUILD)/check/correlation_bad/endpoints_SS.txt \
+	  --signoff $(SIGNOFF_DIR)/timing/func/SS/sta.tsv > $(BUILD)/check/correlation_bad/setup_SS.txt
+	grep "absent" $(BUILD)/check/correlation_bad/setup_SS.txt
+
 # SIGN-OFF
 # Both grades, one after the other: each configuration's whole sign-off, then
 # the own checks on that grade's final layout, the scan flush and the capture
@@ -372,7 +394,7 @@ signoff_1125: $(GRADE_BUILD)/design.json
 # The derivative's checks add the clock-path transition cap's failing case
 # and its pin order.
 R2_CHECKS := $(filter-out check_grade_pins check_grade_pins_bad,$(GRADE_CHECKS)) check_clock_slew_bad \
-  check_pin_order check_pin_order_bad own_checks_bad
+  check_pin_order check_pin_order_bad own_checks_bad check_setup_correlation check_setup_correlation_bad
 
 signoff_r2: $(R2_BUILD)/design.json
 	$(R2_MAKE) handoff synth
