@@ -56,7 +56,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off's sta.tsv for the same mode and corner")
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--tolerance", type=float, default=2.0, help="ps")
-    parser.add_argument("--report", action="store_true", help="print the table and never fail on a gap")
+    parser.add_argument("--report", action="store_true", help="print the table and fail only on an absent endpoint")
     args = parser.parse_args()
 
     flow = flow_slacks(args.flow)
@@ -66,10 +66,11 @@ def main():
 
     print(f"{'endpoint':60} {'start':34} {'sign-off':>9} {'flow':>9} {'gap':>7}")
     misses = 0
+    absent = 0
     for endpoint, (slack, start) in worst:
         if endpoint not in flow:
             print(f"{endpoint:60} {start[:34]:34} {slack:9.2f} {'absent':>9}")
-            misses += 1
+            absent += 1
             continue
         gap = flow[endpoint] - slack
         mark = "" if abs(gap) <= args.tolerance else "  over"
@@ -80,8 +81,8 @@ def main():
     mark = "" if abs(gap) <= args.tolerance else "  over"
     misses += bool(mark)
     print(f"{'worst':60} {'':34} {signoff_worst:9.2f} {flow_worst:9.2f} {gap:7.2f}{mark}")
-    print(f"setup correlation: {len(worst)} endpoints, {misses} over {args.tolerance} ps or absent")
-    if misses and not args.report:
+    print(f"setup correlation: {len(worst)} endpoints, {misses} over {args.tolerance} ps, {absent} absent")
+    if absent or (misses and not args.report):
         sys.exit(1)
 
 
