@@ -36,49 +36,49 @@ The first synthesis of the copy gave 84,391 cells, which froze the outline. The 
 Runs
 ----
 
-Each run started from synthesis at 941 ps and changed what the run before it showed. The figures are the flow's final reports (each corner in a session of its own), the own checks and ``make hold_buffers``.
+Each run started from synthesis at 941 ps and changed what the run before it showed. The figures are the flow's final reports (each corner in a session of its own), the own checks and ``make hold_buffers``. The flow's check report lists the hold groups before the setup groups, and the SS column first took its first clk_core line, the hold at SS, as setup. The builds of D1 to D4b are gone, so their setup at SS was not kept. Only D4's is known, from its sign-off run R14a (+21.9 ps, with +27.76 ps of hold at SS against the flow's +27.7).
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - change
-     - setup SS (ps)
+     - SS (ps)
      - hold FF (ps)
      - hold cells (SRAM)
      - utilization
      - outcome
    * - D1
      - release 1.2's settings in the new outline, the controllers counted into the ring region
-     - +28.1 (route ECO)
+     - hold +28.1 (route ECO), setup not kept
      - +12.1
      - 3,952 (2,526)
      - not read
      - floorplan check failed: the masked core kept 74.9% of its cells west; 8 clock pins over the 80 ps cap (104.4 ps)
    * - P-a to P-d
      - placement only: the controllers counted west, the ring's share of the width and the placement density varied
-     - +29.5 to +45.0 (placed)
+     - setup +29.5 to +45.0 (placed)
      - –
      - –
      - –
      - density 0.70 with the area split kept the masked core 94.1% west and the ring 93.3% in its region
    * - D2
      - controllers west, density 0.70, NB1's gate at its pin, the SRAM climb after a first setup repair, clock drivers sized up to 70 ps
-     - +26.3 (global route)
+     - hold +26.3 (global route), setup not kept
      - +12.0
      - –
      - –
      - NB0 and NB1 took no step up the tree (the first step was no earlier); a trunk pin read 100.7 ps on global routes
    * - D3
      - the climb looks two steps ahead; slow clock loads over 30 um away get a repeater, after the tree and on global routes
-     - +25.5
+     - hold +25.5, setup not kept
      - +12.1
      - 4,313 (2,785)
      - 49.6%
      - NB0 46.1 ps and NB1 26.1 ps earlier, but the SRAM class grew; 2 pins over the cap (80.5 ps at a trunk buffer, read 58.1 ps on placement's estimate)
    * - D4
      - clock target 56 ps after the tree and no mending on global routes; hold delay cells (HB1 to HB4) freed
-     - +27.7
+     - hold +27.7, setup +21.9 in sign-off (R14a)
      - +12.0
      - 2,030 (1,003)
      - 49.1%
@@ -92,14 +92,14 @@ Each run started from synthesis at 941 ps and changed what the run before it sho
      - no cell changed, dropped
    * - D4b
      - D4 with global placement not timing-driven
-     - +26.1
+     - hold +26.1, setup not kept
      - +12.1
      - 1,986
      - 48.95%
      - 2,372 fewer repair buffers, 123 um2 more rebuilt logic; 68.8 mW on sign-off's power check (70.2 mW for D4)
    * - D5
      - D4b with the tree given 60 ps at the registers' clock pins (50 before)
-     - +30.8
+     - setup +8.0, hold +30.8
      - +12.1
      - 2,409 (1,120)
      - 48.8%
