@@ -132,7 +132,7 @@ The ring's own paths never bound the derivative. At D5's placement, on ideal clo
      - +194.3 ps
      - met; +32.4 ps on global routes before repair, the layout's tightest bound path
 
-On global routes, before their repair, the worst setup path had +17.7 ps and the worst hold path at SS -15.8 ps; after the repair setup had +30.1 ps. The route ECO's passes then took hold to +12.1 ps at FF on extracted wires.
+On global routes, before their repair, the worst setup path had -15.8 ps and the worst hold path at SS +17.7 ps. After the repair setup had +3.2 ps and hold at SS +30.1 ps. On the extracted routes the route ECO read +9.8 ps of setup at SS before and after its func pass, and its passes took hold to +12.1 ps at FF.
 
 Floorplan
 ---------
@@ -142,7 +142,7 @@ At one unit the controllers counted into the ring region, and the placer kept th
 Power
 -----
 
-D4's record run (R14a, in the working tree at aa57e86 with D4's build) passed every layout, timing, deck and function check but failed one goal: 70.232 mW on the workload at TT against 70.0 mW. Sign-off's per-instance report gave the cells 50.9 mW and the SRAMs 19.3 mW (18.0 mW fixed by the limits). Two units clock twice the ring state every cycle of the workload, so against release 1.2 (R12, 29.6 mW in cells) the flops rose from 12.7 to 21.8 mW, the logic from 9.5 to 17.6 mW and the clock buffers from 6.1 to 8.7 mW. The 7,143 repair buffers took 2.5 mW, and 8,308 of them had been placed by the timing-driven global placement before the tree. Placing without that mode (D4b) left 4,770 and gave 68.752 mW on sign-off's power check alone. The clock buffers came next: with 60 ps allowed at the registers' clock pins in place of 50 (D5), the tree has 1,803 buffers in place of 1,970 and takes 8.0 mW, and the power check gave 68.056 mW. Flow setup at SS rose to +30.8 ps, since the lighter tree clocks the registers with less skew between its branches.
+D4's record run (R14a, in the working tree at aa57e86 with D4's build) passed every layout, timing, deck and function check but failed one goal: 70.232 mW on the workload at TT against 70.0 mW. Sign-off's per-instance report gave the cells 50.9 mW and the SRAMs 19.3 mW (18.0 mW fixed by the limits). Two units clock twice the ring state every cycle of the workload, so against release 1.2 (R12, 29.6 mW in cells) the flops rose from 12.7 to 21.8 mW, the logic from 9.5 to 17.6 mW and the clock buffers from 6.1 to 8.7 mW. The 7,143 repair buffers took 2.5 mW. Before the tree the timing-driven global placement had buffered 8,308 nets, and placing without that mode (D4b) left 4,770 repair buffers and gave 68.752 mW on sign-off's power check alone. The clock buffers came next: with 60 ps allowed at the registers' clock pins in place of 50 (D5), the tree has 1,803 buffers in place of 1,970 and takes 8.0 mW, and the power check gave 68.056 mW. The flow's setup at SS of D4 and D4b was not kept, so the tree's own effect on setup is not known. D5's flow read +8.0 ps (runs/r15_correlation.rst), and sign-off gave +21.9 ps on D4 (R14a) and +20.6 ps on D5 (R14).
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +179,7 @@ D4's record run (R14a, in the working tree at aa57e86 with D4's build) passed ev
 SRAM clocks and hold
 --------------------
 
-D1 took 2,526 hold buffers into the SRAMs. NB0 could not be clocked earlier, because the node address path from the sign controller had 1.7 ps of setup into it when the climb ran, before any repair, and repair brought that path to +47 ps. D2 climbed after a first setup repair, but NB0's and NB1's first steps were no earlier, since the tap buffer moved to the upper branch's driver and its wire to the macro grew as much as the branch saved. D3 let the climb try two more steps past one that is no earlier, and NB0 came 46.1 ps and NB1 26.1 ps earlier. The SRAM class still grew to 2,785, of BUFx2 cells. D4 freed the kit's delay cells for hold repair, which give several times a buffer's delay for their area, and the SRAM class fell to 1,003 cells. D5's tree moved the clocks again: NB0's first step up now leaves under 20 ps of setup into it, so it stays with the registers around it and takes 551 of D5's 1,120 SRAM hold cells (NB1 165, the output buffers 215, the input buffers 148). All hold cells come to 2,409, against release 1.2's 2,358 and the grade's 1,641 into the SRAMs alone.
+D1 took 2,526 hold buffers into the SRAMs. NB0 could not be clocked earlier, because the node address path from the sign controller had 1.7 ps of setup into it when the climb ran, before any repair, and repair brought that path to +47 ps. D2 climbed after a first setup repair, but NB0's and NB1's first steps were no earlier, since the tap buffer moved to the upper branch's driver and its wire to the macro grew as much as the branch saved. D3 let the climb try two more steps past one that is no earlier, and NB0 came 46.1 ps and NB1 26.1 ps earlier. The SRAM class still grew to 2,785, of BUFx2 cells. D4 freed the kit's delay cells for hold repair, which give several times a buffer's delay for their area, and the SRAM class fell to 1,003 cells. D5's tree moved the clocks again: NB0's first step up now leaves under 20 ps of setup into it, so it stays with the registers around it and takes 551 of D5's 1,120 SRAM hold cells (NB1 165, the output buffers 215, the input buffers 148). All hold cells come to 2,409, against release 1.2's 3,673 and the grade's 3,105 (2,358 and 1,641 into the SRAMs).
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +241,6 @@ Sign-off
      - the same checkout at a1fb459
      - SIGNOFF FAIL, 30 passed, only the mutants' all draw failed; goals 5 of 5, faults 3 of 3, record 19 of 19, rebuilt 5 of 5
 
-R14's worst setup path is a port path, ``m_axis_tready`` to OUT1's address, at +20.6 ps against the goal of +20 ps, while the flow's final report read +30.8 ps on the same database; the gap was not traced. Hold is +11.3 ps at FF on a scan link in the masked core. Sign-off reads 34.4 ps at the register clock pins at TT (limit 60), IR drop of 1.72% on VDD and 1.78% on VSS, and 68.06 mW on the workload of 56.7 us.
+R14's worst setup path is a port path, ``m_axis_tready`` to OUT1's address, at +20.6 ps against the goal of +20 ps. The flow's final report read the same path at +8.0 ps on the same database, 12.6 ps worse than sign-off, and gave +30.8 ps as its hold at SS. runs/r15_correlation.rst traces the gap. The constraints picked the port budgets' reference register before the wires were loaded, 33 ps late of the mean, and the router's extraction reads 7.9% more mean net capacitance than sign-off's. Hold is +11.3 ps at FF on a scan link in the masked core. Sign-off reads 34.4 ps at the register clock pins at TT (limit 60), IR drop of 1.72% on VDD and 1.78% on VSS, and 68.06 mW on the workload of 56.7 us.
 
 Not run: a ``make signoff`` of every product one after another in this checkout. Release 1.2's and the grade's configurations were not run again; their layouts and views rebuild byte for byte here, and their last runs stay R12 and R13.
