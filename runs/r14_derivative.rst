@@ -213,7 +213,7 @@ The constraints cap every clock path at 80 ps. D1 left 8 pins over 80 ps at SS, 
 Stage balance, loads and the output formatter
 ---------------------------------------------
 
-The looped stage carries the input mux and is the slower one, by 30 to 60 ps in every run, against the 86 ps that the plan estimated for the mux. In D5 unit 0's stage takes 745.1 ps and the loop 792.3 ps, a spread of 47.2 ps (limit 100 ps). The register loads in the ring, the arbiter and the address unit are at most 49 (``u_ring.fresh_lane_q[31]``), because the entry selects are copied per quarter lane in the RTL.
+The looped stage carries the input mux and is the slower one, by 30 to 60 ps in every run measured here (D1, D3, D4 and D5), against the 86 ps that the plan estimated for the mux. In D5 unit 0's stage takes 745.1 ps and the loop 792.3 ps, a spread of 47.2 ps (limit 100 ps). The register loads in the ring, the arbiter and the address unit are at most 49 (``u_ring.fresh_lane_q[31]``), because the entry selects are copied per quarter lane in the RTL.
 
 The output formatter keeps 64.5% of its cells in the east region, about as in the released layouts. The rest are its stage slices and their 2-to-1 multiplexers at the node buffers' read ports: 579 cells on NB0's side and 282 on NB1's (the grade's final layout gives 367 and 418 by the same count). The cause is the formatter's structure in the RTL, which reads both node buffers into one stage, so the derivative keeps it.
 
