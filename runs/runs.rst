@@ -336,8 +336,8 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - 2
      - final database, own checks
      - 100,230 logic cells
-     - +28.1 func SS (flow)
-     - 0
+     - not kept (+28.1 was the flow's SS hold)
+     - not kept
      - +12.1 FF (flow)
      - none
      - router 0
@@ -348,8 +348,8 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - 2
      - final database, own checks
      - 99,791 logic cells
-     - +25.5 func SS (flow)
-     - 0
+     - not kept (+25.5 was the flow's SS hold)
+     - not kept
      - +12.1 FF (flow)
      - none
      - router 0
@@ -372,13 +372,13 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - 2
      - GDS, hand-off views, own checks all pass but utilization (48.8%, in tb/pending); power 68.056 mW on sign-off's power check
      - 95,179 logic cells
-     - +30.8 func SS (flow)
+     - +8.0 func SS (flow), +20.6 in sign-off (R14)
      - 0
      - +12.1 FF (flow)
      - none
      - router 0
      - 15,455
-     - r14_derivative.rst
+     - r14_derivative.rst, r15_correlation.rst
    * - R14
      - 09b2435 pulled to a1fb459, clean checkout, make handoff, make signoff_r2 --record, then --release on the derivative
      - 2
