@@ -283,7 +283,7 @@ R14's figures beyond the log above:
    * - setup at SS
      - +20.6 ps, TNS 0 (``m_axis_tready`` to OUT1's address); +144.5 ps at TT, +208.1 ps at FF
    * - hold
-     - +11.3 ps at FF, +29.9 ps at SS, in func and shift (a scan link in the masked core)
+     - +11.3 ps at FF (a scan link in the masked core) and +29.9 ps at SS (a scan link in the verify controller), in func and shift
    * - WOTS+ public key, SHAKE-128f
      - 6,554 cycles against 7,920, on the RTL and both netlists
    * - power on the workload at TT
@@ -311,7 +311,7 @@ Release 1.4 closed the following:
 Its weaknesses:
 
 - Utilization after routing is 48.8% against the own ceiling of 48%, after three attempts, since the outline was fixed at exactly 46.0% of the first netlist (tb/pending, ``qujing_slh_r2/utilization``).
-- The worst setup path, +20.6 ps against the goal of +20 ps, runs from ``m_axis_tready`` into OUT1's address. The flow's final report read +30.8 ps on the same database, so on this port path the flow's figure is no guide, and the cause of the gap was not traced.
+- The worst setup path, +20.6 ps against the goal of +20 ps, runs from ``m_axis_tready`` into OUT1's address. The flow's final report read the same path at +8.0 ps on the same database, 12.6 ps worse than sign-off, so the flow's setup figure does not predict sign-off's on this port path. runs/r15_correlation.rst traces the gap to the port budgets' reference register, which the constraints picked before the wires were loaded (33 ps late of the mean), and to the router's extraction, which reads 7.9% more mean net capacitance than sign-off's.
 - NB0's clock gets no step up the tree in D5, since the node address path leaves too little setup into it, so NB0 takes 551 of the 1,120 SRAM hold cells.
 - Power and IR drop are higher than the single-unit block's (68.1 mW and 1.78%), because two units work every cycle of the workload.
 - The controllers and the address unit are not judged by the floorplan check, since they sit across NB0's column in every run.
