@@ -269,7 +269,7 @@ The plan's section on the derivative (The two-unit derivative) was reviewed from
    * - DR2-2
      - Only the loop stage carries the input mux, about 86 ps in the plan, so the 100 ps stage balance leaves 14 ps for the loop wire and for the loads that only unit 1's output drives (the loop and the digest taps).
      - medium
-     - The balance is measured, not estimated. The derivative's final layout, D6, gives 749.3 ps for unit 0's stage and 761.4 ps for the loop stage, a spread of 12.1 ps. D5 gave 745.1 and 792.3 ps (47.2 ps) and D4 gave 744.5 and 776.1 ps (31.5 ps), and the spread was 30 to 60 ps in every run from D1 to D5. The mux costs less than the plan's estimate, and the digest taps hang on the round output after its last gate.
+     - The balance is measured, not estimated. The derivative's final layout, D6, gives 749.3 ps for unit 0's stage and 761.4 ps for the loop stage, a spread of 12.1 ps. D5 gave 745.1 and 792.3 ps (47.2 ps) and D4 gave 744.5 and 776.1 ps (31.5 ps), and the spread was 30 to 60 ps in every run measured from D1 to D5. The mux costs less than the plan's estimate, and the digest taps hang on the round output after its last gate.
      - ``make check_stage_balance`` on the final database at SS, both stages with their figures (runs/r14_derivative.rst).
    * - DR2-3
      - The clock-slew repair sized drivers only, but the grade's worst pin (OUT0's clock pin, 114.2 ps at SS) is at the end of a long wire, which a stronger driver does not shorten. The claim that 80 ps at SS keeps TT under sign-off's 60 ps rested on no measured ratio.
