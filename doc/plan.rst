@@ -470,7 +470,7 @@ The macros stand as in release 1.2: the input buffers at the west corners with t
 - free width 313.74 - 2 x 16.72 - 2 x 33.25 = 213.80 um;
 - east 20.0 um (two channels), west 114.0 um and ring 79.8 um.
 
-At one unit the controllers counted into the ring region, which kept the plan's order. At two, the ring alone fills its region, and counted that way the masked core spread 25% of its cells under NB0 and east of it. Counted west, the ring spread 14% of its cells past NB1's centre line at the placement density of 0.62, and 6.7% at 0.70, which the derivative uses (``PLACE_DENSITY``). Unit 0 and unit 1 sit side by side in the ring region, so the loop stays inside it, and the digest registers sit beside unit 1. The controllers and the address unit join the west region and the ring region. In every trial the placer put them across NB0's column, between the seeds and masked core that they read and the ring that they feed, so the floorplan check reports their shares without judging them (``REGION_FREE_UNITS``). It holds the masked core to the west region and the ring to its region, each with 90% of its cells.
+At one unit the controllers counted into the ring region, which kept the plan's order. At two, the ring alone fills its region, and counted that way the masked core spread 25% of its cells under NB0 and east of it (D1). Counted west, in the placement trials P-a to P-d, the ring spread 14% of its cells past NB1's centre line at the placement density of 0.62, and 6.7% at 0.70, which the derivative uses (``PLACE_DENSITY``). Unit 0 and unit 1 sit side by side in the ring region, so the loop stays inside it, and the digest registers sit beside unit 1. The controllers and the address unit join the west region and the ring region. In every trial the placer put them across NB0's column, between the seeds and masked core that they read and the ring that they feed, so the floorplan check reports their shares without judging them (``REGION_FREE_UNITS``). It holds the masked core to the west region and the ring to its region, each with 90% of its cells.
 
 Pins stand on release 1.2's sides and in its order, on the same layers. The floorplan reads release 1.2's LEF and moves each pin along its edge by the ratio of the edge lengths (1.0136 on every edge, since both dies are 2:1), to the nearest track of its layer. A pin that would not lie past the one before it on its edge moves on by a track, because pins on M5 and M7 stand as close as 4 nm.
 
@@ -480,15 +480,15 @@ Clock tree and SRAM clocks
 The tree is built by release 1.2's scripts, with two changes that come from the released layouts' hold buffers. Release 1.2 took 2,358 hold buffers into the SRAMs and the grade 1,641, because the macros were clocked late against the registers that launch into them while the macros hold their inputs 50 ps past the edge.
 
 - NB1's clock gate stands beside the macro's clock pin before the tree is built, as in the grade (``SRAM_GATES_AT_PIN``).
-- Each SRAM's clock climbs the tree after a first setup repair (``SRAM_CLIMB_AFTER_REPAIR``), and a step that is no earlier may be followed by two more before the climb stops (``SRAM_CLIMB_LOOKAHEAD``). In the first derivative layout the climb ran before repair, and NB0 kept its place because the node address path from the sign controller had only 1.7 ps of setup into it, a path that repair then brought to +47 ps. That layout took 2,526 SRAM hold buffers.
+- Each SRAM's clock climbs the tree after a first setup repair (``SRAM_CLIMB_AFTER_REPAIR``), and a step that is no earlier may be followed by two more before the climb stops (``SRAM_CLIMB_LOOKAHEAD``). In the first derivative layout (D1) the climb ran before repair, and NB0 kept its place because the node address path from the sign controller had only 1.7 ps of setup into it, a path that repair then brought to +47 ps. That layout took 2,526 SRAM hold buffers.
 - Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67, ``HOLD_DELAY_CELLS``) as well as buffers, since a delay cell gives several times a buffer's delay for its area.
 
-Placement runs without the timing-driven mode (``GLOBAL_PLACE_TIMING``). Before the tree that mode buffered 8,308 nets at the derivative's size, which took 2.5 mW on the workload and most of the layout's growth over the scan netlist; the repair after placement adds about 5,000 buffers where the paths need them.
+Placement runs without the timing-driven mode (``GLOBAL_PLACE_TIMING``). Before the tree that mode buffered 8,308 nets at the derivative's size (D4). D4's 7,143 repair buffers took 2.5 mW on the workload (R14a) and the largest share of the layout's growth over the scan netlist. The repair after placement adds about 5,000 buffers where the paths need them.
 
 Clock-path transition
 ~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's constraints cap the transition on every clock path at 80 ps in both modes (``set_max_transition -clock_path``). The tree builder is given 60 ps at the registers' clock pins (``CTS_MAX_SLEW``, of which it aims at four fifths, 48 ps). The clock gates' outputs, the gates' own buffers and the macros' clock pins (25 fF each) come above that, and on the grade's final layout 7 of 20,173 tree pins were over 80 ps at SS, the worst 114.2 ps at OUT0's clock pin, while 95 were over 60 ps. Sign-off holds the clock pins to 60 ps at TT. A cap of 80 ps at SS is 8.5% of the period and leaves 20 ps over the registers' limit for the gates, their buffers and the macros. The tree is built to meet it at SS: after the climb, every load over 56 ps on placement's wire estimate (``CLOCK_SLEW_TARGET``) is mended, by a repeater half way along its wire where it is more than 30 um from its driver and by a stronger driver otherwise. Placement's estimate read the trunk's slowest pin at 58.1 ps where extraction read 80.5 ps, which sets the 24 ps between the target and the cap. ``make check_clock_slew`` then reads every pin of the tree at SS and FF in both modes on the final layout and fails where one is over.
+The derivative's constraints cap the transition on every clock path at 80 ps in both modes (``set_max_transition -clock_path``). The tree builder is given 60 ps at the registers' clock pins (``CTS_MAX_SLEW``, of which it aims at four fifths, 48 ps). The clock gates' outputs, the gates' own buffers and the macros' clock pins (25 fF each) come above that, and on the grade's final layout 7 of 20,173 tree pins were over 80 ps at SS, the worst 114.2 ps at OUT0's clock pin, while 95 were over 60 ps. Sign-off holds the clock pins to 60 ps at TT. A cap of 80 ps at SS is 8.5% of the period and leaves 20 ps over the registers' limit for the gates, their buffers and the macros. The tree is built to meet it at SS: after the climb, every load over 56 ps on placement's wire estimate (``CLOCK_SLEW_TARGET``) is mended, by a repeater half way along its wire where it is more than 30 um from its driver and by a stronger driver otherwise. In D3 placement's estimate read the trunk's slowest pin at 58.1 ps where extraction read 80.5 ps, which sets the 24 ps between the target and the cap. ``make check_clock_slew`` then reads every pin of the tree at SS and FF in both modes on the final layout and fails where one is over.
 
 Clock gating
 ------------
