@@ -470,7 +470,7 @@ The macros stand as in release 1.2: the input buffers at the west corners with t
 - free width 313.74 - 2 x 16.72 - 2 x 33.25 = 213.80 um;
 - east 20.0 um (two channels), west 114.0 um and ring 79.8 um.
 
-At one unit the controllers counted into the ring region, which kept the plan's order. At two, the ring alone fills its region, and counted that way the masked core spread 25% of its cells under NB0 and east of it (D1). Counted west, in the placement trials P-a to P-d, the ring spread 14% of its cells past NB1's centre line at the placement density of 0.62, and 6.7% at 0.70, which the derivative uses (``PLACE_DENSITY``). Unit 0 and unit 1 sit side by side in the ring region, so the loop stays inside it, and the digest registers sit beside unit 1. The controllers and the address unit join the west region and the ring region. In every trial the placer put them across NB0's column, between the seeds and masked core that they read and the ring that they feed, so the floorplan check reports their shares without judging them (``REGION_FREE_UNITS``). It holds the masked core to the west region and the ring to its region, each with 90% of its cells.
+At one unit the controllers counted into the ring region, which kept the plan's order. At two, the ring alone fills its region, and counted that way the masked core spread 25% of its cells under NB0 and east of it (D1). Counted west, the ring spread 14% of its cells past NB1's centre line at the placement density of 0.62, and 6.7% at 0.70 in the placement trials (P-a to P-d), the density that the derivative uses (``PLACE_DENSITY``). Unit 0 and unit 1 sit side by side in the ring region, so the loop stays inside it, and the digest registers sit beside unit 1. The controllers and the address unit join the west region and the ring region. In every trial the placer put them across NB0's column, between the seeds and masked core that they read and the ring that they feed, so the floorplan check reports their shares without judging them (``REGION_FREE_UNITS``). It holds the masked core to the west region and the ring to its region, each with 90% of its cells.
 
 Pins stand on release 1.2's sides and in its order, on the same layers. The floorplan reads release 1.2's LEF and moves each pin along its edge by the ratio of the edge lengths (1.0136 on every edge, since both dies are 2:1), to the nearest track of its layer. A pin that would not lie past the one before it on its edge moves on by a track, because pins on M5 and M7 stand as close as 4 nm.
 
