@@ -391,5 +391,17 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - router 0; deck 0
      - 15,455
      - r14_derivative.rst, release.rst
+   * - D6
+     - cfc3a60, derivative, port budgets' reference read after each stage's wires (SDC_AFTER_PARASITICS)
+     - 2
+     - GDS, hand-off views, own checks all pass but utilization (48.9%, in tb/pending); power 68.20 mW, setup +32.7 and hold +10.1 on sign-off's timing and power checks
+     - 95,619 logic cells
+     - +22.8 func SS (flow), +32.7 in sign-off
+     - 0
+     - +12.1 FF (flow), +10.1 FF (sign-off)
+     - none
+     - router 0
+     - 15,504 (own count)
+     - r15_correlation.rst
 
 CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C5, on ce1c997, passed in 14.8 minutes with its 14 parts side by side on an otherwise idle machine, against 101 minutes for the serial CI at 19bda7d.
