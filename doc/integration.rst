@@ -440,6 +440,38 @@ Hold at FF has 10.6 ps of margin at 1.0625 GHz, 11.0 ps at 1.125 GHz and 11.3 ps
      - 3,862 nJ
      - estimate
 
+Flow figures beside sign-off's
+------------------------------
+
+Every figure in these notes is sign-off's. The layout flow writes its own final timing (``final/checks_SS.txt``, ``worst_SS.txt`` and ``endpoints_SS.txt`` in each product's build folder), and on the same database it reads setup worse than sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst setup at SS, func
+     - 1.0625 GHz
+     - 1.125 GHz
+     - two-unit derivative
+   * - flow's final report
+     - +27.8 ps (WOTS+ checksum)
+     - +15.9 ps (WOTS+ checksum)
+     - +22.8 ps (WOTS+ checksum)
+   * - sign-off
+     - +34.9 ps (R12)
+     - +19.5 ps (R13a, port path)
+     - +32.7 ps (D6, WOTS+ checksum)
+   * - hold at FF, flow / sign-off
+     - +12.0 / +10.6 ps
+     - +12.0 / +11.0 ps
+     - +12.1 / +10.1 ps
+
+Two causes, traced in runs/r15_correlation.rst, explain the gap:
+
+- The router's extraction gives about 8% more net capacitance than sign-off's on the same DEF. Register paths with long wires read 5 to 10 ps worse in the flow.
+- In release 1.2 and the grade, the flow's later stages read the constraints before their wires, so the register that the port budgets count from was picked on clock arrivals without wires. Port paths in their flow reports are off by that register's distance from the mean arrival. On the grade, paths from ``m_axis_tready`` read 2 to 6 ps worse and the reset bounds 4 ps better. The derivative reads the constraints after the wires. Its port paths still read about 2 ps worse than sign-off's, because the flow's timer and sign-off's pick different registers near the mean.
+
+An integrator should read the flow's setup figures as a floor under sign-off's, not as a forecast. Its hold figures at FF run 1.4 to 2.0 ps better than sign-off's. The hand-off SDCs and timing models are written from each product's final database with the constraints read after the SPEF, so their reference register is picked on extracted wires. The models' arcs carry the router's extraction and are therefore a few picoseconds slow at most.
+
 Repository
 ----------
 
