@@ -149,6 +149,6 @@ Release 1.2 and the grade
 Neither was laid out again. Their final stage now writes the endpoint report, so the comparison reads their rebuilt final databases (byte for byte R12's and R13a's DEFs) with the constraints read before the SPEF, as their flows ran.
 
 - Grade (build/1125/final against sign-off's timing from R13's release run on the same DEF): worst +15.9 ps in the flow against +19.5 ps in sign-off. 18 of the 20 worst endpoints are more than 2 ps apart. The port paths from ``m_axis_tready`` are 2.3 to 5.9 ps worse in the flow, the WOTS+ checksum paths 7.7 to 8.4 ps worse, and the two reset synchronizer bounds 4.1 to 4.3 ps better.
-- Release 1.2: see the integrated run (runs/release.rst, 1.4.1) for its sign-off timing on the rebuilt database.
+- Release 1.2 (build/capture_final against sign-off's timing in the integrated run R15, same DEF e5b5991c…): worst +27.8 ps in the flow against +34.9 ps in sign-off, both on ``u_sign.u_wots.checksum_q[8]``. All 20 of the worst endpoints are more than 2 ps apart, and all on the pessimistic side. The WOTS+ checksum paths are 6.4 to 7.3 ps worse in the flow, the port paths from ``m_axis_tready`` 5.5 to 6.2 ps, the address unit's and the node buffers' paths 10.6 to 12.7 ps, and the input stream's ready register (from ``u_addr.fill_q[2]``) 20.6 ps.
 
 doc/integration.rst says what an integrator should read into these figures.
