@@ -1,22 +1,36 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/tree
-SOURCES := $(shell cd $(ROOT) && python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+DESIGN ?= design.json
+BUILD ?= $(ROOT)/build/tree
+describe = $(shell cd $(ROOT) && python3 -c "import json; d = json.load(open('$(DESIGN)')); print($(1))")
+SOURCES := $(call describe,' '.join(d['files'] + d['bench']['files']))
+PERIOD := $(call describe,d['clocks'][0]['period_ns'])
 
 # The bench runs that build a tree, then a KEYGEN_LAYER at each set that no run takes
 RUNS ?= test=workload test=sign test=sign256 test=case,case=keygen_256f \
   test=case,case=keygen_128s test=case,case=keygen_192f test=case,case=keygen_192s test=case,case=keygen_256s
 
-.PHONY: run
+# Every run of the design's own bench, named as sign-off names them
+BENCH_RUNS ?= $(call describe,' '.join(','.join(word.lstrip('+') for word in entry.split()) for entry in d['bench']['plusargs']))
 
-# Every run goes, and the target fails if any of them failed or saw a leaf in a climb
-run: $(BUILD)/obj/bench
-	@cd $(ROOT) && failed=0; for run in $(RUNS); do \
+.PHONY: run bench
+
+# Every run goes, and the target fails if any of them failed, saw a leaf in a
+# climb or loaded a pending register
+define run_all
+	@cd $(ROOT) && failed=0; for run in $(1); do \
 	  log=$(BUILD)/$$run.log; \
-	  $(BUILD)/obj/bench +$$(echo $$run | sed 's/,/ +/g') +period_ns=0.941 > $$log 2>&1; \
+	  $(BUILD)/obj/bench +verilator+seed+1 +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(PERIOD) > $$log 2>&1; \
 	  if grep -q '^BENCH PASS' $$log && ! grep -q -e 'BENCH FAIL' -e 'TREE ERROR' -e '%Error' $$log; then result=pass; \
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
-	  echo "$$run: $$result"; grep '^TREE' $$log; \
-	done; echo "$$failed of $(words $(RUNS)) runs failed"; [ $$failed -eq 0 ]
+	  echo "$$run: $$result"; grep '^TREE ERROR' $$log | head -4; grep '^TREE' $$log | grep -v '^TREE ERROR'; \
+	done; echo "$$failed of $(words $(1)) runs failed"; [ $$failed -eq 0 ]
+endef
+
+run: $(BUILD)/obj/bench
+	$(call run_all,$(RUNS))
+
+bench: $(BUILD)/obj/bench
+	$(call run_all,$(BENCH_RUNS))
 
 $(BUILD)/obj/bench: $(addprefix $(ROOT)/,$(SOURCES)) tree_monitor.sv
 	mkdir -p $(BUILD)
