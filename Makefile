@@ -37,7 +37,7 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then
 
 .PHONY: cases model_test all synth floorplan pdn scan_swap global_place scan_stitch place picture \
   cts eco route route_eco fill final gds handoff abstract signoff \
-  checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad clean FORCE \
+  checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad pending_guard pending_guard_bad clean FORCE \
   capture_rtl capture_synth capture capture_final signoff_base grade_design r2_rtl check_grade_pins check_grade_pins_bad compare_pins_bad \
   signoff_1.2 signoff_1125 signoff_r2 check_pin_order check_pin_order_bad early early_base check_setup_correlation check_setup_correlation_bad
 FORCE:
@@ -571,6 +571,33 @@ unit_bad:
 	! $(BUILD)/unit_bad/tests/unit/run.sh ring > $(BUILD)/unit_bad/run.log
 	cat $(BUILD)/unit_bad/run.log
 	grep -q "^FAIL  ring" $(BUILD)/unit_bad/run.log
+
+# PENDING REGISTER GUARD
+# Every run of the bench on both copies of the release's RTL, with the tree
+# engine monitor bound in, which fails a run when a leaf lands during a climb
+# or a pending register loads. No port shows such a load, so the bad copy,
+# whose pending register loads on every leaf, passes the bench and must fail
+# here in its sign run.
+PENDING_BAD := $(BUILD)/pending_bad
+
+pending_guard: $(CAPTURE_RTL)/design.json $(R2_RTL)/design.json
+	$(MAKE) -C tests/unit/tree bench DESIGN=$(CAPTURE_RTL)/design.json BUILD=$(abspath $(BUILD))/tree_capture
+	$(MAKE) -C tests/unit/tree bench DESIGN=$(R2_RTL)/design.json BUILD=$(abspath $(BUILD))/tree_r2
+
+pending_guard_bad: $(R2_RTL)/design.json
+	rm -rf $(PENDING_BAD) && mkdir -p $(PENDING_BAD)
+	cp -r $(R2_RTL)/rtl $(PENDING_BAD)/rtl
+	sed -i 's/busy_q & climb_q & leaf_valid;/busy_q \& leaf_valid;/' $(PENDING_BAD)/rtl/slh_tree_engine.sv
+	grep -q "assign pending_enable = rst_n & ~start & busy_q & leaf_valid;" $(PENDING_BAD)/rtl/slh_tree_engine.sv
+	python3 -c "import json; d = json.load(open('$(R2_RTL)/design.json')); \
+	  d['files'] = [f.replace('$(R2_RTL)/', '$(PENDING_BAD)/', 1) for f in d['files']]; \
+	  json.dump(d, open('$(PENDING_BAD)/design.json', 'w'), indent=2)"
+	! $(MAKE) -C tests/unit/tree bench DESIGN=$(PENDING_BAD)/design.json BUILD=$(abspath $(PENDING_BAD))/tree \
+	  BENCH_RUNS=test=sign > $(PENDING_BAD)/run.log 2>&1
+	grep -A1 "^test=sign:" $(PENDING_BAD)/run.log
+	grep -q "^test=sign: FAIL" $(PENDING_BAD)/run.log
+	grep -q "^BENCH PASS" $(PENDING_BAD)/tree/test=sign.log
+	grep -q "^TREE qujing_slh_tb.dut.u_sign.u_tree.u_monitor: 16 leaves, 0 in a climb, 16 pending loads" $(PENDING_BAD)/run.log
 
 # MODEL AND CASES
 cases:
