@@ -37,7 +37,7 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then
 
 .PHONY: cases model_test all synth floorplan pdn scan_swap global_place scan_stitch place picture \
   cts eco route route_eco fill final gds handoff abstract signoff \
-  checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad pending_guard pending_guard_bad clean FORCE \
+  checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad pending_guard pending_guard_bad tree_check clean FORCE \
   capture_rtl capture_synth capture capture_final signoff_base grade_design r2_rtl check_grade_pins check_grade_pins_bad compare_pins_bad \
   signoff_1.2 signoff_1125 signoff_r2 check_pin_order check_pin_order_bad early early_base check_setup_correlation check_setup_correlation_bad
 FORCE:
@@ -391,10 +391,10 @@ signoff_1125: $(GRADE_BUILD)/design.json
 	  CHECK_DB=$(GRADE_BUILD)/final/$(TOP).odb || status=1; \
 	exit $$status
 
-# The derivative's checks add the clock-path transition cap's failing case
-# and its pin order.
+# The derivative's checks add the clock-path transition cap's failing case,
+# its pin order and the tree engine check on its own RTL.
 R2_CHECKS := $(filter-out check_grade_pins check_grade_pins_bad,$(GRADE_CHECKS)) check_clock_slew_bad \
-  check_pin_order check_pin_order_bad own_checks_bad check_setup_correlation check_setup_correlation_bad
+  check_pin_order check_pin_order_bad own_checks_bad tree_check check_setup_correlation check_setup_correlation_bad
 
 signoff_r2: $(R2_BUILD)/design.json
 	$(R2_MAKE) handoff synth
@@ -598,6 +598,13 @@ pending_guard_bad: $(R2_RTL)/design.json
 	grep -q "^test=sign: FAIL" $(PENDING_BAD)/run.log
 	grep -q "^BENCH PASS" $(PENDING_BAD)/tree/test=sign.log
 	grep -q "^TREE qujing_slh_tb.dut.u_sign.u_tree.u_monitor: 16 leaves, 0 in a climb, 16 pending loads" $(PENDING_BAD)/run.log
+
+# The tree engine check's own runs, a KEYGEN_LAYER at every set among them,
+# on the RTL of the product that CHECK_DESIGN describes (r2_tree_check for the
+# derivative). A failure stays open where tb/pending lists it.
+tree_check: FORCE
+	$(call own_check,tree_engine,$(MAKE) --no-print-directory -C tests/unit/tree run DESIGN=$(CHECK_DESIGN) \
+	  BUILD=$(abspath $(BUILD))/tree_check)
 
 # MODEL AND CASES
 cases:
