@@ -271,3 +271,119 @@ M10: the two-unit derivative
 ----------------------------
 
 The derivative's configuration names the two-unit copy in build/r2_rtl, which differs from release 1.2's RTL in ``ROUND_UNITS`` alone. Its first mutant check (``signoff run signoff/qujing_slh_r2.toml --only lock,design,bench,coverage,mutants``, 633 s, at 1fb7fcc's copy) drew the same sample as M8 and M9: 25 of 30 in the all draw and 18 of 20 in control, with survivors 13, 16, 17, 22 and 26, and 90 and 105 in control, one mutant proved equivalent and mutants 4 and 9 set aside. No survivor is new, so none needed a hand trial beyond M7's. The two-unit bench takes 43 to 58 s by sign-off's count, against 62 to 69 s at one unit, since each hash makes 12 passes of the ring in place of 24. The proof of survivor 22 again ended at sign-off's 20 s CPU limit with an empty log (``proofs/proof22.log.cmd``), so the derivative's row in tb/pending starts with ``tool:``, as the other products' do.
+
+M11: survivor 13 and control survivor 105 at two round units
+------------------------------------------------------------
+
+M7 rests survivor 13 (bit 9 of ``u_sign.u_tree.pending_index_q`` inverted) and control survivor 105 (``u_sign.u_tree.pending_enable`` stuck at 0) on the tree engine's pending register never loading, which was measured at one round unit. Two units halve the time of the work that the ring runs side by side, so the leaf schedule could move. We ran every run of the sign-off bench on both copies of release 1.2's RTL with a check that fails a run when a pending register loads.
+
+The bench cannot hold this check, because sign-off's design check fails a bench that names ``dut.`` or binds a module into the design (item ``bench/inside``). The check therefore lives in the tree engine monitor of tests/unit/tree, which is bound into both tree engines (``u_keygen.u_tree`` and ``u_sign.u_tree``). The monitor now also counts the edges where ``pending_enable`` is high and the cycles where ``pending_q`` is set, both only after the engine's first reset, and either one fails the run. ``make pending_guard`` runs the nine runs of the bench on build/capture_rtl and build/r2_rtl, and CI's unit part runs it.
+
+The RTL holds one assertion on the register, ``leaf_valid |-> !pending_q`` at the end of rtl/slh_tree_engine.sv. The simulator runs RTL assertions unless told not to, and sign-off's bench build does not turn them off, so a failed assertion fails the run. It fires only when a second leaf arrives while one already waits, so a single load passes it.
+
+The bench
+~~~~~~~~~
+
+After ``make capture_rtl r2_rtl``:
+
+::
+
+  signoff run signoff/qujing_slh_r2.toml --only lock,design,bench --out build/signoff/s13_r2 -j 4
+  PASS  design       14 of 14 items passed, 14 s
+  PASS  bench        12 of 12 items passed, 86 s
+  figures: bench_cycles=52430 bench_wots_pk_cycles=6554 bench_round_units=2
+
+  signoff run signoff/qujing_slh_eco.toml --only lock,design,bench --out build/signoff/s13_r1 -j 4
+  PASS  design       14 of 14 items passed, 14 s
+  PASS  bench        12 of 12 items passed, 81 s
+  figures: bench_cycles=1.0231e+05 bench_wots_pk_cycles=12789 bench_round_units=1
+
+  make pending_guard
+  0 of 9 runs failed      (build/capture_rtl)
+  0 of 9 runs failed      (build/r2_rtl)
+
+The lock read N/A in both sign-off runs, since the clone had no locked copy beside it. Three runs give an engine leaves. In the six others (verify, stream, errors, resets, clocks and scan) neither engine takes a leaf or loads its pending register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - engine
+     - leaves, one and two units
+     - pending loads, cycles pending
+     - smallest margin before an even leaf, cycles
+     - before an odd leaf
+   * - ``test=workload``
+     - ``u_keygen.u_tree``
+     - 8, 8
+     - 0, 0
+     - 25,299 and 12,849
+     - 140 and 140
+   * - ``test=sign``
+     - ``u_sign.u_tree``
+     - 16, 16
+     - 0, 0
+     - 25,299 and 12,849
+     - 140 and 140
+   * - ``test=sign256``
+     - ``u_sign.u_tree``
+     - 16, 32
+     - 0, 0
+     - 48,606 and 12,119
+     - 428 and 428
+
+A margin counts from the first cycle after the engine's last climb to the leaf. An odd leaf follows its even partner by one T compression, a single sponge, so two units leave that margin unchanged. An even leaf waits for the PRF calls and chain steps of a whole WOTS+ key, which the units share, so two units halve it. The sign256 run stops at a fixed cycle count, so at two units it reaches twice as many leaves.
+
+The tree engine check's own runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check's own runs add a KEYGEN_LAYER at each set that the bench leaves out, and at the 's' sets these build trees of 256 and 512 leaves. ``make -C tests/unit/tree run`` with ``DESIGN`` set to each copy's design.json gave 0 of 8 failed at one unit (694 s) and 1 of 8 failed at two units (621 s). No run at either count loaded a pending register. The keygen cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - leaves
+     - smallest margin before an even leaf, one and two units
+     - before an odd leaf
+   * - ``keygen_128s``
+     - 512
+     - 25,173; the run hangs at two units
+     - 140
+   * - ``keygen_192f``
+     - 8
+     - 36,939 and 18,583
+     - 260
+   * - ``keygen_192s``
+     - 512
+     - 36,813 and 18,517
+     - 260
+   * - ``keygen_256f``
+     - 16
+     - 48,606 and 12,143
+     - 428
+   * - ``keygen_256s``
+     - 256
+     - 48,522 and 11,951
+     - 428
+
+At two units the KEYGEN_LAYER of ``keygen_128s`` stops after 40 of its 512 leaves and runs into the bench's watchdog (``watchdog: run case still going after 12000000 core cycles``). Monitors bound into the WOTS+ engine and the arbiter of a scratch build found the cause. In cycle 260,393 pool entry 3 won a single-block grant for a chain step (level 2) in the same cycle in which a T compression (level 0) asked for the free block register. The arbiter holds the multi-block grant back a cycle in that case (``multi_grant_final``), but the issue multiplexer that drives ``issue_ring_job`` still takes the lowest level with a raw grant, so the ring started the step's slot with the T job's tag and addresses. A result came back under the T job's tag 25 cycles later, and none under the step's, so entry 3 waits for ever. This was the only such cycle in that run. The same count is 0 in every run of both copies but this one, ``keygen_128s`` at one unit included. The derivative's RTL therefore hangs in this KEYGEN_LAYER. The bench runs no layer at SHAKE-128s, so sign-off does not see it. The RTL is unchanged here, and the miss stands in tb/pending as ``qujing_slh_r2/tree_engine``. ``make r2_tree_check`` runs the check on the derivative's copy, and the derivative's part of ``make signoff`` runs it too.
+
+A scratch copy of build/r2_rtl whose issue multiplexer also waits for a single grant to be absent (``multi_grant[l] && (single_grant == '0)``) finishes ``keygen_128s`` with the right root in 3,317,232 cycles. Its KEYGEN_LAYER then loads the pending register four times, at leaves 64, 128, 256 and 384, each an even leaf that lands while the climb after the last leaf of a subtree of 64 or more leaves is still running (228 cycles pending in all). At two units the register is therefore reachable, and only the hang keeps it from being loaded on the real copy. Mutants 13 and 105 made by hand on that mended copy still pass ``keygen_128s`` with the right root, since each pending leaf is even and the engine reads its index through bit 0 alone, as M7 says. Both mutant runs started from zeros, as the bench does.
+
+Bad inputs
+~~~~~~~~~~
+
+Scratch copies of build/r2_rtl show that the monitor fails where the bench passes:
+
+- ``pending_enable`` without its ``climb_q`` term (``make pending_guard_bad``). The register loads on every leaf and the flag stays clear. The sign run prints BENCH PASS, and the guard fails it with ``TREE ERROR qujing_slh_tb.dut.u_sign.u_tree.u_monitor: pending register loads leaf 0`` and then ``16 leaves, 0 in a climb, 16 pending loads``.
+- ``pending_q`` set in place of cleared at ``start``. The engine takes a stale leaf at the start of each SIGN_LAYER, which its first real leaf overwrites. The sign run prints BENCH PASS, and the guard fails it with ``TREE ERROR ... pending flag set``, 2 cycles pending.
+
+A third copy whose PRF gate admits one more leaf (``prf_leaf_q <= t_done_leaf_q + 10'd2``) hung the workload and sign runs, so it tested the bench and not the monitor. M7 does not record the exact change of its copy whose gate was held one leaf late, so that copy was not made again.
+
+Result
+~~~~~~
+
+On the two-unit copy no run of the bench loads a pending register, and no port shows mutant 13 or 105. No bench test was written for them. Of the runs made here, the only one that reaches the register at two units is the full KEYGEN_LAYER at SHAKE-128s, which hangs on the real copy before the first load. No SIGN_LAYER at SHAKE-128s was run, since no case holds one. On a mended copy that run still gives the right root with either mutant, and one such layer takes 3.3 million cycles (about 100 s of simulation), far beyond the bench's time. Both stay survivors of the derivative's draw, which stays at 25 of 30 in the all draw and 18 of 20 in control (M10).
+
+The pending guard adds two builds of the bench and 18 runs to CI's unit part, and its bad copy one build and one run. Alone they took 218 s and 84 s on a machine loaded to 10 to 15. The whole unit part then took 767 s with the machine loaded to 17 to 28, against 4.5 minutes before (runs/ci.rst), which still ends before the mutant check that bounds CI. ``make r2_tree_check`` took 613 s, most of it in the hung run, and runs in ``make signoff`` only.
