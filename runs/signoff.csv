@@ -53,17 +53,17 @@ qujing_slh_eco,wots_pk_slots,532.875
 qujing_slh_r2,bench_cycles,52430
 qujing_slh_r2,bench_round_units,2
 qujing_slh_r2,bench_wots_pk_cycles,6554
-qujing_slh_r2,cell_area_um2,15455.2
+qujing_slh_r2,cell_area_um2,15503.8
 qujing_slh_r2,core_area_um2,49216.4
 qujing_slh_r2,die_area_um2,51964.4
 qujing_slh_r2,excepted_endpoints,20
 qujing_slh_r2,exceptions,5
-qujing_slh_r2,hold_slack_ns,0.011321
+qujing_slh_r2,hold_slack_ns,0.01008
 qujing_slh_r2,max_delays_ns,0.941
 qujing_slh_r2,period_ns,0.941
-qujing_slh_r2,power_mw,68.0563
-qujing_slh_r2,setup_slack_ns,0.020617
+qujing_slh_r2,power_mw,68.2037
+qujing_slh_r2,setup_slack_ns,0.032658
 qujing_slh_r2,synth_cells,84385
 qujing_slh_r2,timed_endpoints,91583
-qujing_slh_r2,wire_length_um,1.23974e+06
+qujing_slh_r2,wire_length_um,1.23809e+06
 qujing_slh_r2,wots_pk_slots,546.167
