@@ -347,9 +347,9 @@ Every product's cell is named ``qujing_slh``, as its netlist's top module is, so
 Figures
 -------
 
-The 1.0625 GHz figures are from sign-off run R12, the record run of release 1.2 at b23610a (the ECO on release 1.1.1's layout, die 318.06 x 159.03 um; runs/r12_eco.rst). The 1.125 GHz figures are from R13a, the grade's first whole run (runs/r13_grade.rst), and the derivative's from R14, its record run (runs/r14_derivative.rst). A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power. DRC is clean in every product, and LVS is clean with the SRAMs as black boxes.
+The 1.0625 GHz figures are from sign-off run R12, the record run of release 1.2 at b23610a (the ECO on release 1.1.1's layout, die 318.06 x 159.03 um; runs/r12_eco.rst). The 1.125 GHz figures are from R13a, the grade's first whole run (runs/r13_grade.rst), and the derivative's from R15, the integrated run of release 1.4.1 on its layout D6 (runs/r15_correlation.rst, runs/release.rst). R15 repeated release 1.2's and the grade's figures exactly. A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power. DRC is clean in every product, and LVS is clean with the SRAMs as black boxes.
 
-Hold at FF has 10.6 ps of margin at 1.0625 GHz, 11.0 ps at 1.125 GHz and 11.3 ps in the derivative. A chip's flat timing can read hold inside a block a few picoseconds worse than the block alone.
+Hold at FF has 10.6 ps of margin at 1.0625 GHz, 11.0 ps at 1.125 GHz and 10.1 ps in the derivative. A chip's flat timing can read hold inside a block a few picoseconds worse than the block alone.
 
 .. list-table::
    :header-rows: 1
@@ -357,42 +357,42 @@ Hold at FF has 10.6 ps of margin at 1.0625 GHz, 11.0 ps at 1.125 GHz and 11.3 ps
    * - figure
      - 1.0625 GHz (R12)
      - 1.125 GHz (R13a)
-     - two-unit derivative (R14)
+     - two-unit derivative (R15)
      - basis
    * - setup slack, functional, SS
      - +34.9 ps (``u_sign.node_to_sign`` to ``u_sign.u_wots.checksum_q``)
      - +19.5 ps (``m_axis_tready`` to the output queue's write address)
-     - +20.6 ps (``m_axis_tready`` to OUT1's address)
+     - +32.7 ps (``u_sign.node_to_sign`` to ``u_sign.u_wots.checksum_q``)
      - measured
    * - setup slack, functional, TT and FF
      - +170.6 ps and +227.9 ps (``rst_ctrl_n`` into its synchronizer)
      - +123.9 ps (``m_axis_tready`` into OUT1's enable) and +176.4 ps (``rst_core_n`` into its synchronizer)
-     - +144.5 ps and +208.1 ps (``m_axis_tready`` to OUT1's and OUT0's address)
+     - +155.5 ps and +221.0 ps (``m_axis_tready`` into OUT1's enable)
      - measured
    * - hold slack, functional and shift
      - +27.2 ps at SS (a scan link in ``u_verify``), +10.6 ps at FF (``u_arbiter.load_data_q`` into NB1's write data)
      - +22.5 ps at SS (``u_masked.out_tag_q`` to ``u_arbiter.masked_buffer_q``), +11.0 ps at FF (``u_sign.u_wots.alloc_chain_q`` to a chain register)
-     - +29.9 ps at SS (a scan link in ``u_verify``), +11.3 ps at FF (a scan link in ``u_masked``)
+     - +23.3 ps at SS (``u_sign.u_wots.prf_leaf_q`` to a scan link in ``u_keygen``), +10.1 ps at FF (``u_arbiter.load_data_q`` into NB1's write data)
      - measured
    * - setup slack, shift, SS
      - +6.83 ns to registers (``scan_en`` to a bank gate's test pin), +5.60 ns to outputs
      - +7.05 ns to registers (``scan_en`` to a masked-core flop's SE), +5.60 ns to outputs
-     - +6.94 ns to registers (``scan_en`` to an input queue flop's SE), +5.64 ns to outputs
+     - +6.95 ns to registers (``scan_en`` to an input queue flop's SE), +5.67 ns to outputs
      - measured
    * - mean clock arrival at the port registers (clk_core)
      - 313 ps at SS, 234 ps at TT, 189 ps at FF
      - 287 ps at SS, 215 ps at TT, 175 ps at FF
-     - 288 ps at SS, 216 ps at TT, 176 ps at FF
+     - 289 ps at SS, 217 ps at TT, 177 ps at FF
      - measured
    * - port register skew, SS
      - at most 10.8 ps on clk_core (limit 47.1 ps), 2.5 ps on clk_ctrl (limit 94.1 ps)
      - at most 11.4 ps on clk_core (limit 44.4 ps), 2.1 ps on clk_ctrl (limit 88.8 ps)
-     - at most 15.8 ps on clk_core (limit 47.1 ps), 3.2 ps on clk_ctrl (limit 94.1 ps)
+     - at most 16.8 ps on clk_core (limit 47.1 ps), 4.0 ps on clk_ctrl (limit 94.1 ps)
      - measured
    * - worst slew and capacitance, SS
      - 0.210 ns (limit 0.32 ns), 8.9 fF (limit 23.0 fF), no port without a buffer
      - 0.228 ns (limit 0.32 ns), 5.8 fF (limit 23.0 fF), no port without a buffer
-     - 0.281 ns (limit 0.32 ns), 12.1 fF (limit 23.0 fF), no port without a buffer; clock paths at most 72.6 ps (cap 80 ps)
+     - 0.242 ns (limit 0.32 ns), 11.6 fF (limit 23.0 fF), no port without a buffer; clock paths at most 72.8 ps (cap 80 ps, own check)
      - measured
    * - scan chains
      - 15 of 1,029 flops and 1 of 1,028, 16,463 flops
@@ -402,17 +402,17 @@ Hold at FF has 10.6 ps of margin at 1.0625 GHz, 11.0 ps at 1.125 GHz and 11.3 ps
    * - static IR drop of the block, TT
      - VDD 1.06% (7.44 mV), VSS 1.10% (7.72 mV)
      - VDD 1.10% (7.70 mV), VSS 1.10% (7.73 mV)
-     - VDD 1.72% (12.0 mV), VSS 1.78% (12.4 mV)
+     - VDD 1.72% (12.0 mV), VSS 1.77% (12.4 mV)
      - estimate
    * - IR drop left to the chip's grid
      - VDD 1.94% (13.6 mV), VSS 1.90% (13.3 mV)
      - VDD 1.90% (13.3 mV), VSS 1.90% (13.3 mV)
-     - VDD 1.28% (9.0 mV), VSS 1.22% (8.6 mV)
+     - VDD 1.28% (9.0 mV), VSS 1.23% (8.6 mV)
      - estimate
    * - power on the workload run, TT
      - 48.7 mW
      - 50.2 mW
-     - 68.1 mW
+     - 68.2 mW
      - estimate
    * - of which SRAMs, with the fixed 18.0 mW of the limits
      - 19.1 mW
@@ -422,12 +422,12 @@ Hold at FF has 10.6 ps of margin at 1.0625 GHz, 11.0 ps at 1.125 GHz and 11.3 ps
    * - of which cells (clock 6.2, sequential 12.8, combinational 10.7)
      - 29.6 mW
      - 31.1 mW (clock 6.0, sequential 13.8, combinational 11.3)
-     - 48.7 mW (clock 8.2, sequential 19.2, combinational 21.3)
+     - 48.9 mW (clock 8.2, sequential 19.3, combinational 21.4)
      - measured
    * - leakage, included above
      - 0.95 mW
      - 0.99 mW
-     - 0.96 mW
+     - 1.03 mW
      - measured
    * - length of the workload run
      - 103.7 us
@@ -437,7 +437,7 @@ Hold at FF has 10.6 ps of margin at 1.0625 GHz, 11.0 ps at 1.125 GHz and 11.3 ps
    * - energy of the workload run
      - 5,049 nJ
      - 4,911 nJ
-     - 3,862 nJ
+     - 3,870 nJ
      - estimate
 
 Flow figures beside sign-off's
@@ -459,7 +459,7 @@ Every figure in these notes is sign-off's. The layout flow writes its own final 
    * - sign-off
      - +34.9 ps (R12)
      - +19.5 ps (R13a, port path)
-     - +32.7 ps (D6, WOTS+ checksum)
+     - +32.7 ps (R15, WOTS+ checksum)
    * - hold at FF, flow / sign-off
      - +12.0 / +10.6 ps
      - +12.0 / +11.0 ps
