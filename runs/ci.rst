@@ -1,4 +1,4 @@
-CI side by side (C1 to C5)
+CI side by side (C1 to C7)
 ==========================
 
 ``make ci`` used to run every part after the last, and its rehearsal at 19bda7d took 101 minutes beside a record run, 49 of them in the one sign-off run that held the mutant check. The specification asks for 20 minutes, and 45 on an idle machine of 15 cores and 47 GB is the ceiling. We measured each part alone, split the work into parts that share nothing but the copies of the RTL, and let them run side by side at pinned thread counts.
@@ -182,6 +182,29 @@ C4 ran on 04f423b, after the derivative's bench joined CI as its own part (``r2_
   ci: 14 passed, 0 failed
 
 C5 ran on ce1c997, the final code of release 1.4, the same way with the machine otherwise idle: 14 of 14 parts passed in 887 s, 14:49 of wall clock for ``.ci/run``. The mutant check took 826 s and the derivative's early run, again the last part, 830 s after its 57 s flow.
+
+For release 1.4.1 the unit part also runs the pending register guard on both copies of the RTL and its bad copy (runs/mutants.rst, M11). C6, on 2305c05, was started beside the integrated run R15 and stopped after 18 minutes by a watch on free memory, with 2 GB left while R15's first sign-off ran its checks side by side. It judged nothing. C7 ran on 56fca7c from a clean clone with an empty HOME, at low priority, beside the last own checks and unit benches of R15 but no sign-off. All 14 parts passed, and ``.ci/run`` took 17:36 of wall clock:
+
+::
+
+  PASS  r2_flow          65 s
+  PASS  grade_flow       90 s
+  PASS  main_flow       101 s
+  PASS  model           183 s
+  PASS  r2_bench        423 s
+  PASS  grade_netlist   561 s
+  PASS  r2_netlist      607 s
+  PASS  main_netlist    573 s
+  PASS  bench           705 s
+  PASS  mutants         924 s
+  PASS  main_early      896 s
+  PASS  grade_early     914 s
+  PASS  r2_early        945 s
+  PASS  unit           1054 s
+  ci: 14 parts side by side in 1054 s
+  ci: 14 passed, 0 failed
+
+The unit part now ends last, 130 s after the mutant check. It was not timed on an idle machine.
 
 What bounds CI
 --------------
