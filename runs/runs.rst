@@ -403,5 +403,17 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - router 0
      - 15,504 (own count)
      - r15_correlation.rst
+   * - R15
+     - 2305c05, clean checkout, the three products built side by side, then make signoff --record; release run of the derivative at f65d33e
+     - 1 and 2
+     - every product rebuilt (1.1.1's, 1.2's and the grade's DEFs equal their records, the derivative's equals D6's); SIGNOFF OPEN for release 1.2 (30 passed), the grade (30) and the derivative (29), only the all draw open; own checks all pass but the derivative's utilization; unit benches pass
+     - 84,385 (derivative, sign-off's count)
+     - +34.9, +19.5 and +32.7 func SS (sign-off)
+     - 0
+     - +10.6, +11.0 and +10.1 FF (sign-off)
+     - none
+     - router 0; deck 0
+     - 14,045, 14,038 and 15,504
+     - release.rst (1.4.1), r15_correlation.rst
 
-CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C5, on ce1c997, passed in 14.8 minutes with its 14 parts side by side on an otherwise idle machine, against 101 minutes for the serial CI at 19bda7d.
+CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C5, on ce1c997, passed in 14.8 minutes with its 14 parts side by side on an otherwise idle machine, against 101 minutes for the serial CI at 19bda7d, and C7, on 56fca7c with the pending register guard, in 17.6 minutes beside R15's last checks.
