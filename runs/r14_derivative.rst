@@ -3,6 +3,8 @@ Release 1.4: the two-unit derivative
 
 The derivative is release 1.2's RTL (rtl/ with eco/scan_capture.patch) with ``ROUND_UNITS`` set to 2, made as a copy in build/r2_rtl and laid out anew at 941 ps in an outline of its own (doc/plan.rst, The two-unit derivative). The same stage scripts run in build/r2 with ``GRADE=r2``, on the constraints in constraints/r2 and the settings in flow/settings_r2.mk. Every change to the shared scripts is behind a setting that the other products leave unset, and their final DEFs were rebuilt byte for byte afterwards (below).
 
+This record ends with D5, release 1.4's layout. Release 1.4.1 lays the derivative out again as D6, and runs/r15_correlation.rst has its figures against D5's.
+
 First synthesis
 ---------------
 
