@@ -1,7 +1,7 @@
 Release 1.4.1: setup correlation between the flow and sign-off
 ===============================================================
 
-The derivative's worst setup path in R14 was ``m_axis_tready`` into OUT1's address, +20.6 ps in sign-off. The run records said that the flow's final report read +30.8 ps on the same database. That was a misreading: ``report_check_types -max_delay -min_delay`` lists the hold groups first, and +30.77 ps is the flow's hold at SS. The flow's final setup at SS on D5 was +8.01 ps on the same path, so the flow read it 12.6 ps worse than sign-off, not better. The figures below come from the flow's final reports at SS in func, from sign-off's ``timing/func/SS`` reports of the same DEF, and from timing sessions that swapped one input at a time (parasitics, the order in which the constraints are read). Every session read the same libraries, constraints and derates (5% on cells and wires, 10% on the SRAMs, 28 ps setup uncertainty), and drove the inputs with BUFx2.
+The derivative's worst setup path in R14 was ``m_axis_tready`` into OUT1's address, +20.6 ps in sign-off. The run records said that the flow's final report read +30.8 ps on the same database. That was a misreading: ``report_check_types -max_delay -min_delay`` lists the hold groups first, and +30.77 ps is the flow's hold at SS. The flow's final setup at SS on D5 was +8.01 ps on the same path, so the flow read it 12.6 ps worse than sign-off, not better. The figures below come from the flow's final reports at SS in func, from sign-off's ``timing/func/SS`` reports of the same DEF, and from timing runs that swapped one input at a time (parasitics, the order in which the constraints are read). Every run read the same libraries, constraints and derates (5% on cells and wires, 10% on the SRAMs, 28 ps setup uncertainty), and drove the inputs with BUFx2.
 
 The worst path, side by side
 ----------------------------
@@ -56,7 +56,7 @@ D5 (final DEF 1a8e1e9e…, R14's sign-off), ``m_axis_tready`` to ``u_stream_out.
      - **+20.0**
      - **+20.6**
 
-The capture clock and every line but the reference agree to within a picosecond. The 12 ps came from the reference register. The helper that the constraints call picks the register whose clock arrives nearest the mean, and it picks when the SDC is read. The flow's post-tree stages read the SDC before their parasitics (final.tcl read it before the SPEF), so the pick was made on clock arrivals without wires. After the SPEF was read, the register that it had picked arrived 33 ps after the mean. An input's delay counts from that register's late arrival, so each input path read 12 ps late, and each output's required time 12 ps early. This is the candidate that the review named. Placement and the tree stage had no such error, because before the tree the helper returns no reference at all.
+The capture clock and every line but the reference agree to within a picosecond. The 12 ps came from the reference register. The clock-arrival procedure that the constraints call (sign-off's sdc.tcl) picks the register whose clock arrives nearest the mean, and it picks when the SDC is read. The flow's post-tree stages read the SDC before their parasitics (final.tcl read it before the SPEF), so the pick was made on clock arrivals without wires. After the SPEF was read, the register that it had picked arrived 33 ps after the mean. An input's delay counts from that register's late arrival, so each input path read 12 ps late, and each output's required time 12 ps early. Placement and the tree stage had no such error, because before the tree the procedure returns no reference at all.
 
 The rest of the endpoints
 -------------------------
@@ -66,7 +66,7 @@ On the same D5 database, the 20 worst setup endpoints by sign-off (``scripts/set
 - Flow as run: 20 of 20 were more than 2 ps from sign-off. The port paths were 10.4 to 18.4 ps worse, and the register paths 4.9 to 10.7 ps worse.
 - Constraints read after the SPEF, same flow SPEF: the worst path is within 0.6 ps, and so are five other port endpoints within 2 ps. 14 stay over 2 ps, all on the pessimistic side. The register paths did not move, by 5 to 13.5 ps (``u_verify.u_wots.checksum_q[8]`` 25.5 against 33.5).
 
-Timing the flow's session with sign-off's SPEF in place of the flow's own moved ``checksum_q[8]`` from 25.5 to 33.4 ps, against sign-off's 33.5. The rest of the gap is extraction. The router's extraction and sign-off's read the same DEF with the same rules file, and on D5 they give these results:
+Timing the flow's database in the flow's timer with sign-off's SPEF in place of the flow's own moved ``checksum_q[8]`` from 25.5 to 33.4 ps, against sign-off's 33.5. The rest of the gap is extraction. The router's extraction and sign-off's read the same DEF with the same rules file, and on D5 they give these results:
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ Sign-off sets the via cuts' resistance before it extracts, and the flow's parasi
 The fix
 -------
 
-``SDC_AFTER_PARASITICS = 1`` (flow/settings.mk, set only in flow/settings_r2.mk) makes each stage after the tree read its constraints once the stage's wires are estimated or extracted. That is after the placement estimate in the tree stage and the shift-mode hold stage, after the global routes' estimate in the routing stage, after the extracted SPEF in the route ECO passes, and after the SPEF in the final reports. The pick then uses the latencies that the stage times with. Where two corners are loaded (routing and the route ECO), the helper picks the register that stays nearest the mean at both. With the setting left unset the scripts run as before. Release 1.1.1's, 1.2's and the grade's final DEFs were rebuilt afterwards and are unchanged (3e3d2a53…, e5b5991c…, ffe86e97…). The final stage also writes its worst setup endpoints (``endpoints_SS.txt``). ``make r2_check_setup_correlation`` sets them beside the sign-off run's worst 20, and its bad case, which drops the worst endpoint, fails.
+``SDC_AFTER_PARASITICS = 1`` (flow/settings.mk, set only in flow/settings_r2.mk) makes each stage after the tree read its constraints once the stage's wires are estimated or extracted. That is after the placement estimate in the tree stage and the shift-mode hold stage, after the global routes' estimate in the routing stage, after the extracted SPEF in the route ECO passes, and after the SPEF in the final reports. The pick then uses the latencies that the stage times with. Where two corners are loaded (routing and the route ECO), the procedure picks the register that stays nearest the mean at both. With the setting left unset the scripts run as before. Release 1.1.1's, 1.2's and the grade's final DEFs were rebuilt afterwards and are unchanged (3e3d2a53…, e5b5991c…, ffe86e97…). The final stage also writes its worst setup endpoints (``endpoints_SS.txt``). ``make r2_check_setup_correlation`` sets them beside the sign-off run's worst 20, and its bad case, which drops the worst endpoint, fails.
 
 D6: the derivative laid out again
 ---------------------------------
@@ -141,7 +141,7 @@ D6 is the derivative's flow from synthesis with the setting on and nothing else 
 
 The global routes still read the clocks late: the reset bound read +10.4 ps after the routing stage's repair and +65.4 ps on the extracted wires. So the repair on global routes spent SLVT cells on port paths, which the extracted wires did not need, and the SLVT share rose from 4.3% to 9.5% with 0.14 mW more power. The worst setup path is now a register path inside the signing WOTS+ checksum. The flow reads it 9.9 ps worse than sign-off, all from extraction.
 
-On D6 the flow's final setup at SS and sign-off's are 20 endpoints apart by more than 2 ps but one (``u_stream_out.u_out1.u_macro/addr_in[4]``, -1.7 ps). The register paths are 8.7 to 9.9 ps worse in the flow, the port paths into OUT1 4.4 to 9.0 ps worse, and OUT1's chip enable 2.3 ps better. With sign-off's SPEF in the flow's session, the ten register paths agree within 0.5 ps. The ten port paths differ by 2.0 to 2.6 ps, all on the pessimistic side. The helper's two versions (the one for the flow's timer and the one for sign-off's) still pick different registers nearest the mean: ``u_sign.u_treehash.prf_sel[0]`` in the flow and ``u_addr.prf_adrs_q[23]`` in sign-off, 2.1 ps apart. That residue is within the helper, and the project leaves it alone.
+On D6 the flow's final setup at SS and sign-off's are 20 endpoints apart by more than 2 ps but one (``u_stream_out.u_out1.u_macro/addr_in[4]``, -1.7 ps). The register paths are 8.7 to 9.9 ps worse in the flow, the port paths into OUT1 4.4 to 9.0 ps worse, and OUT1's chip enable 2.3 ps better. With sign-off's SPEF in the flow's timer, the ten register paths agree within 0.5 ps. The ten port paths differ by 2.0 to 2.6 ps, all on the pessimistic side. The procedure's two versions (the one for the flow's timer and the one for sign-off's) still pick different registers nearest the mean: ``u_sign.u_treehash.prf_sel[0]`` in the flow and ``u_addr.prf_adrs_q[23]`` in sign-off, 2.1 ps apart. That residue is within sign-off's procedure, which the project does not change.
 
 Release 1.2 and the grade
 -------------------------
