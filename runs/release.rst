@@ -317,6 +317,71 @@ Its weaknesses:
 - The controllers and the address unit are not judged by the floorplan check, since they sit across NB0's column in every run.
 - The bench, coverage and mutants run on the derivative's RTL in its configuration; CI runs the bench on it and leaves its mutants to the record run, since they draw release 1.2's sample.
 
+Release 1.4.1: correlation and one integrated sign-off
+------------------------------------------------------
+
+Release 1.4.1 keeps the RTL and release 1.2's and the grade's layouts. The derivative's outline goal now stands in its locked limits, and the configuration no longer repeats it. The derivative is laid out again as D6, with the one flow change that runs/r15_correlation.rst derives: ``SDC_AFTER_PARASITICS``, which makes each stage after the tree read its constraints once its wires are in place, so the port budgets count from a register picked on real latencies. The record also corrects the old reading of the flow's figures. The flow had read the worst port path 12.6 ps worse than sign-off, not 10 ps better.
+
+The integrated run R15 was made in a clean checkout of 2305c05 with the specification's files beside it and an empty build folder:
+
+- ``make capture_rtl`` and the two design descriptions, then the three products' hand-off views built side by side (release 1.2 with release 1.1.1's layout under it, the grade and the derivative), 11.5 minutes. The final DEFs are release 1.1.1's 3e3d2a53…, release 1.2's e5b5991c…, the grade's ffe86e97… and the derivative's cedce312…. The first three equal their records, and the last equals the working tree's D6.
+- ``make signoff SIGNOFF_FLAGS=--record`` (3 hours 7 minutes, exit 0, alone on the machine but for CI rehearsals at its start and end). It signs off each product in turn with its own checks after it, then runs the unit benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - verdict
+     - open
+     - figures
+   * - release 1.2 (signoff/qujing_slh_eco.toml)
+     - SIGNOFF OPEN, 30 passed, goals 9 of 9, frozen 6 of 6, faults 3 of 3
+     - the mutants' all draw, 25 of 30 (tb/pending, ``tool:``)
+     - equal R12's: setup +34.9 ps, hold +10.6 ps, 48.70 mW, 14,045 um2. runs/signoff.csv did not change
+   * - 1.125 GHz grade (signoff/qujing_slh_1125.toml)
+     - SIGNOFF OPEN, 30 passed, goals 6 of 6, frozen 4 of 4, faults 3 of 3
+     - the mutants' all draw, 25 of 30 (tb/pending, ``tool:``)
+     - equal R13a's: setup +19.5 ps, hold +11.0 ps, 50.19 mW, 14,038 um2. runs/signoff.csv did not change
+   * - two-unit derivative (signoff/qujing_slh_r2.toml)
+     - SIGNOFF OPEN, 29 passed, goals 5 of 5, faults 3 of 3, frozen not applicable
+     - the mutants' all draw, 25 of 30 (tb/pending, ``tool:``)
+     - setup +32.7 ps (``u_sign.u_wots.checksum_q[6]``), hold +10.1 ps at FF (+23.3 ps at SS), 68.20 mW, 15,504 um2, IR 1.72% and 1.77%, 43.3 ps at the register clock pins at TT. Five rows of runs/signoff.csv changed (f65d33e)
+
+Every own check passed after its product's sign-off, but the derivative's utilization, 48.9% against 48%, which stands open as listed in tb/pending. For the derivative these were the stage balance (749.3 and 761.4 ps, spread 12.1), the register loads (49), the SLVT share (9.5%), the clock-path transition at every tree pin in both modes (72.8 ps at SS, 55.4 ps at FF), the scan flush on the stitched and final netlists, the capture test (200 bank gates holding, 180 loading), the floorplan and scan check, the pin order, the abstract (15 of 15) and the hold cells (2,593, of which 1,136 end at the SRAMs). The setup correlation printed its table, 20 endpoints of 20 more than 2 ps apart (runs/r15_correlation.rst), and its bad case failed. The six unit benches passed, and ``unit_bad`` failed the ring bench as it must.
+
+R15 ran on 2305c05, before the tree engine check and the pending register guard joined the derivative's checks and CI. Both ran afterwards in a clean clone of f65d33e, beside the release run below. ``make r2_tree_check`` failed 1 of its 8 runs, ``keygen_128s``, which hangs through DR2-7, and reported the miss as open and listed in tb/pending. ``make pending_guard`` failed 0 of 9 runs on each copy of the RTL, with no pending load in any engine, and ``make pending_guard_bad`` failed its sign run as it must.
+
+The ``tool:`` rows were tried again in all three runs. Sign-off 1.6d still runs each mutant's proof under ``prlimit --cpu=20`` (``mutants/proofs/proof22.log.cmd``), and the proof of survivor 22 again ended with no answer, so the rows keep their reason.
+
+Then ``signoff run signoff/qujing_slh_r2.toml --release`` in the same checkout, pulled to f65d33e (records, documents, the guard and the tree engine check since 2305c05), alone on the machine but for the tree engine check above (49 minutes):
+
+::
+
+  SIGNOFF FAIL qujing_slh_r2 (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, levels
+  goals: 5 of 5 items passed
+  faults: 3 of 3 items passed
+  record: 19 of 19 items passed
+  rebuilt: 5 of 5 items passed
+  mutants: all 83.333 % (at least 85), 25 of 30 caught
+
+A release run takes no open item, so the all draw fails it, as in release 1.4. Every other check passed, and its figures equal R15's record. Release 1.2's and the grade's configurations had no release run this time; theirs stay R12's and R13's, and R15 reproduced their figures.
+
+A sign-off's disk use, from a log of free space taken every minute through R15: the three products' builds took 14.9 GB, and each sign-off then left 4.3 GB in its folder, about 28 GB in all. Its faults check copies the project once per fault, leaving out built files over 1 MB. Before a product's sign-off we keep at least 10 GB free, and 30 GB before the integrated run. R14's record run had failed its faults check on a full disk.
+
+Release 1.4.1 closed the following:
+
+- The flow's final setup at SS no longer rests on a reference register that was picked without wires. On D6 the flow and sign-off agree within 0.5 ps on the register paths once they share sign-off's extraction, and the flow's own extraction makes it 2 to 10 ps pessimistic. Release 1.2's and the grade's flow figures are compared in the same record, and doc/integration.rst says how to read them.
+- Every product rebuilds and signs off from one clean checkout in one ``make signoff``, with each verdict OPEN only on the listed all draw.
+- Survivor 13 and control survivor 105 were tried at two units (runs/mutants.rst, M11). No bench run loads the pending register on either copy, and ``make pending_guard`` now fails a bench run that does (CI runs it).
+- DR2-2's stage balance and the constraints' tree target name the final layout's figures.
+
+Its weaknesses:
+
+- The tree engine check found a fault in the arbiter's issue multiplexer (DR2-7). A chain step granted in the cycle where a T compression takes the block register leaves with the T job's tag, and the derivative's KEYGEN_LAYER at SHAKE-128s hangs after 40 of 512 leaves. The RTL stays as released, so the fault is open in tb/pending (``qujing_slh_r2/tree_engine``, ``make r2_tree_check``). No run at one unit showed the coincidence, which is measured, not proven. A scratch copy with the multiplexer mended ends the layer with the right root.
+- The flow's extraction reads about 8% more capacitance than sign-off's, so its setup figures stay under sign-off's, by 2 to 10 ps on D6.
+- D6 spends more SLVT cells (9.5% against 4.3%) and 0.15 mW more than D5, because the global routes still read the clocks late and the repair there works on port paths that the extracted wires did not need.
+- The derivative's utilization after routing is 48.9% against the own ceiling of 48% (tb/pending).
+
 Weaknesses of every release
 ---------------------------
 
