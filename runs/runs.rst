@@ -406,7 +406,7 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
    * - R15
      - 2305c05, clean checkout, the three products built side by side, then make signoff --record; release run of the derivative at f65d33e
      - 1 and 2
-     - every product rebuilt (1.1.1's, 1.2's and the grade's DEFs equal their records, the derivative's equals D6's); SIGNOFF OPEN for release 1.2 (30 passed), the grade (30) and the derivative (29), only the all draw open; own checks all pass but the derivative's utilization; unit benches pass
+     - every product rebuilt (1.1.1's, 1.2's and the grade's DEFs equal their records, the derivative's equals D6's); SIGNOFF OPEN for release 1.2 (30 passed), the grade (30) and the derivative (29), only the all draw open; own checks all pass but the derivative's utilization; unit benches pass; the derivative's release run: SIGNOFF FAIL, 30 passed, only the all draw failed
      - 84,385 (derivative, sign-off's count)
      - +34.9, +19.5 and +32.7 func SS (sign-off)
      - 0
