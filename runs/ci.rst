@@ -1,4 +1,4 @@
-CI side by side (C1 to C7)
+CI side by side (C1 to C8)
 ==========================
 
 ``make ci`` used to run every part after the last, and its rehearsal at 19bda7d took 101 minutes beside a record run, 49 of them in the one sign-off run that held the mutant check. The specification asks for 20 minutes, and 45 on an idle machine of 15 cores and 47 GB is the ceiling. We measured each part alone, split the work into parts that share nothing but the copies of the RTL, and let them run side by side at pinned thread counts.
@@ -204,7 +204,7 @@ For release 1.4.1 the unit part also runs the pending register guard on both cop
   ci: 14 parts side by side in 1054 s
   ci: 14 passed, 0 failed
 
-The unit part now ends last, 130 s after the mutant check. It was not timed on an idle machine.
+The unit part now ends last, 130 s after the mutant check. C8 ran on f42f148, the final code of release 1.4.1, the same way with the machine otherwise idle: 14 of 14 parts passed in 964 s, 16:05 of wall clock for ``.ci/run``, with 5.4 GB in its largest process. The unit part ended at 962 s, the derivative's early run at 909 s and the mutant check at 861 s.
 
 What bounds CI
 --------------

@@ -374,6 +374,7 @@ Release 1.4.1 closed the following:
 - Every product rebuilds and signs off from one clean checkout in one ``make signoff``, with each verdict OPEN only on the listed all draw.
 - Survivor 13 and control survivor 105 were tried at two units (runs/mutants.rst, M11). No bench run loads the pending register on either copy, and ``make pending_guard`` now fails a bench run that does (CI runs it).
 - DR2-2's stage balance and the constraints' tree target name the final layout's figures.
+- CI passed 14 of 14 parts in 16.1 minutes on the final code with the machine otherwise idle (C8, runs/ci.rst).
 
 Its weaknesses:
 

@@ -416,4 +416,4 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - 14,045, 14,038 and 15,504
      - release.rst (1.4.1), r15_correlation.rst
 
-CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C5, on ce1c997, passed in 14.8 minutes with its 14 parts side by side on an otherwise idle machine, against 101 minutes for the serial CI at 19bda7d, and C7, on 56fca7c with the pending register guard, in 17.6 minutes beside R15's last checks.
+CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C5, on ce1c997, passed in 14.8 minutes with its 14 parts side by side on an otherwise idle machine, against 101 minutes for the serial CI at 19bda7d; C7, on 56fca7c with the pending register guard, in 17.6 minutes beside R15's last checks, and C8, on f42f148, in 16.1 minutes on an idle machine.
