@@ -180,15 +180,16 @@ module slh_arbiter
         end
       end
     end
+    // A single and a multi-block grant in one cycle would share the job
+    // bus, so the multi-block grant waits a cycle then, and the bus carries
+    // the single grant's job.
     for (int l = RING_LEVELS - 1; l >= 0; l--) begin
-      if (single_grant[l] || multi_grant[l]) begin
+      if (single_grant[l] || (multi_grant[l] && (single_grant == '0))) begin
         issue_ring_job = ring_job[l];
       end
     end
   end
 
-  // A single and a multi-block grant in one cycle would share the job bus,
-  // so the multi-block grant waits a cycle then.
   logic [RING_LEVELS-1:0] multi_grant_final;
 
   assign multi_grant_final = (|single_grant) ? '0 : multi_grant;
@@ -295,7 +296,7 @@ module slh_arbiter
     case (load_state_q)
       LOAD_COLLECT: begin
         word_take = word_valid;
-        load_result.done = word_valid && word_last && !load_final_word;
+        load_result.done = word_valid && word_last && (!load_final_word || !load_last_q);
         load_result.short_segment = load_result.done;
       end
       LOAD_WRITE: begin
@@ -320,7 +321,7 @@ module slh_arbiter
           end
         end
         LOAD_COLLECT: begin
-          if (word_valid && word_last && !load_final_word) begin
+          if (word_valid && word_last && (!load_final_word || !load_last_q)) begin
             load_state_q <= LOAD_IDLE;
           end else if (word_valid && load_final_word) begin
             load_state_q <= LOAD_WRITE;

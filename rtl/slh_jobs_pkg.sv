@@ -144,7 +144,8 @@ package slh_jobs_pkg;
   // A controller's node load takes the next n/8 words of the input stream
   // into one node buffer word. With last set, the load closes its segment:
   // later beats up to tlast are dropped, and a tlast before the node is
-  // full ends the load with short.
+  // full ends the load with short. Without last, a tlast on the node's last
+  // word also ends it with short, since the command needs more nodes.
   typedef struct packed {
     logic       valid;
     logic       buffer;

@@ -130,9 +130,11 @@ module slh_regs
   assign r_done = s_axil_rvalid & s_axil_rready;
 
   // A read and a write in one cycle both see the registers from before the
-  // edge, so the read returns the value from before the write.
+  // edge, so the read returns the value from before the write. A write taken
+  // at the first control clock edge of a core reset is done at the next
+  // edge, inside the reset; AWREADY and WREADY hold off the writes after it.
   assign read_do = ar_held_q;
-  assign write_do = aw_held_q & w_held_q & ~core_reset_q;
+  assign write_do = aw_held_q & w_held_q;
 
   assign aw_held_next = aw_take | (aw_held_q & ~write_do);
   assign w_held_next = w_take | (w_held_q & ~write_do);
