@@ -117,7 +117,8 @@ The gate is steered by ``clk_ctrl_phase``, which the chip must drive from the di
 - When ``clk_ctrl_phase`` is high in core cycle t, ``clk_ctrl`` rises at the start of cycle t+2.
 - The pin must therefore be high in the core cycle that begins with a rising edge of the master's clock and low in the cycle after it. The level of the chip's divider register, taken on ``clk_core``, has that waveform.
 - A phase one core cycle late puts ``clk_ctrl`` a core period away from the master's clock, which the hand-off SDC cannot show. The master then captures the block's AXI4-Lite outputs one core period after launch, which leaves about 63 ps for about 88 ps of clock-to-output and drive.
-- A pin held high still gives a half-rate clock, in an arbitrary phase. A pin held low stops ``clk_ctrl``, and the AXI4-Lite port does not answer.
+- A pin held high still gives a half-rate clock, in an arbitrary phase.
+- While a command runs, from the COMMAND write until BUSY reads low, the pin must keep toggling in one phase. At other times it may be held low, which stops ``clk_ctrl``, and the AXI4-Lite port then does not answer.
 
 The phase must keep toggling through every reset, because the register file resets on ``clk_ctrl`` edges and the minimum reset length counts one control clock period.
 
@@ -137,9 +138,9 @@ Resets
      - ``s_axis_tready``, ``ent_ready`` and ``m_axis_tvalid`` low, AXI4-Lite writes held off
    * - ``rst_ctrl_n``
      - 8 core cycles (7.53 ns)
-     - AXI4-Lite ready and valid outputs low, ``irq`` low
+     - AXI4-Lite ready and valid outputs and ``irq`` low from the first control clock edge of the reset
 
-``clk_core`` must run and ``clk_ctrl_phase`` must toggle for the whole reset, power-on included. The first access is accepted in the first cycle of its clock after the internal reset ends. In scan mode the synchronizers are bypassed and both resets reach the logic straight from their pins.
+``clk_core`` must run and ``clk_ctrl_phase`` must toggle for the whole reset, power-on included. interface.rst, Resets, gives the first edges at which each port takes a request after a reset. In scan mode the synchronizers are bypassed and both resets reach the logic straight from their pins.
 
 Port budgets
 ------------

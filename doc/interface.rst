@@ -152,12 +152,12 @@ The AXI4-Lite port has no AWPROT or ARPROT; the interconnect leaves them open. E
 Clocks
 ------
 
-``clk_ctrl`` is ``clk_core`` divided by two inside the block by a clock gate. The gate opens in a core cycle when the registered ``clk_ctrl_phase`` is high and the gate was closed in the cycle before, so the control clock never runs faster than half the core clock, whatever the pin does, and it runs during every reset. The chip drives ``clk_ctrl_phase`` from the divider that clocks the AXI4-Lite master, so the control clock at the boundary has the master's phase. The phase input is registered once, so it must lead the master's rising edge by one core cycle: high in core cycle ``t`` gives a rising ``clk_ctrl`` edge at the start of cycle ``t+2``. If the pin is held low the control clock stops and the AXI4-Lite port does not answer.
+``clk_ctrl`` is ``clk_core`` divided by two inside the block by a clock gate. The gate opens in a core cycle when the registered ``clk_ctrl_phase`` is high and the gate was closed in the cycle before, so the control clock never runs faster than half the core clock, whatever the pin does, and it runs during every reset. The chip drives ``clk_ctrl_phase`` from the divider that clocks the AXI4-Lite master, so the control clock at the boundary has the master's phase. The phase input is registered once, so it must lead the master's rising edge by one core cycle: high in core cycle ``t`` gives a rising ``clk_ctrl`` edge at the start of cycle ``t+2``. While a command runs, from the COMMAND write until BUSY reads low, the pin must keep toggling in one phase. At other times it may be held low, which stops clk_ctrl, and the AXI4-Lite port then does not answer.
 
 Register map
 ------------
 
-Every register is 32 bits at a word address. A write with any ``wstrb`` bit low writes nothing and answers OKAY. Reads of unused addresses return zero with OKAY, and writes to them are ignored with OKAY. RO registers ignore writes.
+Every register is 32 bits at a word address. Address bits [1:0] are ignored. Bits outside a register's fields read as zero and ignore writes, and COMMAND reads as zero. A write with any ``wstrb`` bit low writes nothing and answers OKAY. Reads of unused addresses return zero with OKAY, and writes to them are ignored with OKAY. RO registers ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ Every register is 32 bits at a word address. A write with any ``wstrb`` bit low 
      - COMMAND
      - WO
      - 0
-     - [3:0] opcode, [6:4] parameter set; a write starts a command
+     - [3:0] opcode, [6:4] parameter set, [31:7] ignored; a write starts a command
    * - 0x014
      - STATUS
      - RO
@@ -221,9 +221,9 @@ Every register is 32 bits at a word address. A write with any ``wstrb`` bit low 
      - CYCLES
      - RO
      - 0
-     - core cycles from the start of the last command to its end
+     - core cycles from the start of the last command to its end; a refused command leaves it
 
-LAYER, TREE and LEAF are written by firmware and also updated by the engine at the end of FORS and layer commands, as the command table gives. A read returns the value in the core domain.
+LAYER, TREE and LEAF are written by firmware and also updated by the engine at the end of FORS and layer commands, as the command table gives. A read returns the value in the core domain, which a core reset sets to zero and a control reset keeps. A command uses the values at its start, and its end update replaces a write made while it runs.
 
 Parameter sets
 --------------
@@ -331,7 +331,7 @@ A command names its parameter set. Segments of the input stream end with ``tlast
      - KEYGEN_LAYER
      - none
      - the root of XMSS tree (LAYER, TREE) (n bytes)
-     - if LAYER = d-1, PK.root takes the root
+     - if LAYER = d-1, PK.root takes the root, with zero bytes above n
    * - 4
      - SIGN_FORS
      - three segments: opt_rand (n bytes), M, M again
@@ -346,14 +346,14 @@ A command names its parameter set. Segments of the input stream end with ``tlast
      - VERIFY_FORS
      - three segments: R (n bytes), M, SIG_FORS
      - none
-     - as SIGN_FORS
+     - LAYER, TREE and LEAF as SIGN_FORS, the FORS public key kept as the node to check
    * - 7
      - VERIFY_LAYER
      - one segment: SIG_WOTS, then AUTH
      - at LAYER = d-1 only: one status beat
-     - as SIGN_LAYER; at LAYER = d-1 VERIFY_OK is set when the root equals PK.root
+     - the tree root kept as the node to check, LEAF, TREE and LAYER as SIGN_LAYER; at LAYER = d-1 VERIFY_OK is set when the root equals PK.root
 
-SK.seed and SK.prf are loaded as two shares whose XOR is the value. VERIFY_OK changes only at the end of the VERIFY_LAYER at LAYER = d-1, and LOAD_PUBLIC keeps the node to check.
+SK.seed and SK.prf are loaded as two shares whose XOR is the value. VERIFY_OK changes only at the end of the VERIFY_LAYER at LAYER = d-1, and a core reset clears it. LOAD_PUBLIC keeps the node to check. Layer commands use LAYER and LEAF as written, also from d and from 2^h'. A SIGN_LAYER needs LEAF below 2^h'.
 
 M is the message as FIPS 205 hashes it (M' of the pure or pre-hash form, which firmware builds). It may be empty; an empty M is one beat with ``tkeep`` zero and ``tlast``. Both copies of M in SIGN_FORS must be the same; the engine does not compare them.
 
@@ -380,13 +380,13 @@ Command outcomes
    * - a secret-key command (KEYGEN_LAYER, SIGN_FORS, SIGN_LAYER) without KEY_LOADED
      - refused, ERROR = NO_KEY (4)
    * - core reset while BUSY
-     - the command ends with ERROR = CORE_RESET (5) and IRQ_STATUS.ERROR
+     - the command ends with ERROR = CORE_RESET (5) and IRQ_STATUS.ERROR; with the control reset asserted as well, the register file is cleared and the cut is not reported
    * - core reset while idle
      - no interrupt; STATUS.CORE_RESET is high while the reset lasts
    * - command ends
-     - ERROR = 0, BUSY drops, IRQ_STATUS.DONE set
+     - ERROR = 0, BUSY drops, IRQ_STATUS.DONE set; the output packet may still be leaving the output buffers
    * - input segment shorter or longer than the command expects
-     - the engine takes exactly the bytes it needs, up to the segment's ``tlast``; a short segment ends the command with ERROR = FORMAT (6) once its ``tlast`` arrives, a long one has its extra beats dropped up to ``tlast``
+     - the engine takes exactly the bytes it needs, up to the segment's ``tlast``; a short segment ends the command with ERROR = FORMAT (6) once its ``tlast`` has arrived and the hashes already started have finished, and the command's later segments stay in the stream for the next command; a long one has its extra beats dropped up to ``tlast``
    * - entropy never arrives
      - commands that need the masked core wait, BUSY stays high; a core reset ends the wait
    * - AXI4-Lite write and read to one register in one cycle
@@ -400,7 +400,7 @@ Command outcomes
 
 A LOAD_KEY or LOAD_PUBLIC clears every seed and KEY_LOADED as it starts. One that ends with FORMAT leaves KEY_LOADED low, every seed word that a beat of the short segment reached holds that beat's ``tdata``, and every other seed word is zero, so firmware must load again. A word of SK.seed or SK.prf is never written to PK.seed or PK.root. A load fills n bytes of each seed, so a key loaded at one set and used by a command at a set with a larger n has zero bytes above the loaded ones.
 
-When a command has several faults, the error is BAD_OPCODE, then BAD_SET, then NO_KEY. A refused command takes no input beat and gives no output. A command that ends with FORMAT changes no LAYER, TREE, LEAF or node state.
+When a command has several faults, the error is BUSY, then BAD_OPCODE, then BAD_SET, then NO_KEY. A refused command takes no input beat and gives no output. A command that ends with FORMAT changes no LAYER, TREE, LEAF or node state.
 
 A command is taken when the write response is sent. BUSY reads high from the first read that follows the write response.
 
@@ -418,14 +418,14 @@ Both reset ports are synchronous to clk_core and pass through a two-stage synchr
      - ports during the reset
      - minimum length
    * - ``rst_core_n``
-     - controllers, ring and masked core valid bits, PRNG seeded flag, stream units, entropy port, node to sign, FORS indices, the seed store
+     - controllers, ring and masked core valid bits, PRNG seeded flag, stream units, entropy port, node to sign and node to check, FORS indices, the seed store, VERIFY_OK, LAYER, TREE and LEAF
      - node and stream buffer contents (never read before written), the control clock
      - ``s_axis_tready``, ``ent_ready`` and ``m_axis_tvalid`` low; AXI4-Lite writes held off, reads answered
      - 8 core cycles
    * - ``rst_ctrl_n``
-     - register file, IRQ_ENABLE, IRQ_STATUS, LAYER, TREE and LEAF shadow registers, AXI4-Lite channel state
-     - a running command, which completes; its DONE is lost
-     - AXI4-Lite ready and valid outputs low, ``irq`` low
+     - register file with ERROR, IRQ_ENABLE and IRQ_STATUS, AXI4-Lite channel state
+     - VERIFY_OK, LAYER, TREE and LEAF; a running command, which completes; its DONE is lost
+     - AXI4-Lite ready and valid outputs and ``irq`` low from the first control clock edge of the reset
      - 8 core cycles
    * - both
      - all the above
@@ -433,7 +433,7 @@ Both reset ports are synchronous to clk_core and pass through a two-stage synchr
      - as both
      - 8 core cycles
 
-The minimum length covers the two synchronizer stages, one reset cycle of the logic behind them, and one control clock period, which leaves margin at 8. After the reset port rises, the logic leaves reset two core cycles later, and the first access is accepted in the next cycle of its clock.
+The minimum length covers the two synchronizer stages, one reset cycle of the logic behind them, and one control clock period, which leaves margin at 8. With the reset port high in core cycle k, the logic runs from core edge k+3, and the stream and entropy ports take their first beat at edge k+4. The AXI4-Lite port takes its first request at the third control clock edge from edge k+3, after either reset and in either phase, because the register file takes its resets at a control clock edge.
 
 Scan
 ----

@@ -169,7 +169,7 @@ Each node buffer has one port: one read or one write per cycle. A write of a res
 Register file to core
 ~~~~~~~~~~~~~~~~~~~~~
 
-``clk_ctrl`` is the gated ``clk_core``, so the crossings between the two domains are timed as synchronous paths. A command leaves the register file as ``cmd_valid`` held for one ``clk_ctrl`` period (two core cycles) with ``cmd_opcode``, ``cmd_set``, and the LAYER, TREE and LEAF values; the core takes it on the rising edge of ``cmd_valid``. The core reports back with ``core_busy``, ``core_done`` and ``core_error`` (with ``core_error_code``), each event held for exactly two core cycles so that exactly one control clock edge sees it, and with the levels ``core_seeded``, ``core_verify_ok``, ``core_key_loaded``, ``core_in_reset`` and the engine's LAYER, TREE, LEAF and CYCLES values.
+``clk_ctrl`` is the gated ``clk_core``, so the crossings between the two domains are timed as synchronous paths. A command leaves the register file as ``cmd_valid`` held for one ``clk_ctrl`` period (two core cycles) with ``cmd_opcode``, ``cmd_set``, and the LAYER, TREE and LEAF values; the core takes it on the rising edge of ``cmd_valid``. The core reports back with ``core_busy``, ``core_done`` and ``core_error`` (with ``core_error_code``), each event held for exactly two core cycles so that exactly one control clock edge sees it while ``clk_ctrl_phase`` toggles in one phase, as it must while a command runs, and with the levels ``core_seeded``, ``core_verify_ok``, ``core_key_loaded``, ``core_in_reset`` and the engine's LAYER, TREE, LEAF and CYCLES values.
 
 Keccak ring
 -----------
@@ -292,7 +292,7 @@ Clocking
      - 10 ns
      - every scan flop
 
-The control clock gate opens when the registered ``clk_ctrl_phase`` is high and the gate was closed in the cycle before. Neither register has a reset, so the control clock runs through every reset and never faster than half rate. The generated clock is declared on the gate's output with clk_core as master, both domains hang on one balanced tree, and the crossings between them are synchronous timed paths without synchronizers. Events from the core to the register file last two core cycles, so exactly one control clock edge takes each.
+The control clock gate opens when the registered ``clk_ctrl_phase`` is high and the gate was closed in the cycle before. Neither register has a reset, so the control clock runs through every reset and never faster than half rate. The generated clock is declared on the gate's output with clk_core as master, both domains hang on one balanced tree, and the crossings between them are synchronous timed paths without synchronizers. Events from the core to the register file last two core cycles, so exactly one control clock edge takes each, given that ``clk_ctrl_phase`` keeps toggling in one phase while a command runs (interface.rst, Clocks).
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode, with 5% OCV early and late on cells and nets. Port delays count from the mean clock arrival at the port registers. Each input is driven by a BUFx2_ASAP7_75t_R and each output carries 5 fF. ``clk_ctrl_phase`` has a budget of 470 ps on clk_core, half the period, since the chip's clock controller drives it from a register beside its divider.
 
