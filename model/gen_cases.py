@@ -272,6 +272,7 @@ def sign_128f():
 
 
 SIGN_256S_INDICES = (3, 0x2C5, 11)
+SIGN_128S_INDICES = (2, 0x3A7, 300)
 
 
 def sign_256s():
@@ -281,6 +282,20 @@ def sign_256s():
     case.segment(key.load_segment())
     case.command(eng.LOAD_KEY, p.code)
     result = case.command(eng.SIGN_LAYER, p.code, write=SIGN_256S_INDICES, check_indices=True)
+    assert len(result.output) == (p.len + p.hp) * p.n // 8
+    return case
+
+
+# A SIGN_LAYER at 128s on the zero node, for the tree engine check at two
+# round units, where a chain step granted beside a T compression once lost
+# its result. No bench run takes it.
+def sign_128s():
+    p = by_short_name("128s")
+    case = Case("sign_128s")
+    key = Key(p, 1008)
+    case.segment(key.load_segment())
+    case.command(eng.LOAD_KEY, p.code)
+    result = case.command(eng.SIGN_LAYER, p.code, write=SIGN_128S_INDICES, check_indices=True)
     assert len(result.output) == (p.len + p.hp) * p.n // 8
     return case
 
@@ -409,6 +424,49 @@ def errors():
     return case
 
 
+# Short segments that end on a node boundary, each followed at once by a
+# segment of the next command. The engine must end the command with FORMAT
+# at the short segment's tlast and leave the next segment to the command
+# after it, whose indices and status beat show which beats it read. The last
+# short segment has nothing after it.
+SHORT_NODES_INDICES = (2, 5, 1)
+SHORT_LAYER_NODES = 5
+SHORT_FORS_NODES = 7
+
+
+def short_nodes_128f():
+    p = by_short_name("128f")
+    n = p.n
+    case = Case("short_nodes_128f")
+    key = Key(p, 7000)
+    sig = Signature(key, pure_message(b"short nodes"), layers=2)
+    assert SHORT_LAYER_NODES < p.len + p.hp and SHORT_FORS_NODES < p.k * (1 + p.a)
+
+    case.segment(key.pk)
+    case.command(eng.LOAD_PUBLIC, p.code)
+    case.segment(sig.layers[0][:SHORT_LAYER_NODES * n])
+    result = case.command(eng.VERIFY_LAYER, p.code, write=SHORT_NODES_INDICES)
+    assert result.error == eng.ERR_FORMAT and case.engine.indices() == SHORT_NODES_INDICES
+    verify_fors(case, key, sig)
+    case.segment(sig.layers[0])
+    case.command(eng.VERIFY_LAYER, p.code, check_indices=True)
+    final_layer(case, key, sig.layers[1])
+
+    case.segment(key.pk)
+    case.command(eng.LOAD_PUBLIC, p.code)
+    result = verify_fors(case, key, sig, sig_fors=sig.fors[:SHORT_FORS_NODES * n], check_indices=False)
+    assert result.error == eng.ERR_FORMAT
+    verify_fors(case, key, sig)
+    case.segment(sig.layers[0])
+    case.command(eng.VERIFY_LAYER, p.code, check_indices=True)
+    final_layer(case, key, sig.layers[1])
+
+    case.segment(sig.layers[0][:SHORT_LAYER_NODES * n])
+    result = case.command(eng.VERIFY_LAYER, p.code, write=SHORT_NODES_INDICES)
+    assert result.error == eng.ERR_FORMAT and case.engine.verify_ok
+    return case
+
+
 # The node to sign and the node to check are lost at a core reset, and the
 # bench runs these two cases right after one. Layer d-1 and tree 0 sign under
 # PK.root, so the VERIFY_LAYER of the zero node's signature is valid.
@@ -476,7 +534,7 @@ def key_across_sets():
 
 CASES = [keygen_128f, keygen_256f, sign_128f, sign_256s, verify_stages, verify_long_128f,
          verify_empty_128f, errors, sign_reset_128f, verify_reset_128f, key_across_sets, keygen_128s,
-         keygen_192f, keygen_192s, keygen_256s]
+         keygen_192f, keygen_192s, keygen_256s, short_nodes_128f, sign_128s]
 
 
 def build_case(job):

@@ -149,6 +149,16 @@ def check_errors():
     stream.segment(pk + bytes(16))
     result = engine.command(eng.LOAD_PUBLIC, 1, stream)
     checks.expect("long segment", result.error == eng.ERR_NONE and engine.pk_root == pk[16:] and stream.remaining() == 0)
+
+    # Five whole nodes where VERIFY_LAYER needs len + h', with the next segment queued behind them
+    stream.segment(bytes(5 * p.n))
+    stream.segment(pk)
+    result = engine.command(eng.VERIFY_LAYER, 1, stream)
+    checks.expect("short segment on a node boundary", result.error == eng.ERR_FORMAT and result.in_beats == 10
+                  and stream.remaining() == 4)
+    result = engine.command(eng.LOAD_PUBLIC, 1, stream)
+    checks.expect("segment after a short one", result.error == eng.ERR_NONE and engine.pk_root == pk[16:]
+                  and stream.remaining() == 0)
     return checks.results
 
 
