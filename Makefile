@@ -552,8 +552,8 @@ early_base: $(BUILD)/scan_stitch/scan_stitch.def
 # UNIT BENCHES
 # Every bench in tests/unit, a line each. CI leaves out the tree engine check,
 # which runs KEYGEN_LAYER at the 's' sets for about ten minutes.
-UNIT_BENCHES = masked periph ring sigver engine tree
-UNIT_SHORT = masked periph ring sigver engine
+UNIT_BENCHES = masked periph ring arbiter sigver engine tree
+UNIT_SHORT = masked periph ring arbiter sigver engine
 
 unit:
 	tests/unit/run.sh $(UNIT_BENCHES)

@@ -5,7 +5,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 logs=$root/build/unit
 mkdir -p "$logs"
-benches=${*:-masked periph ring sigver engine tree}
+benches=${*:-masked periph ring arbiter sigver engine tree}
 
 # RUN AND JUDGE
 # A bench passes only on exit status 0 and its own pass line, with no line
@@ -18,6 +18,7 @@ for bench in $benches; do
     masked) command=("$root/tests/unit/masked/run.sh"); pass='^[0-9]+ passed, 0 failed' ;;
     periph) command=(make -C "$root/tests/unit/periph" seeds); pass='^0 of [0-9]+ seeds failed' ;;
     ring)   command=("$root/tests/unit/ring/run.sh"); pass='^ring R=3: [0-9]+ jobs, [0-9]+ hold cycles, 0 errors' ;;
+    arbiter) command=("$root/tests/unit/arbiter/run.sh"); pass='^arbiter: [0-9]+ cycles, .*, 0 errors$' ;;
     sigver) command=("$root/tests/unit/sigver/run.sh"); pass='^[1-9][0-9]* passed, 0 failed' ;;
     engine) command=("$root/tests/unit/engine/run.sh"); pass='^PASS ' ;;
     tree)   command=(make -C "$root/tests/unit/tree" run); pass='^0 of [0-9]+ runs failed' ;;
