@@ -38,6 +38,7 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then
 .PHONY: cases model_test all synth floorplan pdn scan_swap global_place scan_stitch place picture \
   cts eco route route_eco fill final gds handoff abstract signoff \
   checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad pending_guard pending_guard_bad tree_check clean FORCE \
+  short_segment_bad reset_write_bad arbiter_issue_bad \
   capture_rtl capture_synth capture capture_final signoff_base grade_design r2_rtl check_grade_pins check_grade_pins_bad compare_pins_bad \
   signoff_1.2 signoff_1125 signoff_r2 check_pin_order check_pin_order_bad early early_base check_setup_correlation check_setup_correlation_bad
 FORCE:
@@ -495,7 +496,8 @@ ci_mutants = signoff run signoff/$(TOP)_eco.toml --only mutants -j 6 --out $(BUI
 ci_bench = nice signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage -j 2 --out $(BUILD)/signoff/ci
 ci_r2_bench = nice signoff run signoff/$(TOP)_r2.toml --only design,bench -j 2 --out $(BUILD)/signoff/ci_r2
 ci_model = nice $(CI_MAKE) model_test
-ci_unit = nice $(CI_MAKE) unit_short unit_bad survivor22_proof survivor22_proof_bad pending_guard pending_guard_bad
+ci_unit = nice $(CI_MAKE) unit_short unit_bad survivor22_proof survivor22_proof_bad pending_guard pending_guard_bad \
+  short_segment_bad reset_write_bad arbiter_issue_bad
 ci_main_flow = $(CI_MAKE) checks
 ci_main_early = $(CI_MAKE) early_base
 ci_main_netlist = nice $(CI_MAKE) equiv check_floorplan check_floorplan_bad
@@ -598,6 +600,48 @@ pending_guard_bad: $(R2_RTL)/design.json
 	grep -q "^test=sign: FAIL" $(PENDING_BAD)/run.log
 	grep -q "^BENCH PASS" $(PENDING_BAD)/tree/test=sign.log
 	grep -q "^TREE qujing_slh_tb.dut.u_sign.u_tree.u_monitor: 16 leaves, 0 in a climb, 16 pending loads" $(PENDING_BAD)/run.log
+
+# FAULTS PUT BACK
+# Each of release 1.4.1's mended faults goes back onto a copy of the RTL, and
+# the test written for it must fail there with the line given. The bench
+# faults use the release's patched copy, as sign-off does.
+FAULT_COPIES := $(BUILD)/faults
+
+# $(call bench_fault,NAME,RUN,FAILURE)
+define bench_fault
+	rm -rf $(FAULT_COPIES)/$(1) && mkdir -p $(FAULT_COPIES)/$(1)
+	cp -r $(CAPTURE_RTL)/rtl $(FAULT_COPIES)/$(1)/rtl
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FAULT_COPIES)/$(1) < tests/cases/faults/$(1).patch
+	python3 -c "import json; d = json.load(open('$(CAPTURE_RTL)/design.json')); \
+	  d['files'] = [f.replace('$(CAPTURE_RTL)/', '$(FAULT_COPIES)/$(1)/', 1) for f in d['files']]; \
+	  json.dump(d, open('$(FAULT_COPIES)/$(1)/design.json', 'w'), indent=2)"
+	! $(MAKE) -C tests/unit/tree bench DESIGN=$(FAULT_COPIES)/$(1)/design.json \
+	  BUILD=$(abspath $(FAULT_COPIES))/$(1)/tree BENCH_RUNS=$(2) > $(FAULT_COPIES)/$(1)/run.log 2>&1
+	grep "^$(2):" $(FAULT_COPIES)/$(1)/run.log
+	grep -m1 "^ERROR at" $(FAULT_COPIES)/$(1)/tree/$(2).log
+	grep -q "^$(2): FAIL" $(FAULT_COPIES)/$(1)/run.log
+	grep -q "$(3)" $(FAULT_COPIES)/$(1)/tree/$(2).log
+endef
+
+short_segment_bad: $(CAPTURE_RTL)/design.json
+	$(call bench_fault,short_segment_node_end,test=short_nodes,^ERROR at .*command 2 VERIFY_LAYER set 1: ERROR is 0)
+
+reset_write_bad: $(CAPTURE_RTL)/design.json
+	$(call bench_fault,command_write_at_core_reset,test=reset_write,^ERROR at .*taken 0 core cycles from the first control edge of a core reset that starts at a control edge: no interrupt)
+
+# The arbiter bench reads rtl/ as the other unit benches do.
+arbiter_issue_bad:
+	rm -rf $(FAULT_COPIES)/arbiter_issue_multi_grant && mkdir -p $(FAULT_COPIES)/arbiter_issue_multi_grant
+	cp -r rtl $(FAULT_COPIES)/arbiter_issue_multi_grant/rtl
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FAULT_COPIES)/arbiter_issue_multi_grant \
+	  < tests/cases/faults/arbiter_issue_multi_grant.patch
+	! ARBITER_RTL=$(abspath $(FAULT_COPIES))/arbiter_issue_multi_grant/rtl \
+	  ARBITER_BUILD=$(abspath $(FAULT_COPIES))/arbiter_issue_multi_grant/build \
+	  tests/unit/arbiter/run.sh > $(FAULT_COPIES)/arbiter_issue_multi_grant/run.log 2>&1
+	grep -m1 "^FAIL" $(FAULT_COPIES)/arbiter_issue_multi_grant/run.log
+	grep "^arbiter:" $(FAULT_COPIES)/arbiter_issue_multi_grant/run.log
+	grep -q "^FAIL cycle 0: JOB_F at level 1 beside JOB_T at level 0: the issue bus carries JOB_T" \
+	  $(FAULT_COPIES)/arbiter_issue_multi_grant/run.log
 
 # The tree engine check's own runs, a KEYGEN_LAYER at every set among them,
 # on the RTL of the product that CHECK_DESIGN describes (r2_tree_check for the

@@ -78,7 +78,9 @@
       "+test=resets +seed=7",
       "+test=clocks +seed=11",
       "+test=scan +seed=5",
-      "+test=sign256"
+      "+test=sign256",
+      "+test=reset_write",
+      "+test=short_nodes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1807,6 +1807,7 @@ module qujing_slh_tb;
     logic [31:0] status;
     bit aborted;
     longint start;
+    longint taken_edge;
     string what;
     what = $sformatf("%s reset at offset %0d of a command transfer", reset_kind(core, ctrl), offset);
     load_case("keygen_128f");
@@ -1828,23 +1829,22 @@ module qujing_slh_tb;
       first_read_after_reset(what);
       reg_write(ADDR_IRQ_ENABLE, 32'd3);
     end
-    // A command is taken when its write response is sent, which is the
-    // master edge before the one that first saw BVALID. One taken up to the
-    // first control clock edge that sees the reset ends with CORE_RESET, and
-    // one taken after the reset finds the key gone.
+    // A write taken up to the first control clock edge that sees the reset
+    // starts a command that ends with CORE_RESET, even where its response is
+    // sent inside the reset. One taken after the reset finds the key gone.
     if (core && !ctrl) begin
+      taken_edge = (axi_aw_edge > axi_w_edge) ? axi_aw_edge : axi_w_edge;
       if ((axi_aw_edge > core_reset_control_edge && axi_aw_edge <= core_reset_last_edge) ||
           (axi_w_edge > core_reset_control_edge && axi_w_edge <= core_reset_last_edge)) begin
         fail($sformatf("%s: the write was accepted while the core was in reset", what));
       end
-      $display("%s: write response sent %0d core cycles after the reset took hold", what,
-               axi_b_seen_edge - 2 - core_reset_first_edge);
-      if (axi_b_seen_edge - 2 <= core_reset_control_edge) begin
+      $display("%s: write taken %0d and response sent %0d core cycles after the reset took hold", what,
+               taken_edge - core_reset_first_edge, axi_b_seen_edge - 2 - core_reset_first_edge);
+      if (taken_edge <= core_reset_control_edge) begin
         complete_command(what, ERROR_CORE_RESET, 1'b0, 1'b0);
-      end else if (axi_b_seen_edge - 2 > core_reset_last_edge) begin
+      end else if (taken_edge > core_reset_last_edge) begin
         complete_command(what, ERROR_NO_KEY, 1'b0, 1'b0);
       end else begin
-        fail($sformatf("%s: the write response was sent while the core was in reset", what));
         wait_edges(40);
         reg_read(ADDR_IRQ_STATUS, status);
         reg_write(ADDR_IRQ_STATUS, status);
@@ -1920,6 +1920,116 @@ module qujing_slh_tb;
     scan_noise = 1'b0;
 
     run_case("verify_empty_128f");
+  endtask
+
+  // COMMAND WRITE AT A CORE RESET
+  // A VERIFY_LAYER written to an idle block, with AW and W offered together
+  // at master edges from before the core reset to inside it, and the reset
+  // falling in either phase of the control clock. A write taken up to the
+  // first control clock edge that sees the reset must end with CORE_RESET
+  // and leave no command running. A later write is held off until the reset
+  // has ended and starts the command on the fresh core, where it waits for
+  // input until a second core reset ends it.
+  localparam logic [6:0] RESET_WRITE_COMMAND = {3'd1, OP_VERIFY_LAYER};
+  localparam int         RESET_WRITE_FIRST = -8;    // offer, core cycles after the port falls
+  localparam int         RESET_WRITE_LAST = 8;
+  localparam int         RESET_WRITE_LEAD = 12;     // core cycles from a master edge to the fall
+  localparam longint     RESET_WRITE_TIMEOUT = 2000;
+
+  string reset_start_name [2] = '{"that starts at a control edge", "that starts between control edges"};
+  int    reset_write_at_edge [2] = '{0, 0};    // writes taken at the first control edge that sees the reset
+
+  task automatic write_at_core_reset(input int phase, input int offset);
+    logic [1:0] response;
+    logic [31:0] status;
+    bit aborted;
+    longint fall_edge;
+    longint taken_edge;
+    longint step_from_edge;
+    int start_kind;
+    string what;
+
+    master_edge();
+    fall_edge = edge_count + RESET_WRITE_LEAD + phase;
+    fork
+      begin
+        wait_edges(RESET_WRITE_LEAD + phase);
+        skew();
+        rst_core_n = 1'b0;
+        begin_core_reset();
+        wait_edges(MINIMUM_RESET);
+        skew();
+        rst_core_n = 1'b1;
+      end
+      begin
+        axi_write_at(ADDR_COMMAND, {25'd0, RESET_WRITE_COMMAND}, 4'hF, fall_edge + offset, response, aborted);
+        command_accept_edge = axi_b_edge;
+      end
+    join
+    wait_edges(8);
+
+    taken_edge = (axi_aw_edge > axi_w_edge) ? axi_aw_edge : axi_w_edge;
+    step_from_edge = taken_edge - core_reset_control_edge;
+    start_kind = (core_reset_control_edge == core_reset_first_edge) ? 0 : 1;
+    what = $sformatf("COMMAND write taken %0d core cycles from the first control edge of a core reset %s",
+                     step_from_edge, reset_start_name[start_kind]);
+    $display("%s: reset on core edges %0d to %0d, AW at %0d, W at %0d, response seen at %0d", what,
+             core_reset_first_edge, core_reset_last_edge, axi_aw_edge, axi_w_edge, axi_b_seen_edge);
+    if (aborted || response != 2'b00) fail($sformatf("%s: the write was answered %b", what, response));
+    if ((axi_aw_edge > core_reset_control_edge && axi_aw_edge <= core_reset_last_edge) ||
+        (axi_w_edge > core_reset_control_edge && axi_w_edge <= core_reset_last_edge)) begin
+      fail($sformatf("%s: the write was accepted while the core was in reset", what));
+    end
+
+    if (taken_edge <= core_reset_control_edge) begin
+      if (taken_edge == core_reset_control_edge) begin
+        reset_write_at_edge[start_kind]++;
+      end
+      complete_command(what, ERROR_CORE_RESET, 1'b0, 1'b0);
+      wait_edges(40);
+      read_status(status);
+      if (status[STATUS_BUSY] !== 1'b0 || irq !== 1'b0) begin
+        fail($sformatf("%s: STATUS is %h and irq %b after the reset, expected no command running", what, status,
+                       irq));
+      end
+    end else begin
+      wait_edges(200);
+      read_status(status);
+      if (status[STATUS_BUSY] !== 1'b1 || irq !== 1'b0) begin
+        fail($sformatf("%s: STATUS is %h and irq %b, expected VERIFY_LAYER waiting for its input", what, status,
+                       irq));
+      end
+      reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+      complete_command({what, ", ended by a second core reset"}, ERROR_CORE_RESET, 1'b0, 1'b0);
+    end
+  endtask
+
+  task automatic test_reset_write();
+    command_timeout = RESET_WRITE_TIMEOUT;
+    for (int phase = 0; phase <= 1; phase++) begin
+      for (int offset = RESET_WRITE_FIRST; offset <= RESET_WRITE_LAST; offset += 2) begin
+        write_at_core_reset(phase, offset);
+      end
+    end
+    for (int kind = 0; kind <= 1; kind++) begin
+      if (reset_write_at_edge[kind] == 0) begin
+        fail($sformatf("no write was taken at the first control edge of a core reset %s", reset_start_name[kind]));
+      end
+    end
+    command_timeout = 600000;
+    run_case("verify_empty_128f");
+  endtask
+
+  // SHORT SEGMENTS ON A NODE BOUNDARY
+  // Each short segment is followed at once by a segment of the next command,
+  // except the last. A command that reads on past a tlast, or waits for
+  // nodes that never come, runs into the shortened timeout.
+  localparam longint SHORT_NODES_TIMEOUT = 20000;
+
+  task automatic test_short_nodes();
+    command_timeout = SHORT_NODES_TIMEOUT;
+    run_case("short_nodes_128f");
+    command_timeout = 600000;
   endtask
 
   // CLOCKS RUN (DR-4, DR-5)
@@ -2113,12 +2223,15 @@ module qujing_slh_tb;
       "clocks": run_budget = 150000;
       "scan": run_budget = 150000;
       "sign256": run_budget = 500000;
+      "reset_write": run_budget = 100000;
+      "short_nodes": run_budget = 150000;
       default: begin
         $display("unknown run %s", test_name);
         error_count++;
         finish_run();
       end
     endcase
+    void'($value$plusargs("budget=%d", run_budget));
     $display("run %s, seed %0d, core clock %0d ps", test_name, seed, period_ps);
 
     fork
@@ -2143,7 +2256,9 @@ module qujing_slh_tb;
   bit run_finished = 1'b0;
 
   // One case by name (+case=NAME), for checks run by hand outside the list
-  // of runs. A KEYGEN_LAYER at 192s takes about 9.6 million cycles.
+  // of runs. A KEYGEN_LAYER at 192s takes about 9.6 million cycles. Any run
+  // takes +budget=N for its watchdog, in core cycles, which also bounds a
+  // case's wait for each interrupt.
   initial begin
     string name;
     wait (run_started);
@@ -2229,6 +2344,22 @@ module qujing_slh_tb;
     wait (run_started);
     if (test_name == "sign256") begin
       test_sign256();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_write") begin
+      test_reset_write();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "short_nodes") begin
+      test_short_nodes();
       run_finished = 1'b1;
     end
   end
