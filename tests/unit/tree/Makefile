@@ -5,9 +5,11 @@ describe = $(shell cd $(ROOT) && python3 -c "import json; d = json.load(open('$(
 SOURCES := $(call describe,' '.join(d['files'] + d['bench']['files']))
 PERIOD := $(call describe,d['clocks'][0]['period_ns'])
 
-# The bench runs that build a tree, then a KEYGEN_LAYER at each set that no run takes
+# The bench runs that build a tree, then a KEYGEN_LAYER at each set that no run
+# takes, and a SIGN_LAYER at 128s
 RUNS ?= test=workload test=sign test=sign256 test=case,case=keygen_256f \
-  test=case,case=keygen_128s test=case,case=keygen_192f test=case,case=keygen_192s test=case,case=keygen_256s
+  test=case,case=keygen_128s test=case,case=keygen_192f test=case,case=keygen_192s test=case,case=keygen_256s \
+  test=case,case=sign_128s
 
 # Every run of the design's own bench, named as sign-off names them
 BENCH_RUNS ?= $(call describe,' '.join(','.join(word.lstrip('+') for word in entry.split()) for entry in d['bench']['plusargs']))
