@@ -324,10 +324,11 @@ module tb_arbiter;
     issue_next = 1'b0;
   endtask
 
+  job_kind_t multi_kinds [2] = '{JOB_T, JOB_HMSG};
+  job_kind_t single_kinds [2] = '{JOB_F, JOB_H};
+
   initial begin
     int serial;
-    job_kind_t multi_kinds [2] = '{JOB_T, JOB_HMSG};
-    job_kind_t single_kinds [2] = '{JOB_F, JOB_H};
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
