@@ -645,10 +645,11 @@ arbiter_issue_bad:
 
 # The tree engine check's own runs, a KEYGEN_LAYER at every set among them,
 # on the RTL of the product that CHECK_DESIGN describes (r2_tree_check for the
-# derivative). A failure stays open where tb/pending lists it.
+# derivative, whose pending register is in use). A failure stays open where
+# tb/pending lists it.
 tree_check: FORCE
 	$(call own_check,tree_engine,$(MAKE) --no-print-directory -C tests/unit/tree run DESIGN=$(CHECK_DESIGN) \
-	  BUILD=$(abspath $(BUILD))/tree_check)
+	  BUILD=$(abspath $(BUILD))/tree_check $(if $(filter r2,$(GRADE)),PENDING_USED=1))
 
 # MODEL AND CASES
 cases:

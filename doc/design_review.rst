@@ -292,9 +292,9 @@ The plan's section on the derivative (The two-unit derivative) was reviewed from
      - The plan gives the split: the ring gains 8,732 cells, and synthesis moves 400 more across the flat netlist (the arbiter 132, the node buffer wrappers 301, the masked core and the controllers fewer). Only the ring and the register file's R field change in the RTL.
      - Per-unit counts of release 1.2's and the derivative's synthesis (cells_by_unit.txt), runs/r14_derivative.rst.
    * - DR2-7
-     - A chain step wins a single-block grant in the cycle where a T compression at a lower pool level wins the block register. The T grant waits a cycle (``multi_grant_final``), but the issue multiplexer in rtl/slh_arbiter.sv still reads the raw ``multi_grant``, so the ring starts the chain step with the T job's tag and addresses. The step's result never comes back and its pool entry waits for ever.
+     - A chain step wins a single-block grant in the cycle where a T compression at a lower pool level wins the block register. The T grant waits a cycle (``multi_grant_final``), but the issue multiplexer in rtl/slh_arbiter.sv read the raw ``multi_grant``, so the ring started the chain step with the T job's tag and addresses. The step's result never came back and its pool entry waited for ever.
      - high
-     - Open. The RTL stays as released in 1.4.1. A scratch copy whose multiplexer reads ``multi_grant[l] && (single_grant == '0)`` ends the hanging layer with the right root. The coincidence was seen once, at two units. No run at one unit showed it, but that is measured, not proven.
-     - The tree engine check's KEYGEN_LAYER at SHAKE-128s on the two-unit copy (``make r2_tree_check``), which hangs after 40 of 512 leaves and stands in tb/pending (runs/mutants.rst, M11). The sign-off bench runs no layer at 128s.
+     - Mended in release 1.5: the multiplexer puts a multi-block job on the job bus only in a cycle without a single grant, as the grant itself does. The cause does not depend on the number of round units.
+     - The arbiter unit bench (tests/unit/arbiter, in ``make unit`` and CI) makes a single and a multi-block grant due in one cycle at every pair of levels and checks the job on the bus, and it fails on a copy with the fault put back (``make arbiter_issue_bad``). The tree engine check's KEYGEN_LAYER and SIGN_LAYER at SHAKE-128s on the two-unit copy end with the model's root and signature (``make r2_tree_check``).
 
 The reviewer recomputed and found these to hold: the outline (581 rows, 45.97% start, die 322.38 x 161.19 um and 51,964.4 um2), the region widths (213.80 = 20.0 + 114.0 + 79.8 um), the WOTS+ estimate (about 6,490 cycles against the bench's 6,554 and the bound of 7,920), the PRF supply (4,200 cycles under the chain time), the node read to written digest in 27 to 28 cycles, and the hold register's loads within the 64-load limit.

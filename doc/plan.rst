@@ -267,7 +267,7 @@ A leaf that reaches the tree engine while it is still climbing waits in the engi
 
 A pending leaf would also be even, and the engine reads its index only through bit 0. The pending register is therefore unused. The tree engine check (``make unit``, tests/unit/tree) binds a monitor into every tree engine and fails a run when a leaf lands during a climb. It runs the bench's tree runs and a KEYGEN_LAYER at every other set and prints the smallest margin per engine. A scratch copy whose PRF gate was held one leaf late fired it.
 
-At two round units the even leaves' margin halves (12,849 cycles at 128f), and still no bench run loads the register (``make pending_guard`` runs every bench run on both copies with the monitor). The check's KEYGEN_LAYER at SHAKE-128s hangs on the two-unit copy after 40 of 512 leaves, through the arbiter fault DR2-7 in doc/design_review.rst. A scratch copy with that fault mended loads the pending register at leaves 64, 128, 256 and 384, after the long climbs, so at two units the register is used at the 's' sets. Mutants 13 and 105 still end that layer with the right root (runs/mutants.rst, M11).
+At two round units the even leaves' margin halves (12,849 cycles at 128f), and still no bench run loads the register (``make pending_guard`` runs every bench run on both copies with the monitor). At the 's' sets the register is used: in the check's KEYGEN_LAYER and SIGN_LAYER at SHAKE-128s on the two-unit copy, leaves 64, 128, 256 and 384 land during the long climbs before them and wait in the pending register, and both layers end with the model's root and signature. The derivative's check therefore counts leaves in a climb and pending loads and judges the results (``make r2_tree_check``). Mutants 13 and 105 still end the KEYGEN_LAYER with the right root (runs/mutants.rst, M11).
 
 Clocking
 --------
