@@ -87,7 +87,7 @@ $(eval $(call layout_stage,route,$(BUILD)/eco/eco.def,$(BUILD)/eco/eco.odb))
 # HOLD ECO ON THE ROUTED DESIGN
 # One pass after another, each on the result of the one before.
 $(BUILD)/route_eco/inputs.sha256: $(BUILD)/route/route.def FORCE
-	@$(call stamp,$(BUILD)/route/route.def flow/route_eco.tcl $(FLOW_COMMON))
+	@$(call stamp,$(BUILD)/route/route.def flow/route_eco.tcl flow/clock_transition.tcl $(FLOW_COMMON))
 
 $(BUILD)/route_eco/route_eco.def: $(BUILD)/route_eco/inputs.sha256
 	input=$(BUILD)/route/route.odb; \
@@ -126,8 +126,8 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds.py
 gds: $(BUILD)/final/$(TOP).gds
 
 # RELEASE 1.2: SCAN CAPTURE ECO
-# Release 1.1.1 above stays frozen, and make still rebuilds its database in
-# build/final. The change is a patch on a copy of the RTL and a script on
+# The stages above lay out rtl/ without the patch, the base layout, in
+# build/final. Release 1.2 is a patch on a copy of the RTL and a script on
 # that routed database, with a sign-off configuration of its own.
 CAPTURE_PATCH := eco/scan_capture.patch
 CAPTURE_RTL := $(BUILD)/capture_rtl
@@ -363,7 +363,7 @@ check_setup_correlation_bad:
 # Every part runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews both grades' rows of runs/signoff.csv. The
 # hand-off views are built first, because sign-off compares abstract/ with
-# them. signoff_base runs release 1.1.1's own configuration.
+# them. signoff_base runs the base layout's own configuration, release 1.1.1's.
 SIGNOFF_FLAGS ?=
 GRADE_CHECKS := own_checks scan_flush scan_flush_final scan_capture scan_capture_stitched scan_capture_bad \
   scan_capture_wipe_bad check_abstract check_grade_pins check_grade_pins_bad check_floorplan hold_buffers
@@ -540,7 +540,7 @@ $(addprefix ci_part_,$(CI_PARTS)): ci_part_%:
 	exit $$status
 
 # The grade's and the derivative's early runs read their stitched design as a
-# DEF. Release 1.2's stitched design is release 1.1.1's, which its own
+# DEF. Release 1.2's stitched design is the base layout's, which its own
 # configuration judges.
 EARLY_JOBS ?=
 EARLY_FLAGS = $(if $(EARLY_JOBS),-j $(EARLY_JOBS))

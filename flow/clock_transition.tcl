@@ -1,5 +1,6 @@
 # Every load in the clock tree that sees a slower transition than
-# CLOCK_SLEW_TARGET at the slow corner is mended a step at a time: a load more
+# CLOCK_SLEW_TARGET, or the target given, at the slow corner is mended a step
+# at a time: a load more
 # than CLOCK_REPEATER_DISTANCE from its driver gets a repeater half way along
 # the wire, and a nearer one a stronger driver. PARASITICS names the wire
 # estimate that the stage uses.
@@ -44,10 +45,12 @@ proc slow_clock_loads {target} {
   return $slow_loads
 }
 
-proc mend_clock_transition {parasitics} {
+proc mend_clock_transition {parasitics {target ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set target [string trim $::env(CLOCK_SLEW_TARGET)]
+  if {$target eq ""} {
+    set target [string trim $::env(CLOCK_SLEW_TARGET)]
+  }
   set reach [expr {$::env(CLOCK_REPEATER_DISTANCE) * $dbu}]
   set ladders {
     {BUFx2 BUFx3 BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}

@@ -17,3 +17,13 @@ if {[info exists ::env(HOLD_DELAY_CELLS)] && [string trim $::env(HOLD_DELAY_CELL
     unset_dont_use [get_lib_cells [list */${cell}_ASAP7_75t_L */${cell}_ASAP7_75t_SL]]
   }
 }
+
+# REPAIR PRICE
+# A product may let the timing repair spend more area for a share of the
+# period, and close every end within reach, not only the worst.
+if {[info exists ::env(REPAIR_AREA_PER_PERIOD)] && $::env(REPAIR_AREA_PER_PERIOD) ne ""} {
+  set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
+}
+if {[info exists ::env(REPAIR_CLOSE_REACHABLE)] && $::env(REPAIR_CLOSE_REACHABLE)} {
+  set_opt_config -close_reachable 1
+}

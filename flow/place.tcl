@@ -17,7 +17,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     -net_name scan_out_gated_$chain
 }
 
-# A port is buffered when its net reaches one cell and that cell is a buffer.
+# A port is buffered when its net reaches one cell and that cell is a buffer
+# or a delay cell.
 set unbuffered {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -25,7 +26,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set iterms [$net getITerms]
   if {[llength $iterms] == 0} continue
   set master [[[lindex $iterms 0] getInst] getMaster]
-  if {[llength $iterms] > 1 || ![string match BUF* [$master getName]]} {
+  if {[llength $iterms] > 1 || !([string match BUF* [$master getName]] || [string match HB* [$master getName]])} {
     if {![string match TIE* [$master getName]]} {
       lappend unbuffered [$bterm getName]
     }
@@ -36,6 +37,19 @@ puts $report "ports without a buffer of their own: [llength $unbuffered]"
 foreach name $unbuffered { puts $report "  $name" }
 close $report
 puts "place: [llength $unbuffered] ports without a buffer of their own"
+
+# Repair could rebuild a port's buffer into the logic behind it, or pad the
+# port's own net for hold. With PORT_NETS_KEPT set, every buffered port's
+# net is kept as it is.
+if {$::env(PORT_NETS_KEPT)} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ne "clk_core" && [$bterm getName] ni $unbuffered
+        && [llength [$net getITerms]] > 0} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 
 # DESIGN REPAIR
 # Slew and load are repaired with scan_mode free: held by case analysis, its

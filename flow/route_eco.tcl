@@ -48,6 +48,44 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
+
+# CLOCK-PATH TRANSITION
+# Routed clock wires can detour around congestion. In the first pass, clock
+# loads over ROUTE_CLOCK_SLEW_TARGET on the extracted wires are mended as
+# after the tree.
+if {$pass eq [lindex $::env(ROUTE_ECO_PASSES) 0] && [info exists ::env(ROUTE_CLOCK_SLEW_TARGET)]
+    && $::env(ROUTE_CLOCK_SLEW_TARGET) ne ""} {
+  source flow/clock_transition.tcl
+  mend_clock_transition global_routing [string trim $::env(ROUTE_CLOCK_SLEW_TARGET)]
+}
+
+# PORT BUFFERS
+# Repair can rebuild an input port's buffer into the logic behind it. In the
+# first pass, an input whose net reaches a cell other than a buffer gets a
+# buffer at its pin again.
+if {$pass eq [lindex $::env(ROUTE_ECO_PASSES) 0]} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk_core"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $cell] && ![string match HB* $cell]} {
+        lappend loads $cell
+      }
+    }
+    if {[llength $loads] == 0} continue
+    set name [$bterm getName]
+    set buffer "port_buffer_[regsub -all {[^A-Za-z0-9]} $name _]"
+    set added [insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name $buffer -net_name ${buffer}_out]
+    set added [$block findInst [get_property $added full_name]]
+    set box [$bterm getBBox]
+    $added setLocation [$box xMin] [$box yMin]
+    $added setPlacementStatus PLACED
+    puts "route eco: $name reached [llength $loads] cells without a buffer, [$added getName] added"
+  }
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 detailed_placement
 

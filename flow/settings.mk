@@ -13,9 +13,13 @@ export CORE_MARGIN ?= 2.16
 export MACRO_HALO ?= 2.0
 export MACRO_CHANNEL ?= 10.0
 export TAP_DISTANCE ?= 25
+# Release 1.2's pins as its LEF keeps them; the pin placer's result follows
+# the netlist.
+export PIN_LEF ?= abstract/qujing_slh.lef
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.62
+export PORT_NETS_KEPT ?= 1       # no repair on the net between a port and its buffer
 export SCAN_CHAINS ?= 16
 export SIGNAL_LAYERS ?= M2-M7
 export CLOCK_LAYERS ?= M4-M7
@@ -37,7 +41,7 @@ export SRAM_GATES_AT_PIN ?=       # SRAMs whose clock gate stands beside the mac
 # arrives nearest the mean, picked when the constraints are read. Set to 1,
 # every stage after the tree reads them once its wires are estimated or
 # extracted, so the pick sees the latencies that the stage times with.
-export SDC_AFTER_PARASITICS ?= 0
+export SDC_AFTER_PARASITICS ?= 1
 
 # ROUTING
 export ROUTE_ADJUSTMENT ?= 0.25

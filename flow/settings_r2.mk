@@ -19,6 +19,15 @@ export PIN_SCALE := 1
 # At 0.62 the ring spread 14% of its cells past NB1's centre line.
 export PLACE_DENSITY := 0.70
 
+# Release 1.5's netlist placed the ring west of NB0 and the masked core east,
+# with 5,160 overflowing edges at global routing against 1,318.
+export WEST_START := u_masked
+export RING_START := u_ring
+
+# The derivative's ports are buffered by delay cells, and with their nets
+# kept the repair after routing ended 65 ps worse.
+export PORT_NETS_KEPT := 0
+
 # The timing-driven mode buffered 8,308 nets before the tree, which took
 # 2.5 mW on the workload and 2.8 points of utilization with the rest of the
 # layout's growth. Placement's own repair adds 4,974.
@@ -40,12 +49,6 @@ export CLOCK_REPEATER_DISTANCE := 30  # um
 # Hold into the SRAMs took 2,785 buffers of BUFx2 in the first derivative
 # layout. A delay cell gives several times the delay for its area.
 export HOLD_DELAY_CELLS := HB1xp67 HB2xp67 HB3xp67 HB4xp67
-
-# PORT REFERENCE
-# Read before the wires, the constraints picked a register 33 ps later than
-# the mean at SS, so the flow read the east port paths 12 ps worse than
-# sign-off on the same database (runs/r15_correlation.rst).
-export SDC_AFTER_PARASITICS := 1
 
 # ROUTING
 export ROUTE_ECO_PASSES := func shift func_fast

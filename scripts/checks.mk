@@ -177,7 +177,7 @@ scan_capture: $(CAPTURE_NETLIST) $(FLUSH_CHAINS)
 	@grep "^scan capture:" $(CHECK_DIR)/capture/capture.log
 
 # The same test on the stitched netlist, before the clock tree. Release 1.2's
-# stitched netlist is release 1.1.1's, so this serves a speed grade.
+# stitched netlist is the base layout's, so this serves a speed grade.
 scan_capture_stitched: $(BUILD)/scan_stitch/$(TOP).v $(FLUSH_CHAINS)
 	$(call scan_capture_inputs,$<,$(CHECK_DIR)/capture_stitched)
 	$(call check_netlist_simulation,$(CHECK_DIR)/capture_stitched/files.f,capture_tb,1) \
@@ -185,7 +185,7 @@ scan_capture_stitched: $(BUILD)/scan_stitch/$(TOP).v $(FLUSH_CHAINS)
 	  || { grep "^scan capture:" $(CHECK_DIR)/capture_stitched/capture.log | head -40; exit 1; }
 	@grep "^scan capture:" $(CHECK_DIR)/capture_stitched/capture.log
 
-# Release 1.1.1 gives every bank gate scan_mode on its test enable, so every
+# The base layout gives every bank gate scan_mode on its test enable, so every
 # bank loads in capture whatever its enable. The bench must fail there with
 # its report that every bank loaded.
 scan_capture_base: $(BUILD)/final/$(TOP).v $(FLUSH_CHAINS)

@@ -8,9 +8,10 @@ def = "build/capture_final/qujing_slh.def"
 gds = "build/capture_final/qujing_slh.gds"
 
 # FROZEN DESIGN
-# Release 1.1.1's routed database as make rebuilds it. The ECO moves only the
-# bank gates' test pins onto the scan enable network and routes those nets
-# again, so every cell stays where it was and only wiring changes.
+# The base layout's routed database (rtl/ without the patch) as make rebuilds
+# it. The ECO moves only the bank gates' test pins onto the scan enable
+# network and routes those nets again, so every cell stays where it was and
+# only wiring changes.
 [frozen]
 start = "build/final/qujing_slh.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
