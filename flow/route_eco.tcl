@@ -113,6 +113,24 @@ detailed_route -output_drc $out/drc_$pass.rpt -verbose 1
 check_antennas -report_file $out/antenna_$pass.txt
 check_placement -verbose
 
+# SETUP ON THE ROUTED DESIGN
+# Where ROUTED_SETUP_MARGIN is set, the first pass then repairs setup on the
+# extracted wires up to that margin, with hold held at ECO_HOLD_MARGIN,
+# routing and extracting again after each round and taking back a round
+# that ends worse.
+if {$pass eq [lindex $::env(ROUTE_ECO_PASSES) 0] && [info exists ::env(ROUTED_SETUP_MARGIN)]
+    && $::env(ROUTED_SETUP_MARGIN) ne ""} {
+  if {[info exists ::env(ROUTED_AREA_PER_PERIOD)] && $::env(ROUTED_AREA_PER_PERIOD) ne ""} {
+    set_opt_config -area_per_period $::env(ROUTED_AREA_PER_PERIOD)
+  }
+  set options {}
+  if {[info exists ::env(ROUTED_REPAIR_OPTIONS)]} {
+    set options $::env(ROUTED_REPAIR_OPTIONS)
+  }
+  repair_routed_timing -setup_margin [string trim $::env(ROUTED_SETUP_MARGIN)] -hold_margin $::env(ECO_HOLD_MARGIN) {*}$options \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+}
+
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner $corners {

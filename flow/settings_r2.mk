@@ -28,6 +28,11 @@ export RING_START := u_ring
 # kept the repair after routing ended 65 ps worse.
 export PORT_NETS_KEPT := 0
 
+# The mended netlist overflowed 5,000 edges at global routing against D6's
+# 1,300, mostly on ring nets, and the repair after routing stopped at a
+# price of 2.9% of area for 1% of the period, with 23,000 um2 free.
+export REPAIR_AREA_PER_PERIOD := 10
+
 # The timing-driven mode buffered 8,308 nets before the tree, which took
 # 2.5 mW on the workload and 2.8 points of utilization with the rest of the
 # layout's growth. Placement's own repair adds 4,974.
@@ -52,3 +57,11 @@ export HOLD_DELAY_CELLS := HB1xp67 HB2xp67 HB3xp67 HB4xp67
 
 # ROUTING
 export ROUTE_ECO_PASSES := func shift func_fast
+
+# Routed around the congestion, a leaf of the address unit's clock took
+# 123 ps against the 80 ps cap, and setup stood at +6.8 ps. The first pass
+# mends clock loads over 70 ps on the extracted wires, then repairs setup
+# towards 20 ps with hold held, and may move late registers' clocks.
+export ROUTE_CLOCK_SLEW_TARGET := 70  # ps
+export ROUTED_SETUP_MARGIN := 20      # ps
+export ROUTED_REPAIR_OPTIONS := -all_gains
