@@ -3,6 +3,7 @@ SYNTHESIS = gatesyn tools/synth.tcl
 
 # LAYOUT
 LAYOUT = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # PICTURES
 VIEWER = openroad -no_init -no_splash -threads 4 -exit
