@@ -26,7 +26,7 @@ CONSTRAINTS := $(foreach mode,func shift,constraints/$(mode).sdc constraints/clo
 ifneq ($(GRADE),)
 CONSTRAINTS += $(sort $(wildcard $(SDC_DIR)/*.sdc))
 endif
-FLOW_COMMON := flow/setup.tcl flow/parasitics.tcl flow/settings.mk $(CONSTRAINTS) $(GRADE_SETTINGS)
+FLOW_COMMON := flow/setup.tcl flow/parasitics.tcl flow/settings.mk $(CONSTRAINTS) $(GRADE_SETTINGS) $(LAYOUT_HOOKS)
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its inputs change, so a stage

@@ -20,10 +20,8 @@ if {[info exists ::env(HOLD_DELAY_CELLS)] && [string trim $::env(HOLD_DELAY_CELL
 
 # REPAIR PRICE
 # A product may let the timing repair spend more area for a share of the
-# period, and close every end within reach, not only the worst.
-if {[info exists ::env(REPAIR_AREA_PER_PERIOD)] && $::env(REPAIR_AREA_PER_PERIOD) ne ""} {
-  set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
-}
-if {[info exists ::env(REPAIR_CLOSE_REACHABLE)] && $::env(REPAIR_CLOSE_REACHABLE)} {
-  set_opt_config -close_reachable 1
+# period, which the layout tool takes through its hooks (tools/).
+if {[info exists ::env(REPAIR_AREA_PER_PERIOD)] && [string trim $::env(REPAIR_AREA_PER_PERIOD)] ne ""} {
+  source $::env(LAYOUT_HOOKS)
+  repair_price [string trim $::env(REPAIR_AREA_PER_PERIOD)]
 }

@@ -117,18 +117,13 @@ check_placement -verbose
 # Where ROUTED_SETUP_MARGIN is set, the first pass then repairs setup on the
 # extracted wires up to that margin, with hold held at ECO_HOLD_MARGIN,
 # routing and extracting again after each round and taking back a round
-# that ends worse.
+# that ends worse (tools/, the layout tool's hooks). ROUTED_ANY_GAIN lets
+# it route a round for any gain and move late registers' clocks.
 if {$pass eq [lindex $::env(ROUTE_ECO_PASSES) 0] && [info exists ::env(ROUTED_SETUP_MARGIN)]
     && $::env(ROUTED_SETUP_MARGIN) ne ""} {
-  if {[info exists ::env(ROUTED_AREA_PER_PERIOD)] && $::env(ROUTED_AREA_PER_PERIOD) ne ""} {
-    set_opt_config -area_per_period $::env(ROUTED_AREA_PER_PERIOD)
-  }
-  set options {}
-  if {[info exists ::env(ROUTED_REPAIR_OPTIONS)]} {
-    set options $::env(ROUTED_REPAIR_OPTIONS)
-  }
-  repair_routed_timing -setup_margin [string trim $::env(ROUTED_SETUP_MARGIN)] -hold_margin $::env(ECO_HOLD_MARGIN) {*}$options \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  source $::env(LAYOUT_HOOKS)
+  repair_routed_setup [string trim $::env(ROUTED_SETUP_MARGIN)] $::env(ECO_HOLD_MARGIN) \
+    [expr {[info exists ::env(ROUTED_ANY_GAIN)] && $::env(ROUTED_ANY_GAIN)}] $platform/rcx_patterns.rules
 }
 
 # REPORTS

@@ -64,4 +64,4 @@ export ROUTE_ECO_PASSES := func shift func_fast
 # towards 20 ps with hold held, and may move late registers' clocks.
 export ROUTE_CLOCK_SLEW_TARGET := 70  # ps
 export ROUTED_SETUP_MARGIN := 20      # ps
-export ROUTED_REPAIR_OPTIONS := -all_gains
+export ROUTED_ANY_GAIN := 1
