@@ -83,7 +83,7 @@ module qujing_slh
   logic [7:0]  cmd_layer;
   logic [63:0] cmd_tree;
   logic [8:0]  cmd_leaf;
-  logic [2:0]  cmd_index_write;
+  logic [3:0]  cmd_index_write;
   logic        core_busy;
   logic        core_done;
   logic        core_error;

@@ -14,7 +14,7 @@ module slh_command
   input  logic [7:0]  cmd_layer,
   input  logic [63:0] cmd_tree,
   input  logic [8:0]  cmd_leaf,
-  input  logic [2:0]  cmd_index_write,
+  input  logic [3:0]  cmd_index_write,
 
   // REPORT TO REGISTER FILE
   output logic        core_busy,
@@ -72,15 +72,17 @@ module slh_command
   end
 
   // ENGINE POSITION
-  // The register file announces each firmware write of LAYER, TREE or LEAF,
-  // which replaces the engine value; the FORS and layer commands also update
-  // it at their end.
+  // The register file announces each firmware write of LAYER, TREE_LO,
+  // TREE_HI or LEAF, which replaces that word of the engine value; the FORS
+  // and layer commands also update it at their end.
   logic        layer_clk;
-  logic        tree_clk;
+  logic        tree_lo_clk;
+  logic        tree_hi_clk;
   logic        leaf_clk;
   logic        position_load;
   logic        layer_load;
-  logic        tree_load;
+  logic        tree_lo_load;
+  logic        tree_hi_load;
   logic        leaf_load;
   logic [7:0]  layer_d;
   logic [63:0] tree_d;
@@ -91,8 +93,9 @@ module slh_command
 
   assign position_load = sign_position_valid || verify_position_valid;
   assign layer_load = !rst_n || position_load || cmd_index_write[0];
-  assign tree_load = !rst_n || position_load || cmd_index_write[1];
-  assign leaf_load = !rst_n || position_load || cmd_index_write[2];
+  assign tree_lo_load = !rst_n || position_load || cmd_index_write[1];
+  assign tree_hi_load = !rst_n || position_load || cmd_index_write[2];
+  assign leaf_load = !rst_n || position_load || cmd_index_write[3];
 
   always_comb begin
     if (!rst_n) begin
@@ -121,11 +124,18 @@ module slh_command
     .gated_clk   (layer_clk)
   );
 
-  slh_clock_gate u_tree_gate (
+  slh_clock_gate u_tree_lo_gate (
     .clk         (clk),
-    .enable      (tree_load),
+    .enable      (tree_lo_load),
     .test_enable (test_mode),
-    .gated_clk   (tree_clk)
+    .gated_clk   (tree_lo_clk)
+  );
+
+  slh_clock_gate u_tree_hi_gate (
+    .clk         (clk),
+    .enable      (tree_hi_load),
+    .test_enable (test_mode),
+    .gated_clk   (tree_hi_clk)
   );
 
   slh_clock_gate u_leaf_gate (
@@ -139,8 +149,12 @@ module slh_command
     layer_q <= layer_d;
   end
 
-  always_ff @(posedge tree_clk) begin
-    tree_q <= tree_d;
+  always_ff @(posedge tree_lo_clk) begin
+    tree_q[31:0] <= tree_d[31:0];
+  end
+
+  always_ff @(posedge tree_hi_clk) begin
+    tree_q[63:32] <= tree_d[63:32];
   end
 
   always_ff @(posedge leaf_clk) begin

@@ -36,7 +36,7 @@ module slh_regs
   output logic [7:0]  cmd_layer,
   output logic [63:0] cmd_tree,
   output logic [8:0]  cmd_leaf,
-  output logic [2:0]  cmd_index_write,    // leaf, tree, layer written
+  output logic [3:0]  cmd_index_write,    // leaf, TREE_HI, TREE_LO, layer written
 
   // EVENTS AND LEVELS FROM CORE
   input  logic        core_busy,
@@ -320,15 +320,18 @@ module slh_regs
 
   // Each write is announced for one control period, so the core takes a
   // value written again unchanged after a command has moved its own copy.
-  logic [2:0] index_write_q;
+  // TREE_LO and TREE_HI are announced apart, so the core replaces only the
+  // word written and keeps its own value of the other.
+  logic [3:0] index_write_q;
 
   always_ff @(posedge clk) begin
     if (!ctrl_rst_n_q) begin
-      index_write_q <= 3'b000;
+      index_write_q <= 4'b0000;
     end else begin
       index_write_q[0] <= write_full & (write_word == WORD_LAYER);
-      index_write_q[1] <= write_full & ((write_word == WORD_TREE_LO) | (write_word == WORD_TREE_HI));
-      index_write_q[2] <= write_full & (write_word == WORD_LEAF);
+      index_write_q[1] <= write_full & (write_word == WORD_TREE_LO);
+      index_write_q[2] <= write_full & (write_word == WORD_TREE_HI);
+      index_write_q[3] <= write_full & (write_word == WORD_LEAF);
     end
   end
 
