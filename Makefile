@@ -38,7 +38,7 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then
 .PHONY: cases model_test all synth floorplan pdn scan_swap global_place scan_stitch place picture \
   cts eco route route_eco fill final gds handoff abstract signoff \
   checks check_floorplan check_floorplan_bad equiv equiv_synth equiv_stitch ci unit unit_short unit_bad pending_guard pending_guard_bad tree_check clean FORCE \
-  short_segment_bad reset_write_bad arbiter_issue_bad \
+  short_segment_bad reset_write_bad tree_word_bad arbiter_issue_bad \
   capture_rtl capture_synth capture capture_final signoff_base grade_design r2_rtl check_grade_pins check_grade_pins_bad compare_pins_bad \
   signoff_1.2 signoff_1125 signoff_r2 check_pin_order check_pin_order_bad early early_base check_setup_correlation check_setup_correlation_bad
 FORCE:
@@ -497,7 +497,7 @@ ci_bench = nice signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,cov
 ci_r2_bench = nice signoff run signoff/$(TOP)_r2.toml --only design,bench -j 2 --out $(BUILD)/signoff/ci_r2
 ci_model = nice $(CI_MAKE) model_test
 ci_unit = nice $(CI_MAKE) unit_short unit_bad survivor22_proof survivor22_proof_bad pending_guard pending_guard_bad \
-  short_segment_bad reset_write_bad arbiter_issue_bad
+  short_segment_bad reset_write_bad tree_word_bad arbiter_issue_bad
 ci_main_flow = $(CI_MAKE) checks
 ci_main_early = $(CI_MAKE) early_base
 ci_main_netlist = nice $(CI_MAKE) equiv check_floorplan check_floorplan_bad
@@ -628,6 +628,9 @@ short_segment_bad: $(CAPTURE_RTL)/design.json
 
 reset_write_bad: $(CAPTURE_RTL)/design.json
 	$(call bench_fault,command_write_at_core_reset,test=reset_write,^ERROR at .*taken 0 core cycles from the first control edge of a core reset that starts at a control edge: no interrupt)
+
+tree_word_bad: $(CAPTURE_RTL)/design.json
+	$(call bench_fault,tree_word_write,test=tree_words,^ERROR at .*TREE_HI written alone after VERIFY_FORS: TREE_LO reads 82fe16a7)
 
 # The arbiter bench reads rtl/ as the other unit benches do.
 arbiter_issue_bad:

@@ -80,7 +80,8 @@
       "+test=scan +seed=5",
       "+test=sign256",
       "+test=reset_write",
-      "+test=short_nodes"
+      "+test=short_nodes",
+      "+test=tree_words"
     ]
   },
   "spec": "doc/interface.rst",

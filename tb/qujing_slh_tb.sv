@@ -2032,6 +2032,115 @@ module qujing_slh_tb;
     command_timeout = 600000;
   endtask
 
+  // TREE WORDS WRITTEN ALONE
+  // A write of TREE_LO or TREE_HI replaces that word, and the other keeps
+  // the value it reads, whether a command's end update, a core reset or a
+  // control reset put it there. The VERIFY_FORS and the layer 0 VERIFY_LAYER
+  // are those of verify_empty_128f, with TREE written before each.
+  localparam int TREE_SHIFT_128F = 3;    // h' at 128f
+
+  // Index of the last beat of input segment `count` of the loaded case
+  function automatic int segment_end(input int count);
+    int seen;
+    seen = 0;
+    for (int i = 1; i <= case_input_count; i++) begin
+      if (case_inputs[i][72]) begin
+        seen++;
+        if (seen == count) return i;
+      end
+    end
+    return case_input_count;
+  endfunction
+
+  task automatic read_tree(output logic [63:0] tree);
+    reg_read(ADDR_TREE_LO, tree[31:0]);
+    reg_read(ADDR_TREE_HI, tree[63:32]);
+  endtask
+
+  task automatic expect_tree(input logic [63:0] expected, input string what);
+    logic [63:0] tree;
+    read_tree(tree);
+    if (tree[31:0] !== expected[31:0]) begin
+      fail($sformatf("%s: TREE_LO reads %h, expected %h", what, tree[31:0], expected[31:0]));
+    end
+    if (tree[63:32] !== expected[63:32]) begin
+      fail($sformatf("%s: TREE_HI reads %h, expected %h", what, tree[63:32], expected[63:32]));
+    end
+  endtask
+
+  // A layer command below the top layer takes TREE as it reads and leaves
+  // TREE >> h' and LEAF = TREE mod 2^h'.
+  task automatic layer_from_tree(input int first_beat, input int last_beat, input string what);
+    logic [63:0] start;
+    logic [7:0] layer;
+    logic [31:0] value;
+    read_tree(start);
+    reg_read(ADDR_LAYER, value);
+    layer = value[7:0];
+    queue_inputs(first_beat, last_beat);
+    write_command(OP_VERIFY_LAYER, 3'd1);
+    complete_command(what, ERROR_NONE, 1'b0, 1'b0);
+    reg_expect(ADDR_LAYER, 32'hFF, {24'd0, layer + 8'd1}, what);
+    reg_expect(ADDR_LEAF, 32'h1FF, {23'd0, 9'(start[TREE_SHIFT_128F - 1:0])}, what);
+    expect_tree(start >> TREE_SHIFT_128F, what);
+    $display("%s: started at TREE %h", what, start);
+  endtask
+
+  task automatic test_tree_words();
+    logic [63:0] written;
+    logic [63:0] moved;
+    string what;
+
+    // After a command's end update
+    load_case("verify_empty_128f");
+    load_key_of_case();
+    written = 64'h5D0C_33E1_82FE_16A7;
+    reg_write(ADDR_TREE_LO, written[31:0]);
+    reg_write(ADDR_TREE_HI, written[63:32]);
+    queue_inputs(segment_end(1) + 1, segment_end(4));
+    issue_command(1);
+    finish_command(1);
+    read_tree(moved);
+    $display("VERIFY_FORS moved TREE from %h to %h", written, moved);
+    if (moved[31:0] === written[31:0]) begin
+      fail("VERIFY_FORS left TREE_LO as written before it");
+    end
+    what = "TREE_HI written alone after VERIFY_FORS";
+    reg_write(ADDR_TREE_HI, 32'h2E3A_1F90);
+    expect_tree({32'h2E3A_1F90, moved[31:0]}, what);
+    layer_from_tree(segment_end(4) + 1, segment_end(5), {"VERIFY_LAYER after ", what});
+
+    // After a core reset
+    reg_write(ADDR_TREE_HI, 32'h0705_463A);
+    reg_write(ADDR_TREE_LO, 32'hC94D_7E12);
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    wait_release(1'b1);
+    expect_tree(64'd0, "after a core reset");
+    reg_write(ADDR_TREE_LO, 32'h3538_BD01);
+    expect_tree({32'd0, 32'h3538_BD01}, "TREE_LO written alone after a core reset");
+    reset_pulse(1'b1, 1'b0, MINIMUM_RESET, -1);
+    wait_release(1'b1);
+    reg_write(ADDR_TREE_HI, 32'h6F81_0C5D);
+    expect_tree({32'h6F81_0C5D, 32'd0}, "TREE_HI written alone after a core reset");
+
+    // After a control reset
+    reg_write(ADDR_TREE_LO, 32'h6C50_6F39);
+    reg_write(ADDR_TREE_HI, 32'hE8DE_FB5B);
+    reset_pulse(1'b0, 1'b1, MINIMUM_RESET, -1);
+    first_read_after_reset("control reset with TREE written");
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+    expect_tree(64'hE8DE_FB5B_6C50_6F39, "after a control reset");
+    reg_write(ADDR_TREE_LO, 32'hA123_81D8);
+    expect_tree(64'hE8DE_FB5B_A123_81D8, "TREE_LO written alone after a control reset");
+    reset_pulse(1'b0, 1'b1, MINIMUM_RESET, -1);
+    first_read_after_reset("second control reset with TREE written");
+    reg_write(ADDR_IRQ_ENABLE, 32'd3);
+    what = "TREE_HI written alone after a control reset";
+    reg_write(ADDR_TREE_HI, 32'h4B1C_9E27);
+    expect_tree(64'h4B1C_9E27_A123_81D8, what);
+    layer_from_tree(segment_end(4) + 1, segment_end(5), {"VERIFY_LAYER after ", what});
+  endtask
+
   // CLOCKS RUN (DR-4, DR-5)
   task automatic phase_held_high();
     logic [31:0] value;
@@ -2225,6 +2334,7 @@ module qujing_slh_tb;
       "sign256": run_budget = 500000;
       "reset_write": run_budget = 100000;
       "short_nodes": run_budget = 150000;
+      "tree_words": run_budget = 60000;
       default: begin
         $display("unknown run %s", test_name);
         error_count++;
@@ -2360,6 +2470,14 @@ module qujing_slh_tb;
     wait (run_started);
     if (test_name == "short_nodes") begin
       test_short_nodes();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "tree_words") begin
+      test_tree_words();
       run_finished = 1'b1;
     end
   end
