@@ -39,7 +39,9 @@ set_design_rules -same_polarity
 
 set_dont_touch [get_cells -hierarchical {*u_scan_enable_buf *u_scan_in_gate *u_scan_out_gate}]
 
-read_sdc -read_dir /opt/signoff $::env(SDC_DIR)/func.sdc
+# The grade's and the derivative's constraints source the base files by
+# their path from the project root, so that folder is readable too.
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $::env(SDC_DIR)/func.sdc
 
 # SYNTHESIS
 synthesize -effort medium -stages $out/stages
