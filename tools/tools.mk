@@ -1,6 +1,10 @@
 # SYNTHESIS
 SYNTHESIS = gatesyn tools/synth.tcl
 
+# A constraint line that synthesis cannot run is only a warning there, and a
+# netlist built without its clock looks like any other, so the build stops.
+synthesis_log_check = ! grep -m5 "SDC-002" $(1)
+
 # LAYOUT
 LAYOUT = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
