@@ -54,6 +54,7 @@ $(BUILD)/synth/inputs.sha256: FORCE
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(@D)/stages
 	SYNTH_DIR=$(@D) SYNTH_FILES="$(RTL_FILES)" $(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	$(call synthesis_log_check,$(@D)/synth.log)
 	tail -5 $(@D)/cells_by_unit.txt
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -163,6 +164,7 @@ $(CAPTURE_SYNTH)/inputs.sha256: $(CAPTURE_RTL)/design.json FORCE
 $(CAPTURE_SYNTH)/$(TOP).v: $(CAPTURE_SYNTH)/inputs.sha256
 	rm -rf $(@D)/stages
 	SYNTH_DIR=$(@D) SYNTH_FILES="$(CAPTURE_FILES)" $(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	$(call synthesis_log_check,$(@D)/synth.log)
 	tail -1 $(@D)/cells_by_unit.txt
 
 capture_synth: $(CAPTURE_SYNTH)/$(TOP).v
