@@ -50,5 +50,11 @@ export ROUTE_HOLD_MARGIN ?= 12   # every end, on global routes
 export ECO_HOLD_MARGIN ?= 12     # ends that miss it on extracted routes
 export ROUTE_ECO_PASSES ?= func shift
 
+# Release 1.5's layout of release 1.2's product ended 0.7 ps over the path
+# from m_axis_tready to OUT1's enable, behind two pairs of hold buffers. The
+# routed design's first pass repairs setup towards 30 ps with hold held.
+export ROUTED_SETUP_MARGIN ?= 30  # ps
+export ROUTED_ANY_GAIN ?= 1
+
 # FILL
 export FILL_CELLS ?= $(foreach vt,L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

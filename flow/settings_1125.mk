@@ -17,3 +17,7 @@ export ROUTE_ECO_PASSES := func shift func_fast
 # logic, comes back in the routed design's first pass.
 export SDC_AFTER_PARASITICS := 0
 export PORT_NETS_KEPT := 0
+
+# The grade meets its setup goal without the routed setup repair.
+export ROUTED_SETUP_MARGIN :=
+export ROUTED_ANY_GAIN := 0
