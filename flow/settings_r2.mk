@@ -19,18 +19,12 @@ export PIN_SCALE := 1
 # At 0.62 the ring spread 14% of its cells past NB1's centre line.
 export PLACE_DENSITY := 0.70
 
-# Release 1.5's netlist placed the ring west of NB0 and the masked core east,
-# with 5,160 overflowing edges at global routing against 1,318.
-export WEST_START := u_masked
-export RING_START := u_ring
-
 # The derivative's ports are buffered by delay cells, and with their nets
 # kept the repair after routing ended 65 ps worse.
 export PORT_NETS_KEPT := 0
 
-# The mended netlist overflowed 5,000 edges at global routing against D6's
-# 1,300, mostly on ring nets, and the repair after routing stopped at a
-# price of 2.9% of area for 1% of the period, with 23,000 um2 free.
+# At the default price the repair after routing stopped at 2.9% of area for
+# 1% of the period, with 23,000 um2 free.
 export REPAIR_AREA_PER_PERIOD := 10
 
 # The timing-driven mode buffered 8,308 nets before the tree, which took
@@ -58,8 +52,8 @@ export HOLD_DELAY_CELLS := HB1xp67 HB2xp67 HB3xp67 HB4xp67
 # ROUTING
 export ROUTE_ECO_PASSES := func shift func_fast
 
-# Routed around the congestion, a leaf of the address unit's clock took
-# 123 ps against the 80 ps cap, and setup stood at +6.8 ps. The first pass
+# Routed around congestion, a leaf of the address unit's clock once took
+# 123 ps against the 80 ps cap. The first pass
 # mends clock loads over 70 ps on the extracted wires, then repairs setup
 # towards 20 ps with hold held, and may move late registers' clocks.
 export ROUTE_CLOCK_SLEW_TARGET := 70  # ps
