@@ -16,8 +16,10 @@ export PIN_LEF := abstract/qujing_slh.lef
 export PIN_SCALE := 1
 
 # PLACEMENT
-# At 0.62 the ring spread 14% of its cells past NB1's centre line.
-export PLACE_DENSITY := 0.70
+# The netlist synthesized against its clock spread 10.7% of the ring's cells
+# past NB1's centre line at 0.70. At 0.76 the ring keeps 95% of its cells
+# between the node buffers' centres and takes 1.2 mW less on the workload.
+export PLACE_DENSITY := 0.76
 
 # The derivative's ports are buffered by delay cells, and with their nets
 # kept the repair after routing ended 65 ps worse.
