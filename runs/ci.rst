@@ -1,5 +1,5 @@
-CI side by side (C1 to C8)
-==========================
+CI side by side (C1 to C11)
+===========================
 
 ``make ci`` used to run every part after the last, and its rehearsal at 19bda7d took 101 minutes beside a record run, 49 of them in the one sign-off run that held the mutant check. The specification asks for 20 minutes, and 45 on an idle machine of 15 cores and 47 GB is the ceiling. We measured each part alone, split the work into parts that share nothing but the copies of the RTL, and let them run side by side at pinned thread counts.
 
@@ -205,6 +205,8 @@ For release 1.4.1 the unit part also runs the pending register guard on both cop
   ci: 14 passed, 0 failed
 
 The unit part now ends last, 130 s after the mutant check. C8 ran on f42f148, the final code of release 1.4.1, the same way with the machine otherwise idle: 14 of 14 parts passed in 964 s, 16:05 of wall clock for ``.ci/run``, with 5.4 GB in its largest process. The unit part ended at 962 s, the derivative's early run at 909 s and the mutant check at 861 s.
+
+C9 ran on fc96f4c's tree (committed then as b3cab81), release 1.5 before its layout hooks moved to tools/, with the unit part grown by the three fault copies and the arbiter bench, from a clean clone with an empty HOME and the machine otherwise idle: 14 of 14 parts passed in 781 s, 13:03 of wall clock for ``.ci/run``. The unit part ended last at 781 s, the mutant check at 706 s (the same draw and survivors as before) and the derivative's early run at 585 s. C10 ran on 7e8360d, the code of the three mends with the layout hooks in tools/, the same way: 14 of 14 parts passed in 649 s, the unit part last and the mutant check at 620 s. C11 ran on 0a5ce45, release 1.5's final code with the fourth mend, ``tree_word_bad`` in the unit part and the synthesis log check in every product's flow: from a clean clone with an empty HOME, beside R17's hand-off build for its first 11 minutes, 14 of 14 parts passed in 908 s, 15:09 of wall clock for ``.ci/run``. The unit part ended last at 908 s, the mutant check at 683 s (the same draw and survivors) and the derivative's early run at 543 s.
 
 What bounds CI
 --------------
