@@ -300,7 +300,7 @@ Everything else is the same in both grades:
 
 The chip must therefore take the LEF, the timing models and the SDC of the grade that it uses, and constrain the AXI4-Lite paths to two periods of that grade's core clock.
 
-The grade's worst setup path, +19.5 ps at SS, runs from ``m_axis_tready`` through three hold buffers into the output queue and OUT1's enable. The port's 420 ps budget, a macro clocked early and the macro's 50 ps hold meet on this one path, so that pin fails first if the chip takes more than its budget.
+The grade's worst setup path, +20.8 ps at SS, runs from ``u_sign.node_to_sign`` to the WOTS+ checksum register. Its worst port path runs from ``m_axis_tready`` into OUT0's enable (+139.2 ps at TT), where the port's 420 ps budget, a macro clocked early and the macro's 50 ps hold meet, so that pin fails first if the chip takes more than its budget.
 
 Two-unit derivative
 -------------------
@@ -348,87 +348,87 @@ Every product's cell is named ``qujing_slh``, as its netlist's top module is, so
 Figures
 -------
 
-The 1.0625 GHz figures are from sign-off run R12, the record run of release 1.2 at b23610a (the ECO on release 1.1.1's layout, die 318.06 x 159.03 um; runs/r12_eco.rst). The 1.125 GHz figures are from R13a, the grade's first whole run (runs/r13_grade.rst), and the derivative's from R15, the integrated run of release 1.4.1 on its layout D6 (runs/r15_correlation.rst, runs/release.rst). R15 repeated release 1.2's and the grade's figures exactly. A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power. DRC is clean in every product, and LVS is clean with the SRAMs as black boxes.
+Every figure is from sign-off run R17, the integrated run of release 1.5, which rebuilt each product from the mended RTL in a clean checkout and signed it off (runs/release.rst, runs/r17_layouts.rst). A figure is marked as an estimate where it rests on the SRAMs' typical-only timing views or on their estimated power. DRC is clean in every product, and LVS is clean with the SRAMs as black boxes.
 
-Hold at FF has 10.6 ps of margin at 1.0625 GHz, 11.0 ps at 1.125 GHz and 10.1 ps in the derivative. A chip's flat timing can read hold inside a block a few picoseconds worse than the block alone.
+Hold at FF has 13.9 ps of margin at 1.0625 GHz, 11.4 ps at 1.125 GHz and 14.1 ps in the derivative. A chip's flat timing can read hold inside a block a few picoseconds worse than the block alone.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - 1.0625 GHz (R12)
-     - 1.125 GHz (R13a)
-     - two-unit derivative (R15)
+     - 1.0625 GHz
+     - 1.125 GHz
+     - two-unit derivative
      - basis
    * - setup slack, functional, SS
-     - +34.9 ps (``u_sign.node_to_sign`` to ``u_sign.u_wots.checksum_q``)
-     - +19.5 ps (``m_axis_tready`` to the output queue's write address)
-     - +32.7 ps (``u_sign.node_to_sign`` to ``u_sign.u_wots.checksum_q``)
+     - +42.0 ps (``m_axis_tready`` to ``u_stream_out.u_out0.u_macro/addr_in[6]``)
+     - +20.8 ps (``u_sign.node_to_sign[45]$_DFF_P_/QN`` to ``u_sign.u_wots.checksum_q[9]$_DFF_P_/D``)
+     - +37.5 ps (``m_axis_tready`` to ``u_stream_out.u_out0.u_macro/addr_in[2]``)
      - measured
    * - setup slack, functional, TT and FF
-     - +170.6 ps and +227.9 ps (``rst_ctrl_n`` into its synchronizer)
-     - +123.9 ps (``m_axis_tready`` into OUT1's enable) and +176.4 ps (``rst_core_n`` into its synchronizer)
-     - +155.5 ps and +221.0 ps (``m_axis_tready`` into OUT1's enable)
+     - +155.1 ps (``m_axis_tready`` to ``u_stream_out.u_out0.u_macro/addr_in[6]``) and +217.2 ps (``m_axis_tready`` to ``u_stream_out.u_out0.u_macro/addr_in[6]``)
+     - +139.2 ps (``m_axis_tready`` to ``u_stream_out.u_out0.u_macro/ce_in``) and +193.8 ps (``rst_ctrl_n`` to ``u_clocks.u_ctrl_reset_sync.stage1_q$_SDFF_PP0_/D``)
+     - +152.8 ps (``m_axis_tready`` to ``u_stream_out.u_out0.u_macro/addr_in[1]``) and +214.2 ps (``m_axis_tready`` to ``u_stream_out.u_out0.u_macro/addr_in[1]``)
      - measured
    * - hold slack, functional and shift
-     - +27.2 ps at SS (a scan link in ``u_verify``), +10.6 ps at FF (``u_arbiter.load_data_q`` into NB1's write data)
-     - +22.5 ps at SS (``u_masked.out_tag_q`` to ``u_arbiter.masked_buffer_q``), +11.0 ps at FF (``u_sign.u_wots.alloc_chain_q`` to a chain register)
-     - +23.3 ps at SS (``u_sign.u_wots.prf_leaf_q`` to a scan link in ``u_keygen``), +10.1 ps at FF (``u_arbiter.load_data_q`` into NB1's write data)
+     - +30.1 ps at SS (``scan_in[2]`` to ``u_masked.u_prng.upper_q[272]$_DFF_P_/SI``), +13.9 ps at FF (``u_masked.slot1_q[3][12]$_DFF_P_/QN`` to ``u_masked.slot1_q[0][334]$_DFF_P_/SI``)
+     - +23.6 ps at SS (``u_clocks.u_core_reset_sync.stage2_q$_DFF_P_/QN`` to ``u_arbiter.push_slice_q[6]$_DFF_P_/SI``), +11.4 ps at FF (``u_masked.out_data_q[136]$_DFF_P_/QN`` to ``u_nb0.u_macro/wd_in[136]``)
+     - +30.0 ps at SS (``u_clocks.exit_hold_noscan_q[5]$_DFF_P_/QN`` to ``u_clocks.exit_hold_noscan_q[6]$_DFF_P_/D``), +14.1 ps at FF (``u_verify.u_wots.checksum_q[4]$_DFF_P_/QN`` to ``u_verify.u_wots.checksum_q[6]$_DFF_P_/SI``)
      - measured
    * - setup slack, shift, SS
-     - +6.83 ns to registers (``scan_en`` to a bank gate's test pin), +5.60 ns to outputs
-     - +7.05 ns to registers (``scan_en`` to a masked-core flop's SE), +5.60 ns to outputs
-     - +6.95 ns to registers (``scan_en`` to an input queue flop's SE), +5.67 ns to outputs
+     - +6.81 ns to registers (``scan_en`` to ``u_stream_out.u_queue.u_even_gate.u_icg/SE``), +5.66 ns to outputs
+     - +6.41 ns to registers (``scan_en`` to ``u_sign.u_wots.gen_entry[0].u_entry_gate.u_icg/SE``), +5.58 ns to outputs
+     - +6.75 ns to registers (``scan_en`` to ``u_masked.u_chi.cross0_q[320]$_DFF_P_/SE``), +5.58 ns to outputs
      - measured
    * - mean clock arrival at the port registers (clk_core)
-     - 313 ps at SS, 234 ps at TT, 189 ps at FF
-     - 287 ps at SS, 215 ps at TT, 175 ps at FF
-     - 289 ps at SS, 217 ps at TT, 177 ps at FF
+     - 328 ps at SS, 243 ps at TT, 195 ps at FF
+     - 296 ps at SS, 221 ps at TT, 179 ps at FF
+     - 281 ps at SS, 209 ps at TT, 169 ps at FF
      - measured
    * - port register skew, SS
-     - at most 10.8 ps on clk_core (limit 47.1 ps), 2.5 ps on clk_ctrl (limit 94.1 ps)
-     - at most 11.4 ps on clk_core (limit 44.4 ps), 2.1 ps on clk_ctrl (limit 88.8 ps)
-     - at most 16.8 ps on clk_core (limit 47.1 ps), 4.0 ps on clk_ctrl (limit 94.1 ps)
+     - at most 16.2 ps on clk_core (limit 47.1 ps), 5.2 ps on clk_ctrl (limit 94.1 ps)
+     - at most 10.2 ps on clk_core (limit 44.4 ps), 4.4 ps on clk_ctrl (limit 88.8 ps)
+     - at most 9.3 ps on clk_core (limit 47.1 ps), 4.2 ps on clk_ctrl (limit 94.1 ps)
      - measured
    * - worst slew and capacitance, SS
-     - 0.210 ns (limit 0.32 ns), 8.9 fF (limit 23.0 fF), no port without a buffer
-     - 0.228 ns (limit 0.32 ns), 5.8 fF (limit 23.0 fF), no port without a buffer
-     - 0.242 ns (limit 0.32 ns), 11.6 fF (limit 23.0 fF), no port without a buffer; clock paths at most 72.8 ps (cap 80 ps, own check)
+     - 0.254 ns (limit 0.32 ns), 6.8 fF (limit 23.0 fF), no port without a buffer
+     - 0.242 ns (limit 0.32 ns), 8.2 fF (limit 23.0 fF), no port without a buffer
+     - 0.248 ns (limit 0.32 ns), 12.6 fF (limit 23.0 fF), no port without a buffer; clock paths at most 71.2 ps (cap 80 ps, own check)
      - measured
    * - scan chains
-     - 15 of 1,029 flops and 1 of 1,028, 16,463 flops
-     - 15 of 1,029 flops and 1 of 1,028, 16,463 flops
-     - 8 of 1,131 flops and 8 of 1,130, 18,088 flops
+     - 16 of 1,029 flops, 16,464 flops
+     - 16 of 1,029 flops, 16,464 flops
+     - 9 of 1,131 flops and 7 of 1,130, 18,089 flops
      - measured
    * - static IR drop of the block, TT
-     - VDD 1.06% (7.44 mV), VSS 1.10% (7.72 mV)
-     - VDD 1.10% (7.70 mV), VSS 1.10% (7.73 mV)
-     - VDD 1.72% (12.0 mV), VSS 1.77% (12.4 mV)
+     - VDD 1.19% (8.3 mV), VSS 1.33% (9.3 mV)
+     - VDD 1.00% (7.0 mV), VSS 1.18% (8.3 mV)
+     - VDD 1.74% (12.1 mV), VSS 1.64% (11.5 mV)
      - estimate
    * - IR drop left to the chip's grid
-     - VDD 1.94% (13.6 mV), VSS 1.90% (13.3 mV)
-     - VDD 1.90% (13.3 mV), VSS 1.90% (13.3 mV)
-     - VDD 1.28% (9.0 mV), VSS 1.23% (8.6 mV)
+     - VDD 1.81% (12.7 mV), VSS 1.67% (11.7 mV)
+     - VDD 2.00% (14.0 mV), VSS 1.82% (12.7 mV)
+     - VDD 1.26% (8.9 mV), VSS 1.36% (9.5 mV)
      - estimate
    * - power on the workload run, TT
-     - 48.7 mW
-     - 50.2 mW
-     - 68.2 mW
+     - 48.6 mW
+     - 50.3 mW
+     - 68.4 mW
      - estimate
    * - of which SRAMs, with the fixed 18.0 mW of the limits
      - 19.1 mW
      - 19.1 mW
      - 19.3 mW
      - estimate
-   * - of which cells (clock 6.2, sequential 12.8, combinational 10.7)
-     - 29.6 mW
-     - 31.1 mW (clock 6.0, sequential 13.8, combinational 11.3)
-     - 48.9 mW (clock 8.2, sequential 19.3, combinational 21.4)
+   * - of which cells
+     - 29.5 mW (clock 5.9, sequential 12.9, combinational 10.7)
+     - 31.2 mW (clock 6.2, sequential 13.9, combinational 11.2)
+     - 49.0 mW (clock 8.2, sequential 19.1, combinational 21.8)
      - measured
    * - leakage, included above
-     - 0.95 mW
-     - 0.99 mW
-     - 1.03 mW
+     - 0.97 mW
+     - 1.00 mW
+     - 1.00 mW
      - measured
    * - length of the workload run
      - 103.7 us
@@ -436,15 +436,15 @@ Hold at FF has 10.6 ps of margin at 1.0625 GHz, 11.0 ps at 1.125 GHz and 10.1 ps
      - 56.7 us
      - measured
    * - energy of the workload run
-     - 5,049 nJ
-     - 4,911 nJ
-     - 3,870 nJ
+     - 5,039 nJ
+     - 4,926 nJ
+     - 3,880 nJ
      - estimate
 
 Flow figures beside sign-off's
 ------------------------------
 
-Every figure in these notes is sign-off's. The layout flow writes its own final timing (``final/checks_SS.txt``, ``worst_SS.txt`` and ``endpoints_SS.txt`` in each product's build folder), and on the same database it reads setup worse than sign-off:
+Every figure in these notes is sign-off's. The layout flow writes its own final timing (``final/checks_SS.txt``, ``worst_SS.txt`` and ``endpoints_SS.txt`` in each product's build folder), and on the same database it reads setup up to 9 ps worse than sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -454,24 +454,24 @@ Every figure in these notes is sign-off's. The layout flow writes its own final 
      - 1.125 GHz
      - two-unit derivative
    * - flow's final report
-     - +27.8 ps (WOTS+ checksum)
-     - +15.9 ps (WOTS+ checksum)
-     - +22.8 ps (WOTS+ checksum)
-   * - sign-off
-     - +34.9 ps (R12)
-     - +19.5 ps (R13a, port path)
-     - +32.7 ps (R15, WOTS+ checksum)
+     - +35.6 ps (``m_axis_tready`` to OUT0)
+     - +11.9 ps (WOTS+ checksum)
+     - +38.0 ps (``m_axis_tready`` to OUT0)
+   * - sign-off (R17)
+     - +42.0 ps (``m_axis_tready`` to OUT0)
+     - +20.8 ps (WOTS+ checksum)
+     - +37.5 ps (``m_axis_tready`` to OUT0)
    * - hold at FF, flow / sign-off
-     - +12.0 / +10.6 ps
-     - +12.0 / +11.0 ps
-     - +12.1 / +10.1 ps
+     - +14.3 / +13.9 ps
+     - +12.0 / +11.4 ps
+     - +13.9 / +14.1 ps
 
 Two causes, traced in runs/r15_correlation.rst, explain the gap:
 
 - The router's extraction gives about 8% more net capacitance than sign-off's on the same DEF. Register paths with long wires read 5 to 10 ps worse in the flow.
-- In release 1.2 and the grade, the flow's later stages read the constraints before their wires, so the register that the port budgets count from was picked on clock arrivals without wires. Port paths in their flow reports are off by that register's distance from the mean arrival. On the grade, paths from ``m_axis_tready`` read 2 to 6 ps worse and the reset bounds 4 ps better. The derivative reads the constraints after the wires. Its port paths still read about 2 ps worse than sign-off's, because the flow's timer and sign-off's pick different registers near the mean.
+- In the grade, the flow's later stages read the constraints before their wires, so the register that the port budgets count from is picked on clock arrivals without wires. Port paths in its flow reports are off by that register's distance from the mean arrival. Release 1.2's product and the derivative read the constraints after the wires, and their port paths read within a few picoseconds of sign-off's, because the flow's timer and sign-off's can pick different registers near the mean.
 
-An integrator should read the flow's setup figures as a floor under sign-off's, not as a forecast. Its hold figures at FF run 1.4 to 2.0 ps better than sign-off's. The hand-off SDCs and timing models are written from each product's final database with the constraints read after the SPEF, so their reference register is picked on extracted wires. The models' arcs carry the router's extraction and are therefore a few picoseconds slow at most.
+An integrator should read the flow's setup figures as a rough floor under sign-off's (the derivative's read 0.5 ps better in R17), not as a forecast. Its hold figures at FF were within 0.6 ps of sign-off's in R17. The hand-off SDCs and timing models are written from each product's final database with the constraints read after the SPEF, so their reference register is picked on extracted wires. The models' arcs carry the router's extraction and are therefore a few picoseconds slow at most.
 
 Repository
 ----------

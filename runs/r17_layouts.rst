@@ -42,12 +42,7 @@ The capture ECO then ran on it as before. The kept layout's final DEF is 07fdc26
 The synthesis fault
 -------------------
 
-The derivative's first layout of the four mends ended at -100.3 ps in the flow, on paths from ``m_axis_tready`` into the output queue through 25 cells, and its global routes left an overflow of 6,551 after the repair. Its synthesis log had the cause:
-
-.. code-block:: text
-
-   Warning: [SDC-002] constraints/r2/func.sdc:3: couldn't read "constraints/func.sdc": ...
-   Note: [FLOW-040] 84563 cells, ...; no path is timed, so the design is built for area
+The derivative's first layout of the four mends ended at -100.3 ps in the flow, on paths from ``m_axis_tready`` into the output queue through 25 cells, and its global routes left an overflow of 6,551 after the repair. Its synthesis log had the cause (tools/logs/r2_synthesis_constraints.txt): synthesis could not read the file that the derivative's SDC sources, only warned, and built the 84,563 cells with no path timed.
 
 The grade's and the derivative's SDCs source the base files by their path from the project root, and synthesis was allowed to read only the SDC's own folder. So the derivative's netlists since release 1.4 (D1 to D7) were built for area with no clock, and the grade's since release 1.3 without its port budgets and block settings. The layout stages, which run from the project root, read the same files whole, so only synthesis was affected. Synthesis now reads from the project root too (447d839), and a log with a constraint line that synthesis could not run stops the build (acc2aaf). Release 1.2's netlist is unchanged by this, because its constraints live in the folder that synthesis read.
 

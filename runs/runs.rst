@@ -415,5 +415,53 @@ The RTL is frozen at 5d0b947; F1 is the first run on it, and the runs from F3a o
      - router 0; deck 0
      - 14,045, 14,038 and 15,504
      - release.rst (1.4.1), r15_correlation.rst
+   * - D7
+     - release 1.5's flow, two units (settings_r2.mk), working tree
+     - 2
+     - final
+     - 84,128 after synthesis
+     - +11.5 func SS (flow); +13.7 (sign-off)
+     - 0
+     - +14.2 FF (flow)
+     - 5,204 edges at global routing
+     - router 0
+     - 15,742 (sign-off)
+     - r16_layouts.rst
+   * - R16
+     - fc96f4c's tree, clean checkout, the three products built side by side, then make signoff --record
+     - 1 and 2
+     - every product rebuilt from the mended RTL (final DEFs 790f390a, 05fe9a38, 77e346fe, equal to the working tree's); release 1.2 SIGNOFF OPEN (30 passed) and the grade SIGNOFF OPEN (30), only the all draw open; the derivative SIGNOFF FAIL (28 passed): setup and power goals missed, all draw open
+     - 75,115, 75,508 and 84,122 (sign-off's count)
+     - +33.2, +20.5 and +13.7 func SS (sign-off)
+     - 0
+     - +11.3, +11.3 and +13.0 FF (sign-off)
+     - none
+     - router 0; deck 0
+     - 13,956, 14,390 and 15,742
+     - release.rst (1.5), r16_layouts.rst
+   * - D12
+     - release 1.5's flow with the four mends, two units (settings_r2.mk, density 0.76), synthesis against the whole constraints, working tree
+     - 2
+     - final
+     - 84,414 after synthesis
+     - +38.0 func SS (flow); +37.5 (sign-off probe)
+     - 0
+     - +14.1 FF (sign-off probe)
+     - none left after the repair's reroute
+     - router 0
+     - 15,396 (R17)
+     - r17_layouts.rst
+   * - R17
+     - 0a5ce45, clean checkout, make handoff, then make signoff --record
+     - 1 and 2
+     - every product rebuilt from the four mends (final DEFs 07fdc267, 816ac880, 030da741, equal to the working tree's); SIGNOFF OPEN each (30, 30 and 29 passed), every goal met, only the all draw open
+     - 75,186, 75,485 and 84,408 (sign-off's count)
+     - +42.0, +20.8 and +37.5 func SS (sign-off)
+     - 0
+     - +13.9, +11.4 and +14.1 FF (sign-off)
+     - none
+     - router 0; deck 0
+     - 14,118, 14,108 and 15,396
+     - release.rst (1.5), r17_layouts.rst
 
-CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C5, on ce1c997, passed in 14.8 minutes with its 14 parts side by side on an otherwise idle machine, against 101 minutes for the serial CI at 19bda7d; C7, on 56fca7c with the pending register guard, in 17.6 minutes beside R15's last checks, and C8, on f42f148, in 16.1 minutes on an idle machine.
+CI rehearsals lay each product out only to placement and have no row here. ci.rst records them: C5, on ce1c997, passed in 14.8 minutes with its 14 parts side by side on an otherwise idle machine, against 101 minutes for the serial CI at 19bda7d; C7, on 56fca7c with the pending register guard, in 17.6 minutes beside R15's last checks, C8, on f42f148, in 16.1 minutes on an idle machine, and C11, on 0a5ce45, release 1.5's final code, in 15.1 minutes beside R17's hand-off build.
