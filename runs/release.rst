@@ -383,6 +383,76 @@ Its weaknesses:
 - D6 spends more SLVT cells (9.5% against 4.3%) and 0.15 mW more than D5, because the global routes still read the clocks late and the repair there works on port paths that the extracted wires did not need.
 - The derivative's utilization after routing is 48.9% against the own ceiling of 48% (tb/pending).
 
+Release 1.5: four RTL faults mended, every product laid out again
+-----------------------------------------------------------------
+
+Release 1.5 mends four faults in the RTL that all three products share (commits e0464e8 and 875bdcf, the table below), adds a test for each, and lays every product out again from synthesis. The outline, the pins and the locked limits stay as they were.
+
+- A short segment whose tlast falls on the last word of a node that does not close the segment now ends the command with FORMAT at that tlast, and the next segment stays in the stream. The bench's ``short_nodes`` run covers VERIFY_LAYER and VERIFY_FORS, each followed by a command that reads the queued segment.
+- A COMMAND write taken at the first control clock edge of a core reset is done at the next edge, inside the reset, and ends with CORE_RESET. The bench's ``reset_write`` run sweeps the write over the control edges around the reset's first edge in both phases, and the ``resets`` run now judges a command by the edge its write was taken.
+- The arbiter's issue multiplexer puts a multi-block job on the job bus only in a cycle without a single grant (DR2-7). The arbiter unit bench checks the job on the bus for every pair of levels, and the tree engine check now runs a SIGN_LAYER at SHAKE-128s beside its KEYGEN_LAYER runs.
+- A write of TREE_LO or TREE_HI alone replaces only that word of the core's TREE, and the other keeps the value that it reads, after a command has moved TREE, after a core reset and after a control reset. The bench's ``tree_words`` run writes each word alone in those three cases and then checks that a VERIFY_LAYER starts at the TREE read back.
+
+Each test fails on a copy with its mend put back: ``make short_segment_bad``, ``reset_write_bad``, ``arbiter_issue_bad`` and ``tree_word_bad``, which CI's unit part runs. ``tree_word_bad`` fails all five single-word writes of ``tree_words``. On the derivative both 128s layers now end with the model's root and signature (3,317,362 cycles for the SIGN_LAYER), and ``make r2_tree_check`` passes 9 of 9 runs, counting the four leaves that wait in the pending register in each (doc/plan.rst, Leaf schedule).
+
+The first three mends were laid out and judged by the integrated run R16 (runs/r16_layouts.rst). The fourth mend came after it, and the layouts were made again (runs/r17_layouts.rst). They also found that the grade's and the derivative's synthesis had not read their constraints whole since releases 1.3 and 1.4. Mended, the derivative meets its goals again.
+
+R16 was made in a clean checkout of b3cab81 (the tree of fc96f4c), with the specification's files beside it and an empty build folder. ``make handoff`` built the three products side by side in 7.9 minutes, and ``make signoff SIGNOFF_FLAGS=--record`` took 2 hours 14 minutes:
+
+- release 1.2's product: SIGNOFF OPEN, 30 passed, only the all draw open (setup +33.2 ps, hold +11.3 ps, 48.57 mW);
+- the grade: SIGNOFF OPEN, 30 passed, only the all draw open (setup +20.5 ps, hold +11.3 ps, 50.09 mW);
+- the derivative (D7): SIGNOFF FAIL, 28 passed, setup +13.7 ps against +20 and 72.34 mW against 70, and its abstract failed the acceptance read on ``m_axis_tready``.
+
+R16's rows were written into its own checkout's runs/signoff.csv and not kept, since R17 replaced them.
+
+R17, the integrated run of the four mends, was made the same way in a clean checkout of 0a5ce45. ``make handoff`` took 13.7 minutes, with CI's rehearsal C11 beside it for 11 of them. The final DEFs are release 1.2's product's 07fdc267…, the grade's 816ac880… and the derivative's 030da741… (D12), each equal to the working tree's. Then ``make signoff SIGNOFF_FLAGS=--record`` ran alone on the machine (2 hours 1 minute).
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - verdict
+     - open or failed
+     - figures
+   * - release 1.2's product (signoff/qujing_slh_eco.toml)
+     - SIGNOFF OPEN, 30 passed, goals 9 of 9, frozen 6 of 6, faults 3 of 3
+     - the mutants' all draw, 25 of 30 (tb/pending, ``tool:``)
+     - setup +42.0 ps (``m_axis_tready`` to OUT0's address), hold +13.9 ps at FF (+30.1 ps at SS), 48.60 mW, 14,118 um2, 75,186 cells, IR 1.19% and 1.33%; the ECO added, removed and moved no cell and routed 208 nets again
+   * - 1.125 GHz grade (signoff/qujing_slh_1125.toml)
+     - SIGNOFF OPEN, 30 passed, goals 6 of 6, frozen 4 of 4, faults 3 of 3
+     - the mutants' all draw, 25 of 30 (tb/pending, ``tool:``)
+     - setup +20.8 ps (WOTS+ checksum), hold +11.4 ps (+23.6 ps), 50.35 mW, 14,108 um2, 75,485 cells, IR 1.00% and 1.18%
+   * - two-unit derivative (signoff/qujing_slh_r2.toml)
+     - SIGNOFF OPEN, 29 passed, goals 5 of 5, faults 3 of 3, frozen not applicable
+     - the mutants' all draw, 25 of 30 (tb/pending, ``tool:``)
+     - setup +37.5 ps (``m_axis_tready`` to OUT0's address), hold +14.1 ps (+30.0 ps), 68.37 mW, 15,396 um2, 84,408 cells, WOTS+ 6,554 cycles, IR 1.74% and 1.64%
+
+Each product's own checks ran after its sign-off, and all passed but the derivative's listed utilization:
+
+- release 1.2's product: utilization 47.3%, SLVT 5.4%, register loads 56, the capture test (175 bank gates holding, 152 loading), the scan flush, the abstract (15 of 15), survivor 22's proof and its bad case.
+- the grade: utilization 47.3%, SLVT 7.7%, register loads 57, the capture test (175 holding, 143 loading), the abstract, the pin check and the floorplan check. Its hold cells fell to 3,829, of which 2,383 end at the SRAMs (R16: 6,854 and 5,354).
+- the derivative: open as listed in tb/pending, utilization 48.6% against 48%. Passed: the tree engine check, 0 of 9 runs failed; the clock-path transition, 71.2 ps at SS and 52.1 ps at FF; stage balance 700.0 and 748.1 ps (spread 48.1); register loads 46; SLVT 8.4%; the capture test (201 holding, 186 loading); the floorplan check (ring 95.0% in its region) and the scan check; the abstract (15 of 15); the pin order and its bad case; the setup correlation table (16 of 20 endpoints more than 2 ps apart) and its bad case.
+
+Then the seven unit benches passed (tree 578 s), and unit_bad failed the ring bench as it must.
+
+runs/signoff.csv took the three products' rows from R17 (feed018). No release run was made, since every product stays open on the all draw.
+
+The mutant draw is unchanged by the mends: the same 30 and 20, the same survivors 13, 16, 17, 22 and 26, and 18 of 20 in control logic. The ``tool:`` rows were tried again in every run: sign-off 1.6d still runs each mutant's proof under ``prlimit --cpu=20``, and the proof of survivor 22 ended with no answer again.
+
+Release 1.5 closed the following:
+
+- The four faults, each with a test that fails on the released RTL and passes on the mended one, and DR2-7's row in tb/pending.
+- Synthesis reads the grade's and the derivative's constraints whole, and stops on a constraint line that it could not run.
+- Release 1.2's layout keeps its pins through a change of netlist, the flow times ports as sign-off does in every product but the grade, and the routed design's first pass repairs setup with hold held in release 1.2's product and the derivative.
+- The routed design's first pass puts back an input buffer that repair rebuilt into logic, and mends clock loads that routing left over a product's target.
+
+Its weaknesses:
+
+- The grade keeps the constraints read before the wires and repair free on port nets, and its synthesis estimated its clock missed by 9 ps. Its flow read setup 9 ps under sign-off.
+- The derivative's global routes flag about 7,800 edges over their adjusted capacity (D6: 1,318), all with free tracks, and its utilization after routing is 48.6% against the own 48%.
+- Releases 1.3 to 1.4.1 were laid out from grade and derivative netlists synthesized without their whole constraints. Those releases rebuild from their own commits as they were signed off.
+- The earlier releases rebuild from their own commits: on this machine 7c7e2b9 gave release 1.1.1's final DEF 3e3d2a53… and the derivative's D6 cedce312… again, but the flow at release 1.5 lays out the mended RTL.
+
 Weaknesses of every release
 ---------------------------
 
@@ -429,3 +499,9 @@ The RTL (rtl/, with ROUND_UNITS = 1) is frozen at commit 5d0b947. Its netlist ha
    * - 3bdab0c
      - release 1.2, as a patch in eco/ and an ECO on the routed database: the bank gates' test enable is the internal scan enable; the control clock gate and the SRAM gates stay on ``scan_mode``
      - GR-3: with every gate open in capture, scan patterns could not test the bank load enables
+   * - e0464e8
+     - release 1.5: the node loader ends a load with short at a tlast on a node's last word when the load does not close its segment; the register file does a write taken at the first control edge of a core reset inside the reset; the issue multiplexer takes a multi-block job only without a single grant
+     - tests that follow interface.rst's command outcomes: a short segment on a node boundary hung the command or read the next segment, a COMMAND write at that edge ran after the reset, and DR2-7 hung the derivative's layers at SHAKE-128s
+   * - 875bdcf
+     - release 1.5: the register file announces TREE_LO and TREE_HI writes apart, and the core loads only the word written
+     - interface.rst's register map: a write of one word gave the other the register file's stale copy after a command's update, a core reset or a control reset
